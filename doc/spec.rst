@@ -266,7 +266,9 @@ number.
 **Queue manager to reassembler** (per client ``c``, prefix ``rsm_``).
 ``rsm_space`` (rsm→qm, level) says the reassembler can take one more whole
 container. The queue manager then sends four beats with ``rsm_valid``,
-``rsm_first`` on beat 0 and ``rsm_qid[8:0]``. It sends only frames whose last
+``rsm_first`` on beat 0, ``rsm_qid[8:0]`` and ``rsm_data[255:0]``. The
+reassembler counts a container as held from its beat 0, and the queue manager
+looks at ``rsm_space`` again only after beat 3. It sends only frames whose last
 container is queued, and the containers of one frame back to back in order.
 
 **Register access inside the subsystem.** The top-level register block decodes

@@ -1,0 +1,351 @@
+Client ports
+------------
+
+Every client port has two units on ``clk``. The ingress unit ``psx_client``
+classifies each received frame by VLAN into a service, polices it against
+the service rate, asks the queue manager to admit it and cuts it into
+containers. The egress unit ``psx_reasm`` takes whole frames from the queue
+manager, checks their sequence numbers and structure, and sends good frames
+to the shell. Both units are instantiated once per client port ``c`` and see
+only that port's signals.
+
+Ingress ports
+~~~~~~~~~~~~~
+
+==========================  ======  ==========================================
+Port                        Dir     Meaning
+==========================  ======  ==========================================
+clk                         in      core clock
+rst_n                       in      subsystem reset, asynchronous assert
+cli_rst_n                   in      receive side of this client in reset
+cli_rx_valid/ready          in/out  frame word handshake
+cli_rx_data[31:0]           in      frame bytes, earliest byte in bits 31:24
+cli_rx_first/last           in      first and last word of a frame
+cli_rx_keep[1:0]            in      bytes used in the last word, minus one
+cli_rx_len[10:0]            in      frame length with FCS, valid with first
+slot_tick[1:0]              in      slot tick of line port 0 and 1
+pol_swap_valid[1:0]         in      rate swap, same cycle as its slot tick
+pol_swap_service[1:0][7:0]  in      service that swaps
+pol_swap_rate[1:0][10:0]    in      its new rate
+seg_adm_*                   —       admission request, see internal interfaces
+seg_ctn_*                   —       container write, see internal interfaces
+cfg_req/we                  in      register access from the register block
+cfg_addr[6:0]               in      register address
+cfg_wdata[31:0]             in      write data
+cfg_ack                     out     access done, one-cycle pulse
+cfg_rdata[31:0]             out     read data, valid with ``cfg_ack``
+==========================  ======  ==========================================
+
+``slot_tick[p]`` and ``pol_swap_*[p]`` come from the framer of line port
+``p`` (its ``pol_slot`` and ``pol_swap``). The register block decodes block
+0x6 with ``cfg_addr[10:8]`` as the client port and ``cfg_addr[7]`` as the
+unit (0 for ``psx_client``, 1 for ``psx_reasm``). Each unit gets its own
+``cfg_req`` and the low seven address bits, and acks every access within
+four cycles.
+
+Classification
+~~~~~~~~~~~~~~
+
+The VLAN tag is read from frame bytes 12 to 15, which are word 3 of the frame
+on ``cli_rx``. The TPID is ``data[31:16]`` and the VLAN ID is
+``data[11:0]`` of that word. A frame is tagged when its TPID is 0x8100 or
+0x88A8 and its VLAN ID is not zero. A tagged frame is looked up with its VLAN
+ID. Untagged and priority-tagged frames (VLAN ID 0) are looked up with the
+port default ``PVID``. Only the outer tag counts, and the frame is carried
+unchanged.
+
+The VLAN table has 4096 entries of 10 bits per client port.
+
+=====  ========  ===========================================
+Bits   Field     Meaning
+=====  ========  ===========================================
+9      valid     the VLAN is mapped to a service
+8      line      line port of the service
+7:0    service   service number on that line port
+=====  ========  ===========================================
+
+The entry gives the queue ``qid = {line, service}`` in SRAM 0 and the tag of
+every container of the frame. A frame whose entry is not valid is dropped and
+counted in ``UNCLASSIFIED``. A frame whose ``cli_rx_len`` lies outside 64 to
+1522 is dropped and counted in ``LEN_ERRORS`` without a lookup.
+
+Policer
+~~~~~~~
+
+Each client port has one policer entry for every queue ``{line, service}``,
+512 in all. An entry holds the rate ``n`` (11 bits), the bucket ``b`` (15
+bits), the stamp ``s`` (16 bits) and the sequence number ``q`` (16 bits) of
+the next container of that service. All entries are zero after reset. A
+frame of ``k`` containers (``k = ceil(L/120)``) costs ``c = 1152*k``.
+
+The bucket follows these rules.
+
+- On every ``slot_tick[p]``, every entry of line port ``p`` does
+  ``b = min(D, b + n)`` with the depth ``D = 29952``.
+- A ``pol_swap_valid[p]`` loads ``min(pol_swap_rate, 1152)`` into entry
+  ``{p, pol_swap_service}`` before the gain of the tick that carries it.
+- A frame whose first word is accepted in cycle ``a`` sees the bucket after
+  every tick in cycles before ``a``. A tick in cycle ``a`` itself counts
+  after the frame.
+- The frame passes when ``b >= c``. A failed frame is dropped, counted in
+  ``POLICED`` and pays nothing.
+- A passed frame goes to admission. If it is admitted, ``b`` becomes
+  ``b - c`` at cycle ``a`` and ``q`` grows by ``k``. A refused frame pays
+  nothing.
+- A host write of an entry's rate sets ``n`` and fills the bucket to ``D``.
+  It is meant for a service that carries no traffic at the time.
+
+The depth is 26 containers, which holds two back-to-back frames of 13
+containers (2 × 14,976 = 29,952). A stream is never policed when the cost of
+the frames it offers in any interval is at most ``D`` plus ``n`` times the
+ticks in that interval.
+
+A sweep over 512 entries per slot does not fit, so the RTL updates an entry
+only when it touches it. Each line port has a 16-bit slot counter ``T[p]``
+that counts ticks. An update at counter value ``t`` computes
+
+``e = (t - s) mod 2^16``,  ``b = min(D, b + n*e)``,  ``s = t``
+
+which gives exactly the per-tick result, because ``min(D, min(D, x + u) + v)``
+equals ``min(D, x + u + v)`` for non-negative gains. The product is formed by
+shift and add in at most 16 cycles. The partial product and the shifted rate
+are both held at 2^15 at most, since any gain of 2^15 or more fills the
+bucket, so 16-bit terms give the exact result. A swap first updates the entry with the old rate at the counter value
+of its tick and then loads the new rate. A background sweep updates one entry
+every 64 cycles, and a sweep step waits at most for one frame decision, so
+every entry is updated within about 40,000 cycles. Wrapping ``e`` takes
+65,536 ticks, at least 1.2 million cycles.
+
+The frame takes the counter value of cycle ``a``. A new frame is taken only
+when the policer has no work pending, and from cycle ``a`` to the admission
+answer no other update starts. Swaps that arrive meanwhile wait with the
+counter value of their own tick, and the payment is written before them.
+Every update therefore uses a counter value at or after the stamp it finds. A second swap on the same line port while the
+first still waits is lost and sets ``SWAP_OVERRUN``. Only one rate change per
+line port is in flight, so this does not occur in operation.
+
+The policer keeps no standby rate of its own. The framer holds the standby
+value and delivers it with the swap, so no frame is lost or charged twice
+at a rate change.
+
+Admission and segmentation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A passed frame raises ``seg_adm_req`` with ``seg_adm_qid = {line, service}``
+and ``seg_adm_count = k``, held until ``seg_adm_ack``. A frame answered
+without ``seg_adm_ok`` is dropped whole and counted in ``REFUSED``.
+
+Words are written into a buffer of four containers while the decision is
+pending. The unit stops taking words when the first container is full, or
+the frame has ended, before the decision is known. A dropped frame is read
+to its last word and never leaves the buffer.
+
+Container ``i`` of an admitted frame (``0 <= i < k``) has the header below,
+sealed with ``header_seal``.
+
+=====  ============================================================
+Field  Value
+=====  ============================================================
+tag    service
+seq    ``(q + i) mod 2^16``, with ``q`` read before the payment
+len    120, or ``L - 120*(k - 1)`` for the last container
+sof    ``i == 0``
+eof    ``i == k - 1``
+type   1 (data)
+=====  ============================================================
+
+Payload byte ``j`` of container ``i`` is frame byte ``120*i + j``, FCS
+included. The ``w``-th frame word carried in a container therefore lands in
+container bytes ``8 + 4*w`` to ``11 + 4*w``, and bytes past ``len`` are zero. A
+container asks for the write port with ``seg_ctn_req`` once all its bytes
+are buffered, and containers leave in frame order.
+
+``cli_rx_len`` governs the container count and the len fields. Words past
+the length are discarded up to ``cli_rx_last``. When ``cli_rx_last`` comes
+before the length is filled, the rest of the frame is sent as zero bytes.
+Both cases count in ``LEN_ERRORS``. The shell never produces either.
+
+Ingress reset
+~~~~~~~~~~~~~
+
+After ``rst_n`` the unit clears the VLAN table in 4096 cycles and the policer
+table in 512 cycles. ``cli_rx_ready`` stays low and ``INIT_BUSY`` reads 1
+until both are done. Table writes from the host during this time are
+ignored.
+
+While ``cli_rst_n`` is low the unit takes no word, drops the frame in
+progress and every buffered container that has not started its beats, and
+raises no request. A pending ``seg_adm_req`` falls in the cycle after
+``cli_rst_n`` falls. An admission answer in a cycle with ``cli_rst_n`` low is
+ignored, because the queue manager releases that client's unused reservation
+in the same cycles. A container whose grant has come, also in the first cycle
+of the reset, is sent whole. A payment that was decided before the reset is
+still made. ``ABORTED`` grows by one when ``cli_rst_n`` falls while a frame is
+between its first word and the end of its handling (its last container
+buffered, or its last word read when it is dropped). A frame whose decision
+was still open is counted in no drop counter. Tables and counters are kept.
+
+Egress ports
+~~~~~~~~~~~~
+
+==================  ======  ===============================================
+Port                Dir     Meaning
+==================  ======  ===============================================
+clk                 in      core clock
+rst_n               in      subsystem reset, asynchronous assert
+rsm_space           out     room for one more whole container
+rsm_valid           in      container beat valid
+rsm_first           in      beat 0 of a container
+rsm_qid[8:0]        in      SRAM 1 queue of the container, valid with first
+rsm_data[255:0]     in      beat data
+cli_tx_valid/ready  out/in  frame word handshake
+cli_tx_data[31:0]   out     frame bytes, earliest byte in bits 31:24
+cli_tx_first/last   out     first and last word of a frame
+cli_tx_keep[1:0]    out     bytes used in the last word, minus one
+cfg_*               —       register port, as for the ingress unit
+==================  ======  ===============================================
+
+``rsm_space`` counts a container as held from its beat 0. The queue manager
+may start one container for each cycle in which it sees ``rsm_space`` high,
+and after starting one it looks at ``rsm_space`` again no earlier than the
+cycle after that container's beat 3. The unit holds four containers.
+
+Reassembly
+~~~~~~~~~~
+
+Containers are checked in arrival order against a per-reassembler frame
+state (idle, open or skipping) and a per-queue table of 512 entries, each a
+valid bit and the expected next sequence number. The table is cleared in 512
+cycles after ``rst_n``, during which ``rsm_space`` is low. A container with
+header ``h`` and queue ``qid`` is handled as follows.
+
+1. A container that is not of type data, has a len of 0 or above 120, or is
+   not the last of its frame and has a len other than 120, is malformed. It
+   is dropped and counted in ``ORPHANS``. An open frame is discarded and
+   counted in ``BROKEN``, and the state becomes skipping.
+2. A container with sof discards an open frame (``BROKEN``). When the table
+   entry of ``qid`` is valid and its sequence number differs from
+   ``h.seq``, ``GAPS`` grows by one. The container opens a new frame.
+3. A container without sof extends an open frame when its ``qid`` is the
+   frame's, its ``h.seq`` is the frame's next number and the frame holds
+   fewer than 13 containers. Otherwise an open frame is discarded
+   (``BROKEN``) and the state becomes skipping. In the skipping and idle
+   states the container is dropped.
+4. A container with eof that opened or extended a frame completes it. The
+   frame is queued for the client and counted in ``FRAMES``.
+
+The idle and skipping states behave alike. Every dropped container counts in
+``ORPHANS``, while the containers of a discarded frame that had already
+joined it do not. Every container that is not malformed writes
+``{1, h.seq + 1}`` into the table entry of its ``qid``. A gap between frames
+therefore does not discard the frame that follows it, while any gap inside a
+frame does.
+
+The egress unit is reset only by ``rst_n``, since ``cli_rst_n`` concerns the
+receive side of the client.
+
+The payload of an open frame is written into a ring of 512 words of 36 bits
+(one block RAM) as it arrives. A discarded frame rewinds the write pointer to
+the end of the last completed frame, and a completed frame moves the commit
+pointer. The client side reads only committed words, so a broken frame never
+reaches ``cli_tx``. A frame is at most 381 words, so the ring always has room
+for the open frame once the completed frames ahead of it have left.
+
+Good frames leave on ``cli_tx`` in completion order, four bytes a word with
+the earliest byte in bits 31:24, ``cli_tx_first`` on the first word and
+``cli_tx_last`` with ``cli_tx_keep = (L - 1) mod 4`` on the last. The carried
+FCS is sent unchanged. The words of a frame follow each other as fast as
+``cli_tx_ready`` allows.
+
+Registers
+~~~~~~~~~
+
+Ingress unit, ``cfg_addr[7] = 0``. Counters hold at ``2^32 - 1`` and are
+cleared only by ``rst_n``. A counter read includes every event up to the
+cycle before the access.
+
+=======  ============  ====  =================================================
+Address  Name          Mode  Meaning
+=======  ============  ====  =================================================
+0x00     STATUS        RO    bit 0 ``INIT_BUSY``, bit 1 ``POL_BUSY``,
+                             bit 2 ``SWAP_OVERRUN`` (held until ``rst_n``)
+0x01     PVID          RW    bits 11:0, VLAN used for untagged frames
+0x02     VLAN_ADDR     RW    bits 11:0, VLAN table index
+0x03     VLAN_DATA     RW    table entry at ``VLAN_ADDR`` in bits 9:0. A
+                             write also steps ``VLAN_ADDR`` by one
+0x04     POL_ADDR      RW    bits 8:0, policer entry ``{line, service}``. A
+                             write updates the entry to the current slot and
+                             loads it into the snapshot
+0x05     POL_RATE      RW    write: rate of the entry at ``POL_ADDR`` (bits
+                             10:0), fills its bucket. Read: snapshot rate
+0x06     POL_BUCKET    RO    snapshot bucket, bits 14:0
+0x07     POL_SEQ       RO    snapshot sequence number, bits 15:0
+0x10     RX_FRAMES     RO    frames whose first word was taken
+0x11     UNCLASSIFIED  RO    frames without a valid VLAN entry
+0x12     POLICED       RO    frames dropped by the policer
+0x13     REFUSED       RO    frames refused by admission
+0x14     ADMITTED      RO    frames admitted
+0x15     CONTAINERS    RO    containers sent to the queue manager
+0x16     ABORTED       RO    frames cut by ``cli_rst_n``
+0x17     LEN_ERRORS    RO    frames with a bad or inconsistent length
+=======  ============  ====  =================================================
+
+``POL_BUSY`` is set from a write of ``POL_ADDR`` or ``POL_RATE`` until the
+policer has carried it out, at most a few hundred cycles under full traffic.
+A second such write while ``POL_BUSY`` is set is ignored. Other addresses
+read zero.
+
+Egress unit, ``cfg_addr[7] = 1``.
+
+=======  ============  ====  =================================================
+Address  Name          Mode  Meaning
+=======  ============  ====  =================================================
+0x00     STATUS        RO    bit 0 ``INIT_BUSY``
+0x01     FRAMES        RO    frames completed and queued for the client
+0x02     BROKEN        RO    open frames discarded
+0x03     GAPS          RO    sequence gaps found at a frame start
+0x04     ORPHANS       RO    containers dropped
+0x05     CONTAINERS    RO    containers received
+=======  ============  ====  =================================================
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+A gigabit client delivers a 64-byte frame every 84 byte times (672 ns, 33.6
+cycles) and a 1518-byte frame every 12.3 µs (615 cycles). The ingress unit
+takes a 64-byte frame in 16 word cycles plus the part of its decision that
+outlasts the words (VLAN read 3 cycles, policer read and product 5 to 21
+cycles, admission answer). The four-container buffer lets the words of the
+next container arrive while the last one waits for its write grant.
+
+The egress unit copies one word per cycle after a two-cycle header check, so
+a container of 120 bytes takes at most 33 cycles, which is 1.45 Gb/s. Four
+staging containers let the queue manager send the containers of a frame back
+to back while the oldest one is copied. The ring holds 512 words against 381
+for the largest frame.
+
+The unit testbench measured the rates below with an immediate
+``cli_tx_ready`` and a queue manager that grants within four cycles.
+
+===========================  ======================  ========
+Case                         Cycles per frame        Needed
+===========================  ======================  ========
+ingress, 64-byte frames      26.3                    33.6
+egress, 64-byte frames       19.2                    33.6
+egress, 1518-byte frames     422.9                   615.2
+===========================  ======================  ========
+
+Each unit alone, synthesized with ``synth_ecp5 -nowidelut`` and placed out of
+context for the 85k device at speed grade 8:
+
+==========  =====  =====  =========  =====  ========  ==========
+Unit        LUT4   CCU2C  DPR16X4    FF     DP16KD    fmax (MHz)
+==========  =====  =====  =========  =====  ========  ==========
+psx_client  1159   203    81         1007   5         122.9
+psx_reasm   666    76     72         475    2         110.6
+==========  =====  =====  =========  =====  ========  ==========
+
+The ingress block RAMs are three for the VLAN table and two for the 58-bit
+policer entries. The egress unit has one for the ring and one for the
+sequence table.
+

@@ -1,0 +1,401 @@
+Service scheduler
+-----------------
+
+Each line port has one scheduler (``psx_sched``) over its 256 services. On
+every slot request from the framer it advances the credit of all 256
+services, records the services that cross with a queued container in a due
+FIFO, and answers with the head of that FIFO or with an idle decision. The
+queue manager turns the decision into the four beats of the slot. Block 0x2
+holds the west scheduler and block 0x3 the east one.
+
+Ports
+~~~~~
+
+=====================  =====  ==================================================
+Port                   Dir    Meaning
+=====================  =====  ==================================================
+clk                    in     core clock
+rst_n                  in     subsystem reset, asynchronous assert
+slot_req               in     slot request from the framer, one-cycle pulse
+slot_num[10:0]         in     multiframe slot of the request, 0 to 1151
+slot_mf[15:0]          in     multiframe number of the request
+slot_swap              in     rate swap with this request
+rc_service[7:0]        in     service of the swap
+rc_rate[10:0]          in     new rate of the swap
+rc_acc[10:0]           in     accumulator of the swap
+enq_valid              in     one more container queued, one-cycle pulse
+enq_service[7:0]       in     its service
+l2l_step               in     line-to-line phase step, one-cycle pulse
+deq_valid              out    decision, one-cycle pulse
+deq_idle               out    the decision is idle
+deq_service[7:0]       out    departing service (0 when idle)
+late_valid             out    lateness of a departure, one-cycle pulse
+late_slots[10:0]       out    lateness in slots, saturated at 2047
+late_service[7:0]      out    service of that departure
+cfg_req                in     register access, one-cycle pulse
+cfg_we                 in     write
+cfg_addr[11:0]         in     word address in the block
+cfg_wdata[31:0]        in     write data
+cfg_ack                out    access done, one-cycle pulse
+cfg_rdata[31:0]        out    read data, valid with ``cfg_ack``
+=====================  =====  ==================================================
+
+``slot_num``, ``slot_mf``, ``slot_swap`` and the ``rc_`` fields are sampled
+with ``slot_req`` only. ``enq_service`` is sampled with ``enq_valid`` only.
+
+Service state
+~~~~~~~~~~~~~
+
+Every service ``s`` (0 to 255) has the state below. All of it is zero after
+reset.
+
+========  ====  =============================================================
+Field     Bits  Meaning
+========  ====  =============================================================
+n         11    rate in units, 0 to 1152 (0 means the service is off)
+acc       11    credit accumulator, 0 to 1151
+l2l       1     line-to-line service, takes part in phase steps
+enq       10    containers reported by ``enq_valid``, modulo 1024
+claim     10    crossings that claimed a container, modulo 1024
+========  ====  =============================================================
+
+A container that is queued and not yet claimed is *unclaimed*. The service
+has one or more unclaimed containers exactly when ``enq != claim``. Both
+counters wrap at 1024, and a queue never holds more than 512 containers, so
+the comparison is exact. A crossing claims one unclaimed container and puts
+the service into the due FIFO. A crossing that finds no unclaimed container
+claims nothing and its credit is lost, so an idle service never bursts when
+traffic returns.
+
+We keep ``enq`` and ``claim`` in separate tables. ``claim`` is read and
+written only by the sweep, and ``enq`` only by the enqueue update, so the two
+never need the same write port. The enqueue update keeps a second copy of
+``enq`` for its own read-modify-write, because the sweep holds the read port
+of the swept copy for 16 cycles of each slot.
+
+Timing of a slot
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which ``slot_req`` is high. Every slot request runs
+through the same fixed cycles.
+
+=======  ======================================================================
+Cycle    Action
+=======  ======================================================================
+0        request, swap, load and phase step sampled
+1 to 16  sweep of group ``g = cycle - 1``, services ``16*g`` to ``16*g + 15``
+2 to 17  due FIFO write of the group swept in the previous cycle
+18       decision taken from the head of the due FIFO
+19       ``deq_valid`` high
+20       ``late_valid`` high, lateness counters updated at the end of the cycle
+=======  ======================================================================
+
+A request occupies cycles 0 to 18, so requests may be exactly the contract's
+19 cycles apart. A ``slot_req`` in cycles 1 to 18 of the previous request
+gets no sweep and no decision, its swap is lost, and it sets
+``SLOT_OVERRUN``. The decision of slot ``t`` includes the crossings swept in
+slot ``t``. The queue manager then has 19 cycles from ``deq_valid`` to the
+last beat at the framer (38 cycles after ``slot_req``). The FIFO write trails the sweep by one cycle to keep the
+sweep to one table read, one add and one table write per cycle.
+
+An ``enq_valid`` pulse in cycle ``e`` is counted by the sweep of group ``g``
+when ``e <= g - 1``, with ``e`` numbered from the same ``slot_req``. A pulse
+in cycle 0 therefore counts for groups 1 to 15 of this slot and for group 0
+only in the next slot. Pulses can arrive in any cycle, in the sweep or not.
+
+The sweep
+~~~~~~~~~
+
+The request carries the slot ``t = slot_num`` and the multiframe
+``m = slot_mf``. Groups are swept in order 0 to 15, and the 16 services of a
+group in the same cycle. For every service the sweep does the following.
+
+1. It reads ``n``, ``acc``, ``l2l``, ``enq`` and ``claim``.
+2. If a host load applies to ``s`` in this slot, ``n``, ``acc`` and ``l2l``
+   are replaced by the loaded rate, phase and flag.
+3. If ``slot_swap`` was set and ``rc_service == s``, ``n`` is replaced by
+   ``min(rc_rate, 1152)`` and ``acc`` by ``rc_acc`` reduced modulo 1152.
+   ``l2l`` is kept.
+4. With ``k = 2`` when a phase step is active in this slot and ``l2l`` is
+   set, and ``k = 1`` otherwise, ``a = acc + k*n``.
+5. The service crosses when ``a >= 1152``, and ``acc`` becomes
+   ``a mod 1152``.
+6. A crossing service with ``enq != claim`` is a candidate. If the due FIFO
+   has room for the group, every candidate is recorded and its ``claim``
+   grows by one.
+7. ``n``, ``acc``, ``l2l`` and ``claim`` are written back.
+
+Because ``a`` is below 3456, a doubled step can cross twice, but a service is
+recorded at most once per slot, so the second credit is lost. This needs
+``n > 576``, so the host library must keep line-to-line services at or
+below 576 units.
+
+Due FIFO
+~~~~~~~~
+
+The due FIFO holds groups, not single services. The sweep of group ``g`` in
+slot ``t`` of multiframe ``m`` pushes one entry ``(m, t, g, mask)`` when at
+least one of its services is recorded. Bit ``b`` of the 16-bit mask is
+service ``16*g + b``. The FIFO holds 32 entries.
+
+A group is refused when the FIFO already holds 32 entries, counting the
+group swept in the previous cycle. A refused group records none of its
+candidates, so no ``claim`` grows and every container stays queued and
+unclaimed. The ``acc`` update still takes place, so those credits are lost. Every refused candidate counts in
+``DUE_LOST`` at the end of the cycle after the sweep of its group, and sets
+``DUE_FULL`` at the end of that sweep cycle.
+
+Crossings leave in the order in which they crossed: by slot, then by group,
+then by bit. All services that cross share the deadline rule (four slots
+after the crossing), so this order is earliest deadline first.
+
+In cycle 18 the head entry gives its lowest set bit ``b``. The decision is
+service ``16*g + b``, the bit is cleared, and the entry is removed when its
+mask becomes zero. An empty FIFO gives an idle decision. At most one service
+leaves per slot.
+
+A calendar that meets the bound of four slots has at most the crossings of
+the last five slots waiting at any push. Thirty-two entries therefore leave
+room for a full slot of 16 groups on top of a backlog that already breaks
+the bound.
+
+Lateness
+~~~~~~~~
+
+Every slot has the absolute number ``A(m, t) = 1152*m + t``. A departure in
+the slot of request ``(md, td)`` from a FIFO entry ``(mc, tc)`` has lateness
+
+``L = (A(md, td) - A(mc, tc)) mod (1152 * 65536)``
+
+which is 0 for a departure in its crossing slot. ``late_slots`` and
+``LATE_MAX`` carry ``min(L, 2047)``. In normal operation ``L`` stays far
+below 1152, and the saturation only shows a slot numbering that jumped.
+
+For every non-idle decision we assert ``late_valid`` in cycle 20 with
+``late_slots`` and ``late_service``. At the end of that cycle the counter
+``LATE_HIST[min(L, 5)]`` grows by one, ``LATE_MAX`` takes the larger value,
+and ``BREACH`` is set when ``L > 4``. ``LATE_HIST`` and ``DUE_LOST``
+saturate at ``2^32 - 1``. The trace trigger on a breach uses ``late_valid``
+with ``late_slots > 4``.
+
+Rate swap
+~~~~~~~~~
+
+The framer sets ``slot_swap`` with the first slot request of the swap block
+and gives the service, its new rate and the accumulator for that slot. The
+sweep of the same slot already steps the service from the new values, as in
+step 3 of the sweep. Only one change per port is in flight, so the scheduler
+keeps no standby page of its own.
+
+At a swap the old calendar may already have recorded a crossing that the new
+calendar repeats a few slots later. Both entries leave, and the extra entry
+makes every later departure one slot later until an idle slot absorbs it.
+The port's reserve of unprovisioned units provides such idle slots. The
+example below uses services Y1 to Y4 (10 to 13) crossing in slot 44, X1 to X4
+(30 to 33) crossing in slot 48, all at 1 unit, and a backlogged service A
+(20) at 1 unit crossing in slot 45. A moves to 2 units with crossings in
+slots 48 and 624, swapped at slot 48 with ``rc_acc = 1150``.
+
+====  ==================  ===========  =========
+Slot  Crossings recorded  Departure    Lateness
+====  ==================  ===========  =========
+44    Y1 Y2 Y3 Y4         Y1           0
+45    A                   Y2           1
+46                        Y3           2
+47                        Y4           3
+48    A X1 X2 X3 X4       A (slot 45)  3
+49                        A (slot 48)  1
+50                        X1           2
+51                        X2           3
+52                        X3           4
+53                        X4           5
+====  ==================  ===========  =========
+
+Either calendar alone has a worst lateness of 4. The host library replays
+the old calendar up to the swap slot and the new one after it to find such
+cases before it commits a change.
+
+Line-to-line phase step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line-to-line service is provisioned at its source rate. When its queue
+passes the watermark the queue manager pulses ``l2l_step``. The next swept
+slot then steps every service with ``l2l`` set twice, as in step 4 of the
+sweep. All line-to-line services of the port move one slot earlier together,
+so their combined calendar slides as a whole against the local services.
+The host library checks that combined calendar against the local one at all
+1152 offsets. A step per service would let two line-to-line services slide
+into the same slot independently, which that check cannot cover.
+
+A pulse in cycle ``e`` sets a pending step. The first slot request in a
+later cycle takes the pending step into its sweep and clears it, so a pulse
+in cycle 0 waits for the next slot. Several pulses before one sweep give one
+step.
+
+Host load
+~~~~~~~~~
+
+The host creates, removes or re-phases a service with a load. It writes
+``LOAD_SERVICE`` and ``LOAD_RATE`` and then ``LOAD_GO``. The load waits in
+one pending register and applies in the sweep of the next request with
+``slot_num == 0``, so ``acc`` before the step is the calendar phase ``p``
+exactly as the common calendar rule defines it. If that request carries a
+swap for any service of the same group (the same ``s / 16``), the swap
+applies and the load waits for the next multiframe. One group then never
+sees two overrides in one slot.
+
+``LOAD_PENDING`` clears at the end of cycle 16 of the request that applies
+the load. A write to ``LOAD_SERVICE``, ``LOAD_RATE`` or ``LOAD_GO`` while a
+load is pending is ignored and sets ``LOAD_REFUSED``, and so is a
+``LOAD_GO`` with a rate above 1152 or a phase above 1151. Provisioning a
+whole port through loads takes 256 multiframes (123 ms).
+
+The host never writes the swept tables directly. Every table write comes
+from the sweep itself, so a host access to a service while it is swept has
+no outcome to define. Writes of rate and phase take effect only through the
+load, and rate changes in service only through the swap.
+
+Table reads go through ``SVC_INDEX``. A read of ``SVC_STATE`` waits for the
+first cycle, starting with the cycle of ``cfg_req``, in which the sweep is
+idle or reads the indexed group, and returns the table contents of that
+cycle before its write. It is acked in the next cycle, at most 16 cycles
+after ``cfg_req``. ``SVC_INDEX`` must not change in the cycle before a table
+read. The host cannot read ``enq`` and ``claim``, because a second 16-way
+read selection would cost about 270 LUTs.
+
+A read of ``LATE_HIST`` in a cycle with ``late_valid`` high is acked two
+cycles after ``cfg_req`` and includes that cycle's count, because the
+counter update holds the read port of the counter table. Every other
+register acks in the cycle after ``cfg_req``.
+
+Registers
+~~~~~~~~~
+
+=======  ============  ======  ===============================================
+Address  Name          Access  Bits
+=======  ============  ======  ===============================================
+0x000    STATUS        R/W1C   0 LOAD_PENDING (read only), 1 BREACH,
+                               2 DUE_FULL, 3 SLOT_OVERRUN, 4 LOAD_REFUSED
+0x001    CONTROL       W       0 clears LATE_HIST, LATE_MAX and DUE_LOST
+0x004    LOAD_SERVICE  R/W     7:0 service, 16 line-to-line flag
+0x005    LOAD_RATE     R/W     10:0 rate ``n``, 26:16 phase ``p``
+0x006    LOAD_GO       W       any write starts the load
+0x008    SVC_INDEX     R/W     7:0 service for the table reads
+0x009    SVC_STATE     R       10:0 ``n``, 26:16 ``acc``, 31 ``l2l``
+0x010    LATE_HIST0    R       departures with lateness 0
+0x011    LATE_HIST1    R       lateness 1
+0x012    LATE_HIST2    R       lateness 2
+0x013    LATE_HIST3    R       lateness 3
+0x014    LATE_HIST4    R       lateness 4
+0x015    LATE_HIST5    R       lateness above 4
+0x016    LATE_MAX      R       10:0 largest ``late_slots`` seen
+0x017    DUE_LOST      R       candidates refused by a full due FIFO
+=======  ============  ======  ===============================================
+
+Other addresses read as zero and ignore writes. A sticky ``STATUS`` bit whose
+event comes in the cycle of its W1C write stays set. A register write takes
+effect at the end of the cycle in which ``cfg_req`` is high, so a
+``LOAD_GO`` in cycle -1 or earlier is seen by a request in cycle 0. The
+``CONTROL`` clear takes effect one cycle later, and a count due in that
+cycle is dropped.
+
+Reset
+~~~~~
+
+``rst_n`` clears the control state at once. For 256 cycles after its
+release the scheduler clears its tables, one word of the update copy of
+``enq`` and one address of every bank per cycle. A slot request in that time
+is answered idle in cycle 19 and sweeps nothing. Its swap is dropped, and
+it neither applies a load nor takes a pending phase step. ``enq_valid`` is
+ignored in that time. The queue manager shares the reset and cannot report a container
+that early.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Service ``s`` sits in bank ``s mod 16`` at address ``s / 16``. Each bank has
+two ``psx_regfile_1r1w`` tables of 16 words: the swept state (``l2l``, ``n``,
+``acc`` and ``claim``, 33 bits) and the swept copy of ``enq`` (10 bits). The
+sweep reads and writes group ``g`` of every bank in one cycle, 688 bits in
+all, so these tables are distributed RAM. The update copy of ``enq`` is one
+``psx_sram_1r1w`` of 256 words of 10 bits. Its read is issued with
+``enq_valid`` and the incremented count is written to both copies in the
+next cycle. A notification in the cycle after another one for the same
+service reads the word while it is being written, so we forward the
+previous count in that case. The due FIFO is one more ``psx_regfile_1r1w``
+of 32 words of 47 bits, and the six lateness counters sit in a
+``psx_regfile_1r1w`` of 8 words of 32 bits. A clear of the counters resets
+one live bit per counter, and a counter whose bit is clear reads as zero.
+
+Loads and swaps reach the 16 banks through one shared override value and
+one hit bit per bank, both registered a cycle ahead of the group they
+serve. The table clear after reset uses the same path with zero values, so
+no bank needs a zero multiplexer of its own.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+We size the unit alone with ``synth_ecp5 -nowidelut`` and time it with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`` at
+67 MHz.
+
+==========================  ==========
+Resource                    psx_sched
+==========================  ==========
+LUT4                        2,108
+CCU2C (two LUT4 each)       314
+TRELLIS_DPR16X4             224
+TRELLIS_FF                  436
+DP16KD                      1
+nextpnr TRELLIS_COMB        4,346
+fmax                        75.2 MHz
+==========================  ==========
+
+The swept tables alone are 11,008 bits of distributed RAM (172 of the 16x4
+cells at full packing, 192 as built). The logic is 2,736 LUT4 with each
+CCU2C counted as two. The budget of 3,000 LUTs per scheduler is met by the
+logic but not once the distributed RAM cells are counted as LUTs. The
+longest path runs from the group address through a state table read, the
+credit add and the crossing test to the claim write.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench (``tb/unit/sched``) runs ``psx_sched`` under Verilator
+against a reference scheduler written from this section, cycle by cycle.
+Every ``deq``, ``late`` and register answer is compared in the cycle it
+appears. Memories start from random contents.
+
+==================  =====================================================
+Case                What it shows
+==================  =====================================================
+steady              1140 units (12 reserved) of harmonic rates, every
+                    service leaves exactly ``n`` times per multiframe,
+                    12 idle slots, lateness 0, with requests 19, 21 and
+                    alternately 19 and 21 cycles apart
+extra entry         the swap example above, departures and lateness
+                    exactly as in the table, at 19 and 21 cycles
+swaps               40 rate swaps at block starts under load
+l2l                 one step moves flagged services by ``2n``, others by
+                    ``n``, a 700-unit flagged service crosses twice
+idle                an idle service loses its credits, a returning burst
+                    leaves at its rate, back-to-back notifications count
+full                64 services at 1152 units fill the due FIFO, refused
+                    containers stay unclaimed and all drain later
+registers           loads, refusals, deferral by a swap in the group,
+                    clamped swap rate, table and counter reads at every
+                    offset from a request, overrun
+reset               reset in traffic, an access in the first cycle after
+                    it, a request inside the table clear
+random              random rates, phases, spacing, swaps, steps and loads,
+                    enqueue in consecutive cycles
+==================  =====================================================
+
+A short four-state run under Icarus (``tb_sched_x.sv``) starts from unknown
+memory contents and checks that no control output, decision, lateness or
+read data is unknown after reset, which depends on the table clear.
+
+Each check was seen to fail on a planted fault. ``mutants.py`` plants
+twenty faults, one at a time, in a copy of the RTL, and the testbench fails
+on every one of them.
+

@@ -1,0 +1,346 @@
+// Lazy token-bucket policer with one entry per line-bound queue.
+module psx_client_policer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [1:0]       slot_tick,
+  input  logic [1:0]       pol_swap_valid,
+  input  logic [1:0][7:0]  pol_swap_service,
+  input  logic [1:0][10:0] pol_swap_rate,
+
+  input  logic             frame_start,     // first word taken
+  input  logic             police_req,
+  input  logic [8:0]       police_qid,
+  input  logic [3:0]       police_count,
+  output logic             police_done,
+  output logic             police_pass,
+  output logic [15:0]      police_seq,
+  input  logic             frame_close,
+  input  logic             frame_pay,
+
+  input  logic             host_snap,
+  input  logic             host_rate,
+  input  logic [8:0]       host_qid,
+  input  logic [10:0]      host_rate_value,
+  output logic             host_busy,
+  output logic [10:0]      snap_rate,
+  output logic [14:0]      snap_bucket,
+  output logic [15:0]      snap_seq,
+
+  output logic             quiet,           // idle with nothing pending
+  output logic             init_busy,
+  output logic             swap_overrun
+);
+
+  localparam logic [14:0] DEPTH     = 15'd29952;
+  localparam logic [10:0] RATE_MAX  = 11'd1152;
+  localparam int          SWEEP_GAP = 64;
+
+  typedef enum logic [2:0] {
+    OP_SWAP0, OP_SWAP1, OP_POLICE, OP_SNAP, OP_RATE, OP_SWEEP
+  } op_t;
+
+  typedef enum logic [2:0] {
+    S_IDLE, S_INIT, S_READ, S_LOAD, S_MUL, S_SUM, S_WRITE, S_HOLD
+  } state_t;
+
+  state_t state;
+
+  // SLOT COUNTERS
+  logic [1:0][15:0] slot_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) slot_count <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        if (slot_tick[p]) slot_count[p] <= slot_count[p] + 16'd1;
+
+  // FRAME WINDOW
+  // From its first word to its admission answer a frame owns the policer.
+  // Swaps that arrive meanwhile wait, which keeps every stamp at or before
+  // the slot count that the frame took.
+  logic [1:0][15:0] frame_time;
+  logic             frame_open;
+  logic             police_pending;
+  logic [3:0]       frame_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_time     <= '0;
+      frame_open     <= 1'b0;
+      police_pending <= 1'b0;
+      frame_count    <= '0;
+    end else begin
+      if (frame_start) begin
+        frame_time <= slot_count;
+        frame_open <= 1'b1;
+      end else if (frame_close) begin
+        frame_open <= 1'b0;
+      end
+      if (police_req) begin
+        police_pending <= 1'b1;
+        frame_count    <= police_count;
+      end else if (state == S_IDLE && police_pending) begin
+        police_pending <= 1'b0;
+      end
+    end
+
+  // SWAP HOLDING
+  logic [1:0]       swap_pending;
+  logic [1:0][7:0]  swap_service;
+  logic [1:0][10:0] swap_rate;
+  logic [1:0][15:0] swap_time;
+  logic [1:0]       swap_taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      swap_pending <= '0;
+      swap_service <= '0;
+      swap_rate    <= '0;
+      swap_time    <= '0;
+      swap_overrun <= 1'b0;
+    end else begin
+      swap_overrun <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (swap_taken[p]) swap_pending[p] <= 1'b0;
+        if (pol_swap_valid[p] && slot_tick[p]) begin
+          if (swap_pending[p] && !swap_taken[p]) begin
+            swap_overrun <= 1'b1;
+          end else begin
+            swap_pending[p] <= 1'b1;
+            swap_service[p] <= pol_swap_service[p];
+            swap_rate[p]    <= (pol_swap_rate[p] > RATE_MAX) ? RATE_MAX : pol_swap_rate[p];
+            swap_time[p]    <= slot_count[p];
+          end
+        end
+      end
+    end
+
+  // ARBITER
+  logic        host_pending;
+  logic        host_is_rate;
+  logic [8:0]  host_index;
+  logic [10:0] host_new_rate;
+  logic [5:0]  sweep_timer;
+  logic        sweep_due;
+  logic [8:0]  sweep_index;
+  op_t         next_op;
+  logic        start_op;
+
+  assign host_busy = host_pending;
+
+  always_comb begin
+    start_op = state == S_IDLE;
+    next_op  = OP_SWEEP;
+    if (police_pending)                   next_op = OP_POLICE;
+    else if (frame_open)                  start_op = 1'b0;
+    else if (swap_pending[0])             next_op = OP_SWAP0;
+    else if (swap_pending[1])             next_op = OP_SWAP1;
+    else if (host_pending && host_is_rate) next_op = OP_RATE;
+    else if (host_pending)                next_op = OP_SNAP;
+    else if (!sweep_due)                  start_op = 1'b0;
+  end
+
+  assign swap_taken[0] = start_op && next_op == OP_SWAP0;
+  assign swap_taken[1] = start_op && next_op == OP_SWAP1;
+  assign quiet         = state == S_IDLE && !start_op && !frame_open;
+
+  // ENGINE
+  op_t         op;
+  logic [8:0]  op_qid;
+  logic [15:0] op_time;
+  logic [10:0] op_rate;
+  logic [8:0]  init_index;
+
+  logic [10:0] entry_rate;
+  logic [14:0] entry_bucket;
+  logic [15:0] entry_seq;
+  logic [15:0] mul_addend;
+  logic [15:0] mul_left;
+  logic [15:0] product;
+  logic [16:0] product_sum;
+  logic [16:0] bucket_sum;
+  logic [14:0] bucket_now;
+  logic [14:0] frame_cost;
+
+  assign frame_cost  = {1'b0, frame_count, 10'd0} + {4'd0, frame_count, 7'd0};
+  assign product_sum = {1'b0, product} + {1'b0, mul_addend};
+  assign bucket_sum  = {1'b0, product} + {2'd0, entry_bucket};
+
+  logic        ram_wr_en;
+  logic [57:0] ram_wr_data;
+  logic [57:0] ram_rd_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state         <= S_INIT;
+      init_busy     <= 1'b1;
+      init_index    <= '0;
+      op            <= OP_SWEEP;
+      op_qid        <= '0;
+      op_time       <= '0;
+      op_rate       <= '0;
+      entry_rate    <= '0;
+      entry_bucket  <= '0;
+      entry_seq     <= '0;
+      mul_addend    <= '0;
+      mul_left      <= '0;
+      product       <= '0;
+      bucket_now    <= '0;
+      police_done   <= 1'b0;
+      police_pass   <= 1'b0;
+      police_seq    <= '0;
+      host_pending  <= 1'b0;
+      host_is_rate  <= 1'b0;
+      host_index    <= '0;
+      host_new_rate <= '0;
+      snap_rate     <= '0;
+      snap_bucket   <= '0;
+      snap_seq      <= '0;
+      sweep_timer   <= '0;
+      sweep_due     <= 1'b0;
+      sweep_index   <= '0;
+    end else begin
+      police_done <= 1'b0;
+
+      // host requests, one at a time
+      if ((host_snap || host_rate) && !host_pending && !init_busy) begin
+        host_pending  <= 1'b1;
+        host_is_rate  <= host_rate;
+        host_index    <= host_qid;
+        host_new_rate <= (host_rate_value > RATE_MAX) ? RATE_MAX : host_rate_value;
+      end
+
+      // sweep pacing
+      if (sweep_timer == 6'(SWEEP_GAP - 1)) sweep_due <= 1'b1;
+      sweep_timer <= sweep_timer + 6'd1;
+
+      case (state)
+        S_INIT: begin
+          init_index <= init_index + 9'd1;
+          if (init_index == 9'd511) begin
+            init_busy <= 1'b0;
+            state     <= S_IDLE;
+          end
+        end
+
+        S_IDLE: if (start_op) begin
+          op    <= next_op;
+          state <= S_READ;
+          case (next_op)
+            OP_POLICE: begin
+              op_qid  <= police_qid;
+              op_time <= frame_time[police_qid[8]];
+            end
+            OP_SWAP0: begin
+              op_qid  <= {1'b0, swap_service[0]};
+              op_time <= swap_time[0];
+              op_rate <= swap_rate[0];
+            end
+            OP_SWAP1: begin
+              op_qid  <= {1'b1, swap_service[1]};
+              op_time <= swap_time[1];
+              op_rate <= swap_rate[1];
+            end
+            OP_SNAP, OP_RATE: begin
+              op_qid  <= host_index;
+              op_time <= slot_count[host_index[8]];
+              op_rate <= host_new_rate;
+            end
+            default: begin
+              op_qid      <= sweep_index;
+              op_time     <= slot_count[sweep_index[8]];
+              sweep_index <= sweep_index + 9'd1;
+              sweep_due   <= 1'b0;
+              sweep_timer <= '0;
+            end
+          endcase
+        end
+
+        S_READ: state <= S_LOAD;
+
+        S_LOAD: begin
+          entry_rate   <= ram_rd_data[57:47];
+          entry_bucket <= ram_rd_data[46:32];
+          entry_seq    <= ram_rd_data[15:0];
+          mul_addend   <= {5'd0, ram_rd_data[57:47]};
+          mul_left     <= op_time - ram_rd_data[31:16];
+          product      <= '0;
+          state        <= S_MUL;
+        end
+
+        // Shift and add, with both terms held at 2^15 at most. Any gain of
+        // 2^15 or more fills the bucket, so the cap never changes a result.
+        S_MUL: begin
+          if (mul_left == '0) begin
+            state <= S_SUM;
+          end else begin
+            if (mul_left[0]) product <= product_sum[16:15] != 2'd0 ? 16'h8000 : product_sum[15:0];
+            mul_addend <= mul_addend[15:14] != 2'd0 ? 16'h8000 : {mul_addend[14:0], 1'b0};
+            mul_left   <= mul_left >> 1;
+          end
+        end
+
+        S_SUM: begin
+          bucket_now <= (bucket_sum >= {2'd0, DEPTH}) ? DEPTH : bucket_sum[14:0];
+          state      <= S_WRITE;
+        end
+
+        S_WRITE: begin
+          state <= S_IDLE;
+          case (op)
+            OP_POLICE: begin
+              police_done <= 1'b1;
+              police_pass <= bucket_now >= frame_cost;
+              police_seq  <= entry_seq;
+              state       <= S_HOLD;
+            end
+            OP_SNAP, OP_RATE: begin
+              host_pending <= 1'b0;
+              snap_rate    <= (op == OP_RATE) ? op_rate : entry_rate;
+              snap_bucket  <= (op == OP_RATE) ? DEPTH : bucket_now;
+              snap_seq     <= entry_seq;
+            end
+            default: ;
+          endcase
+        end
+
+        // the frame's entry waits here for the admission answer
+        S_HOLD: if (frame_close) state <= S_IDLE;
+
+        default: state <= S_IDLE;
+      endcase
+    end
+
+  // TABLE PORTS
+  logic [10:0] write_rate;
+  logic [14:0] write_bucket;
+  logic [15:0] write_seq;
+
+  always_comb begin
+    write_rate   = entry_rate;
+    write_bucket = bucket_now;
+    write_seq    = entry_seq;
+    if (op == OP_SWAP0 || op == OP_SWAP1 || op == OP_RATE) write_rate = op_rate;
+    if (op == OP_RATE) write_bucket = DEPTH;
+    if (state == S_HOLD) begin
+      write_bucket = bucket_now - frame_cost;
+      write_seq    = entry_seq + {12'd0, frame_count};
+    end
+
+    ram_wr_en   = state == S_INIT || (state == S_WRITE && op != OP_POLICE) ||
+                  (state == S_HOLD && frame_close && frame_pay);
+    ram_wr_data = (state == S_INIT) ? 58'd0 : {write_rate, write_bucket, op_time, write_seq};
+  end
+
+  psx_sram_1r1w #(.WIDTH(58), .DEPTH(512)) table_ram (
+    .clk     (clk),
+    .wr_en   (ram_wr_en),
+    .wr_addr ((state == S_INIT) ? init_index : op_qid),
+    .wr_data (ram_wr_data),
+    .rd_en   (state == S_READ),
+    .rd_addr (op_qid),
+    .rd_data (ram_rd_data)
+  );
+
+endmodule

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+BUILD = ROOT / "build" / "sched" / "mutants"
+RTL = ROOT / "rtl" / "subsys" / "psx_sched.sv"
+WRAPS = [ROOT / "rtl" / "wrap" / "psx_regfile_1r1w.sv", ROOT / "rtl" / "wrap" / "psx_sram_1r1w.sv"]
+TB = pathlib.Path(__file__).resolve().parent
+
+# name, original text, faulty text
+MUTANTS = [
+    ("claim_without_backlog", "&& enq_rd[b] != claim_in;", ";"),
+    ("due_depth_31", "due_count == 6'(DUE_DEPTH) ||", "due_count == 6'(DUE_DEPTH - 1) ||"),
+    ("in_flight_group_ignored", "(due_count == 6'(DUE_DEPTH - 1) && due_push)", "1'b0"),
+    ("lateness_offset", "slot_diff + 13'd1152", "slot_diff + 13'd1151"),
+    ("step_ignored", "step_on && l2l_eff ?", "1'b0 && l2l_eff ?"),
+    ("swap_acc_not_reduced", "rc_acc > LAST_SLOT ? rc_acc - FULL_RATE : rc_acc", "rc_acc"),
+    ("swap_rate_not_clamped", "rc_rate > FULL_RATE ? FULL_RATE : rc_rate", "rc_rate"),
+    ("highest_bit_first", "for (int i = 15; i >= 0; i--)", "for (int i = 0; i < 16; i++)"),
+    ("load_at_slot_1", "&& slot_num == 11'd0", "&& slot_num == 11'd1"),
+    ("no_enqueue_forwarding", "bypass_valid && bypass_service == enq_service_q ?", "1'b0 ?"),
+    ("breach_not_cleared", "breach & ~cfg_wdata[1]", "breach"),
+    ("table_read_any_group", "&& table_group == svc_index[7:4];", ";"),
+    ("tables_not_cleared", ".wr_en   (sweeping || clearing),", ".wr_en   (sweeping),"),
+    ("overrun_not_flagged", "if (slot_req && !accept) slot_overrun <= 1'b1;", ""),
+    ("breach_above_5", "if (late_valid && late_slots > 11'd4) breach", "if (late_valid && late_slots > 11'd5) breach"),
+    ("step_in_request_cycle_lost", "if (accept && init_done) step_pending <= l2l_step;",
+     "if (accept && init_done) step_pending <= 1'b0;"),
+    ("double_crossing_unreduced", "sum_high >= 5'd18 ? 4'(sum_high - 5'd18)", "1'b0 ? 4'(sum_high - 5'd18)"),
+    ("load_defer_by_service", "!(slot_swap && rc_service[7:4] == load_service[7:4])",
+     "!(slot_swap && rc_service == load_service)"),
+    ("counter_read_not_deferred", "end else if (hist_req_now && late_valid) begin", "end else if (1'b0) begin"),
+    ("counters_not_cleared", "if (clear_stats) begin\n        hist_live <= '0;", "if (clear_stats) begin\n"),
+]
+
+
+def run(name, original, faulty):
+    source = RTL.read_text()
+    if source.count(original) != 1:
+        return "line gone"
+    folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
+    planted = folder / "psx_sched.sv"
+    planted.write_text(source.replace(original, faulty))
+    build = subprocess.run(
+        ["verilator", "--cc", "--exe", "--build", "-j", "4", "-O2", "-Wno-fatal", "--x-assign", "unique",
+         "--x-initial", "unique", "--top-module", "psx_sched", "-CFLAGS", "-O2 -std=c++17",
+         "--Mdir", str(folder / "obj"), *map(str, WRAPS), str(planted), str(TB / "tb_sched.cpp")],
+        capture_output=True, text=True)
+    if build.returncode != 0:
+        return "does not build"
+    result = subprocess.run([str(folder / "obj" / "Vpsx_sched"), "all", "1", "+verilator+rand+reset+2",
+                             "+verilator+seed+1"], capture_output=True, text=True, timeout=900)
+    summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output"
+    return ("caught" if result.returncode != 0 else "MISSED") + " (" + summary + ")"
+
+
+def main():
+    only = sys.argv[1:]
+    missed = 0
+    for name, original, faulty in MUTANTS:
+        if only and name not in only:
+            continue
+        outcome = run(name, original, faulty)
+        missed += outcome.startswith("MISSED") or outcome == "line gone"
+        print(f"{name:30s} {outcome}", flush=True)
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
