@@ -303,6 +303,8 @@ Unit sections
 .. include:: spec/scheduler.rst
 .. include:: spec/line.rst
 .. include:: spec/shell.rst
+.. include:: spec/shell_client.rst
+.. include:: spec/host.rst
 .. include:: spec/resets.rst
 .. include:: spec/trace.rst
 .. include:: spec/capacity.rst

@@ -1,0 +1,192 @@
+Host bridge
+-----------
+
+The host reaches the register bus through an FT232H-style USB chip in its
+synchronous 245 FIFO mode. ``usb_host_bridge`` runs the FIFO pins on the
+60 MHz clock from the chip (``usb_fifo_if``), turns request bytes into
+register accesses (``host_cmd``), carries each access to the core clock
+(``host_reg_cross``) and answers addresses 0xF000 to 0xFFFF from the shell
+registers (``host_shell_regs``) instead of the subsystem. The eight
+bidirectional data pads are in ``usb_io``, which proto_top places between the
+pins and the bridge.
+
+Ports
+~~~~~
+
+============================  =====  ======  ==============================================
+Port                          Dir    Domain  Meaning
+============================  =====  ======  ==============================================
+usb_clk                       in     usb     60 MHz clock from the chip
+usb_arst_n                    in     any     USB domain reset (board reset, usb_clk loss)
+usb_d_in[7:0]                 in     usb     from ``usb_io``
+usb_d_out[7:0], usb_d_oe      out    usb     to ``usb_io``
+usb_rxf_n, usb_txe_n          in     usb     chip flags
+usb_rd_n, usb_wr_n            out    usb     strobes
+usb_oe_n, usb_siwu_n          out    usb     chip output enable, send immediate
+clk                           in     core    50 MHz core clock
+host_arst_n                   in     any     core side and shell registers (PLL lock,
+                                             board reset), never a soft reset
+sub_rst_n                     in     core    subsystem reset as applied to ``psx_subsys``
+reg_*                         both   core    subsystem register bus
+pll_lock[1:0]                 in     any     west and east PLL lock
+rx_clock_ok[7:0]              in     any     RGMII receive clock present, per port
+line_status[255:0]            in     any     eight 32-bit line status words
+mac_tally[383:0]              in     core    ``mac_tally`` of clients 0 to 7, in order
+soft_reset[31:0]              out    core    soft reset bits
+============================  =====  ======  ==============================================
+
+``usb_io`` has ``usb_d[7:0]`` (inout, the pins), ``d_out[7:0]``, ``d_oe`` and
+``d_in[7:0]``, and holds one BB cell per bit.
+
+FIFO pins
+~~~~~~~~~
+
+A byte moves on every rising edge of ``usb_clk`` where the chip flag and our
+strobe are both low, RXF_N with RD_N for a read and TXE_N with WR_N for a
+write. All our outputs are registered. The flags are used straight from the
+pins for the transfer decision, because a registered copy would make the
+registered strobes one byte late.
+
+- A read burst starts when RXF_N is low and the 16-byte receive buffer has
+  room. OE_N falls one clock before RD_N, and both rise together when RXF_N
+  rises or fewer than two places are left.
+- A write burst starts when TXE_N is low and a response byte is waiting. The
+  bus is driven only while OE_N is high and for no cycle directly after it
+  rises. A byte offered when TXE_N is high stays at the buffer head.
+- Reads and writes alternate when both are possible.
+- SIWU_N is pulsed low for one clock once a response has been fully written,
+  so short answers are sent at once.
+
+The budget uses the chip datasheet's synchronous FIFO timing (assumed
+figures): flags and data valid 1 to 7.15 ns after the clock, and 8 ns setup
+and 0 ns hold on our outputs. Our outputs must therefore leave within
+8.6 ns of the clock less board delay, and the flag paths into our logic have
+about 9 ns.
+
+Command protocol
+~~~~~~~~~~~~~~~~
+
+Every request starts with the sync byte 0xA5 and every response with 0x5A.
+Addresses are 16-bit word addresses and data is 32 bits, both sent most
+significant byte first.
+
+=======  ================  ========================  =====================================
+Opcode   Operation         Request after opcode      Response
+=======  ================  ========================  =====================================
+0x00     no operation      nothing                   5A 00 00
+0x01     write             A1 A0 D3 D2 D1 D0         5A 01 ST
+0x02     read              A1 A0                     5A 02 ST D3 D2 D1 D0
+0x03     burst read        A1 A0 N1 N0               5A 03, N+1 words of D3 to D0, ST
+0x04     fixed burst read  A1 A0 N1 N0               as 0x03, every word from address A
+other    none              nothing                   5A op 02
+=======  ================  ========================  =====================================
+
+A burst reads N+1 words (1 to 65,536) and increments the address after each
+word. The fixed burst reads one address repeatedly, for a FIFO data register
+such as the trace readout. The status byte ST is 0 for success, 1 for a bus
+error and 2 for an unknown opcode. A burst ends with the OR of its words'
+status. A word with a bus error reads 0xBAD0BAD0.
+
+Resynchronization follows these rules:
+
+- Bytes other than 0xA5 are skipped while the bridge waits for a request.
+- A request that stalls for 65,535 USB clocks (1.09 ms) between two bytes is
+  dropped without an answer.
+- An unknown opcode is answered with status 2, and the next byte is taken as
+  a possible sync byte.
+
+A host that has lost its place waits 2 ms, sends 0xA5 0x00 and reads until it
+finds 5A 00 00. Requests may be sent back to back, and answers come in order.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Each access crosses with a request toggle and an answer toggle, each through a
+two-flop synchronizer. The address, data and direction are held in the USB
+domain from the request toggle until the answer, and the answer data is held
+in the core domain, so the receiving side samples them directly. On the core
+side an address below 0xF000 becomes a one-cycle ``reg_req``. The access ends
+with ``reg_ack`` or, after 128 core cycles without one, with a bus error and
+a set timeout flag. While ``sub_rst_n`` is low no ``reg_req`` is issued, and
+the access ends at once with a bus error.
+
+Both toggles use the joint reset of the speed bridges, so a reset of either
+domain restarts both sides together and an access is never replayed. An
+access that a reset cuts ends with a bus error and may or may not have taken
+effect. After the core side leaves reset it starts no access for 128 cycles,
+so that a late ``reg_ack`` of a cut access, which the subsystem gives within
+64 cycles, cannot answer a new one.
+
+Shell registers
+~~~~~~~~~~~~~~~
+
+=================  ======  ===========================================================
+Address            Access  Contents
+=================  ======  ===========================================================
+0xF000             R       identification, 0x50535831
+0xF001             R       version, 0x00010000
+0xF002             RW      scratch
+0xF003             R       bit 0 west PLL lock, bit 1 east PLL lock, bits 9:2
+                           RGMII receive clock present for ports 0 to 7
+0xF004             RW      soft resets, reset value 0
+0xF005             R/W1C   bit 0 bus timeout, bit 1 access while the subsystem is in
+                           reset
+0xF010 to 0xF017   R       line status words 0 to 7 (0 to 3 west, 4 to 7 east)
+0xF100 + 16p + i   R       MAC counter i of client port p
+=================  ======  ===========================================================
+
+Soft reset bits stay set until written to zero, and proto_top combines each
+with the reset of its domain. They never reset the host bridge or the shell
+registers.
+
+=====  ==============================================
+Bit    Domain held in reset
+=====  ==============================================
+0      subsystem (``psx_subsys`` ``rst_n``)
+1      gtx side of every client port
+2-9    receive domain of client ports 0 to 7
+10-11  line transmit, west and east
+12-13  line receive, west and east
+=====  ==============================================
+
+Bits 14 to 31 are stored but drive nothing.
+
+MAC counters i = 0 to 7 are rx_frames, rx_fcs_error, rx_runt, rx_oversize,
+rx_overflow, tx_frames, tx_short_gap and tx_abort. They are 32-bit, wrap, and
+clear on the host reset. They sit in a 64-entry memory swept once every 64
+core cycles, so a read waits at most 128 cycles and a tally must move by fewer
+than 64 events per sweep (1.28 µs). The fastest event stream, back-to-back
+runts, gives at most one event per 32 ns, 40 per sweep.
+
+Each line status bit is synchronized alone, so a multi-bit field must be held
+still by the line shell for at least four core cycles.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+=============================  =============  ====================  ============================
+Crossing                       Direction      Synchronizer          Bound on routed delay
+=============================  =============  ====================  ============================
+request toggle                 usb to core    two flops             none
+held address, data, direction  usb to core    none, handshake       under one core period (20 ns)
+answer toggle                  core to usb    two flops             none
+held answer data and status    core to usb    none, handshake       under one usb period (16.6 ns)
+joint reset and active flags   both ways      reset synchronizer    none
+status inputs                  any to core    two flops per bit     none
+=============================  =============  ====================  ============================
+
+Results
+~~~~~~~
+
+``tb_usb`` drives the bridge from a model of the FIFO chip that stalls its
+flags at random and checks the pin rules (OE_N ahead of RD_N, no bus
+contention, WR_N only with the bus driven). It covers every opcode, the
+shell registers and counters across a tally wrap, garbage bytes, a stale
+partial request, a bus timeout, accesses while the subsystem is in reset, a
+core reset and a USB reset during a slow access and a USB reset inside a
+request, each followed by an access right after the reset. All 170 checks
+pass.
+
+The bridge synthesizes to 1393 LUTs, 67 carry cells, 44 distributed RAM
+cells and 1183 flip-flops, of which 532 are status synchronizers. Placed
+alone, it reaches 151 MHz on ``usb_clk`` and 101 MHz on the core clock.

@@ -1,0 +1,218 @@
+Client shell
+------------
+
+Each of the eight client ports has one ``mac_client_adapter``. It holds the
+RGMII I/O cells (``rgmii_io``), a receive MAC on the port's own RXC, a
+transmit MAC on the shared 125 MHz gtx clock, and two frame FIFOs that are
+also the speed bridges to the 50 MHz core clock. Every frame crosses whole.
+The receive FIFO shows a frame to the core only once its FCS and length are
+known to be good, and the transmit FIFO shows a frame to the MAC only once
+its last word has arrived, so the wire side can never underrun.
+
+The PHYs run RGMII-ID, so the receive cells sample with RXC straight from the
+pin and the transmit clock leaves edge-aligned with the data through an
+ODDRX1F. The 2 ns delays inside the PHY are assumed figures of the I/O
+budget. Device primitives appear only in ``rgmii_io`` and ``usb_io``.
+
+Ports
+~~~~~
+
+=====================  =====  ===========  ============================================
+Port                   Dir    Domain       Meaning
+=====================  =====  ===========  ============================================
+rgmii_rxc              in     pin          receive clock from the PHY
+rgmii_rx_ctl           in     pin          RX_DV, then RX_DV xor RX_ER
+rgmii_rxd[3:0]         in     pin          receive data, DDR
+rgmii_txc              out    pin          forwarded transmit clock
+rgmii_tx_ctl           out    pin          TX_EN, then TX_EN xor TX_ER
+rgmii_txd[3:0]         out    pin          transmit data, DDR
+gtx_clk                in     gtx          125 MHz from the west PLL
+clk                    in     core         50 MHz core clock
+rx_arst_n              in     any          receive domain reset (PLL lock, board
+                                           reset, RXC loss, soft reset)
+tx_arst_n              in     any          gtx side of this port
+core_arst_n            in     any          core side of this port (subsystem reset)
+count_arst_n           in     any          event tallies, host reset only
+cli_rst_n              out    core         to ``psx_subsys``
+cli_rx_*               out    core         receive words, see the subsystem boundary
+cli_tx_*               in     core         transmit words, see the subsystem boundary
+mac_tally[47:0]        out    core         eight 6-bit event tallies, to the host bridge
+=====================  =====  ===========  ============================================
+
+Parameters are ``FIFO_WORDS`` (1024) and ``WATERMARK`` (512 words). Each
+``*_arst_n`` is asserted asynchronously and released inside the adapter
+through a reset synchronizer on its own clock.
+
+Receive
+~~~~~~~
+
+The MAC registers RX_DV, RX_ER and the byte from the I/O cells. A frame starts
+at an SFD (0xD5) only if every byte since RX_DV rose was 0x55, so a frame that
+was already on the wire when the port left reset is ignored. Bytes from the
+destination address through the FCS are stored, four to a word with the
+earliest byte in bits 31:24. The first word of each frame is a header slot,
+which is patched with the length in bytes once the frame has ended. The CRC
+runs over all stored bytes, and a good frame leaves the residue 0xDEBB20E3.
+
+When RX_DV falls the frame is committed or discarded:
+
+======================================  ===========  ===============
+Condition, in priority order            Result       Counter
+======================================  ===========  ===============
+FIFO full at any word of the frame      discarded    rx_overflow
+more than 1522 bytes                    discarded    rx_oversize
+fewer than 64 bytes                     discarded    rx_runt
+bad FCS, or RX_ER during the frame      discarded    rx_fcs_error
+otherwise                               committed    rx_frames
+======================================  ===========  ===============
+
+A frame that arrives while the receive bridge is in reset counts as an
+overflow. On the core side the adapter reads the header word, presents
+``cli_rx_len`` with the first data word, and derives ``cli_rx_last`` and
+``cli_rx_keep`` from the length. One header cycle per frame leaves 1.6 Gb/s
+of read bandwidth against the 1 Gb/s written, so a frame never stalls on the
+client clock. The 1024-word FIFO holds two largest frames and part of a
+third.
+
+Transmit
+~~~~~~~~
+
+Core words enter a 1024 by 35-bit frame FIFO (``last``, ``keep`` and four
+bytes). A frame is committed with its last word. The MAC copies the FIFO head
+into a register, because the block RAM output is too slow to steer the read
+enable within one gtx clock. It starts a frame only when the frame's first
+word is in that register, and sends seven bytes of 0x55, the SFD, the frame
+bytes as carried (the FCS included, never recomputed) and then the gap.
+
+The gap is 12 byte times, or 11 when the FIFO holds more than 512 committed
+words at the end of a frame. The far client's clock can be 100 ppm fast
+against gtx. One byte saved per largest frame (1522 bytes, 1542 byte times
+with preamble and gap) gives 1/1542, or 649 ppm, of extra rate, and 1/84
+(11,900 ppm) with 64-byte frames, so a 100 ppm surplus needs a short gap on
+about one largest frame in 6.5. The gap never drops below 11 byte times.
+
+Bridge
+~~~~~~
+
+``bridge_frame_fifo`` is an asynchronous FIFO with binary pointers that cross
+as Gray codes through two-flop synchronizers. The Gray to binary conversion
+and the fill levels are registered, so each side sees the other's pointer
+three clocks late and stops one word short of full. The read side has
+first-word fall-through on the registered memory output. On the write side a
+commit publishes every word written so far, a discard rewinds to the last
+commit, and a patch overwrites the first uncommitted word.
+``bridge_async_fifo`` is the same FIFO with a commit on every word, for plain
+word streams such as the line words. Width conversion is done outside the
+FIFO, by the MAC's byte packing.
+
+=================  =====  ======================================================
+Port               Dir    Meaning
+=================  =====  ======================================================
+wr_clk, rd_clk     in     the two clocks
+wr_rst_n           in     write domain reset, any domain
+rd_rst_n           in     read domain reset, any domain
+wr_active          out    write side out of reset and has seen the read side out
+rd_active          out    the same for the read side
+wr_valid           in     write request
+wr_ready           out    low while not active or full
+wr_data            in     word
+wr_level           out    words held, seen from the write side, one clock late
+rd_valid           out    low while not active or empty
+rd_ready           in     read request
+rd_data            out    word
+rd_level           out    words readable, seen from the read side, one clock late
+=================  =====  ======================================================
+
+Parameters are ``WIDTH`` and ``DEPTH`` (a power of two). A 16-word FIFO of
+80-bit words uses 20 distributed RAM cells, 42 LUTs, 14 carry cells and
+152 flip-flops.
+
+Reset protocol
+~~~~~~~~~~~~~~
+
+A reset of either side clears both sides' pointers and synchronizers at once.
+Each side holds a reset synchronizer whose asynchronous clear is the AND of
+the two domain resets, so the joint reset works even while the other clock is
+stopped. After release, each side stays not-ready until a flag from the other
+side, raised one clock after that side's release, has passed its own two-flop
+synchronizer. Every word present at the reset is lost, and no word written
+before it can be read after it.
+
+For the case of a 16-word FIFO with both pointers at 21, a write-side reset
+clears the read pointer as well, so nothing is read until new words arrive.
+The testbench builds exactly this state before it resets the write side.
+
+A reset cuts frames as follows:
+
+- Receive domain reset. The partial frame on the wire is lost, and frames not
+  yet read by the core are flushed. ``cli_rst_n`` falls, and the subsystem
+  must drop the frame it was reading. The next word after ``cli_rst_n`` rises
+  is a first word.
+- Core side reset. Frames in both FIFOs are lost. A frame on the wire is
+  ended by the transmit MAC with one byte of TX_ER, so the far end drops it.
+- gtx reset. The transmit MAC stops at once, which truncates the frame on the
+  wire, and the transmit FIFO is flushed.
+- After any restart of the transmit bridge, words are taken and dropped until
+  the next ``cli_tx_first``, so the tail of a cut frame is never sent.
+
+``cli_rst_n`` is the core-side ``rd_active`` of the receive FIFO. It is low
+while the receive domain, the core side of the port, or the bridge between
+them is in reset.
+
+Counters
+~~~~~~~~
+
+Each MAC event increments a 6-bit tally in its own domain (receive or gtx).
+The tally crosses to the core clock in Gray code, and the 32-bit counters are
+kept in the host bridge. Tallies are reset only by ``count_arst_n``, never by
+a domain reset, so the tally and its reader always agree. Tally order in
+``mac_tally`` is rx_frames, rx_fcs_error, rx_runt, rx_oversize, rx_overflow,
+tx_frames, tx_short_gap, tx_abort.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+=================================  ============  ======================  ================================
+Crossing                           Direction     Synchronizer            Bound on routed delay
+=================================  ============  ======================  ================================
+receive FIFO write pointer         RXC to core   Gray, two flops         bus skew under one RXC period
+receive FIFO read pointer          core to RXC   Gray, two flops         bus skew under 8 ns
+transmit FIFO pointers             core and gtx  Gray, two flops         bus skew under 8 ns
+FIFO memory, write to read port    any           none, pointer ordered   under two read clock periods
+joint reset                        both ways     reset synchronizer      none, asynchronous assert
+active flags                       both ways     two flops, static       none
+event tallies                      RXC and gtx   Gray, two flops         bus skew under 8 ns
+                                   to core
+=================================  ============  ======================  ================================
+
+A word is read at least two read clocks after its pointer was published, so
+the memory path needs no timing of its own beyond that bound.
+
+Results
+~~~~~~~
+
+The unit tests are in ``tb/unit/shellhost`` (``make test``) and run under
+Verilator with the ECP5 models of ``tb/ecp5``.
+
+===========  =================================================================  ======
+Testbench    Cases                                                              Checks
+===========  =================================================================  ======
+tb_mac       loopback through the DDR cells of 40 frames of 64 to 1522 bytes,   238
+             drops of bad FCS, RX_ER, runts and oversize frames from a PHY
+             100 ppm fast, receive reset under a frame being read, receive
+             reset on the wire, core reset and gtx reset under traffic, a
+             transfer in the first cycle after each reset
+tb_ifg       3000 frames of 64 bytes and 1000 of 1518 bytes from a source       16
+             100 ppm fast, starting just under the watermark, no frame lost,
+             gap never below 11
+tb_bridge    traffic both ways between clocks, the design review case, each     29
+             side reset alone in mid traffic and with a stopped clock, a
+             reset that ends while the other clock is stopped
+===========  =================================================================  ======
+
+With 1518-byte frames, 143 of 1000 gaps were short and the backlog never
+exceeded two frames. With 64-byte frames, 14 of 3000 gaps were short.
+
+One adapter synthesizes to 585 LUTs, 95 carry cells, 710 flip-flops and 4
+block RAMs. Placed alone with the port 0 pins, it reaches 179 MHz on RXC,
+197 MHz on gtx and 134 MHz on the core clock.

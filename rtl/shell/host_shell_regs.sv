@@ -1,0 +1,175 @@
+// Shell registers of the prototype, on the core clock.
+module host_shell_regs #(
+  parameter int CLIENTS      = 8,
+  parameter int COUNTERS     = 8,      // per client port
+  parameter int STATUS_WORDS = 8,      // line training status words, at most 16
+  parameter int TALLY_BITS   = 6
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // ACCESS
+  input  logic                                 shell_req,
+  input  logic                                 shell_we,
+  input  logic [11:0]                          shell_addr,
+  input  logic [31:0]                          shell_wdata,
+  output logic                                 shell_ack,
+  output logic [31:0]                          shell_rdata,
+  input  logic                                 err_timeout,
+  input  logic                                 err_in_reset,
+
+  // STATUS IN, ANY DOMAIN
+  input  logic [1:0]                           pll_lock,
+  input  logic [CLIENTS-1:0]                   rx_clock_ok,
+  input  logic [STATUS_WORDS*32-1:0]           line_status,
+
+  // MAC EVENT TALLIES, CORE DOMAIN
+  input  logic [CLIENTS*COUNTERS*TALLY_BITS-1:0] mac_tally,
+
+  // SOFT RESETS, CORE DOMAIN
+  output logic [31:0]                          soft_reset
+);
+
+  localparam logic [31:0] IDENT   = 32'h5053_5831;   // "PSX1"
+  localparam logic [31:0] VERSION = 32'h0001_0000;
+
+  // STATUS SYNCHRONIZERS
+  // Each bit is synchronized alone. A multi-bit field in a line status word
+  // must be held still by its source for at least four core cycles.
+  localparam int STATUS_BITS = 2 + CLIENTS + STATUS_WORDS*32;
+
+  logic [STATUS_BITS-1:0] status_meta, status_sync;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) {status_sync, status_meta} <= '0;
+    else        {status_sync, status_meta} <= {status_meta, line_status, rx_clock_ok, pll_lock};
+
+  logic [1:0]         pll_lock_sync;
+  logic [CLIENTS-1:0] rx_clock_ok_sync;
+
+  assign pll_lock_sync    = status_sync[1:0];
+  assign rx_clock_ok_sync = status_sync[2 +: CLIENTS];
+
+  logic [31:0] status_word [16];
+
+  for (genvar i = 0; i < 16; i++) begin : g_status
+    if (i < STATUS_WORDS) begin : g_used
+      assign status_word[i] = status_sync[2 + CLIENTS + 32*i +: 32];
+    end else begin : g_empty
+      assign status_word[i] = '0;
+    end
+  end
+
+  // COUNTER SWEEP
+  // The 32-bit MAC counters sit in one memory. A sweep visits one counter
+  // per cycle and adds what its tally has moved since the last visit, so a
+  // tally must move by less than 2^TALLY_BITS in one sweep of SLOTS cycles.
+  localparam int SLOTS     = CLIENTS * COUNTERS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int ENTRY     = TALLY_BITS + 32;      // last tally seen, count
+
+  logic [ENTRY-1:0]      counter_mem [SLOTS];
+  logic [ENTRY-1:0]      entry;
+  logic [SLOT_BITS-1:0]  read_slot, write_slot;
+  logic                  write_valid, clearing;
+  logic [TALLY_BITS-1:0] tally_word [SLOTS];
+  logic [TALLY_BITS-1:0] tally_now, tally_delta;
+  logic [31:0]           count_next;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tally
+    assign tally_word[i] = mac_tally[TALLY_BITS*i +: TALLY_BITS];
+  end
+
+  assign tally_now   = tally_word[write_slot];
+  assign tally_delta = tally_now - entry[ENTRY-1 -: TALLY_BITS];
+  assign count_next  = entry[31:0] + 32'(tally_delta);
+
+  always_ff @(posedge clk) begin
+    entry <= counter_mem[read_slot];
+    if (write_valid)
+      counter_mem[write_slot] <= clearing ? '0 : {tally_now, count_next};
+  end
+
+  // The first sweep after reset clears the memory
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_slot   <= '0;
+      write_slot  <= '0;
+      write_valid <= 1'b0;
+      clearing    <= 1'b1;
+    end else begin
+      read_slot   <= read_slot + 1'b1;
+      write_slot  <= read_slot;
+      write_valid <= 1'b1;
+      if (write_valid && write_slot == SLOT_BITS'(SLOTS - 1)) clearing <= 1'b0;
+    end
+
+  // WRITABLE REGISTERS
+  logic [31:0] scratch, errors;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scratch    <= '0;
+      soft_reset <= '0;
+      errors     <= '0;
+    end else begin
+      if (shell_req && shell_we) begin
+        case (shell_addr)
+          12'h002: scratch    <= shell_wdata;
+          12'h004: soft_reset <= shell_wdata;
+          12'h005: errors     <= errors & ~shell_wdata;   // write one to clear
+          default: ;
+        endcase
+      end
+
+      // A new error wins over a clear in the same cycle
+      if (err_timeout)  errors[0] <= 1'b1;
+      if (err_in_reset) errors[1] <= 1'b1;
+    end
+
+  // READ
+  // A counter read waits for the sweep to pass its slot, at most two sweeps
+  logic                 counter_wait;
+  logic [SLOT_BITS-1:0] counter_slot;
+  logic                 is_counter;
+
+  assign is_counter = shell_addr[11:8] == 4'h1 && int'(shell_addr[7:0]) < 16 * CLIENTS
+                      && int'(shell_addr[3:0]) < COUNTERS;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      shell_ack    <= 1'b0;
+      shell_rdata  <= '0;
+      counter_wait <= 1'b0;
+      counter_slot <= '0;
+    end else begin
+      shell_ack <= 1'b0;
+
+      if (shell_req) begin
+        if (is_counter && !shell_we) begin
+          counter_wait <= 1'b1;
+          counter_slot <= SLOT_BITS'(COUNTERS * int'(shell_addr[7:4]) + int'(shell_addr[3:0]));
+        end else begin
+          shell_ack   <= 1'b1;
+          shell_rdata <= '0;
+          casez (shell_addr)
+            12'h000: shell_rdata <= IDENT;
+            12'h001: shell_rdata <= VERSION;
+            12'h002: shell_rdata <= scratch;
+            12'h003: shell_rdata <= 32'({rx_clock_ok_sync, pll_lock_sync});
+            12'h004: shell_rdata <= soft_reset;
+            12'h005: shell_rdata <= errors;
+            12'h01?: shell_rdata <= status_word[shell_addr[3:0]];
+            default: ;
+          endcase
+        end
+      end
+
+      if (counter_wait && write_valid && !clearing && write_slot == counter_slot) begin
+        counter_wait <= 1'b0;
+        shell_ack    <= 1'b1;
+        shell_rdata  <= count_next;
+      end
+    end
+
+endmodule

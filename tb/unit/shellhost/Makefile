@@ -1,0 +1,50 @@
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/shellhost
+SHELL_RTL := $(ROOT)/rtl/shell
+ECP5  := $(ROOT)/tb/ecp5
+CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+SYNC := $(SHELL_RTL)/rst_sync.sv $(SHELL_RTL)/clk_sync_bit.sv $(SHELL_RTL)/bridge_reset_pair.sv
+FIFO := $(SYNC) $(SHELL_RTL)/bridge_gray_sync.sv $(SHELL_RTL)/bridge_frame_fifo.sv
+MAC  := $(FIFO) $(SHELL_RTL)/bridge_event_count.sv $(SHELL_RTL)/mac_rx.sv $(SHELL_RTL)/mac_tx.sv \
+        $(SHELL_RTL)/rgmii_io.sv $(SHELL_RTL)/mac_client_adapter.sv
+USB  := $(SYNC) $(SHELL_RTL)/usb_byte_fifo.sv $(SHELL_RTL)/usb_fifo_if.sv $(SHELL_RTL)/host_cmd.sv \
+        $(SHELL_RTL)/host_reg_cross.sv $(SHELL_RTL)/host_shell_regs.sv $(SHELL_RTL)/usb_host_bridge.sv
+
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+
+.PHONY: all lint test synth tb_mac tb_ifg tb_bridge tb_usb
+
+all: lint test
+
+test: tb_bridge tb_mac tb_usb tb_ifg
+
+lint:
+	for top in mac_client_adapter usb_host_bridge bridge_async_fifo usb_io; do \
+	  verilator --lint-only -Wall --timescale 1ps/1ps lint.vlt $(sort $(MAC) $(USB)) \
+	    $(SHELL_RTL)/bridge_async_fifo.sv $(SHELL_RTL)/usb_io.sv \
+	    -v $(CELLS) -v $(ECP5)/io.v --top-module $$top || exit 1; \
+	done
+
+tb_bridge:
+	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ $@.sv $(FIFO) $(SHELL_RTL)/bridge_async_fifo.sv
+	$(BUILD)/$@/V$@
+
+tb_mac tb_ifg:
+	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ shellhost_tb_pkg.sv $@.sv $(MAC) \
+	  $(ECP5)/IDDRX1F.v $(ECP5)/ODDRX1F.v
+	$(BUILD)/$@/V$@
+
+tb_usb:
+	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ $@.sv $(USB)
+	$(BUILD)/$@/V$@
+
+synth:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth_mac.log -p "read_verilog -lib $(CELLS); \
+	  read_slang $(MAC) --top mac_client_adapter; \
+	  synth_ecp5 -nowidelut -top mac_client_adapter -json $(BUILD)/mac.json; stat"
+	yosys -q -l $(BUILD)/synth_usb.log -p "read_slang $(USB) --top usb_host_bridge; \
+	  synth_ecp5 -nowidelut -top usb_host_bridge -json $(BUILD)/usb.json; stat"
+	yosys -q -l $(BUILD)/synth_fifo.log -p "read_slang $(FIFO) $(SHELL_RTL)/bridge_async_fifo.sv \
+	  --top bridge_async_fifo; synth_ecp5 -nowidelut -top bridge_async_fifo -json $(BUILD)/fifo.json; stat"

@@ -1,0 +1,360 @@
+`timescale 1ns / 1ps
+// Host command protocol through the synchronous FIFO and the register crossing.
+module tb_usb;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t %s", $time, what);
+    end
+  endtask
+
+  // CLOCKS
+  logic usb_clk = 1'b0, clk = 1'b0;
+
+  always #8.333 usb_clk = ~usb_clk;
+  always #10    clk     = ~clk;
+
+  // DUT
+  logic        usb_arst_n = 1'b0, host_arst_n = 1'b0, sub_rst_n = 1'b1;
+  logic [7:0]  usb_d_in, usb_d_out;
+  logic        usb_d_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  logic        reg_req, reg_we, reg_ack = 1'b0;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata, reg_rdata = '0;
+  logic [1:0]  pll_lock = 2'b11;
+  logic [7:0]  rx_clock_ok = 8'hA5;
+  logic [255:0]  line_status;
+  logic [383:0] mac_tally = '0;
+  logic [31:0] soft_reset;
+
+  for (genvar i = 0; i < 8; i++) begin : g_status
+    assign line_status[32*i +: 32] = 32'hC0DE_0000 + 32'(i);
+  end
+
+  usb_host_bridge dut (
+    .usb_clk     (usb_clk),
+    .usb_arst_n  (usb_arst_n),
+    .usb_d_in    (usb_d_in),
+    .usb_d_out   (usb_d_out),
+    .usb_d_oe    (usb_d_oe),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
+    .usb_rd_n    (usb_rd_n),
+    .usb_wr_n    (usb_wr_n),
+    .usb_oe_n    (usb_oe_n),
+    .usb_siwu_n  (usb_siwu_n),
+    .clk         (clk),
+    .host_arst_n (host_arst_n),
+    .sub_rst_n   (sub_rst_n),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .pll_lock    (pll_lock),
+    .rx_clock_ok (rx_clock_ok),
+    .line_status (line_status),
+    .mac_tally   (mac_tally),
+    .soft_reset  (soft_reset)
+  );
+
+  // FIFO CHIP MODEL
+  // The chip changes its outputs 5 ns after the clock edge. It sees our
+  // strobes as they stand at the edge, taken here at the falling edge
+  // before it because they only change on the rising one.
+  byte unsigned to_fpga[$];
+  byte unsigned from_fpga[$];
+  int  stall_percent = 10;
+  int  full_percent = 10;
+  int  protocol_errors = 0;
+  int  siwu_pulses = 0;
+  logic       seen_rd_n = 1'b1, seen_wr_n = 1'b1, seen_oe_n = 1'b1, seen_d_oe = 1'b0;
+  logic [7:0] seen_d_out = '0;
+  logic       last_oe_n = 1'b1;
+  logic [7:0] chip_data = '0;
+
+  initial begin
+    usb_rxf_n = 1'b1;
+    usb_txe_n = 1'b1;
+  end
+
+  assign usb_d_in = !usb_oe_n ? chip_data : (usb_d_oe ? usb_d_out : 8'h00);
+
+  always @(negedge usb_clk) begin
+    seen_rd_n  = usb_rd_n;
+    seen_wr_n  = usb_wr_n;
+    seen_oe_n  = usb_oe_n;
+    seen_d_oe  = usb_d_oe;
+    seen_d_out = usb_d_out;
+    if (!usb_oe_n && usb_d_oe) protocol_errors++;      // both drive the bus
+    if (!usb_wr_n && !usb_d_oe) protocol_errors++;     // write without data
+  end
+
+  always @(posedge usb_clk) begin
+    if (!seen_rd_n && last_oe_n) protocol_errors++;    // RD_N without OE_N a clock ahead
+    if (!seen_rd_n && !usb_rxf_n) void'(to_fpga.pop_front());
+    if (!seen_wr_n && !usb_txe_n) from_fpga.push_back(seen_d_out);
+    if (!usb_siwu_n) siwu_pulses++;
+    last_oe_n = seen_oe_n;
+    #5;
+    usb_rxf_n = to_fpga.size() == 0 || $urandom_range(99) < stall_percent;
+    usb_txe_n = $urandom_range(99) < full_percent;
+    chip_data = to_fpga.size() != 0 ? to_fpga[0] : 8'hEE;
+  end
+
+  // REGISTER MODEL OF THE SUBSYSTEM
+  // Address 0x7FFF never answers, 0x0300 to 0x030F answer after 60 cycles and
+  // 0x0200 is a FIFO port that counts up on every read.
+  logic [31:0] regs [65536];
+  int  reg_requests = 0;
+  logic [15:0] last_req_addr;
+  int  fifo_port = 0;
+  int  cycle = 0;
+
+  // Pending answers, so that a late answer of a cut access is still given
+  typedef struct {
+    int          due;
+    logic [15:0] addr;
+    logic        we;
+    logic [31:0] wdata;
+  } pending_t;
+  pending_t pending[$];
+
+  always @(negedge clk)
+    if (reg_req) begin
+      pending_t entry;
+      reg_requests++;
+      last_req_addr = reg_addr;
+      entry.addr  = reg_addr;
+      entry.we    = reg_we;
+      entry.wdata = reg_wdata;
+      if (reg_addr == 16'h7FFF)           entry.due = -1;
+      else if (reg_addr[15:4] == 12'h030) entry.due = cycle + 60;
+      else                                entry.due = cycle + int'($urandom_range(12));
+      if (entry.due >= 0) pending.push_back(entry);
+    end
+
+  always @(posedge clk) begin
+    #1;
+    cycle++;
+    reg_ack = 1'b0;
+    foreach (pending[i])
+      if (pending[i].due <= cycle && !reg_ack) begin
+        reg_ack = 1'b1;
+        if (pending[i].we) regs[pending[i].addr] = pending[i].wdata;
+        if (pending[i].addr == 16'h0200) reg_rdata = 32'(fifo_port++);
+        else                             reg_rdata = pending[i].we ? 32'h0 : regs[pending[i].addr];
+        pending.delete(i);
+      end
+  end
+
+  // HOST SIDE
+  task automatic send(input byte unsigned bytes[$]);
+    foreach (bytes[i]) to_fpga.push_back(bytes[i]);
+  endtask
+
+  task automatic receive(output byte unsigned bytes[$], input int count);
+    int waited;
+    waited = 0;
+    while (from_fpga.size() < count && waited < 20000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    bytes.delete();
+    while (bytes.size() < count && from_fpga.size() != 0) bytes.push_back(from_fpga.pop_front());
+  endtask
+
+  function automatic bit same_bytes(input byte unsigned got[$], input byte unsigned want[$]);
+    return got == want;
+  endfunction
+
+  function automatic logic [31:0] word_at(input byte unsigned bytes[$], input int at);
+    return {bytes[at], bytes[at+1], bytes[at+2], bytes[at+3]};
+  endfunction
+
+  task automatic host_write(input logic [15:0] addr, input logic [31:0] data, input logic [7:0] status = 8'h00);
+    byte unsigned answer[$];
+    send('{8'hA5, 8'h01, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0]});
+    receive(answer, 3);
+    check(answer.size() == 3 && answer[0] == 8'h5A && answer[1] == 8'h01 && answer[2] == status,
+          $sformatf("write %h answer %p", addr, answer));
+  endtask
+
+  task automatic host_read(input logic [15:0] addr, output logic [31:0] data, input logic [7:0] status = 8'h00);
+    byte unsigned answer[$];
+    send('{8'hA5, 8'h02, addr[15:8], addr[7:0]});
+    receive(answer, 7);
+    data = answer.size() == 7 ? word_at(answer, 3) : 32'hXXXX_XXXX;
+    check(answer.size() == 7 && answer[0] == 8'h5A && answer[1] == 8'h02 && answer[2] == status,
+          $sformatf("read %h answer %p", addr, answer));
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    host_read(addr, data);
+    check(data === want, $sformatf("%s: read %h got %h want %h", what, addr, data, want));
+  endtask
+
+  // SEQUENCE
+  initial begin
+    byte unsigned answer[$];
+    logic [31:0]  data;
+    int           requests;
+
+    #100;
+    usb_arst_n  = 1'b1;
+    host_arst_n = 1'b1;
+    repeat (20) @(posedge usb_clk);
+
+    // NOP AND IDENTIFICATION
+    send('{8'hA5, 8'h00});
+    receive(answer, 3);
+    check(same_bytes(answer, '{8'h5A, 8'h00, 8'h00}), $sformatf("nop answer %p", answer));
+    expect_read(16'hF000, 32'h5053_5831, "identification");
+    expect_read(16'hF001, 32'h0001_0000, "version");
+    host_write(16'hF002, 32'h1234_5678);
+    expect_read(16'hF002, 32'h1234_5678, "scratch");
+    expect_read(16'hF003, {22'h0, 8'hA5, 2'b11}, "clock and PLL status");
+    expect_read(16'hF013, 32'hC0DE_0003, "line status word 3");
+    // Counters follow their wrapping tallies
+    mac_tally[6*(8*3 + 5) +: 6] = 6'd40;
+    mac_tally[6*(8*7 + 7) +: 6] = 6'd3;
+    repeat (100) @(posedge clk);
+    expect_read(16'hF135, 32'd40, "MAC counter 5 of port 3");
+    expect_read(16'hF177, 32'd3, "MAC counter 7 of port 7");
+    mac_tally[6*(8*3 + 5) +: 6] = 6'd63;
+    repeat (100) @(posedge clk);
+    mac_tally[6*(8*3 + 5) +: 6] = 6'd5;
+    repeat (100) @(posedge clk);
+    expect_read(16'hF135, 32'd69, "MAC counter 5 of port 3 across a tally wrap");
+    expect_read(16'hF134, 32'd0, "MAC counter 4 of port 3 untouched");
+    host_write(16'hF004, 32'h0000_0005);
+    check(soft_reset == 32'h5, "soft reset bits driven");
+    host_write(16'hF004, 32'h0);
+    check(reg_requests == 0, "shell registers never reach the subsystem bus");
+
+    // SUBSYSTEM ACCESSES
+    for (int i = 0; i < 20; i++) begin
+      logic [15:0] addr;
+      logic [31:0] value;
+      addr  = 16'(i * 97 + 16);
+      value = $urandom;
+      host_write(addr, value);
+      check(regs[addr] == value, $sformatf("subsystem write %h landed", addr));
+      expect_read(addr, value, "subsystem read back");
+    end
+    check(reg_requests == 40, $sformatf("one bus request per access (%0d)", reg_requests));
+
+    // BURSTS
+    for (int i = 0; i < 8; i++) regs[16'h0100 + i] = 32'hB000_0000 + 32'(i);
+    send('{8'hA5, 8'h03, 8'h01, 8'h00, 8'h00, 8'h07});
+    receive(answer, 2 + 32 + 1);
+    check(answer.size() == 35 && answer[0] == 8'h5A && answer[1] == 8'h03 && answer[34] == 8'h00,
+          "incrementing burst framing");
+    for (int i = 0; i < 8; i++)
+      check(answer.size() == 35 && word_at(answer, 2 + 4*i) == 32'hB000_0000 + 32'(i), $sformatf("burst word %0d", i));
+    fifo_port = 0;
+    send('{8'hA5, 8'h04, 8'h02, 8'h00, 8'h00, 8'h03});
+    receive(answer, 2 + 16 + 1);
+    check(answer.size() == 19 && answer[1] == 8'h04 && word_at(answer, 2) == 0 && word_at(answer, 14) == 3
+          && answer[18] == 8'h00, "fixed-address burst reads one port four times");
+
+    // ERRORS AND RESYNCHRONIZATION
+    send('{8'hA5, 8'h77});
+    receive(answer, 3);
+    check(same_bytes(answer, '{8'h5A, 8'h77, 8'h02}), $sformatf("bad opcode answer %p", answer));
+    send('{8'h00, 8'h13, 8'h5A, 8'hFF});
+    expect_read(16'h0010, regs[16'h0010], "read after garbage bytes");
+    requests = reg_requests;
+    regs[16'h0020] = 32'h2020_2020;
+    send('{8'hA5, 8'h02, 8'h00});
+    repeat (70000) @(posedge usb_clk);
+    check(from_fpga.size() == 0, "no answer to a partial request");
+    expect_read(16'h0020, 32'h2020_2020, "read after a stale partial request");
+    check(reg_requests == requests + 1 && last_req_addr == 16'h0020, "stale partial request made no access");
+
+    // BUS TIMEOUT AND SUBSYSTEM RESET
+    host_read(16'h7FFF, data, 8'h01);
+    check(data == 32'hBAD0_BAD0, "no-ack read returns 0xBAD0BAD0");
+    expect_read(16'hF005, 32'h1, "timeout flag set");
+    host_write(16'hF005, 32'h1);
+    expect_read(16'hF005, 32'h0, "timeout flag cleared");
+    sub_rst_n = 1'b0;
+    requests  = reg_requests;
+    host_read(16'h0010, data, 8'h01);
+    check(reg_requests == requests, "no bus request while the subsystem is in reset");
+    expect_read(16'hF002, 32'h1234_5678, "shell registers work while the subsystem is in reset");
+    expect_read(16'hF005, 32'h2, "in-reset flag set");
+    sub_rst_n = 1'b1;
+    host_write(16'hF005, 32'h2);
+
+    // CORE SIDE RESET DURING AN ACCESS
+    // A read that waits for a slow answer is cut by a core reset. It must
+    // end with an error, and the request must not be replayed after reset.
+    requests = reg_requests;
+    send('{8'hA5, 8'h02, 8'h03, 8'h00});
+    wait (reg_requests == requests + 1);
+    repeat (20) @(posedge clk);
+    #1 host_arst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    #1 host_arst_n = 1'b1;
+    receive(answer, 7);
+    check(answer.size() == 7 && answer[2] == 8'h01, $sformatf("access cut by core reset ends in error %p", answer));
+    // A request in the first cycles after the reset ends
+    expect_read(16'h0020, regs[16'h0020], "read right after the core reset");
+    check(reg_requests == requests + 2, $sformatf("no replayed request after core reset (%0d)", reg_requests - requests));
+    expect_read(16'hF002, 32'h0, "shell registers restarted by the core reset");
+
+    // USB SIDE RESET DURING AN ACCESS
+    // The core side is reset with it, the late ack of the cut access must not
+    // answer the next one, and nothing is replayed.
+    regs[16'h0300] = 32'h0300_0300;
+    regs[16'h0301] = 32'h0301_0301;
+    requests = reg_requests;
+    send('{8'hA5, 8'h02, 8'h03, 8'h00});
+    wait (reg_requests == requests + 1);
+    repeat (5) @(posedge clk);
+    @(posedge usb_clk) #1 usb_arst_n = 1'b0;
+    repeat (3) @(posedge usb_clk);
+    #1 usb_arst_n = 1'b1;
+    from_fpga.delete();
+    expect_read(16'h0301, 32'h0301_0301, "slow read right after a USB reset during an access");
+    check(reg_requests == requests + 2 && last_req_addr == 16'h0301,
+          $sformatf("no replayed request after the USB reset (%0d)", reg_requests - requests));
+
+    // USB SIDE RESET IN A REQUEST
+    requests = reg_requests;
+    send('{8'hA5, 8'h01, 8'h00});
+    repeat (30) @(posedge usb_clk);
+    #1 usb_arst_n = 1'b0;
+    repeat (5) @(posedge usb_clk);
+    #1 usb_arst_n = 1'b1;
+    expect_read(16'h0030, regs[16'h0030], "read right after the USB reset");
+    check(reg_requests == requests + 1, "partial request dropped by the USB reset");
+
+    // BACK-PRESSURE FROM A BUSY CHIP
+    stall_percent = 60;
+    full_percent  = 60;
+    for (int i = 0; i < 10; i++) expect_read(16'(i * 97 + 16), regs[16'(i * 97 + 16)], "read with a busy chip");
+    check(protocol_errors == 0, $sformatf("FIFO pin protocol held (%0d errors)", protocol_errors));
+    check(siwu_pulses > 0, "send-immediate used");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "tb_usb failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "tb_usb timeout");
+  end
+
+endmodule
