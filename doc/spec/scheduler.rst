@@ -49,15 +49,19 @@ Service state
 Every service ``s`` (0 to 255) has the state below. All of it is zero after
 reset.
 
-========  ====  =============================================================
-Field     Bits  Meaning
-========  ====  =============================================================
-n         11    rate in units, 0 to 1152 (0 means the service is off)
-acc       11    credit accumulator, 0 to 1151
-l2l       1     line-to-line service, takes part in phase steps
-enq       10    containers reported by ``enq_valid``, modulo 1024
-claim     10    crossings that claimed a container, modulo 1024
-========  ====  =============================================================
+============  ====  =========================================================
+Field         Bits  Meaning
+============  ====  =========================================================
+n             11    rate in units, 0 to 1152 (0 means the service is off)
+acc           11    credit accumulator, 0 to 1151
+l2l           1     line-to-line service, takes part in phase steps
+enq           10    containers reported by ``enq_valid``, modulo 1024
+claim         10    crossings that claimed a container, modulo 1024
+load pending  1     the host load entry waits for the next slot 0
+load rate     11    rate of the load entry
+load phase    11    calendar phase ``p`` of the load entry
+load l2l      1     line-to-line flag of the load entry
+============  ====  =========================================================
 
 A container that is queued and not yet claimed is *unclaimed*. The service
 has one or more unclaimed containers exactly when ``enq != claim``. Both
@@ -82,7 +86,7 @@ through the same fixed cycles.
 =======  ======================================================================
 Cycle    Action
 =======  ======================================================================
-0        request, swap, load and phase step sampled
+0        request, swap and phase step sampled
 1 to 16  sweep of group ``g = cycle - 1``, services ``16*g`` to ``16*g + 15``
 2 to 17  due FIFO write of the group swept in the previous cycle
 18       decision taken from the head of the due FIFO
@@ -95,8 +99,9 @@ A request occupies cycles 0 to 18, so requests may be exactly the contract's
 gets no sweep and no decision, its swap is lost, and it sets
 ``SLOT_OVERRUN``. The decision of slot ``t`` includes the crossings swept in
 slot ``t``. The queue manager then has 19 cycles from ``deq_valid`` to the
-last beat at the framer (38 cycles after ``slot_req``). The FIFO write trails the sweep by one cycle to keep the
-sweep to one table read, one add and one table write per cycle.
+last beat at the framer (38 cycles after ``slot_req``). The FIFO write
+trails the sweep by one cycle to keep the sweep to one table read, one add
+and one table write per cycle.
 
 An ``enq_valid`` pulse in cycle ``e`` is counted by the sweep of group ``g``
 when ``e <= g - 1``, with ``e`` numbered from the same ``slot_req``. A pulse
@@ -111,11 +116,12 @@ The request carries the slot ``t = slot_num`` and the multiframe
 group in the same cycle. For every service the sweep does the following.
 
 1. It reads ``n``, ``acc``, ``l2l``, ``enq`` and ``claim``.
-2. If a host load applies to ``s`` in this slot, ``n``, ``acc`` and ``l2l``
-   are replaced by the loaded rate, phase and flag.
+2. If ``slot_num == 0`` and the load entry of ``s`` is pending, ``n``,
+   ``acc`` and ``l2l`` are replaced by the load rate, phase and flag, and the
+   entry is no longer pending.
 3. If ``slot_swap`` was set and ``rc_service == s``, ``n`` is replaced by
    ``min(rc_rate, 1152)`` and ``acc`` by ``rc_acc`` reduced modulo 1152.
-   ``l2l`` is kept.
+   ``l2l`` keeps the value after step 2.
 4. With ``k = 2`` when a phase step is active in this slot and ``l2l`` is
    set, and ``k = 1`` otherwise, ``a = acc + k*n``.
 5. The service crosses when ``a >= 1152``, and ``acc`` becomes
@@ -123,7 +129,8 @@ group in the same cycle. For every service the sweep does the following.
 6. A crossing service with ``enq != claim`` is a candidate. If the due FIFO
    has room for the group, every candidate is recorded and its ``claim``
    grows by one.
-7. ``n``, ``acc``, ``l2l`` and ``claim`` are written back.
+7. ``n``, ``acc``, ``l2l``, ``claim`` and the load pending bit are written
+   back.
 
 Because ``a`` is below 3456, a doubled step can cross twice, but a service is
 recorded at most once per slot, so the second credit is lost. This needs
@@ -141,9 +148,10 @@ service ``16*g + b``. The FIFO holds 32 entries.
 A group is refused when the FIFO already holds 32 entries, counting the
 group swept in the previous cycle. A refused group records none of its
 candidates, so no ``claim`` grows and every container stays queued and
-unclaimed. The ``acc`` update still takes place, so those credits are lost. Every refused candidate counts in
-``DUE_LOST`` at the end of the cycle after the sweep of its group, and sets
-``DUE_FULL`` at the end of that sweep cycle.
+unclaimed. The ``acc`` update still takes place, so those credits are
+lost. Every refused candidate counts in ``DUE_LOST`` at the end of the cycle
+after the sweep of its group, and sets ``DUE_FULL`` at the end of that sweep
+cycle.
 
 Crossings leave in the order in which they crossed: by slot, then by group,
 then by bit. All services that cross share the deadline rule (four slots
@@ -235,33 +243,63 @@ step.
 Host load
 ~~~~~~~~~
 
-The host creates, removes or re-phases a service with a load. It writes
-``LOAD_SERVICE`` and ``LOAD_RATE`` and then ``LOAD_GO``. The load waits in
-one pending register and applies in the sweep of the next request with
-``slot_num == 0``, so ``acc`` before the step is the calendar phase ``p``
-exactly as the common calendar rule defines it. If that request carries a
-swap for any service of the same group (the same ``s / 16``), the swap
-applies and the load waits for the next multiframe. One group then never
-sees two overrides in one slot.
+The host creates, removes or re-phases services with loads. It writes
+``LOAD_SERVICE`` and ``LOAD_RATE``, which only stage the values, and then
+``LOAD_GO``, which copies the staged rate, phase and flag into the load entry
+of the staged service and marks the entry pending. The staging registers keep
+their values, so consecutive loads need to rewrite only what differs.
 
-``LOAD_PENDING`` clears at the end of cycle 16 of the request that applies
-the load. A write to ``LOAD_SERVICE``, ``LOAD_RATE`` or ``LOAD_GO`` while a
-load is pending is ignored and sets ``LOAD_REFUSED``, and so is a
-``LOAD_GO`` with a rate above 1152 or a phase above 1151. Provisioning a
-whole port through loads takes 256 multiframes (123 ms).
+Every pending entry applies in the sweep of the next request with
+``slot_num == 0``, as in step 2 of the sweep, so ``acc`` before the step is
+the calendar phase exactly as the common calendar rule defines it. Any number
+of entries can be pending at once. A whole port is provisioned by 256
+``LOAD_GO`` writes, and all of them apply at one slot 0, at most 1152 slot
+requests after the last write.
 
-The host never writes the swept tables directly. Every table write comes
-from the sweep itself, so a host access to a service while it is swept has
-no outcome to define. Writes of rate and phase take effect only through the
-load, and rate changes in service only through the swap.
+A ``LOAD_GO`` takes effect at the end of the cycle in which ``cfg_req`` is
+high. In a request with ``slot_num == 0`` group ``g`` is swept in cycle
+``g + 1``. A ``LOAD_GO`` for a service of group ``g`` in cycle ``d`` of that
+request therefore applies in it when ``d <= g``, and waits for the next
+request with ``slot_num == 0`` when ``d > g``. A ``LOAD_GO`` before cycle 0
+always applies.
+
+The following cases are defined as well.
+
+* A ``LOAD_GO`` for a service whose entry is still pending replaces the rate,
+  phase and flag of the entry and is not refused. The values written last
+  before the sweep reads the entry are applied, and earlier ones are never
+  seen. A rewrite in cycle ``g + 1``, in which the sweep applies the old
+  values, leaves the new values pending for the next slot 0.
+* When the request that applies an entry also carries a swap for the same
+  service, steps 2 and 3 of the sweep both take place. The service ends with
+  the rate and accumulator of the swap and the flag of the entry, and the
+  entry is no longer pending. A load and a swap of different services never
+  interact, even in one group.
+* A swap in a request with ``slot_num != 0`` leaves a pending entry alone, so
+  the entry replaces the swapped rate and accumulator at the next slot 0.
+* A ``LOAD_GO`` with a rate above 1152 or a phase above 1151, or one during
+  the table clear after reset, changes no entry and sets ``LOAD_REFUSED``.
+
+``LOAD_PENDING`` in ``STATUS`` is set by every ``LOAD_GO`` that is not
+refused. At the end of cycle 16 of a request with ``slot_num == 0`` it becomes
+set exactly when some entry is still pending, which is only the case after a
+``LOAD_GO`` that came after the sweep of its group. After its last
+``LOAD_GO`` the host polls ``LOAD_PENDING`` until it reads zero, which takes
+at most one multiframe. Bit 30 of ``SVC_STATE`` gives the pending bit of a
+single service.
+
+The host never writes the swept state directly. Every write of ``n``,
+``acc``, ``l2l`` and ``claim`` comes from the sweep itself, and the host
+writes only load entries, whose outcome against the sweep is given above.
+Rate changes in service go through the swap.
 
 Table reads go through ``SVC_INDEX``. A read of ``SVC_STATE`` waits for the
 first cycle, starting with the cycle of ``cfg_req``, in which the sweep is
-idle or reads the indexed group, and returns the table contents of that
-cycle before its write. It is acked in the next cycle, at most 16 cycles
-after ``cfg_req``. ``SVC_INDEX`` must not change in the cycle before a table
-read. The host cannot read ``enq`` and ``claim``, because a second 16-way
-read selection would cost about 270 LUTs.
+idle or reads the indexed group, and returns the table contents and load
+pending bit of that cycle before its write. It is acked in the next cycle, at
+most 16 cycles after ``cfg_req``. ``SVC_INDEX`` must not change in the cycle
+before a table read. The host cannot read ``enq`` and ``claim``, because a
+second 16-way read selection would cost about 270 LUTs.
 
 A read of ``LATE_HIST`` in a cycle with ``late_valid`` high is acked two
 cycles after ``cfg_req`` and includes that cycle's count, because the
@@ -277,11 +315,13 @@ Address  Name          Access  Bits
 0x000    STATUS        R/W1C   0 LOAD_PENDING (read only), 1 BREACH,
                                2 DUE_FULL, 3 SLOT_OVERRUN, 4 LOAD_REFUSED
 0x001    CONTROL       W       0 clears LATE_HIST, LATE_MAX and DUE_LOST
-0x004    LOAD_SERVICE  R/W     7:0 service, 16 line-to-line flag
-0x005    LOAD_RATE     R/W     10:0 rate ``n``, 26:16 phase ``p``
-0x006    LOAD_GO       W       any write starts the load
+0x004    LOAD_SERVICE  R/W     7:0 service, 16 line-to-line flag (staged)
+0x005    LOAD_RATE     R/W     10:0 rate ``n``, 26:16 phase ``p`` (staged)
+0x006    LOAD_GO       W       any write copies the staged load into the
+                               entry of the staged service
 0x008    SVC_INDEX     R/W     7:0 service for the table reads
-0x009    SVC_STATE     R       10:0 ``n``, 26:16 ``acc``, 31 ``l2l``
+0x009    SVC_STATE     R       10:0 ``n``, 26:16 ``acc``, 30 load pending,
+                               31 ``l2l``
 0x010    LATE_HIST0    R       departures with lateness 0
 0x011    LATE_HIST1    R       lateness 1
 0x012    LATE_HIST2    R       lateness 2
@@ -304,21 +344,32 @@ Reset
 
 ``rst_n`` clears the control state at once. For 256 cycles after its
 release the scheduler clears its tables, one word of the update copy of
-``enq`` and one address of every bank per cycle. A slot request in that time
-is answered idle in cycle 19 and sweeps nothing. Its swap is dropped, and
-it neither applies a load nor takes a pending phase step. ``enq_valid`` is
-ignored in that time. The queue manager shares the reset and cannot report a container
-that early.
+``enq`` and one address of every bank per cycle, load entries included. A
+slot request in that time is answered idle in cycle 19 and sweeps nothing.
+Its swap is dropped, and it neither applies a load nor takes a pending phase
+step. A ``LOAD_GO`` in that time is refused.
+
+``enq_valid`` must stay low for the 256 cycles of the table clear. The queue
+manager shares the reset and has no container to report that early. A pulse
+in that time is ignored, so its container is never counted in ``enq``. The
+service then holds one container more than the scheduler knows of. Because
+the queue manager sends a service's containers in queue order, every later
+departure of the service takes a container one notification older, and its
+last container stays queued until a further notification for that service
+arrives. Nothing else is affected, and a reset of the scheduler and queue
+manager together removes the offset.
 
 Implementation
 ~~~~~~~~~~~~~~
 
 Service ``s`` sits in bank ``s mod 16`` at address ``s / 16``. Each bank has
-two ``psx_regfile_1r1w`` tables of 16 words: the swept state (``l2l``, ``n``,
-``acc`` and ``claim``, 33 bits) and the swept copy of ``enq`` (10 bits). The
-sweep reads and writes group ``g`` of every bank in one cycle, 688 bits in
-all, so these tables are distributed RAM. The update copy of ``enq`` is one
-``psx_sram_1r1w`` of 256 words of 10 bits. Its read is issued with
+three ``psx_regfile_1r1w`` tables of 16 words: the swept state (an applied
+bit, ``l2l``, ``n``, ``acc`` and ``claim``, 34 bits), the swept copy of
+``enq`` (10 bits) and the load entries (a request bit, flag, rate and phase,
+24 bits). The sweep reads group ``g`` of all three in every bank in one
+cycle, 1088 bits in all, so these tables are distributed RAM. The update
+copy of ``enq`` is one ``psx_sram_1r1w`` of 256 words of 10 bits. Its read
+is issued with
 ``enq_valid`` and the incremented count is written to both copies in the
 next cycle. A notification in the cycle after another one for the same
 service reads the word while it is being written, so we forward the
@@ -327,10 +378,26 @@ of 32 words of 47 bits, and the six lateness counters sit in a
 ``psx_regfile_1r1w`` of 8 words of 32 bits. A clear of the counters resets
 one live bit per counter, and a counter whose bit is clear reads as zero.
 
-Loads and swaps reach the 16 banks through one shared override value and
-one hit bit per bank, both registered a cycle ahead of the group they
-serve. The table clear after reset uses the same path with zero values, so
-no bank needs a zero multiplexer of its own.
+The load entry table is written only by the host and the state table only by
+the sweep, so each keeps a single write port. An entry is pending when its
+request bit differs from the applied bit of the service in the state table.
+``LOAD_GO`` writes the request bit as the inverse of the applied bit, and
+the sweep that applies the entry copies the request bit into the applied
+bit. The host side reads the applied bits from a copy, one
+``psx_regfile_1r1w`` of 16 words of 16 bits that the sweep writes with the
+state. In the cycle in which the sweep writes the group of ``LOAD_SERVICE``,
+``LOAD_GO`` takes the applied bit of that cycle's write instead of the copy,
+because a rewrite of an entry applied in that cycle would otherwise not be
+pending. ``LOAD_PENDING`` is kept as one flag with a second flag for a
+``LOAD_GO`` after the sweep of its group, so no count of pending entries is
+needed.
+
+Swaps reach the 16 banks through one shared override value and one hit bit
+per bank, both registered a cycle ahead of the group they serve. Loads need
+no such path because every bank reads its own entries. The pending test of
+an entry comes from two table reads, so it selects last in front of the
+credit adder. The table clear after reset uses the swap path with zero
+values, so no bank needs a zero multiplexer of its own.
 
 Size and timing
 ~~~~~~~~~~~~~~~
@@ -342,21 +409,26 @@ We size the unit alone with ``synth_ecp5 -nowidelut`` and time it with
 ==========================  ==========
 Resource                    psx_sched
 ==========================  ==========
-LUT4                        2,108
+LUT4                        2,586
 CCU2C (two LUT4 each)       314
-TRELLIS_DPR16X4             224
+TRELLIS_DPR16X4             324
 TRELLIS_FF                  436
 DP16KD                      1
-nextpnr TRELLIS_COMB        4,346
-fmax                        75.2 MHz
+nextpnr TRELLIS_COMB        5,424
+fmax, default seed          72.1 MHz
+fmax, seeds 1, 2 and 3      73.5, 75.0 and 72.0 MHz
 ==========================  ==========
 
-The swept tables alone are 11,008 bits of distributed RAM (172 of the 16x4
-cells at full packing, 192 as built). The logic is 2,736 LUT4 with each
-CCU2C counted as two. The budget of 3,000 LUTs per scheduler is met by the
-logic but not once the distributed RAM cells are counted as LUTs. The
-longest path runs from the group address through a state table read, the
-credit add and the crossing test to the claim write.
+The swept tables are 17,408 bits of distributed RAM (272 of the 16x4 cells
+at full packing, 288 as built), of which the load entries take 6,144 bits.
+The copy of the applied bits, the due FIFO and the counters take the other
+36 cells. The logic is 3,214 LUT4 with each CCU2C counted as two, above the
+budget of 3,000 LUTs per scheduler even before the distributed RAM cells are
+counted. Most of the growth over the single load register is the second
+multiplexer level per bank that chooses between the state, the swap and the
+load entry in front of the credit adder (about 350 LUT4). The longest path
+runs from the group address through a table read, the credit add and the
+crossing test to the claim write.
 
 Verification
 ~~~~~~~~~~~~
@@ -382,12 +454,25 @@ idle                an idle service loses its credits, a returning burst
                     leaves at its rate, back-to-back notifications count
 full                64 services at 1152 units fill the due FIFO, refused
                     containers stay unclaimed and all drain later
-registers           loads, refusals, deferral by a swap in the group,
-                    clamped swap rate, table and counter reads at every
-                    offset from a request, overrun
+registers           loads, a rewrite of a pending entry, refusals, a load
+                    and a swap in one group at slot 0, clamped swap
+                    rate, table and counter reads at every offset from a
+                    request, overrun
+bulk                all 256 services loaded inside one multiframe
+                    (1140 units), all applied at the first slot 0 after
+                    the last write, then exact departures, 12 idle slots
+                    and lateness 0 from the first multiframe
+race                a rewrite of a pending entry in every cycle 0 to 18
+                    of a slot 0 request, on both sides of the group
+                    boundary ``d = g`` and ``d = g + 1``
+load and swap       a load and a swap of one service at slot 0 (rate and
+                    ``acc`` of the swap, flag of the load), and a swap
+                    at slot 48 that the pending load replaces at slot 0
 reset               reset in traffic, an access in the first cycle after
-                    it, a request inside the table clear
-random              random rates, phases, spacing, swaps, steps and loads,
+                    it, a request inside the table clear, a ``LOAD_GO``
+                    and an ``enq_valid`` pulse inside the table clear
+random              random rates, phases, spacing, swaps, steps and
+                    loads, loads written at any time and rewritten,
                     enqueue in consecutive cycles
 ==================  =====================================================
 
@@ -396,6 +481,12 @@ memory contents and checks that no control output, decision, lateness or
 read data is unknown after reset, which depends on the table clear.
 
 Each check was seen to fail on a planted fault. ``mutants.py`` plants
-twenty faults, one at a time, in a copy of the RTL, and the testbench fails
-on every one of them.
+34 faults, one at a time, in a copy of the RTL, and the testbench fails on
+every one of them. Fifteen of them are in the load path, among them an entry
+applied in every multiframe or in every slot, no bypass of the applied bit,
+a load that wins over a swap, a swap that blocks the loads of its group or
+consumes a pending entry, a late ``LOAD_GO`` taken as early, and a rewrite
+flagged as refused. The checks on the test setup itself (calendar sums, the
+writes inside one multiframe, both sides of every group boundary) and on a
+notification inside the table clear were seen to fail on altered stimulus.
 

@@ -35,7 +35,8 @@ module psx_sched (
 );
 
   localparam int BANKS      = 16;
-  localparam int STATE_BITS = 33;         // l2l, rate, acc, claim
+  localparam int STATE_BITS = 34;         // applied, l2l, rate, acc, claim
+  localparam int LOAD_BITS  = 24;         // request, l2l, rate, phase
   localparam int DUE_BITS   = 47;         // mf, slot, group, mask
   localparam int DUE_DEPTH  = 32;
 
@@ -79,6 +80,7 @@ module psx_sched (
   logic        step_pending;
   logic        step_on;
   logic        load_on;
+  logic        load_late;
   logic        slot_overrun;
 
   logic [7:0]  load_service;
@@ -98,17 +100,14 @@ module psx_sched (
   logic [7:0]       rc_service_next;
   logic [10:0]      rc_rate_next;
   logic [10:0]      rc_acc_next;
-  logic             load_start;
   logic             load_next;
   logic             clearing;
   logic             clearing_next;
   logic             swap_group_next;
-  logic             load_group_next;
   logic [BANKS-1:0] hit;
   logic [10:0]      over_rate;
   logic [10:0]      over_acc;
-  logic             over_l2l;
-  logic             over_keeps_l2l;
+  logic             over_clear;
 
   // group 0 is read in the cycle after the request
   always_comb
@@ -116,36 +115,28 @@ module psx_sched (
     else if (sweeping && seq_cycle != 5'd16) group_next = table_group + 4'd1;
     else group_next = svc_index[7:4];
 
-  // a load waits while a swap touches its group, so one group sees one override
-  assign load_start      = load_pending && init_done && slot_num == 11'd0
-                           && !(slot_swap && rc_service[7:4] == load_service[7:4]);
   assign swap_next       = accept ? slot_swap && init_done : swap_on;
-  assign load_next       = accept ? load_start : load_on;
+  assign load_next       = accept ? init_done && slot_num == 11'd0 : load_on;
   assign rc_service_next = accept ? rc_service : rc_service_q;
   assign rc_rate_next    = !accept ? rc_rate_q : rc_rate > FULL_RATE ? FULL_RATE : rc_rate;
   assign rc_acc_next     = !accept ? rc_acc_q : rc_acc > LAST_SLOT ? rc_acc - FULL_RATE : rc_acc;
   assign swap_group_next = swap_next && rc_service_next[7:4] == group_next;
-  assign load_group_next = load_next && load_service[7:4] == group_next;
   assign clearing        = !init_done;
   assign clearing_next   = !init_done && init_count != 9'd255;
 
   // the table clear runs through the override path to avoid a zero mux per bank
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      hit            <= '1;
-      over_rate      <= '0;
-      over_acc       <= '0;
-      over_l2l       <= 1'b0;
-      over_keeps_l2l <= 1'b0;
+      hit        <= '1;
+      over_rate  <= '0;
+      over_acc   <= '0;
+      over_clear <= 1'b1;
     end else begin
       for (int b = 0; b < BANKS; b++)
-        hit[b] <= clearing_next
-                  || (swap_group_next && rc_service_next[3:0] == 4'(b))
-                  || (load_group_next && load_service[3:0] == 4'(b));
-      over_rate      <= clearing_next ? '0 : swap_group_next ? rc_rate_next : load_rate;
-      over_acc       <= clearing_next ? '0 : swap_group_next ? rc_acc_next : load_phase;
-      over_l2l       <= !clearing_next && load_l2l;
-      over_keeps_l2l <= !clearing_next && swap_group_next;
+        hit[b] <= clearing_next || (swap_group_next && rc_service_next[3:0] == 4'(b));
+      over_rate  <= clearing_next ? '0 : rc_rate_next;
+      over_acc   <= clearing_next ? '0 : rc_acc_next;
+      over_clear <= clearing_next;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -226,18 +217,34 @@ module psx_sched (
 
   // SWEEP DATAPATH
   logic [STATE_BITS-1:0] state_rd [BANKS];
+  logic [LOAD_BITS-1:0]  load_rd [BANKS];
   logic [9:0]            enq_rd [BANKS];
+  logic [BANKS-1:0]      waiting;         // load entry written and not yet applied
+  logic [BANKS-1:0]      load_hit;
+  logic [BANKS-1:0]      applied_next;
   logic [BANKS-1:0]      candidate;
   logic [BANKS-1:0]      record;
   logic                  due_full;
   logic [3:0]            write_group;
+  logic                  load_write;
+  logic                  load_valid;
+  logic [3:0]            load_addr;
+  logic [LOAD_BITS-1:0]  load_entry;
+  logic [BANKS-1:0]      applied_copy;
+  logic                  applied_after;
 
   assign write_group = clearing ? init_count[3:0] : table_group;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic        l2l_in, l2l_eff;
-    logic [10:0] rate_in, rate_eff;
-    logic [10:0] acc_in, acc_eff;
+    logic [10:0] rate_in, rate_kept, rate_eff;
+    logic [10:0] acc_in, acc_kept, acc_eff;
+    logic        load_wins;
+    logic        applied_in;
+    logic        request_in;
+    logic        entry_l2l;
+    logic [10:0] entry_rate;
+    logic [10:0] entry_phase;
     logic [9:0]  claim_in, claim_kept;
     logic [11:0] sum;
     logic [4:0]  sum_high;
@@ -245,11 +252,21 @@ module psx_sched (
     logic        crossed;
     logic        enq_write;
 
-    assign {l2l_in, rate_in, acc_in, claim_in} = state_rd[b];
+    assign {applied_in, l2l_in, rate_in, acc_in, claim_in} = state_rd[b];
+    assign {request_in, entry_l2l, entry_rate, entry_phase} = load_rd[b];
 
-    assign rate_eff = hit[b] ? over_rate : rate_in;
-    assign acc_eff  = hit[b] ? over_acc : acc_in;
-    assign l2l_eff  = hit[b] && !over_keeps_l2l ? over_l2l : l2l_in;
+    assign waiting[b]      = request_in != applied_in;
+    assign load_hit[b]     = load_on && waiting[b];
+    assign applied_next[b] = !over_clear && (applied_in ^ load_hit[b]);
+
+    // A swap wins over a load of the same service. load_wins comes late from two
+    // table reads, so it selects last.
+    assign load_wins = load_hit[b] && !hit[b];
+    assign rate_kept = hit[b] ? over_rate : rate_in;
+    assign acc_kept  = hit[b] ? over_acc : acc_in;
+    assign rate_eff  = load_wins ? entry_rate : rate_kept;
+    assign acc_eff   = load_wins ? entry_phase : acc_kept;
+    assign l2l_eff   = load_hit[b] ? entry_l2l : l2l_in && !over_clear;
 
     // credit step, doubled by a line-to-line phase step
     assign sum = {1'b0, acc_eff} + (step_on && l2l_eff ? {rate_eff, 1'b0} : {1'b0, rate_eff});
@@ -270,9 +287,18 @@ module psx_sched (
       .clk     (clk),
       .wr_en   (sweeping || clearing),
       .wr_addr (write_group),
-      .wr_data ({l2l_eff, rate_eff, acc_high, sum[6:0], claim_kept + 10'(record[b])}),
+      .wr_data ({applied_next[b], l2l_eff, rate_eff, acc_high, sum[6:0], claim_kept + 10'(record[b])}),
       .rd_addr (table_group),
       .rd_data (state_rd[b])
+    );
+
+    psx_regfile_1r1w #(.WIDTH(LOAD_BITS), .DEPTH(16)) u_load (
+      .clk     (clk),
+      .wr_en   (clearing || (load_write && load_service[3:0] == 4'(b))),
+      .wr_addr (load_addr),
+      .wr_data (load_entry),
+      .rd_addr (table_group),
+      .rd_data (load_rd[b])
     );
 
     // swept copy of enq, written with the update copy
@@ -287,6 +313,28 @@ module psx_sched (
       .rd_data (enq_rd[b])
     );
   end
+
+  // HOST LOAD ENTRIES
+  assign load_valid = load_rate <= FULL_RATE && load_phase <= LAST_SLOT;
+  assign load_write = cfg_req && cfg_we && cfg_addr == ADDR_LOAD_GO && init_done && load_valid;
+
+  // copy of the applied bits for the host side, read at the group of LOAD_SERVICE
+  psx_regfile_1r1w #(.WIDTH(BANKS), .DEPTH(16)) u_applied (
+    .clk     (clk),
+    .wr_en   (clearing || sweeping),
+    .wr_addr (write_group),
+    .wr_data (applied_next),
+    .rd_addr (load_service[7:4]),
+    .rd_data (applied_copy)
+  );
+
+  // A write in the cycle that sweeps its group takes the applied bit of this cycle.
+  // Otherwise a rewrite of an entry applied in that cycle would not be pending and be lost.
+  assign applied_after = sweeping && table_group == load_service[7:4]
+                         ? applied_next[load_service[3:0]] : applied_copy[load_service[3:0]];
+
+  assign load_addr  = clearing ? init_count[3:0] : load_service[7:4];
+  assign load_entry = clearing ? '0 : {!applied_after, load_l2l, load_rate, load_phase};
 
   // DUE FIFO
   logic [5:0]          due_count;
@@ -485,7 +533,8 @@ module psx_sched (
                            && cfg_addr >= ADDR_LATE_HIST && cfg_addr < ADDR_LATE_HIST + 12'd6;
   assign table_done      = (table_req_now || table_wait) && table_group == svc_index[7:4];
   assign table_state     = state_rd[svc_index[3:0]][32:10];
-  assign table_word      = {table_state[22], 4'd0, table_state[10:0], 5'd0, table_state[21:11]};
+  assign table_word      = {table_state[22], waiting[svc_index[3:0]], 3'd0, table_state[10:0], 5'd0,
+                            table_state[21:11]};
 
   always_comb begin
     read_word = '0;
@@ -514,6 +563,7 @@ module psx_sched (
       load_rate     <= '0;
       load_phase    <= '0;
       load_pending  <= 1'b0;
+      load_late     <= 1'b0;
       load_refused  <= 1'b0;
       svc_index     <= '0;
       breach        <= 1'b0;
@@ -534,27 +584,26 @@ module psx_sched (
       if (sweeping && due_full && |candidate) due_refused <= 1'b1;
       if (slot_req && !accept) slot_overrun <= 1'b1;
 
-      if (load_on && seq_cycle == 5'd16) load_pending <= 1'b0;
+      // entries written after their group was swept wait for the next slot 0
+      if (accept) load_late <= 1'b0;
+      else if (load_write && load_on && sweeping && load_service[7:4] <= table_group) load_late <= 1'b1;
+
+      if (load_write) load_pending <= 1'b1;
+      else if (load_on && seq_cycle == 5'd16) load_pending <= load_late;
 
       if (cfg_req && cfg_we) begin
         cfg_ack <= 1'b1;
         case (cfg_addr)
           ADDR_CONTROL: clear_stats <= cfg_wdata[0];
-          ADDR_LOAD_SERVICE:
-            if (load_pending) load_refused <= 1'b1;
-            else begin
-              load_service <= cfg_wdata[7:0];
-              load_l2l     <= cfg_wdata[16];
-            end
-          ADDR_LOAD_RATE:
-            if (load_pending) load_refused <= 1'b1;
-            else begin
-              load_rate  <= cfg_wdata[10:0];
-              load_phase <= cfg_wdata[26:16];
-            end
-          ADDR_LOAD_GO:
-            if (load_pending || load_rate > FULL_RATE || load_phase > LAST_SLOT) load_refused <= 1'b1;
-            else load_pending <= 1'b1;
+          ADDR_LOAD_SERVICE: begin
+            load_service <= cfg_wdata[7:0];
+            load_l2l     <= cfg_wdata[16];
+          end
+          ADDR_LOAD_RATE: begin
+            load_rate  <= cfg_wdata[10:0];
+            load_phase <= cfg_wdata[26:16];
+          end
+          ADDR_LOAD_GO: if (!load_write) load_refused <= 1'b1;
           ADDR_SVC_INDEX: svc_index <= cfg_wdata[7:0];
           default: ;
         endcase

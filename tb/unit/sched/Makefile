@@ -1,5 +1,5 @@
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/sched
+BUILD ?= $(ROOT)/build/sched
 RTL   := $(ROOT)/rtl/wrap/psx_regfile_1r1w.sv $(ROOT)/rtl/wrap/psx_sram_1r1w.sv $(ROOT)/rtl/subsys/psx_sched.sv
 SEED  ?= 1
 
@@ -24,4 +24,4 @@ xcheck:
 	vvp -n $(BUILD)/tb_sched_x.vvp
 
 mutants:
-	python3 mutants.py
+	BUILD=$(abspath $(BUILD)) python3 mutants.py

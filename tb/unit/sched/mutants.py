@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
+import os
 import pathlib
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "sched" / "mutants"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "sched")) / "mutants"
 RTL = ROOT / "rtl" / "subsys" / "psx_sched.sv"
 WRAPS = [ROOT / "rtl" / "wrap" / "psx_regfile_1r1w.sv", ROOT / "rtl" / "wrap" / "psx_sram_1r1w.sv"]
 TB = pathlib.Path(__file__).resolve().parent
@@ -29,10 +30,24 @@ MUTANTS = [
     ("step_in_request_cycle_lost", "if (accept && init_done) step_pending <= l2l_step;",
      "if (accept && init_done) step_pending <= 1'b0;"),
     ("double_crossing_unreduced", "sum_high >= 5'd18 ? 4'(sum_high - 5'd18)", "1'b0 ? 4'(sum_high - 5'd18)"),
-    ("load_defer_by_service", "!(slot_swap && rc_service[7:4] == load_service[7:4])",
-     "!(slot_swap && rc_service == load_service)"),
     ("counter_read_not_deferred", "end else if (hist_req_now && late_valid) begin", "end else if (1'b0) begin"),
     ("counters_not_cleared", "if (clear_stats) begin\n        hist_live <= '0;", "if (clear_stats) begin\n"),
+    ("load_applied_every_mf", "!over_clear && (applied_in ^ load_hit[b]);", "!over_clear && applied_in;"),
+    ("applied_not_cleared", "!over_clear && (applied_in ^ load_hit[b]);", "applied_in ^ load_hit[b];"),
+    ("no_applied_bypass", "sweeping && table_group == load_service[7:4]\n", "1'b0\n"),
+    ("load_wins_over_swap", "assign load_wins = load_hit[b] && !hit[b];", "assign load_wins = load_hit[b];"),
+    ("swap_drops_load_flag", "assign l2l_eff   = load_hit[b] ? entry_l2l :", "assign l2l_eff   = load_wins ? entry_l2l :"),
+    ("late_write_missed", "load_service[7:4] <= table_group) load_late", "load_service[7:4] < table_group) load_late"),
+    ("load_during_clear", "cfg_addr == ADDR_LOAD_GO && init_done && load_valid", "cfg_addr == ADDR_LOAD_GO && load_valid"),
+    ("pending_bit_not_read", "waiting[svc_index[3:0]], 3'd0", "1'b0, 3'd0"),
+    ("pending_cleared_early", "else if (load_on && seq_cycle == 5'd16) load_pending <= load_late;",
+     "else if (load_on && seq_cycle == 5'd1) load_pending <= load_late;"),
+    ("load_entry_one_bank", "(load_write && load_service[3:0] == 4'(b))", "(load_write && load_service[2:0] == 3'(b))"),
+    ("load_go_not_flagged", "if (load_write) load_pending <= 1'b1;", "if (1'b0) load_pending <= 1'b1;"),
+    ("load_every_slot", "accept ? init_done && slot_num == 11'd0 : load_on", "accept ? init_done : load_on"),
+    ("swap_blocks_group_loads", "assign load_wins = load_hit[b] && !hit[b];", "assign load_wins = load_hit[b] && !(|hit);"),
+    ("swap_consumes_load", "(applied_in ^ load_hit[b]);", "(applied_in ^ (load_hit[b] || (hit[b] && waiting[b])));"),
+    ("rewrite_refused", "ADDR_LOAD_GO: if (!load_write) load_refused", "ADDR_LOAD_GO: if (!load_write || load_pending) load_refused"),
 ]
 
 

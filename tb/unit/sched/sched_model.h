@@ -48,6 +48,12 @@ class SchedModel {
   int enq[SERVICES];
   int claim[SERVICES];
 
+  // host load entries
+  bool pend[SERVICES];
+  int pend_rate[SERVICES];
+  int pend_phase[SERVICES];
+  bool pend_l2l[SERVICES];
+
   struct Group {
     long mf;
     long slot;
@@ -68,6 +74,9 @@ class SchedModel {
   // counts for the testbench
   long crossings_lost_empty = 0;
   long recorded = 0;
+  long loads_applied = 0;
+
+  int pending_loads() const { return int(std::count(pend, pend + SERVICES, true)); }
 
   SchedModel() { reset(); }
 
@@ -77,6 +86,11 @@ class SchedModel {
     std::fill(l2l, l2l + SERVICES, false);
     std::fill(enq, enq + SERVICES, 0);
     std::fill(claim, claim + SERVICES, 0);
+    std::fill(pend, pend + SERVICES, false);
+    std::fill(pend_rate, pend_rate + SERVICES, 0);
+    std::fill(pend_phase, pend_phase + SERVICES, 0);
+    std::fill(pend_l2l, pend_l2l + SERVICES, false);
+    loads_applied = 0;
     due.clear();
     load_service = load_rate = load_phase = 0;
     load_l2l = load_pending = false;
@@ -130,7 +144,8 @@ class SchedModel {
       bool port_free = !sweeping || group == (svc_index >> 4);
       if (port_free) {
         int s = svc_index;
-        uint32_t word = (uint32_t(l2l[s]) << 31) | (uint32_t(acc[s]) << 16) | uint32_t(rate[s]);
+        uint32_t word = (uint32_t(l2l[s]) << 31) | (uint32_t(pend[s]) << 30) | (uint32_t(acc[s]) << 16) |
+                        uint32_t(rate[s]);
         SchedOut& o = out[cycle + 1];
         o.cfg_ack = true;
         o.cfg_rdata = word;
@@ -203,12 +218,12 @@ class SchedModel {
       rc_rate = std::min(in.rc_rate, UNITS);
       rc_acc = in.rc_acc >= UNITS ? in.rc_acc - UNITS : in.rc_acc;
       step_on = step_pending && init_done;
-      load_on = load_pending && init_done && in.slot_num == 0 &&
-                !(in.slot_swap && in.rc_service / 16 == load_service / 16);
+      load_on = init_done && in.slot_num == 0;
     }
+    // LOAD_PENDING follows the entries at the end of a slot 0 sweep, and a new write sets it
+    if (load_on && seq == 16) load_pending = pending_loads() > 0;
     bool clear_stats = false;
-    if (write) write_reg(in.cfg_addr, in.cfg_wdata, clear_stats);
-    if (load_on && seq == 16) load_pending = false;
+    if (write) write_reg(in.cfg_addr, in.cfg_wdata, clear_stats, init_done);
 
     if (accept && init_done)
       step_pending = in.l2l_step;
@@ -254,30 +269,27 @@ class SchedModel {
   int lost_prev = 0;
   std::map<long, int> late_at;
 
-  void write_reg(int addr, uint32_t data, bool& clear_stats) {
+  void write_reg(int addr, uint32_t data, bool& clear_stats, bool init_done) {
     switch (addr) {
       case 0x001: clear_stats = data & 1; break;
       case 0x004:
-        if (load_pending) {
-          load_refused = true;
-        } else {
-          load_service = data & 0xFF;
-          load_l2l = (data >> 16) & 1;
-        }
+        load_service = data & 0xFF;
+        load_l2l = (data >> 16) & 1;
         break;
       case 0x005:
-        if (load_pending) {
-          load_refused = true;
-        } else {
-          load_rate = data & 0x7FF;
-          load_phase = (data >> 16) & 0x7FF;
-        }
+        load_rate = data & 0x7FF;
+        load_phase = (data >> 16) & 0x7FF;
         break;
       case 0x006:
-        if (load_pending || load_rate > UNITS || load_phase >= UNITS)
+        if (!init_done || load_rate > UNITS || load_phase >= UNITS) {
           load_refused = true;
-        else
+        } else {
+          pend[load_service] = true;
+          pend_rate[load_service] = load_rate;
+          pend_phase[load_service] = load_phase;
+          pend_l2l[load_service] = load_l2l;
           load_pending = true;
+        }
         break;
       case 0x008: svc_index = data & 0xFF; break;
       default: break;
@@ -291,10 +303,12 @@ class SchedModel {
       int s = 16 * group + b;
       int n = rate[s], a = acc[s];
       bool flag = l2l[s];
-      if (load_on && load_service == s) {
-        n = load_rate;
-        a = load_phase;
-        flag = load_l2l;
+      if (load_on && pend[s]) {
+        n = pend_rate[s];
+        a = pend_phase[s];
+        flag = pend_l2l[s];
+        pend[s] = false;
+        loads_applied++;
       }
       if (swap_on && rc_service == s) {
         n = rc_rate;

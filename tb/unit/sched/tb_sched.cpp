@@ -322,10 +322,14 @@ struct Bench {
   void wr(int addr, uint32_t data) { cfg(true, addr, data); }
 
   // Load through the host path, applied at the next slot 0
-  void host_load(int service, int rate, int phase, bool line_to_line) {
+  void host_write_load(int service, int rate, int phase, bool line_to_line) {
     wr(0x004, uint32_t(service) | uint32_t(line_to_line) << 16);
     wr(0x005, uint32_t(rate) | uint32_t(phase) << 16);
     wr(0x006, 1);
+  }
+
+  void host_load(int service, int rate, int phase, bool line_to_line) {
+    host_write_load(service, rate, phase, line_to_line);
     while (rd(0x000) & 1) run(200);
   }
 
@@ -383,6 +387,27 @@ static void harmonic_calendar(Bench& tb, int units, std::vector<int>& rate, std:
   }
 }
 
+// Given harmonic rates, first-fit phases so that no two crossings share a slot
+static void place_rates(const std::vector<int>& rate, std::vector<int>& phase) {
+  phase.assign(SERVICES, 0);
+  std::vector<bool> busy(UNITS, false);
+  std::vector<int> order(SERVICES);
+  for (int s = 0; s < SERVICES; s++) order[s] = s;
+  std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return rate[a] > rate[b]; });
+  for (int s : order) {
+    if (rate[s] == 0) continue;
+    int period = UNITS / rate[s];
+    for (int offset = 0; offset < period; offset++) {
+      bool free_all = true;
+      for (int t = offset; t < UNITS; t += period) free_all = free_all && !busy[t];
+      if (!free_all) continue;
+      for (int t = offset; t < UNITS; t += period) busy[t] = true;
+      phase[s] = int(((1151 - long(rate[s]) * offset) % UNITS + UNITS) % UNITS);
+      break;
+    }
+  }
+}
+
 static std::vector<int> shuffled_services(Bench& tb) {
   std::vector<int> s(SERVICES);
   for (int i = 0; i < SERVICES; i++) s[i] = i;
@@ -406,8 +431,8 @@ static void check_tables(Bench& tb, const char* tag) {
   for (int s = 0; s < SERVICES; s += 7) {
     tb.wr(0x008, s);
     uint32_t state = tb.rd(0x009);
-    uint32_t want = uint32_t(tb.model.l2l[s]) << 31 | uint32_t(tb.model.acc[s]) << 16 |
-                    uint32_t(tb.model.rate[s]);
+    uint32_t want = uint32_t(tb.model.l2l[s]) << 31 | uint32_t(tb.model.pend[s]) << 30 |
+                    uint32_t(tb.model.acc[s]) << 16 | uint32_t(tb.model.rate[s]);
     check_that(c, state == want, "service %d state %08x, reference %08x", s, state, want);
   }
   tb.framer_on = was_on;
@@ -493,6 +518,13 @@ static void test_random(uint32_t seed) {
     if (round % 7 == 0) {
       tb.wr(0x008, tb.rand_int(0, SERVICES - 1));
       tb.rd(0x009);
+    }
+    // loads at any time, some rewritten while pending and some out of range
+    if (round % 2 == 0) {
+      int s = tb.rand_int(0, SERVICES - 1);
+      for (int k = tb.rand_int(1, 2); k > 0; k--)
+        tb.host_write_load(s, tb.rand_int(0, 40) + (round % 10 == 0 ? 1152 : 0), tb.rand_int(0, UNITS - 1),
+                           tb.rand_int(0, 1));
     }
   }
   tb.finish_stats("random");
@@ -752,6 +784,177 @@ static void test_swap_extra_entry(uint32_t seed, int spacing) {
   tb.finish_stats("extra entry");
 }
 
+// Every service loaded by the host in one multiframe, applied at one slot 0
+static void test_bulk(uint32_t seed) {
+  std::printf("bulk load of all 256 services\n");
+  Bench tb(seed);
+  tb.run(300);
+
+  // 29 services at 8 units and 227 at 4 units fill 1140 units
+  std::vector<int> order = shuffled_services(tb);
+  std::vector<int> rate(SERVICES, 4), phase;
+  for (int i = 0; i < 29; i++) rate[order[i]] = 8;
+  place_rates(rate, phase);
+  expect("bulk: calendar holds 1140 units", sum_rates(rate) == 1140, "sum %d", sum_rates(rate));
+  for (int s = 0; s < SERVICES; s++) tb.target[s] = 8;
+
+  int zeros_seen = 0;
+  tb.on_slot = [&](int slot, int) {
+    if (slot == 0) zeros_seen++;
+  };
+  while (tb.slot != 2) tb.tick();
+  long first_write = tb.slots_sent;
+  zeros_seen = 0;
+  for (int s : shuffled_services(tb)) {
+    tb.wr(0x004, s);
+    tb.wr(0x005, uint32_t(rate[s]) | uint32_t(phase[s]) << 16);
+    tb.wr(0x006, 1);
+  }
+  long last_write = tb.slots_sent;
+  expect("bulk: 256 loads written inside one multiframe", zeros_seen == 0 && last_write - first_write < UNITS,
+         "%ld slots, %d slot 0 requests", last_write - first_write, zeros_seen);
+  expect("bulk: LOAD_PENDING is set after the writes", (tb.rd(0x000) & 1) == 1, "clear");
+  Check& held = check_open("bulk: every entry stays pending until slot 0");
+  for (int s = 0; s < SERVICES; s += 5) {
+    tb.wr(0x008, s);
+    uint32_t word = tb.rd(0x009);
+    check_that(held, (word & 0x7FF) == 0 && (word >> 30) == 1, "service %d state %08x", s, word);
+  }
+  tb.late_log.clear();
+
+  while (tb.rd(0x000) & 1) tb.run(10);
+  expect("bulk: every load applies at the first slot 0 after the last write",
+         zeros_seen == 1 && tb.slots_sent - last_write <= UNITS && tb.model.loads_applied == 256,
+         "%d slot 0 requests, %ld slots, %ld applied", zeros_seen, tb.slots_sent - last_write,
+         tb.model.loads_applied);
+
+  Check& state = check_open("bulk: every service has its rate and no pending load");
+  for (int s = 0; s < SERVICES; s++) {
+    tb.wr(0x008, s);
+    uint32_t word = tb.rd(0x009);
+    check_that(state, int(word & 0x7FF) == rate[s] && (word >> 30) == 0, "service %d state %08x, rate %d", s,
+               word, rate[s]);
+  }
+
+  // the loaded calendar is exact from its first multiframe
+  while (tb.slot != 0) tb.tick();
+  std::vector<long> before = tb.departures;
+  long idle_before = tb.idles;
+  tb.run_slots(UNITS);
+  Check& per_service = check_open("bulk: every service leaves exactly n times per multiframe");
+  for (int s = 0; s < SERVICES; s++)
+    check_that(per_service, tb.departures[s] - before[s] == rate[s], "service %d left %ld times, rate %d", s,
+               tb.departures[s] - before[s], rate[s]);
+  expect("bulk: 12 idle decisions per multiframe", tb.idles - idle_before == 12, "%ld idle",
+         tb.idles - idle_before);
+  int worst = 0;
+  for (int l : tb.late_log) worst = std::max(worst, l);
+  expect("bulk: every departure since the load is on time", worst == 0 && !tb.late_log.empty(),
+         "worst lateness %d", worst);
+  tb.finish_stats("bulk");
+  check_tables(tb, "bulk");
+}
+
+// A rewrite of a pending entry at every cycle of a slot 0 sweep
+static void test_load_race(uint32_t seed) {
+  std::printf("load rewrites at every cycle of a slot 0 sweep\n");
+  Bench tb(seed);
+  tb.run(300);
+  tb.provision(255, 64, 0);
+  tb.target[255] = 5;
+  tb.wait_swaps();
+  Check& now = check_open("race: a rewrite before its group is swept applies at this slot 0");
+  Check& later = check_open("race: a rewrite after its group is swept waits for the next slot 0");
+  int late_cases = 0, early_cases = 0;
+  for (int d = 0; d <= 18; d++) {
+    for (int side = 0; side < 2; side++) {
+      int group = side ? d : d - 1;
+      if (group < 0 || group > 15) continue;
+      int s = 16 * group + (3 * d + side) % 16;
+      int first_rate = 10 + d, second_rate = 100 + d;
+      while (tb.slot != 600) tb.tick();
+      tb.wr(0x004, uint32_t(s) | uint32_t(side) << 16);
+      tb.wr(0x005, uint32_t(first_rate) | uint32_t(7 * d) << 16);
+      tb.wr(0x006, 1);
+      tb.wr(0x005, uint32_t(second_rate) | uint32_t(11 * d) << 16);
+
+      // the next tick carries the slot 0 request, so the LOAD_GO lands in cycle d
+      while (!(tb.slot == 0 && tb.until_slot == 1)) tb.tick();
+      tb.run(d);
+      tb.wr(0x006, 1);
+      tb.run(30);
+      tb.wr(0x008, s);
+      uint32_t word = tb.rd(0x009);
+      uint32_t status = tb.rd(0x000);
+      bool early = d <= group;
+      if (early) {
+        early_cases++;
+        check_that(now, int(word & 0x7FF) == second_rate && (word >> 30 & 1) == 0 && (status & 1) == 0,
+                   "cycle %d group %d state %08x status %08x", d, group, word, status);
+      } else {
+        late_cases++;
+        check_that(later, int(word & 0x7FF) == first_rate && (word >> 30 & 1) == 1 && (status & 1) == 1,
+                   "cycle %d group %d state %08x status %08x", d, group, word, status);
+        while (tb.rd(0x000) & 1) tb.run(50);
+        word = tb.rd(0x009);
+        check_that(later, int(word & 0x7FF) == second_rate && (word >> 30 & 1) == 0,
+                   "cycle %d group %d state %08x one multiframe later", d, group, word);
+      }
+    }
+  }
+  expect("race: both sides of every group boundary were tried", early_cases == 16 && late_cases == 16,
+         "%d early, %d late", early_cases, late_cases);
+  tb.finish_stats("race");
+  check_tables(tb, "race");
+}
+
+// A swap and a pending load on the same service
+static void test_load_swap(uint32_t seed) {
+  std::printf("load and swap on one service\n");
+  Bench tb(seed);
+  tb.run(300);
+  const int s = 40, neighbour = 41;
+  tb.swap_block_only = true;
+  tb.target[s] = 20;
+  tb.target[neighbour] = 20;
+
+  // both in the slot 0 sweep: the swap sets rate and acc, the load sets the flag
+  while (tb.slot != 600) tb.tick();
+  tb.host_write_load(s, 10, 3, true);
+  tb.host_write_load(neighbour, 12, 7, false);
+  while (tb.slot != 1110) tb.tick();
+  tb.provision(s, 20, 500);
+  tb.run_slots(45);
+  tb.run(30);
+  tb.wr(0x008, s);
+  uint32_t word = tb.rd(0x009);
+  int acc_now = int((word >> 16) & 0x7FF);
+  expect("load and swap: the swap wins rate and acc, the load sets the flag and is applied",
+         (word & 0x7FF) == 20 && (word >> 30) == 2 && acc_now == Bench::acc_at(20, 500, tb.last_slot_num + 1),
+         "state %08x at slot %d", word, tb.last_slot_num);
+  tb.wr(0x008, neighbour);
+  word = tb.rd(0x009);
+  expect("load and swap: a load next to the swapped service applies",
+         (word & 0x7FF) == 12 && (word >> 30) == 0, "state %08x", word);
+
+  // a swap outside slot 0 leaves the load pending, and the load then replaces the swap
+  while (tb.slot != 10) tb.tick();
+  tb.host_write_load(s, 30, 100, false);
+  tb.provision(s, 25, 0);
+  tb.run_slots(60);
+  tb.run(30);
+  tb.wr(0x008, s);
+  word = tb.rd(0x009);
+  expect("load and swap: a swap at slot 48 keeps the load pending", (word & 0x7FF) == 25 && (word >> 30) == 3,
+         "state %08x", word);
+  while (tb.rd(0x000) & 1) tb.run(50);
+  word = tb.rd(0x009);
+  expect("load and swap: the load applies over the swap at slot 0", (word & 0x7FF) == 30 && (word >> 30) == 0,
+         "state %08x", word);
+  tb.finish_stats("load and swap");
+  check_tables(tb, "load and swap");
+}
+
 // Host loads, refusals, table reads and slot overrun
 static void test_registers(uint32_t seed) {
   std::printf("registers\n");
@@ -761,7 +964,7 @@ static void test_registers(uint32_t seed) {
   tb.target[5] = 6;
   tb.wait_swaps();
 
-  // a swap in the group of a pending load defers the load by a multiframe
+  // a swap at slot 0 in the group of a pending load does not hold the load back
   tb.swap_block_only = true;
   while (tb.slot != 1110) tb.tick();
   tb.wr(0x004, 2);
@@ -770,28 +973,28 @@ static void test_registers(uint32_t seed) {
   tb.provision(14, 50, 3);
   tb.run_slots(60);
   tb.wr(0x008, 2);
-  expect("registers: a swap in the same group defers the load", (tb.rd(0x000) & 1) == 1 &&
-         (tb.rd(0x009) & 0x7FF) == 0, "status %08x", tb.rd(0x000));
-  while (tb.rd(0x000) & 1) tb.run(300);
-  expect("registers: the deferred load applies one multiframe later", (tb.rd(0x009) & 0x7FF) == 30,
-         "state %08x", tb.rd(0x009));
+  uint32_t next_to_swap = tb.rd(0x009);
+  tb.wr(0x008, 14);
+  uint32_t swapped = tb.rd(0x009);
+  expect("registers: a load and a swap in one group both apply at slot 0",
+         (tb.rd(0x000) & 1) == 0 && (next_to_swap & 0x7FF) == 30 && (swapped & 0x7FF) == 50, "%08x %08x",
+         next_to_swap, swapped);
   tb.swap_block_only = false;
 
   tb.wr(0x004, 9 | 1 << 16);
   tb.wr(0x005, 40 | 33 << 16);
   tb.wr(0x006, 1);
-  expect("registers: LOAD_GO sets LOAD_PENDING", (tb.rd(0x000) & 1) == 1, "status %08x", tb.rd(0x000));
+  tb.wr(0x008, 9);
+  expect("registers: LOAD_GO sets LOAD_PENDING and the pending bit",
+         (tb.rd(0x000) & 1) == 1 && (tb.rd(0x009) >> 30 & 1) == 1, "status %08x", tb.rd(0x000));
   tb.wr(0x005, 41);
   tb.wr(0x006, 1);
-  expect("registers: a load write while pending is refused", (tb.rd(0x000) & 0x10) != 0, "status %08x",
-         tb.rd(0x000));
-  expect("registers: the pending load keeps its values", tb.rd(0x005) == (40u | 33u << 16), "%08x",
-         tb.rd(0x005));
+  expect("registers: a rewrite of a pending entry is not refused", (tb.rd(0x000) & 0x10) == 0,
+         "status %08x", tb.rd(0x000));
   while (tb.rd(0x000) & 1) tb.run(300);
-  tb.wr(0x008, 9);
   uint32_t loaded = tb.rd(0x009);
-  expect("registers: the load applies at slot 0", (loaded & 0x7FF) == 40 && (loaded >> 31) == 1,
-         "state %08x", loaded);
+  expect("registers: the last write of a pending entry applies at slot 0",
+         (loaded & 0x7FF) == 41 && (loaded >> 30) == 2, "state %08x", loaded);
   tb.wr(0x000, 0x10);
   tb.wr(0x005, 1153);
   tb.wr(0x006, 1);
@@ -884,6 +1087,42 @@ static void test_reset(uint32_t seed) {
   expect("reset: the first access after reset is answered", tb.cfg_seen && tb.cfg_seen_data == 0,
          "seen %d data %08x", tb.cfg_seen, tb.cfg_seen_data);
   check_tables(tb, "reset");
+
+  // a load and a notification inside the table clear are dropped
+  for (int i = 0; i < 3; i++) tb.tick_reset();
+  for (int s = 0; s < SERVICES; s++) {
+    tb.queue[s] = 0;
+    tb.target[s] = 0;
+  }
+  tb.dep_slot_queue.clear();
+  tb.until_slot = 400;
+  const int dropped = 45;
+  tb.wr(0x004, dropped);
+  tb.wr(0x005, 64 | 3 << 16);
+  tb.wr(0x006, 1);
+  tb.in = SchedIn();
+  tb.in.enq_valid = true;
+  tb.in.enq_service = dropped;
+  tb.queue[dropped]++;
+  tb.drive_and_clock();
+  uint32_t cleared_status = tb.rd(0x000);
+  expect("reset: a LOAD_GO inside the table clear is refused", (cleared_status & 0x11) == 0x10,
+         "status %08x", cleared_status);
+  tb.run(300);
+  tb.provision(dropped, 64, 3);
+  tb.wait_swaps();
+  tb.run_slots(2 * 18);
+  expect("reset: a notification inside the table clear is never claimed", tb.departures[dropped] == 0,
+         "%ld departures", tb.departures[dropped]);
+  tb.enq_repeat_service = dropped;
+  tb.enq_repeat = 1;
+  tb.run_slots(2 * 18);
+  expect("reset: the next notification is claimed once", tb.departures[dropped] == 1, "%ld departures",
+         tb.departures[dropped]);
+  tb.queue[dropped] = 0;
+  tb.provision(dropped, 0, 0);
+  tb.wait_swaps();
+  tb.wr(0x000, 0x10);
   for (int s = 0; s < 40; s++) {
     tb.provision(s, 20, tb.rand_int(0, UNITS - 1));
     tb.target[s] = 5;
@@ -916,6 +1155,9 @@ int main(int argc, char** argv) {
   if (want("idle")) test_idle(seed);
   if (want("full")) test_full(seed);
   if (want("registers")) test_registers(seed);
+  if (want("bulk")) test_bulk(seed);
+  if (want("race")) test_load_race(seed);
+  if (want("loadswap")) test_load_swap(seed);
   if (want("reset")) test_reset(seed);
   if (want("random")) test_random(seed);
 

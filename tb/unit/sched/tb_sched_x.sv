@@ -84,6 +84,18 @@ module tb_sched_x;
     repeat (20) @(posedge clk);
   endtask
 
+  task automatic write(input int addr, input int data);
+    @(posedge clk);
+    cfg_req   <= 1'b1;
+    cfg_we    <= 1'b1;
+    cfg_addr  <= 12'(addr);
+    cfg_wdata <= 32'(data);
+    @(posedge clk);
+    cfg_req <= 1'b0;
+    cfg_we  <= 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
   initial begin
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -92,6 +104,13 @@ module tb_sched_x;
     read(12'h000);
     request(0, 1'b0, 0, 0);
     repeat (300) @(posedge clk);
+
+    // a host load applied at slot 0
+    write(12'h004, 7);
+    write(12'h005, 64 | 3 << 16);
+    write(12'h006, 1);
+    request(0, 1'b0, 0, 0);
+    read(12'h000);
 
     request(1, 1'b1, 5, 1152);
     for (int i = 0; i < 8; i++) begin
@@ -107,7 +126,7 @@ module tb_sched_x;
     read(12'h016);
 
     check(sampled > 0 && unknowns == 0, "no unknown output after reset");
-    check(decisions == 40, "one decision per request");
+    check(decisions == 41, "one decision per request");
     check(departures == 8, "eight departures");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "four-state check failed");
