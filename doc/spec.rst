@@ -184,7 +184,7 @@ cli_tx_data[c][31:0]   out    frame bytes, earliest byte in bits 31:24
 cli_tx_first[c]        out    first word of a frame
 cli_tx_last[c]         out    last word of a frame
 cli_tx_keep[c][1:0]    out    bytes used in the last word, minus one
-line_tx_valid[p]       out    80-bit line word valid, held high after reset
+line_tx_valid[p]       out    80-bit line word valid, held high once started
 line_tx_ready[p]       in     shell bridge takes the word
 line_tx_word[p][79:0]  out    next 80 bits of the line stream
 line_rx_rst_n[p]       in     line ``p`` receive side in reset (clock loss)
@@ -241,6 +241,8 @@ queue manager releases the unused part of that client's reservation.
 containers with a good hcs are passed, as four beats on consecutive cycles
 with ``lrx_first`` on beat 0. There is no back-pressure. ``lrx_flush`` is a
 one-cycle pulse on loss of block lock and while ``line_rx_rst_n[p]`` is low.
+It can follow the loss of lock by up to three cycles, because a container
+already leaving is finished first.
 
 **Scheduler and queue manager** (one pair per line ``p``). ``enq_valid`` and
 ``enq_service[7:0]`` (qm→sched) report one more container in queue

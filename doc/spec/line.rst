@@ -1,0 +1,432 @@
+Line framer and deframer
+------------------------
+
+The unit ``psx_line`` holds one framer and one deframer per line port, a
+register block per port (0x4 west, 0x5 east) and the relay path between the
+two ports. The framer builds the line frame of the common format from the
+containers that the queue manager sends for each slot, and the deframer takes
+the shell's block-aligned words apart again. Both run on ``clk``. Every bit
+of the block is a multiple of 16 bits from the block start (848 = 53 × 16,
+1024 = 64 × 16, 80 = 5 × 16), so the gearboxes between 256-bit beats and
+80-bit words work on 16-bit units and need only five shift positions.
+
+Ports
+~~~~~
+
+Signals toward the shell, the queue manager and the scheduler keep their
+subsystem names and are indexed by line port (``[1:0]``). The register ports
+are one ``cfg_*`` set per port.
+
+=======================  =====  ==================================================
+Port                     Dir    Meaning
+=======================  =====  ==================================================
+line_tx_valid/ready      out/in 80-bit line word handshake, valid held high once
+                                the first block starts
+line_tx_word[79:0]       out    next word of the block
+line_rx_rst_n            in     receive side in reset (line clock lost)
+line_rx_lock             in     shell lanes deskewed, words usable
+line_rx_valid/sob        in     word valid, first word of a block
+line_rx_word[79:0]       in     received word
+ltx_valid/first/idle     in     container beats for the requested slot
+ltx_data[255:0]          in     beat data
+lrx_valid/first          out    good data container, four beats back to back
+lrx_data[255:0]          out    beat data
+lrx_flush                out    lock lost (one cycle), or high while in reset
+slot_req                 out    one request per slot, at least 19 cycles apart
+slot_num[10:0]           out    multiframe slot the answer is sent in
+slot_mf[15:0]            out    multiframe of that slot
+slot_swap                out    swap of ``rc_service`` at this slot
+rc_service[7:0]          out    service (tag) that swaps
+rc_rate[10:0]            out    new rate ``n``
+rc_acc[10:0]             out    accumulator to load before the slot is swept
+pol_slot                 out    policer slot tick, same cycle as ``slot_req``
+pol_swap                 out    policer page swap, same cycle as ``slot_swap``
+pol_service[7:0]         out    service that swaps
+pol_rate[10:0]           out    its new rate
+cfg_*                    —      register port of the block
+=======================  =====  ==================================================
+
+The policer broadcast is one tick per slot of the port and, at the swap slot,
+one swap pulse with the service and its new rate. A policer adds ``n`` to the
+bucket of every service of that line port on each ``pol_slot`` and loads the
+new rate of ``pol_service`` before the tick that carries ``pol_swap``.
+
+Transmit
+~~~~~~~~
+
+The framer asks the scheduler for a decision with ``slot_req`` for every
+slot, ahead of time. It keeps up to eight containers buffered or requested,
+and it issues a request when fewer than eight are held and at least 19
+cycles have passed since the last one. The answer of a request (last beat at
+most 38 cycles later) therefore lands several slots before its first bit is
+needed. An idle answer becomes an idle container. The framer raises
+``line_tx_valid`` only after eight containers are buffered, and from then on
+it holds it high.
+
+At the line rate ``line_tx_ready`` is high in 62.5% of the cycles. A shell
+bridge that fills after reset gives a continuous ready instead, which drains
+the framer by about 0.33 words per cycle, because one slot of 12.8 words can
+be requested only every 19 cycles. The eight buffered containers cover a
+bridge of up to 64 words (tested), and a 96-word bridge underruns. The
+shell's bridge holds 16 words. A word that cannot be made in time is counted
+in ``TX_UNDERRUN`` and valid drops for that cycle.
+
+The overhead of the next block is prepared while the current one is sent.
+Preparation takes the block and multiframe numbers, the RDI state, the
+message register and two snapshot entries read from the port's active table,
+and computes the message and snapshot CRCs bit-serially (about 220 cycles of
+the 1,000 that a block lasts). The BIP-8 is only known when the last word of
+the previous block has been scrambled, so the OH CRC is computed over bits
+160-191 during preparation and finished over the eight BIP bits as word 2
+leaves. Words 0 and 1 are exactly the FAW and are sent unscrambled. Words 2
+to 624 are scrambled with 80 keystream bits per word and feed the BIP-8.
+
+The snapshot of a block shows the active table as it stands at the first
+slot of that block, so the framer writes a swapping change into its active
+table when it prepares the swap block.
+
+RDI is set in every block prepared while the port's own deframer has no
+block lock.
+
+Receive and block lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deframer counts words from the shell's ``line_rx_sob``. A block start is
+confirmed when words 0 and 1 carry the FAW. Lock is gained when the FAW is
+found at the expected word (625 words after the last one) in 3 consecutive
+blocks, and the third block is already processed. A miss while hunting
+restarts the search at the next ``line_rx_sob``. In lock the deframer ignores
+``line_rx_sob`` and checks the FAW at its own word count. Lock is lost after
+4 consecutive misses, which pulses ``lrx_flush`` and counts in
+``LOCK_LOSSES``. ``line_rx_rst_n`` low, or ``line_rx_lock`` low, drops lock at
+once and holds ``lrx_flush`` high while reset lasts.
+
+In lock every word from 2 on is descrambled. Words 2 to 4 hold the fields,
+and the OH, message and snapshot CRCs are checked bit-serially once word 4
+has arrived. BIP-8 is computed over the received scrambled words 2 to 624
+and compared with the field of the next block. The errored bits (0 to 8 per
+block) add to ``BIP_ERRORS``. The first block after lock is gained is not
+compared. Slots are cut into beats. A container with a bad hcs, or with type
+2 or 3, is dropped and counted in ``HDR_DROPS``. Idle containers are dropped
+and counted in ``IDLE_DROPS``. Good data containers go out on ``lrx_*`` as
+four beats on consecutive cycles. A container that is cut by lock loss is
+dropped without a count. A container already going out on ``lrx_*`` is
+finished first, so the flush pulse can come up to three cycles after the
+lock loss, and containers still waiting in the buffer are dropped with it.
+
+The received position is the pair (multiframe, block) of the block being
+processed. It is loaded from every block with a good OH CRC and advanced by
+one block when the OH CRC is bad. Until the first good OH CRC after lock is
+gained the position is unknown, and the message of such a block is ignored.
+
+Rate change
+~~~~~~~~~~~
+
+Every service rate change on a line goes through this protocol. The host
+writes the port's change registers (change number, tag, new rate, new
+calendar phase, the accumulator to load at the swap slot, and the swap
+multiframe and block) and then commits. The framer holds at most one change
+in flight. From the first block prepared after the commit, the message is
+sent in every block, and it stays in every block until the next commit
+replaces it. It is never withdrawn. A message with rate 0 removes the
+service.
+
+At the swap point the framer sets ``slot_swap`` and ``pol_swap`` with the
+request for slot 0 of the swap block, with ``rc_service`` the tag,
+``rc_rate`` the new rate and ``rc_acc`` the accumulator from the change
+register. The host computes the accumulator as ``(p + n*48*b) mod 1152`` for
+new phase ``p``, rate ``n`` and swap block ``b``. The change is then no longer
+in flight and a new commit is allowed.
+
+Positions are compared with wrapping multiframe numbers. For positions
+``a = (ma, ba)`` and ``b = (mb, bb)`` let ``d`` be ``(ma - mb) mod 2^16``
+read as a signed 16-bit number. Then ``a`` is later than ``b`` when ``d > 0``,
+or when ``d = 0`` and ``ba > bb``. The distance from ``b`` to ``a`` in blocks
+is ``24*d + ba - bb``.
+
+A commit is refused, counted in ``CHG_REFUSED`` and leaves the change state
+and the message untouched, when any of these holds (the sticky reason bits
+of ``CHG_REFUSED`` say which):
+
+* a change is pending or a relay is armed on the port (busy);
+* the swap point is less than 8 blocks after the block being prepared, or
+  more than 16,383 multiframes after it (lead);
+* the change number equals the number of the last committed change on the
+  port (number);
+* the rate is above 1152, the phase or the accumulator above 1151, or the
+  swap block above 23 (range).
+
+With a lead of at least 8 blocks the message is sent in at least 7 blocks
+before the swap.
+
+The deframer keeps a per-tag table of rate and phase (``RX_TABLE``), one
+pending change, and the number of the last change it accepted. These three
+are reset only by ``rst_n`` and survive ``line_rx_rst_n``, so a pulled line
+clock keeps them. For each processed block the deframer works in this order:
+
+#. it updates the received position;
+#. it applies the pending change if the position is at or after its swap
+   point;
+#. if the message is valid, its CRC is good, the position is known and its
+   change number differs from the last accepted one, it accepts the message.
+   A pending change still held is applied first, because a new number means
+   the sender has passed the old swap. The new change is applied at once when
+   its swap point is at or before the position, otherwise it becomes pending;
+#. it writes both snapshot entries into the table if the snapshot CRC is
+   good.
+
+A message with a bad CRC is ignored and counted in ``MSG_CRC_ERRORS``.
+Snapshot entries carry the sender's active values at that block, so they can
+never undo an applied change. The receive table of every tag agrees with the
+sender's active table within 128 blocks (2.56 ms) of the first good block,
+even when every message was lost.
+
+Direct writes to the transmit active table (``TX_TABLE``) are for
+provisioning before a service carries traffic. A direct write does not send a
+message, and the far end learns it from the snapshot.
+
+Relay of line-to-line changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transit node never takes a rate on its outgoing line that nobody checked.
+The host library checks the outgoing calendar in advance and arms the
+outgoing port's change with ``CHG_COMMIT`` bit 1, and can drop an armed
+change again with bit 2. An armed change holds the
+outgoing tag, rate, phase, accumulator and swap point, and also the expected
+incoming change (number, tag and rate from ``RELAY_MATCH``, arriving at the
+other port). Arming takes the port's one change in flight and follows the
+commit rules. The armed change is not sent.
+
+When the deframer of the other port accepts a message, the armed port
+compares it with ``RELAY_MATCH``. If number, tag and rate are equal, the armed
+change is committed at once and from then on behaves as an ordinary pending
+change. If only the tag is equal, the message is counted in
+``RELAY_UNMATCHED``, the armed change stays armed and nothing reaches the
+outgoing port. Messages for other tags do not concern the relay. A relay
+commit whose swap point no longer has the 8-block lead is dropped, the port
+returns to idle and ``RELAY_LATE`` counts it. The host library then starts a
+fresh change.
+
+The relay commits on acceptance, not at the incoming swap, so an increase can
+swap on the outgoing port no later than on the incoming one. For an increase
+the host library chooses the outgoing swap at or before the incoming one, and
+for a decrease at or after it. The source therefore picks its swap at least
+the relay's worst delay (host preparation plus 8 blocks of lead) ahead.
+
+Line outage
+~~~~~~~~~~~
+
+A lost line clock resets only the receive side of that port. The framer of
+the same port keeps sending and sets RDI, so its own pending change swaps at
+its point as usual. The deframer keeps its table, its pending change and its
+last accepted number. When lock returns, the first good OH gives the
+position, a pending change whose swap has passed is applied at once, and the
+repeated message and the snapshot bring the table back into line. An armed
+relay waits through the outage. If the matching message arrives too late for
+its swap point, the relay is dropped as late.
+
+The comparison of positions is exact while the receiver is less than 2^15
+multiframes (15.7 s) from a pending swap point. After a longer outage a
+pending change can be judged as still ahead. The snapshot then restores the
+table within 128 blocks, and the late application of the same change writes
+the same values again.
+
+Model check
+~~~~~~~~~~~
+
+The message protocol is checked in Murphi (``model/murphi/rate_change.m``,
+``make -f model/murphi/line.mk model``) before the RTL. The model has a
+source A, a relay R and a sink B, two tags (tag 0 line to line, tag 1 local
+to each sender), two host changes in all (commits or relay arms), and two
+faults in all (a corrupted message, a corrupted snapshot or a pulled line
+clock that stays away up to two blocks). Positions wrap at 16 and are
+compared as signed numbers with the rule above. Lead is one block in the
+model. Every block checks that the receiver's table equals the rates the
+sender uses in that block, once three good blocks have passed since the last
+fault on that link. At every block the relay must not send tag 0 slower than
+it receives it while a matching relay is in flight on a fault-free link.
+Deadlock is checked too.
+
+===============================  ===========  ==================================
+Run                              Result       States (rules fired), time
+===============================  ===========  ==================================
+rate_change                      no error     50,262,992 (169,451,976), 147 s
+keep_state mutant                caught       ends disagree on a rate
+repeat_snapshot mutant           caught       ends disagree on a rate
+relay_on_accept mutant           caught       relay sends slower than incoming
+===============================  ===========  ==================================
+
+What the model found, and what we decided:
+
+* When the relay commits at the incoming swap, its outgoing swap can no
+  longer be earlier, so an increase leaves the outgoing line slow. The relay
+  therefore commits on acceptance.
+* Two changes on one port during an outage replace the first message before
+  the receiver returns. Only the snapshot brings that first tag back, so it
+  cannot be left out even with a repeated message.
+* Without the repeated message and the snapshot, a clock pull across the
+  swap leaves the ends on different rates for good.
+* The source must leave one block beyond the lead for the relay's own delay.
+  With exactly the lead, the relay commit comes one block late when R has
+  already prepared the block.
+* With 8 positions the rule that a new change number applies the pending
+  change first met a pending swap that looked ahead after an outage. The
+  model then had outage plus lead near half the position space. On the line
+  that space is 2^15 multiframes against a 10 ms outage, and the long-outage
+  case is covered above.
+* The pending change, the last accepted number and the table are kept
+  together through a receive reset. Keeping the number without the pending
+  change would make the receiver drop the repeated message.
+
+The model leaves out clock drift between the links (every framer steps one
+block per tick), the 3-block lock acquisition (a returning clock relocks at
+once, which only shortens the outage), one snapshot entry per block instead
+of two, direct writes to the transmit table, outages longer than half the
+position space, and the scheduler and policer. A run with three host changes
+did not finish in five minutes (over 200 million states) and was cut to two.
+
+Each counterexample is a directed case of the unit testbench
+(``tb/unit/line``): a pulled clock across a swap, two changes during an
+outage, and a relayed increase that must swap on the outgoing line no later
+than on the incoming one.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+The testbench (``tb/unit/line``, ``make -C tb/unit/line all``) chains three
+``psx_line`` instances A, R and B. A east feeds R west and R east feeds B
+west, the reverse directions close each pair, and the two free ports loop
+back to themselves. A link model takes words at the line rate (five cycles
+in eight), delays them by 7 cycles and marks every 625th word as a block
+start, as the shell's FAW search would. Each queue manager model answers a
+request 6 to 30 cycles later, makes every fifth decision idle and numbers its
+data containers. Every received container is compared with the far end's
+sequence of data containers, in order and bit for bit. After reset or a
+flush the comparison may skip ahead once to resynchronize.
+
+Every test runs from reset, provisions 16 services in the transmit tables
+of A east and R east, and requires block lock on every port after 8 blocks.
+Every test ends with the traffic checks (more than 100 containers received,
+none out of order or damaged, requests at least 19 cycles apart with slot
+numbers counting up, and no transmit underrun).
+
+==========  ===========================================================  ======
+Test        What it checks                                               Checks
+==========  ===========================================================  ======
+traffic     received position, idle drops counted, no BIP or OH CRC      16
+            errors, receive table filled by the snapshot
+bridge      the traffic test behind a 64-word bridge that drains at the  16
+            line rate, so ready stays high while it fills
+frame       two transmitted blocks rebuilt bit by bit: FAW per lane, a   23
+            bit-serial PRBS15, block and multiframe numbers, OH,
+            message and snapshot CRCs, snapshot rotation, BIP-8 over
+            the line bits of the previous block, zero reserved bits,
+            all 48 slots against the containers answered for them
+bip         three bits flipped in reserved overhead give exactly three   13
+            BIP-8 errors and keep lock
+drops       a container with a bad hcs is dropped and counted            12
+lock        three broken FAWs keep lock, four lose it with one flush,    15
+            lock returns
+change      swap at slot 0 of the swap block with service, rate and      24
+            accumulator, policer swap with its tick, receiver applies at
+            the same block, a busy commit, short lead, repeated number
+            and out-of-range rate are refused with their reason bits
+pull        receive reset across the swap, table kept while down, both   15
+            ends agree 8 blocks after the clock returns
+outage      two changes while the receiver is away, the last comes from  13
+            the repeated message and the replaced one from the snapshot
+relay       armed relay commits on acceptance, swaps on the outgoing     19
+            line no later than the incoming change is applied, B agrees
+            at R's swap block
+unmatched   a change with another rate is counted, the relay stays       15
+            armed and sends nothing, disarm
+==========  ===========================================================  ======
+
+Each check was seen to fail once. ``make plants`` runs a test with one planted
+fault and requires it to fail: payload bits flipped on the line (data), a
+128-word bridge (bridge), a
+wrong PRBS seed in the reference (frame), no flipped bits (bip), no bad hcs
+(drops), only three broken FAWs (lock), the swap block expected one later
+(change), the pending change forced away during the receive reset (pull),
+the snapshot wait cut to 20 blocks (outage), a relay match with another rate
+(relay) and a matching rate in the unmatched test.
+
+The testbench does not cover a subsystem reset in mid-traffic, drifting
+clocks between the ends, irregular ``line_tx_ready`` patterns other than the
+two above, or a line outage longer than 30 blocks.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+We size the unit with ``synth_ecp5 -nowidelut`` and time it alone with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67``
+(default seed).
+
+==============================  ========  ========  =====  ========  =========
+Design                          LUT4      FF        BRAM   LUT RAM   fmax
+==============================  ========  ========  =====  ========  =========
+framer alone                    2,894     1,033     1      128       —
+deframer alone                  2,110     1,132     1      64        —
+``psx_line`` (two ports)        13,965    5,036     4      384       88.0 MHz
+==============================  ========  ========  =====  ========  =========
+
+The ``psx_line`` LUT4 figure is nextpnr's total, which includes the 648 carry
+cells (CCU2C) and the LUT RAM. Per port that is about 7,000 LUT4 against the
+plan's 2,500 for a line port with its shell gearing and deskew, so the unit
+does not meet the plan's budget. Most of it is in the two gearboxes, whose
+five unit offsets cost about four LUT4 per bit on 320-bit registers, in the
+80-bit scrambler and descrambler, in the 232-bit and 240-bit overhead
+registers with their bit-serial CRC selection, and in the 256-bit idle
+substitution. Five explicit gearbox offsets in place of a computed shift,
+and a shifted add for 48 times the swap block, saved about 1,000 LUT4 and
+the two multipliers that synthesis had inferred. The worst path (11.4 ns) runs from the receive
+gearbox count through the beat selection into the container buffer.
+The four block RAMs hold the two rate tables of each port, and the LUT RAM
+holds the two container buffers of each port.
+
+Registers
+~~~~~~~~~
+
+Counters are 16 bits, saturate, and clear on any write.
+
+=======  ================  ===  ================================================
+Address  Name              Acc  Contents
+=======  ================  ===  ================================================
+0x000    STATUS            r    0 block lock, 1 far-end RDI, 2 receive reset,
+                                5:4 change state (0 idle, 1 armed, 2 pending),
+                                8 receive change pending, 9 position known
+0x002    CHG_ID            rw   7:0 change number, 15:8 tag
+0x003    CHG_RATE          rw   10:0 new rate, 26:16 new phase
+0x004    CHG_SWAP          rw   15:0 swap multiframe, 20:16 swap block
+0x005    CHG_ACC           rw   10:0 accumulator at the swap slot
+0x006    CHG_COMMIT        w    0 commit, 1 arm as relay, 2 disarm
+0x007    RELAY_MATCH       rw   7:0 incoming change number, 15:8 incoming tag,
+                                26:16 incoming rate
+0x008    CHG_REFUSED       r    15:0 count, 16 busy, 17 lead, 18 number,
+                                19 range (sticky, cleared with the count)
+0x009    RELAY_UNMATCHED   r    count
+0x00A    RELAY_LATE        r    count
+0x00B    BIP_ERRORS        r    errored BIP-8 bits
+0x00C    OH_CRC_ERRORS     r    count
+0x00D    MSG_CRC_ERRORS    r    count
+0x00E    SNAP_CRC_ERRORS   r    count
+0x00F    LOCK_LOSSES       r    count
+0x010    HDR_DROPS         r    bad hcs or reserved type
+0x011    IDLE_DROPS        r    idle containers
+0x012    TX_UNDERRUN       r    count
+0x013    RX_POSITION       r    15:0 multiframe, 20:16 block
+0x014    RX_LAST_CHANGE    r    7:0 last accepted number, 15:8 pending tag
+0x015    TX_POSITION       r    15:0 multiframe, 20:16 block being prepared
+0x020    TX_TABLE_ADDR     rw   7:0 tag
+0x021    TX_TABLE_DATA     rw   10:0 rate, 26:16 phase of the active table
+0x022    RX_TABLE_ADDR     rw   7:0 tag
+0x023    RX_TABLE_DATA     r    10:0 rate, 26:16 phase of the receive table
+=======  ================  ===  ================================================
+
+Other addresses read as zero. Most accesses are acknowledged in the cycle
+after ``cfg_req``. A write to ``CHG_COMMIT`` is acknowledged only once the
+commit has been taken or refused and counted, so a read of ``STATUS`` or
+``CHG_REFUSED`` after the acknowledge shows its outcome. Accesses to the two
+table data registers are acknowledged when the table has answered, which
+takes at most four cycles plus the preparation's use of the transmit table
+(at most three cycles).

@@ -1,0 +1,535 @@
+// Line deframer of one port, with its receive rate table.
+module psx_line_deframer
+  import psx_pkg::*;
+  import psx_line_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // SHELL
+  input  logic         line_rx_rst_n,
+  input  logic         line_rx_lock,
+  input  logic         line_rx_valid,
+  input  logic         line_rx_sob,
+  input  logic [79:0]  line_rx_word,
+
+  // QUEUE MANAGER
+  output logic         lrx_valid,
+  output logic         lrx_first,
+  output logic [255:0] lrx_data,
+  output logic         lrx_flush,
+
+  // ACCEPTED CHANGES, TO THE RELAY
+  output logic         accept_valid,
+  output logic [7:0]   accept_num,
+  output logic [7:0]   accept_tag,
+  output logic [10:0]  accept_rate,
+
+  // RECEIVE TABLE ACCESS
+  input  logic         table_req,
+  input  logic [7:0]   table_addr,
+  output logic         table_ack,
+  output logic [21:0]  table_rdata,
+
+  // STATUS AND EVENTS
+  output logic         locked,
+  output logic         far_rdi,
+  output position_t    position,
+  output logic         position_known,
+  output logic         pend_valid,
+  output logic [7:0]   pend_tag,
+  output logic [7:0]   last_num,
+  output logic [3:0]   bip_errors,
+  output logic         oh_crc_error,
+  output logic         msg_crc_error,
+  output logic         snap_crc_error,
+  output logic         lock_loss,
+  output logic         hdr_drop,
+  output logic         idle_drop
+);
+
+  localparam logic [79:0] FAW_HIGH = faw_word(1'b1);
+  localparam logic [79:0] FAW_LOW  = faw_word(1'b0);
+
+  logic rx_clear;
+  logic word_in;
+  assign rx_clear = !line_rx_rst_n;
+  assign word_in  = line_rx_valid && line_rx_lock && line_rx_rst_n;
+
+  // BLOCK LOCK
+  logic       aligned;
+  logic [9:0] next_index, index;
+  logic [1:0] hits;
+  logic [2:0] misses;
+  logic       faw_high_ok;
+  logic       in_block;
+  logic       drop_lock;
+  logic       faw_check, faw_hit;
+
+  assign index     = aligned ? next_index : 10'd0;
+  assign faw_check = word_in && (aligned || line_rx_sob) && index == 10'd1;
+  assign faw_hit   = faw_high_ok && line_rx_word == FAW_LOW;
+  assign drop_lock = locked && (!line_rx_lock ||
+                     (faw_check && !faw_hit && misses == 3'd3));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      aligned     <= 1'b0;
+      next_index  <= '0;
+      hits        <= '0;
+      misses      <= '0;
+      faw_high_ok <= 1'b0;
+      locked      <= 1'b0;
+      in_block    <= 1'b0;
+      lock_loss   <= 1'b0;
+    end else if (rx_clear) begin
+      aligned     <= 1'b0;
+      next_index  <= '0;
+      hits        <= '0;
+      misses      <= '0;
+      faw_high_ok <= 1'b0;
+      locked      <= 1'b0;
+      in_block    <= 1'b0;
+      lock_loss   <= 1'b0;
+    end else begin
+      lock_loss <= drop_lock;
+      if (drop_lock || !line_rx_lock) begin
+        aligned  <= 1'b0;
+        locked   <= 1'b0;
+        in_block <= 1'b0;
+        hits     <= '0;
+        misses   <= '0;
+      end else if (word_in && (aligned || line_rx_sob)) begin
+        aligned    <= 1'b1;
+        next_index <= (index == 10'(WORDS_PER_BLOCK - 1)) ? 10'd0 : index + 10'd1;
+        if (index == 10'd0) faw_high_ok <= line_rx_word == FAW_HIGH;
+        if (index == 10'(WORDS_PER_BLOCK - 1)) in_block <= 1'b0;
+        if (faw_check) begin
+          if (locked) begin
+            misses   <= faw_hit ? 3'd0 : misses + 3'd1;
+            in_block <= 1'b1;
+          end else if (faw_hit) begin
+            hits <= hits + 2'd1;
+            if (hits == 2'd2) begin
+              locked   <= 1'b1;
+              in_block <= 1'b1;
+              hits     <= '0;
+            end
+          end else begin
+            // restart the search at the next block start
+            aligned <= 1'b0;
+            hits    <= '0;
+          end
+        end
+      end
+    end
+
+  // DESCRAMBLER AND BIP-8
+  logic        processing;
+  logic [14:0] prbs_state;
+  logic [94:0] prbs_next;
+  logic [79:0] clear_word;
+  logic [7:0]  bip_running, bip_calc;
+  logic        bip_calc_valid;
+
+  assign processing    = word_in && aligned && in_block && index >= 10'd2;
+  assign prbs_next  = prbs_word(index == 10'd2 ? PRBS_SEED : prbs_state);
+  assign clear_word = line_rx_word ^ prbs_next[79:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prbs_state     <= PRBS_SEED;
+      bip_running    <= '0;
+      bip_calc       <= '0;
+      bip_calc_valid <= 1'b0;
+      bip_errors     <= '0;
+    end else if (rx_clear || drop_lock) begin
+      bip_calc_valid <= 1'b0;
+      bip_errors     <= '0;
+    end else begin
+      bip_errors <= '0;
+      if (processing) begin
+        prbs_state  <= prbs_next[94:80];
+        bip_running <= (index == 10'd2 ? 8'd0 : bip_running) ^ fold_bytes(line_rx_word);
+        if (index == 10'd2 && bip_calc_valid)
+          bip_errors <= 4'($countones(clear_word[47:40] ^ bip_calc));
+        if (index == 10'(WORDS_PER_BLOCK - 1)) begin
+          bip_calc       <= bip_running ^ fold_bytes(line_rx_word);
+          bip_calc_valid <= 1'b1;
+        end
+      end
+    end
+
+  // OVERHEAD CAPTURE
+  logic [239:0] captured;         // block bits 160 to 399
+  logic         capture_done;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      captured     <= '0;
+      capture_done <= 1'b0;
+    end else begin
+      capture_done <= 1'b0;
+      if (processing && index <= 10'd4) begin
+        captured <= {captured[159:0], clear_word};
+        if (index == 10'd4) capture_done <= 1'b1;
+      end
+    end
+
+  // field of block bits first to last
+  function automatic logic [15:0] field(input logic [239:0] c, input int first, input int last);
+    logic [15:0] value;
+    value = '0;
+    for (int b = first; b <= last; b++) value = {value[14:0], c[399 - b]};
+    return value;
+  endfunction
+
+  logic [4:0]  f_blk;
+  logic [15:0] f_mf;
+  logic        f_rdi;
+  logic [15:0] f_oh_crc, f_msg_crc, f_snap_crc;
+  logic        f_msg_valid;
+  logic [7:0]  f_num, f_tag, f_tag_a, f_tag_b;
+  logic [10:0] f_rate, f_phase, f_rate_a, f_phase_a, f_rate_b, f_phase_b;
+  position_t   f_swap;
+  logic [7:0]  f_blk_full;
+
+  assign f_blk_full  = 8'(field(captured, 160, 167));
+  assign f_blk       = f_blk_full[4:0];
+  assign f_mf        = field(captured, 168, 183);
+  assign f_rdi       = captured[399 - 184];
+  assign f_oh_crc    = field(captured, 200, 215);
+  assign f_msg_valid = captured[399 - 216];
+  assign f_num       = 8'(field(captured, 224, 231));
+  assign f_tag       = 8'(field(captured, 232, 239));
+  assign f_rate      = 11'(field(captured, 240, 250));
+  assign f_phase     = 11'(field(captured, 251, 261));
+  assign f_swap.mf   = field(captured, 262, 277);
+  assign f_swap.blk  = 5'(field(captured, 278, 282));
+  assign f_msg_crc   = field(captured, 296, 311);
+  assign f_tag_a     = 8'(field(captured, 312, 319));
+  assign f_rate_a    = 11'(field(captured, 320, 330));
+  assign f_phase_a   = 11'(field(captured, 331, 341));
+  assign f_tag_b     = 8'(field(captured, 344, 351));
+  assign f_rate_b    = 11'(field(captured, 352, 362));
+  assign f_phase_b   = 11'(field(captured, 363, 373));
+  assign f_snap_crc  = field(captured, 376, 391);
+
+  // OVERHEAD CHECK AND RATE TABLE
+  typedef enum logic [3:0] {
+    CHECK_IDLE, CHECK_CRC, CHECK_POSITION, CHECK_PENDING, CHECK_MESSAGE,
+    CHECK_ACCEPT, CHECK_SNAP_A, CHECK_SNAP_B
+  } check_state_t;
+
+  check_state_t check_state;
+  logic [7:0]   crc_index;
+  logic [15:0]  crc_oh, crc_msg, crc_snap;
+  logic         crc_bit;
+  logic         oh_ok, msg_ok, snap_ok, fresh;
+  logic         has_num;
+  logic [10:0]  pend_rate, pend_phase;
+  position_t    pend_swap;
+
+  logic         table_wr;
+  logic [7:0]   table_wr_addr;
+  logic [21:0]  table_wr_data;
+
+  assign crc_bit = captured[239 - crc_index];
+  assign oh_ok   = crc_oh == f_oh_crc && f_blk_full <= 8'(BLOCKS_PER_MF - 1);
+  assign msg_ok  = crc_msg == f_msg_crc;
+  assign snap_ok = crc_snap == f_snap_crc;
+  assign fresh   = f_msg_valid && msg_ok && position_known && !(has_num && f_num == last_num);
+
+  always_comb begin
+    table_wr      = 1'b0;
+    table_wr_addr = pend_tag;
+    table_wr_data = {pend_phase, pend_rate};
+    case (check_state)
+      CHECK_PENDING: table_wr = pend_valid && position_known && reached(pend_swap, position);
+      CHECK_MESSAGE: table_wr = fresh && pend_valid;
+      CHECK_ACCEPT: begin
+        table_wr      = reached(f_swap, position);
+        table_wr_addr = f_tag;
+        table_wr_data = {f_phase, f_rate};
+      end
+      CHECK_SNAP_A: begin
+        table_wr      = snap_ok;
+        table_wr_addr = f_tag_a;
+        table_wr_data = {f_phase_a, f_rate_a};
+      end
+      CHECK_SNAP_B: begin
+        table_wr      = snap_ok;
+        table_wr_addr = f_tag_b;
+        table_wr_data = {f_phase_b, f_rate_b};
+      end
+      default: ;
+    endcase
+  end
+
+  psx_sram_1r1w #(.WIDTH(22), .DEPTH(256)) u_table (
+    .clk     (clk),
+    .wr_en   (table_wr),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (table_req),
+    .rd_addr (table_addr),
+    .rd_data (table_rdata)
+  );
+
+  logic table_wait;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      table_wait <= 1'b0;
+      table_ack  <= 1'b0;
+    end else begin
+      table_wait <= table_req && !table_wait && !table_ack;
+      table_ack  <= table_wait;
+    end
+
+  // Table, pending change and last number survive a receive reset so that a
+  // pulled line clock keeps the agreed rates.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      has_num    <= 1'b0;
+      last_num   <= '0;
+      {pend_tag, pend_rate, pend_phase, pend_swap} <= '0;
+    end else begin
+      case (check_state)
+        CHECK_PENDING: if (table_wr) pend_valid <= 1'b0;
+        CHECK_MESSAGE: if (table_wr) pend_valid <= 1'b0;
+        CHECK_ACCEPT: begin
+          has_num  <= 1'b1;
+          last_num <= f_num;
+          if (!reached(f_swap, position)) begin
+            pend_valid <= 1'b1;
+            {pend_tag, pend_rate, pend_phase, pend_swap} <= {f_tag, f_rate, f_phase, f_swap};
+          end
+        end
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      check_state    <= CHECK_IDLE;
+      crc_index      <= '0;
+      crc_oh         <= '1;
+      crc_msg        <= '1;
+      crc_snap       <= '1;
+      position       <= '0;
+      position_known <= 1'b0;
+      far_rdi        <= 1'b0;
+      oh_crc_error   <= 1'b0;
+      msg_crc_error  <= 1'b0;
+      snap_crc_error <= 1'b0;
+      accept_valid   <= 1'b0;
+      accept_num     <= '0;
+      accept_tag     <= '0;
+      accept_rate    <= '0;
+    end else if (rx_clear) begin
+      check_state    <= CHECK_IDLE;
+      position_known <= 1'b0;
+      far_rdi        <= 1'b0;
+      oh_crc_error   <= 1'b0;
+      msg_crc_error  <= 1'b0;
+      snap_crc_error <= 1'b0;
+      accept_valid   <= 1'b0;
+    end else begin
+      oh_crc_error   <= 1'b0;
+      msg_crc_error  <= 1'b0;
+      snap_crc_error <= 1'b0;
+      accept_valid   <= 1'b0;
+      if (drop_lock) position_known <= 1'b0;
+
+      case (check_state)
+        CHECK_IDLE:
+          if (capture_done) begin
+            crc_index   <= '0;
+            crc_oh      <= '1;
+            crc_msg     <= '1;
+            crc_snap    <= '1;
+            check_state <= CHECK_CRC;
+          end
+        CHECK_CRC: begin
+          if (crc_index < 8'd40)
+            crc_oh <= crc16_step(crc_oh, crc_bit);
+          if (crc_index >= 8'(MSG_CRC_FIRST) && crc_index < 8'(MSG_CRC_FIRST + MSG_CRC_BITS))
+            crc_msg <= crc16_step(crc_msg, crc_bit);
+          if (crc_index >= 8'(SNAP_CRC_FIRST))
+            crc_snap <= crc16_step(crc_snap, crc_bit);
+          crc_index <= crc_index + 8'd1;
+          if (crc_index == 8'(CRC_SWEEP - 1)) check_state <= CHECK_POSITION;
+        end
+        CHECK_POSITION: begin
+          if (oh_ok) begin
+            position.mf    <= f_mf;
+            position.blk   <= f_blk;
+            position_known <= 1'b1;
+            far_rdi        <= f_rdi;
+          end else begin
+            oh_crc_error <= 1'b1;
+            if (position_known) position <= next_position(position);
+          end
+          check_state <= CHECK_PENDING;
+        end
+        CHECK_PENDING: check_state <= CHECK_MESSAGE;
+        CHECK_MESSAGE: begin
+          msg_crc_error <= !msg_ok;
+          check_state   <= fresh ? CHECK_ACCEPT : CHECK_SNAP_A;
+        end
+        CHECK_ACCEPT: begin
+          accept_valid <= 1'b1;
+          accept_num   <= f_num;
+          accept_tag   <= f_tag;
+          accept_rate  <= f_rate;
+          check_state  <= CHECK_SNAP_A;
+        end
+        CHECK_SNAP_A: begin
+          snap_crc_error <= !snap_ok;
+          check_state    <= CHECK_SNAP_B;
+        end
+        CHECK_SNAP_B: check_state <= CHECK_IDLE;
+        default: check_state <= CHECK_IDLE;
+      endcase
+    end
+
+  // SLOT GEARBOX
+  // Received units enter at the bottom and a beat leaves from the top of the
+  // valid units, so only five extraction offsets exist.
+  logic [319:0] gear;
+  logic [4:0]   gear_units;
+  logic         gear_pop;
+  logic [255:0] beat;
+  logic [1:0]   beat_index;
+  logic         slot_word;
+
+  assign slot_word = processing && index >= 10'd10;
+  assign gear_pop  = gear_units >= 5'd16;
+
+  // a beat leaves with 16 to 20 units held
+  always_comb
+    case (gear_units)
+      5'd16:   beat = gear[255:0];
+      5'd17:   beat = gear[271:16];
+      5'd18:   beat = gear[287:32];
+      5'd19:   beat = gear[303:48];
+      default: beat = gear[319:64];
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      gear       <= '0;
+      gear_units <= '0;
+    end else if (rx_clear || drop_lock) begin
+      gear_units <= '0;
+    end else begin
+      if (slot_word && index == 10'd10)
+        gear <= {gear[287:0], clear_word[31:0]};
+      else if (slot_word)
+        gear <= {gear[239:0], clear_word};
+      gear_units <= gear_units - (gear_pop ? 5'd16 : 5'd0) +
+                    (!slot_word ? 5'd0 : index == 10'd10 ? 5'd2 : 5'd5);
+    end
+
+  // CONTAINER FILTER
+  header_t     header;
+  logic        header_ok, keep;
+  logic [1:0]  write_ctn, read_ctn, out_beat;
+  logic [2:0]  ready_count;
+  logic        sending, flush_wait;
+  logic [255:0] stored_beat;
+
+  assign header    = beat[255:192];
+  assign header_ok = header_good(header) && !header.kind[1];
+
+  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(16)) u_containers (
+    .clk     (clk),
+    .wr_en   (gear_pop),
+    .wr_addr ({write_ctn, beat_index}),
+    .wr_data (beat),
+    .rd_addr ({read_ctn, out_beat}),
+    .rd_data (stored_beat)
+  );
+
+  logic container_done;
+  assign container_done = gear_pop && beat_index == 2'd3 && keep && !drop_lock;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_index  <= '0;
+      keep        <= 1'b0;
+      hdr_drop    <= 1'b0;
+      idle_drop   <= 1'b0;
+      write_ctn   <= '0;
+      read_ctn    <= '0;
+      out_beat    <= '0;
+      ready_count <= '0;
+      sending     <= 1'b0;
+      flush_wait  <= 1'b0;
+      lrx_valid   <= 1'b0;
+      lrx_first   <= 1'b0;
+      lrx_data    <= '0;
+      lrx_flush   <= 1'b0;
+    end else if (rx_clear) begin
+      beat_index  <= '0;
+      keep        <= 1'b0;
+      hdr_drop    <= 1'b0;
+      idle_drop   <= 1'b0;
+      read_ctn    <= write_ctn;
+      out_beat    <= '0;
+      ready_count <= '0;
+      sending     <= 1'b0;
+      flush_wait  <= 1'b0;
+      lrx_valid   <= 1'b0;
+      lrx_first   <= 1'b0;
+      lrx_flush   <= 1'b1;
+    end else begin
+      hdr_drop  <= 1'b0;
+      idle_drop <= 1'b0;
+      lrx_flush <= 1'b0;
+      lrx_valid <= 1'b0;
+      lrx_first <= 1'b0;
+
+      // beats in
+      if (drop_lock) begin
+        beat_index <= '0;
+      end else if (gear_pop) begin
+        beat_index <= beat_index + 2'd1;
+        if (beat_index == 2'd0) begin
+          keep      <= header_ok && header.kind == TYPE_DATA;
+          hdr_drop  <= !header_ok;
+          idle_drop <= header_ok && header.kind == TYPE_IDLE;
+        end
+        if (container_done) write_ctn <= write_ctn + 2'd1;
+      end
+
+      // containers out, a started one always finishes
+      if (sending) begin
+        lrx_valid <= 1'b1;
+        lrx_first <= out_beat == 2'd0;
+        lrx_data  <= stored_beat;
+        out_beat  <= out_beat + 2'd1;
+        if (out_beat == 2'd3) begin
+          sending  <= 1'b0;
+          read_ctn <= read_ctn + 2'd1;
+        end
+      end
+
+      if (drop_lock) flush_wait <= 1'b1;
+      if ((flush_wait || drop_lock) && !sending) begin
+        lrx_flush   <= 1'b1;
+        flush_wait  <= 1'b0;
+        ready_count <= '0;
+        read_ctn    <= write_ctn;
+      end else begin
+        ready_count <= ready_count + 3'(container_done) -
+                       3'(sending && out_beat == 2'd3);
+        if (!sending && ready_count != '0) begin
+          sending  <= 1'b1;
+          out_beat <= '0;
+        end
+      end
+    end
+
+endmodule

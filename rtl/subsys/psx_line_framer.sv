@@ -1,0 +1,558 @@
+// Line framer of one port, with its rate-change state and slot requests.
+module psx_line_framer
+  import psx_pkg::*;
+  import psx_line_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // SHELL
+  output logic         line_tx_valid,
+  input  logic         line_tx_ready,
+  output logic [79:0]  line_tx_word,
+
+  // QUEUE MANAGER
+  input  logic         ltx_valid,
+  input  logic         ltx_first,
+  input  logic         ltx_idle,
+  input  logic [255:0] ltx_data,
+
+  // SCHEDULER AND POLICERS
+  output logic         slot_req,
+  output logic [10:0]  slot_num,
+  output logic [15:0]  slot_mf,
+  output logic         slot_swap,
+  output logic [7:0]   rc_service,
+  output logic [10:0]  rc_rate,
+  output logic [10:0]  rc_acc,
+  output logic         pol_slot,
+  output logic         pol_swap,
+  output logic [7:0]   pol_service,
+  output logic [10:0]  pol_rate,
+
+  // CHANGE REQUESTS
+  input  logic         op_commit,
+  input  logic         op_arm,
+  input  logic         op_disarm,
+  input  logic [7:0]   chg_num,
+  input  logic [7:0]   chg_tag,
+  input  logic [10:0]  chg_rate,
+  input  logic [10:0]  chg_phase,
+  input  logic [10:0]  chg_acc,
+  input  position_t    chg_swap,
+  input  logic [7:0]   match_num,
+  input  logic [7:0]   match_tag,
+  input  logic [10:0]  match_rate,
+  output logic         op_done,
+  output logic [3:0]   op_refused,      // range, number, lead, busy
+
+  // RELAY FROM THE OTHER PORT
+  input  logic         relay_valid,
+  input  logic [7:0]   relay_num,
+  input  logic [7:0]   relay_tag,
+  input  logic [10:0]  relay_rate,
+  output logic         relay_unmatched,
+  output logic         relay_late,
+
+  // ACTIVE TABLE ACCESS
+  input  logic         table_req,
+  input  logic         table_we,
+  input  logic [7:0]   table_addr,
+  input  logic [21:0]  table_wdata,
+  output logic         table_ack,
+  output logic [21:0]  table_rdata,
+
+  // STATUS
+  input  logic         rx_locked,
+  output change_state_t change_state,
+  output position_t    prep_position,
+  output logic         underrun
+);
+
+  // CONTAINER BUFFER
+  // Eight containers of four beats, requested or buffered, which covers the
+  // continuous ready of a filling shell bridge at start.
+  localparam int BUFFERED = 8;
+
+  logic [3:0]   held;
+  logic [3:0]   complete;
+  logic [2:0]   write_ctn, read_ctn;
+  logic [1:0]   write_beat, read_beat;
+  logic [BUFFERED-1:0] ctn_idle;
+  logic [255:0] buffer_beat;
+  logic         push_slot_beat;
+  logic         last_beat_pushed;
+  logic         request;
+
+  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(4 * BUFFERED)) u_buffer (
+    .clk     (clk),
+    .wr_en   (ltx_valid),
+    .wr_addr ({write_ctn, ltx_first ? 2'd0 : write_beat}),
+    .wr_data (ltx_data),
+    .rd_addr ({read_ctn, read_beat}),
+    .rd_data (buffer_beat)
+  );
+
+  localparam header_t IDLE_HEADER = idle_header();
+
+  logic [255:0] slot_beat;
+  assign slot_beat = !ctn_idle[read_ctn] ? buffer_beat :
+                     (read_beat == 2'd0) ? {IDLE_HEADER, 192'd0} : 256'd0;
+
+  logic beat3_written;
+  assign beat3_written = ltx_valid && !ltx_first && write_beat == 2'd3;
+  assign last_beat_pushed = push_slot_beat && read_beat == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_ctn  <= '0;
+      write_beat <= '0;
+      ctn_idle   <= '0;
+      read_ctn   <= '0;
+      read_beat  <= '0;
+      held       <= '0;
+      complete   <= '0;
+    end else begin
+      if (ltx_valid) begin
+        write_beat <= ltx_first ? 2'd1 : write_beat + 2'd1;
+        if (ltx_first) ctn_idle[write_ctn] <= ltx_idle;
+        if (beat3_written) write_ctn <= write_ctn + 3'd1;
+      end
+
+      if (push_slot_beat) begin
+        read_beat <= read_beat + 2'd1;
+        if (read_beat == 2'd3) read_ctn <= read_ctn + 3'd1;
+      end
+
+      held     <= held + 4'(request) - 4'(last_beat_pushed);
+      complete <= complete + 4'(beat3_written) - 4'(last_beat_pushed);
+    end
+
+  // OVERHEAD PREPARATION
+  typedef enum logic [2:0] {
+    PREP_IDLE, PREP_SWAP, PREP_READ_A, PREP_READ_B, PREP_TAKE_B, PREP_CRC, PREP_DONE
+  } prep_state_t;
+
+  prep_state_t  prep_state;
+  position_t    prep_pos;
+  logic [6:0]   snap_row;
+  logic [231:0] fields;
+  logic [7:0]   crc_index;
+  logic [15:0]  crc_oh, crc_msg, crc_snap;
+  logic         oh_ready;
+  logic         prep_start;
+
+  // message of the last commit, sent in every block
+  logic         msg_valid;
+  logic [7:0]   msg_num, msg_tag;
+  logic [10:0]  msg_rate, msg_phase;
+  position_t    msg_swap;
+
+  // change in flight
+  logic [7:0]   pend_num, pend_tag;
+  logic [10:0]  pend_rate, pend_phase, pend_acc;
+  position_t    pend_swap;
+  logic [7:0]   expect_num, expect_tag;
+  logic [10:0]  expect_rate;
+
+  // active table port
+  logic         table_wr;
+  logic [7:0]   table_wr_addr, table_rd_addr;
+  logic [21:0]  table_wr_data, table_rd_data;
+  logic         table_rd;
+  logic         prep_uses_table;
+  logic         table_read_wait;
+
+  psx_sram_1r1w #(.WIDTH(22), .DEPTH(256)) u_active (
+    .clk     (clk),
+    .wr_en   (table_wr),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (table_rd),
+    .rd_addr (table_rd_addr),
+    .rd_data (table_rd_data)
+  );
+
+  logic swap_in_prep;
+  assign swap_in_prep = change_state == CHANGE_PENDING && pend_swap == prep_pos;
+  assign prep_uses_table = (prep_state == PREP_SWAP && swap_in_prep) ||
+                           prep_state == PREP_READ_A || prep_state == PREP_READ_B;
+
+  always_comb begin
+    table_wr      = 1'b0;
+    table_wr_addr = table_addr;
+    table_wr_data = table_wdata;
+    table_rd      = 1'b0;
+    table_rd_addr = table_addr;
+    if (prep_state == PREP_SWAP && swap_in_prep) begin
+      table_wr      = 1'b1;
+      table_wr_addr = pend_tag;
+      table_wr_data = {pend_phase, pend_rate};
+    end else if (prep_state == PREP_READ_A) begin
+      table_rd      = 1'b1;
+      table_rd_addr = {snap_row, 1'b0};
+    end else if (prep_state == PREP_READ_B) begin
+      table_rd      = 1'b1;
+      table_rd_addr = {snap_row, 1'b1};
+    end else if (table_req && !table_ack && !table_read_wait) begin
+      table_wr = table_we;
+      table_rd = !table_we;
+    end
+  end
+
+  // host access is taken in a cycle the preparation leaves free
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      table_ack       <= 1'b0;
+      table_read_wait <= 1'b0;
+      table_rdata     <= '0;
+    end else begin
+      table_ack       <= 1'b0;
+      table_read_wait <= 1'b0;
+      if (table_read_wait) begin
+        table_ack   <= 1'b1;
+        table_rdata <= table_rd_data;
+      end
+      else if (table_req && !table_ack && !table_read_wait && !prep_uses_table) begin
+        if (table_we) table_ack <= 1'b1;
+        else table_read_wait <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prep_state <= PREP_SWAP;
+      prep_pos   <= '0;
+      snap_row   <= '0;
+      fields     <= '0;
+      crc_index  <= '0;
+      crc_oh     <= '1;
+      crc_msg    <= '1;
+      crc_snap   <= '1;
+      oh_ready   <= 1'b0;
+    end else begin
+      case (prep_state)
+        PREP_IDLE:
+          if (prep_start) begin
+            prep_pos   <= next_position(prep_pos);
+            snap_row   <= snap_row + 7'd1;
+            prep_state <= PREP_SWAP;
+          end
+        PREP_SWAP: begin
+          // fields of the block, CRCs still open
+          fields <= {3'd0, prep_pos.blk, prep_pos.mf, !rx_locked, 7'd0,
+                     8'd0, 16'd0,
+                     msg_valid, 7'd0, msg_num, msg_tag, msg_rate, msg_phase,
+                     msg_swap.mf, msg_swap.blk, 13'd0, 16'd0,
+                     80'd0};
+          prep_state <= PREP_READ_A;
+        end
+        PREP_READ_A: prep_state <= PREP_READ_B;
+        PREP_READ_B: begin
+          fields[79:48] <= {{snap_row, 1'b0}, table_rd_data[10:0], table_rd_data[21:11], 2'd0};
+          prep_state    <= PREP_TAKE_B;
+        end
+        PREP_TAKE_B: begin
+          fields[47:16] <= {{snap_row, 1'b1}, table_rd_data[10:0], table_rd_data[21:11], 2'd0};
+          crc_index     <= '0;
+          crc_oh        <= '1;
+          crc_msg       <= '1;
+          crc_snap      <= '1;
+          prep_state    <= PREP_CRC;
+        end
+        PREP_CRC: begin
+          if (crc_index < 8'(OH_CRC_BITS))
+            crc_oh <= crc16_step(crc_oh, fields[231 - crc_index]);
+          if (crc_index >= 8'(MSG_CRC_FIRST) && crc_index < 8'(MSG_CRC_FIRST + MSG_CRC_BITS))
+            crc_msg <= crc16_step(crc_msg, fields[231 - crc_index]);
+          if (crc_index >= 8'(SNAP_CRC_FIRST))
+            crc_snap <= crc16_step(crc_snap, fields[231 - crc_index]);
+          crc_index <= crc_index + 8'd1;
+          if (crc_index == 8'(CRC_SWEEP - 1)) prep_state <= PREP_DONE;
+        end
+        PREP_DONE: begin
+          fields[95:80] <= crc_msg;
+          fields[15:0]  <= crc_snap;
+          oh_ready      <= 1'b1;
+          prep_state    <= PREP_IDLE;
+        end
+        default: prep_state <= PREP_IDLE;
+      endcase
+      if (prep_start) oh_ready <= 1'b0;
+    end
+
+  // CHANGE STATE
+  position_t          lead_from;
+  logic signed [15:0] ahead_mf;
+  logic               lead_ok, range_ok, number_ok;
+  logic               has_last;
+  logic [7:0]         last_num;
+  logic               op_busy;
+  logic               host_pending, host_arm, host_disarm;
+
+  assign lead_from = prep_pos;
+
+  function automatic logic lead_fits(input position_t swap, input position_t from);
+    logic signed [15:0] d;
+    d = mf_delta(swap.mf, from.mf);
+    if (d < 0 || d > $signed(MAX_AHEAD)) return 1'b0;
+    if (d >= 2) return 1'b1;
+    if (d == 1) return 6'(swap.blk) + 6'd24 >= 6'(from.blk) + 6'(MIN_LEAD);
+    return 6'(swap.blk) >= 6'(from.blk) + 6'(MIN_LEAD);
+  endfunction
+
+  assign ahead_mf  = mf_delta(chg_swap.mf, lead_from.mf);
+  assign lead_ok   = lead_fits(chg_swap, lead_from);
+  assign range_ok  = chg_rate <= RATE_MAX && chg_phase <= ACC_MAX && chg_acc <= ACC_MAX &&
+                     chg_swap.blk <= 5'(BLOCKS_PER_MF - 1);
+  assign number_ok = !has_last || chg_num != last_num;
+  assign op_busy   = change_state != CHANGE_IDLE;
+
+  logic swap_request;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      change_state    <= CHANGE_IDLE;
+      host_pending    <= 1'b0;
+      host_arm        <= 1'b0;
+      host_disarm     <= 1'b0;
+      op_done         <= 1'b0;
+      op_refused      <= '0;
+      relay_unmatched <= 1'b0;
+      relay_late      <= 1'b0;
+      has_last        <= 1'b0;
+      last_num        <= '0;
+      msg_valid       <= 1'b0;
+      {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <= '0;
+      {pend_num, pend_tag, pend_rate, pend_phase, pend_acc, pend_swap} <= '0;
+      {expect_num, expect_tag, expect_rate} <= '0;
+    end else begin
+      op_done         <= 1'b0;
+      op_refused      <= '0;
+      relay_unmatched <= 1'b0;
+      relay_late      <= 1'b0;
+
+      // hold a host operation while a relay event is taken
+      if (op_commit || op_arm || op_disarm) begin
+        host_pending <= 1'b1;
+        host_arm     <= op_arm;
+        host_disarm  <= op_disarm;
+      end
+
+      if (swap_request) change_state <= CHANGE_IDLE;
+
+      if (relay_valid && change_state == CHANGE_ARMED && relay_tag == expect_tag) begin
+        if (relay_num != expect_num || relay_rate != expect_rate)
+          relay_unmatched <= 1'b1;
+        else if (!lead_fits(pend_swap, lead_from)) begin
+          relay_late   <= 1'b1;
+          change_state <= CHANGE_IDLE;
+        end else begin
+          change_state <= CHANGE_PENDING;
+          msg_valid    <= 1'b1;
+          {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <=
+            {pend_num, pend_tag, pend_rate, pend_phase, pend_swap};
+          has_last     <= 1'b1;
+          last_num     <= pend_num;
+        end
+      end else if (host_pending && !op_commit && !op_arm && !op_disarm && !swap_request) begin
+        host_pending <= 1'b0;
+        op_done      <= 1'b1;
+        if (host_disarm) begin
+          if (change_state == CHANGE_ARMED) change_state <= CHANGE_IDLE;
+        end else if (op_busy || !lead_ok || !number_ok || !range_ok) begin
+          op_refused <= {!range_ok, !number_ok, !lead_ok, op_busy};
+        end else begin
+          {pend_num, pend_tag, pend_rate, pend_phase, pend_acc, pend_swap} <=
+            {chg_num, chg_tag, chg_rate, chg_phase, chg_acc, chg_swap};
+          {expect_num, expect_tag, expect_rate} <= {match_num, match_tag, match_rate};
+          if (host_arm) change_state <= CHANGE_ARMED;
+          else begin
+            change_state <= CHANGE_PENDING;
+            msg_valid    <= 1'b1;
+            {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <=
+              {chg_num, chg_tag, chg_rate, chg_phase, chg_swap};
+            has_last     <= 1'b1;
+            last_num     <= chg_num;
+          end
+        end
+      end
+    end
+
+  logic unused_ahead;
+  assign unused_ahead = ^ahead_mf;
+
+  // SLOT REQUESTS
+  logic [10:0] req_slot;
+  logic [15:0] req_mf;
+  logic [4:0]  spacing;
+  logic [10:0] swap_slot;
+
+  // slot 0 of the swap block is 48 * block
+  assign swap_slot    = {1'b0, pend_swap.blk, 5'd0} + {2'd0, pend_swap.blk, 4'd0};
+  assign request      = held < 4'(BUFFERED) && spacing == '0;
+  assign swap_request = request && change_state == CHANGE_PENDING &&
+                        req_mf == pend_swap.mf && req_slot == swap_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      req_slot    <= '0;
+      req_mf      <= '0;
+      spacing     <= '0;
+      slot_req    <= 1'b0;
+      slot_num    <= '0;
+      slot_mf     <= '0;
+      slot_swap   <= 1'b0;
+      rc_service  <= '0;
+      rc_rate     <= '0;
+      rc_acc      <= '0;
+    end else begin
+      slot_req  <= request;
+      slot_swap <= swap_request;
+      if (spacing != '0) spacing <= spacing - 5'd1;
+      if (request) begin
+        spacing  <= 5'd18;
+        slot_num <= req_slot;
+        slot_mf  <= req_mf;
+        if (req_slot == 11'(SLOTS_PER_MF - 1)) begin
+          req_slot <= '0;
+          req_mf   <= req_mf + 16'd1;
+        end else begin
+          req_slot <= req_slot + 11'd1;
+        end
+      end
+      if (swap_request) begin
+        rc_service <= pend_tag;
+        rc_rate    <= pend_rate;
+        rc_acc     <= pend_acc;
+      end
+    end
+
+  assign pol_slot    = slot_req;
+  assign pol_swap    = slot_swap;
+  assign pol_service = rc_service;
+  assign pol_rate    = rc_rate;
+
+  // PUSH SEQUENCE
+  // Units of 16 bits wait in a queue whose head is at the top. A word takes
+  // five units off the head and a beat adds sixteen at the tail.
+  logic [319:0] queue;
+  logic [4:0]   queue_units, units_left;
+  logic         in_overhead;
+  logic [1:0]   oh_chunk;
+  logic [5:0]   push_slot;
+  logic         pop, push, push_overhead;
+  logic [255:0] push_data;
+  logic [4:0]   push_units;
+  logic         started;
+
+  assign units_left     = pop ? queue_units - 5'd5 : queue_units;
+  assign push_overhead  = in_overhead && oh_ready && units_left <= 5'd4;
+  assign push_slot_beat = !in_overhead && complete != '0 && units_left <= 5'd4;
+  assign push           = push_overhead || push_slot_beat;
+  assign push_units     = (in_overhead && oh_chunk == 2'd3) ? 5'd5 : 5'd16;
+  assign prep_start     = push_overhead && oh_chunk == 2'd3;
+
+  always_comb begin
+    case (oh_chunk)
+      2'd0:    push_data = {faw_word(1'b1), faw_word(1'b0), fields[231:136]};
+      2'd1:    push_data = {fields[135:0], 120'd0};
+      default: push_data = '0;
+    endcase
+    if (!in_overhead) push_data = slot_beat;
+  end
+
+  // a push only happens with at most four units left, so five offsets
+  logic [319:0] queue_next, queue_shifted;
+  always_comb begin
+    queue_shifted = pop ? {queue[239:0], 80'd0} : queue;
+    queue_next    = queue_shifted;
+    if (push)
+      case (units_left)
+        5'd0:    queue_next = {push_data, queue_shifted[63:0]};
+        5'd1:    queue_next = {queue_shifted[319:304], push_data, queue_shifted[47:0]};
+        5'd2:    queue_next = {queue_shifted[319:288], push_data, queue_shifted[31:0]};
+        5'd3:    queue_next = {queue_shifted[319:272], push_data, queue_shifted[15:0]};
+        default: queue_next = {queue_shifted[319:256], push_data};
+      endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue       <= '0;
+      queue_units <= '0;
+      in_overhead <= 1'b1;
+      oh_chunk    <= '0;
+      push_slot   <= '0;
+      started     <= 1'b0;
+    end else begin
+      queue       <= queue_next;
+      queue_units <= units_left + (push ? push_units : 5'd0);
+      if (push_overhead) begin
+        oh_chunk <= oh_chunk + 2'd1;
+        if (oh_chunk == 2'd3) begin
+          in_overhead <= 1'b0;
+          push_slot   <= '0;
+        end
+      end
+      if (last_beat_pushed) begin
+        push_slot <= push_slot + 6'd1;
+        if (push_slot == 6'(SLOTS_PER_BLOCK - 1)) in_overhead <= 1'b1;
+      end
+      if (complete == 4'(BUFFERED)) started <= 1'b1;
+    end
+
+  // WORD STAGE
+  logic [9:0]  word_index;
+  logic [14:0] prbs_state;
+  logic [7:0]  bip_running, bip_sent;
+  logic [79:0] raw_word, patched_word, scrambled_word;
+  logic [94:0] prbs_next;
+  logic [15:0] crc_full;
+
+  assign pop       = started && queue_units >= 5'd5 && (!line_tx_valid || line_tx_ready);
+  assign raw_word  = queue[319:240];
+  assign prbs_next = prbs_word(word_index == 10'd2 ? PRBS_SEED : prbs_state);
+  assign crc_full  = crc16_byte(crc_oh, bip_sent);
+
+  always_comb begin
+    patched_word = raw_word;
+    if (word_index == 10'd2) begin
+      patched_word[47:40] = bip_sent;
+      patched_word[39:24] = crc_full;
+    end
+    scrambled_word = (word_index >= 10'd2) ? patched_word ^ prbs_next[79:0] : patched_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_index    <= '0;
+      prbs_state    <= PRBS_SEED;
+      bip_running   <= '0;
+      bip_sent      <= '0;
+      line_tx_valid <= 1'b0;
+      line_tx_word  <= '0;
+      underrun      <= 1'b0;
+    end else begin
+      underrun <= 1'b0;
+      if (line_tx_ready) line_tx_valid <= 1'b0;
+      if (pop) begin
+        line_tx_valid <= 1'b1;
+        line_tx_word  <= scrambled_word;
+        prbs_state    <= prbs_next[94:80];
+        if (word_index >= 10'd2)
+          bip_running <= (word_index == 10'd2 ? 8'd0 : bip_running) ^ fold_bytes(scrambled_word);
+        if (word_index == 10'(WORDS_PER_BLOCK - 1)) begin
+          word_index <= '0;
+          bip_sent   <= bip_running ^ fold_bytes(scrambled_word);
+        end else begin
+          word_index <= word_index + 10'd1;
+        end
+      end else if (started && line_tx_valid && line_tx_ready) begin
+        underrun <= 1'b1;
+      end
+    end
+
+  assign prep_position = prep_pos;
+
+endmodule

@@ -1,0 +1,321 @@
+// One line port: framer, deframer and its register block.
+module psx_line_port
+  import psx_pkg::*;
+  import psx_line_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // SHELL
+  output logic         line_tx_valid,
+  input  logic         line_tx_ready,
+  output logic [79:0]  line_tx_word,
+  input  logic         line_rx_rst_n,
+  input  logic         line_rx_lock,
+  input  logic         line_rx_valid,
+  input  logic         line_rx_sob,
+  input  logic [79:0]  line_rx_word,
+
+  // QUEUE MANAGER
+  input  logic         ltx_valid,
+  input  logic         ltx_first,
+  input  logic         ltx_idle,
+  input  logic [255:0] ltx_data,
+  output logic         lrx_valid,
+  output logic         lrx_first,
+  output logic [255:0] lrx_data,
+  output logic         lrx_flush,
+
+  // SCHEDULER AND POLICERS
+  output logic         slot_req,
+  output logic [10:0]  slot_num,
+  output logic [15:0]  slot_mf,
+  output logic         slot_swap,
+  output logic [7:0]   rc_service,
+  output logic [10:0]  rc_rate,
+  output logic [10:0]  rc_acc,
+  output logic         pol_slot,
+  output logic         pol_swap,
+  output logic [7:0]   pol_service,
+  output logic [10:0]  pol_rate,
+
+  // RELAY
+  output logic         accept_valid,
+  output logic [7:0]   accept_num,
+  output logic [7:0]   accept_tag,
+  output logic [10:0]  accept_rate,
+  input  logic         relay_valid,
+  input  logic [7:0]   relay_num,
+  input  logic [7:0]   relay_tag,
+  input  logic [10:0]  relay_rate,
+
+  // REGISTERS
+  input  logic         cfg_req,
+  input  logic         cfg_we,
+  input  logic [11:0]  cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata
+);
+
+  // REGISTER ADDRESSES
+  localparam logic [11:0] A_STATUS          = 12'h000;
+  localparam logic [11:0] A_CHG_ID          = 12'h002;
+  localparam logic [11:0] A_CHG_RATE        = 12'h003;
+  localparam logic [11:0] A_CHG_SWAP        = 12'h004;
+  localparam logic [11:0] A_CHG_ACC         = 12'h005;
+  localparam logic [11:0] A_CHG_COMMIT      = 12'h006;
+  localparam logic [11:0] A_RELAY_MATCH     = 12'h007;
+  localparam logic [11:0] A_CHG_REFUSED     = 12'h008;
+  localparam logic [11:0] A_RELAY_UNMATCHED = 12'h009;
+  localparam logic [11:0] A_RELAY_LATE      = 12'h00A;
+  localparam logic [11:0] A_BIP_ERRORS      = 12'h00B;
+  localparam logic [11:0] A_OH_CRC_ERRORS   = 12'h00C;
+  localparam logic [11:0] A_MSG_CRC_ERRORS  = 12'h00D;
+  localparam logic [11:0] A_SNAP_CRC_ERRORS = 12'h00E;
+  localparam logic [11:0] A_LOCK_LOSSES     = 12'h00F;
+  localparam logic [11:0] A_HDR_DROPS       = 12'h010;
+  localparam logic [11:0] A_IDLE_DROPS      = 12'h011;
+  localparam logic [11:0] A_TX_UNDERRUN     = 12'h012;
+  localparam logic [11:0] A_RX_POSITION     = 12'h013;
+  localparam logic [11:0] A_RX_LAST_CHANGE  = 12'h014;
+  localparam logic [11:0] A_TX_POSITION     = 12'h015;
+  localparam logic [11:0] A_TX_TABLE_ADDR   = 12'h020;
+  localparam logic [11:0] A_TX_TABLE_DATA   = 12'h021;
+  localparam logic [11:0] A_RX_TABLE_ADDR   = 12'h022;
+  localparam logic [11:0] A_RX_TABLE_DATA   = 12'h023;
+
+  localparam int COUNTERS = 12;
+  localparam int C_REFUSED = 0, C_UNMATCHED = 1, C_LATE = 2, C_BIP = 3, C_OH = 4,
+                 C_MSG = 5, C_SNAP = 6, C_LOCK = 7, C_HDR = 8, C_IDLE = 9,
+                 C_UNDERRUN = 10, C_SPARE = 11;
+
+  // CHANGE REGISTERS
+  logic [7:0]  chg_num, chg_tag, match_num, match_tag;
+  logic [10:0] chg_rate, chg_phase, chg_acc, match_rate;
+  position_t   chg_swap;
+  logic        op_commit, op_arm, op_disarm, op_done;
+  logic [3:0]  op_refused, refused_reasons;
+  logic        relay_unmatched, relay_late;
+
+  // STATUS FROM THE UNITS
+  change_state_t change_state;
+  position_t   prep_position, rx_position;
+  logic        rx_locked, far_rdi, position_known, pend_valid;
+  logic [7:0]  pend_tag, last_num;
+  logic [3:0]  bip_errors;
+  logic        oh_crc_error, msg_crc_error, snap_crc_error, lock_loss;
+  logic        hdr_drop, idle_drop, underrun;
+
+  // TABLE ACCESS
+  logic [7:0]  tx_table_addr, rx_table_addr;
+  logic        tx_table_req, tx_table_we, tx_table_ack;
+  logic [21:0] tx_table_rdata;
+  logic        rx_table_req, rx_table_ack;
+  logic [21:0] rx_table_rdata;
+  logic [21:0] table_wdata;
+
+  psx_line_framer u_framer (
+    .clk, .rst_n,
+    .line_tx_valid, .line_tx_ready, .line_tx_word,
+    .ltx_valid, .ltx_first, .ltx_idle, .ltx_data,
+    .slot_req, .slot_num, .slot_mf, .slot_swap, .rc_service, .rc_rate, .rc_acc,
+    .pol_slot, .pol_swap, .pol_service, .pol_rate,
+    .op_commit, .op_arm, .op_disarm,
+    .chg_num, .chg_tag, .chg_rate, .chg_phase, .chg_acc, .chg_swap,
+    .match_num, .match_tag, .match_rate,
+    .op_done, .op_refused,
+    .relay_valid, .relay_num, .relay_tag, .relay_rate,
+    .relay_unmatched, .relay_late,
+    .table_req   (tx_table_req),
+    .table_we    (tx_table_we),
+    .table_addr  (tx_table_addr),
+    .table_wdata (table_wdata),
+    .table_ack   (tx_table_ack),
+    .table_rdata (tx_table_rdata),
+    .rx_locked,
+    .change_state, .prep_position, .underrun
+  );
+
+  psx_line_deframer u_deframer (
+    .clk, .rst_n,
+    .line_rx_rst_n, .line_rx_lock, .line_rx_valid, .line_rx_sob, .line_rx_word,
+    .lrx_valid, .lrx_first, .lrx_data, .lrx_flush,
+    .accept_valid, .accept_num, .accept_tag, .accept_rate,
+    .table_req   (rx_table_req),
+    .table_addr  (rx_table_addr),
+    .table_ack   (rx_table_ack),
+    .table_rdata (rx_table_rdata),
+    .locked      (rx_locked),
+    .far_rdi,
+    .position    (rx_position),
+    .position_known, .pend_valid, .pend_tag, .last_num,
+    .bip_errors, .oh_crc_error, .msg_crc_error, .snap_crc_error, .lock_loss,
+    .hdr_drop, .idle_drop
+  );
+
+  // COUNTERS
+  logic [15:0] counter [COUNTERS];
+  logic [3:0]  increment [COUNTERS];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) increment[i] = '0;
+    increment[C_REFUSED]   = 4'(op_refused != '0);
+    increment[C_UNMATCHED] = 4'(relay_unmatched);
+    increment[C_LATE]      = 4'(relay_late);
+    increment[C_BIP]       = bip_errors;
+    increment[C_OH]        = 4'(oh_crc_error);
+    increment[C_MSG]       = 4'(msg_crc_error);
+    increment[C_SNAP]      = 4'(snap_crc_error);
+    increment[C_LOCK]      = 4'(lock_loss);
+    increment[C_HDR]       = 4'(hdr_drop);
+    increment[C_IDLE]      = 4'(idle_drop);
+    increment[C_UNDERRUN]  = 4'(underrun);
+  end
+
+  // write to a counter clears it
+  logic       counter_write;
+  logic [3:0] counter_select;
+  assign counter_write  = cfg_req && cfg_we && cfg_addr >= A_CHG_REFUSED && cfg_addr <= A_TX_UNDERRUN;
+  assign counter_select = 4'(cfg_addr - A_CHG_REFUSED);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+      refused_reasons <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (counter_write && counter_select == 4'(i))
+          counter[i] <= '0;
+        else if ({1'b0, counter[i]} + 17'(increment[i]) > 17'hFFFF)
+          counter[i] <= 16'hFFFF;
+        else
+          counter[i] <= counter[i] + 16'(increment[i]);
+      end
+      if (counter_write && counter_select == 4'(C_REFUSED)) refused_reasons <= '0;
+      else refused_reasons <= refused_reasons | op_refused;
+    end
+
+  // HOST ACCESS
+  logic tx_table_busy, rx_table_busy;
+  logic commit_busy, commit_settle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cfg_ack       <= 1'b0;
+      cfg_rdata     <= '0;
+      {chg_num, chg_tag, chg_rate, chg_phase, chg_acc, chg_swap} <= '0;
+      {match_num, match_tag, match_rate} <= '0;
+      op_commit     <= 1'b0;
+      op_arm        <= 1'b0;
+      op_disarm     <= 1'b0;
+      tx_table_addr <= '0;
+      rx_table_addr <= '0;
+      table_wdata   <= '0;
+      tx_table_req  <= 1'b0;
+      tx_table_we   <= 1'b0;
+      rx_table_req  <= 1'b0;
+      tx_table_busy <= 1'b0;
+      rx_table_busy <= 1'b0;
+      commit_busy   <= 1'b0;
+      commit_settle <= 1'b0;
+    end else begin
+      cfg_ack   <= 1'b0;
+      op_commit <= 1'b0;
+      op_arm    <= 1'b0;
+      op_disarm <= 1'b0;
+
+      // a commit is acknowledged once it is taken or refused and counted
+      commit_settle <= commit_busy && op_done;
+      if (commit_busy && op_done) commit_busy <= 1'b0;
+      if (commit_settle) cfg_ack <= 1'b1;
+
+      if (tx_table_busy && tx_table_ack) begin
+        tx_table_busy <= 1'b0;
+        tx_table_req  <= 1'b0;
+        cfg_ack       <= 1'b1;
+        cfg_rdata     <= {5'd0, tx_table_rdata[21:11], 5'd0, tx_table_rdata[10:0]};
+      end
+      if (rx_table_busy && rx_table_ack) begin
+        rx_table_busy <= 1'b0;
+        rx_table_req  <= 1'b0;
+        cfg_ack       <= 1'b1;
+        cfg_rdata     <= {5'd0, rx_table_rdata[21:11], 5'd0, rx_table_rdata[10:0]};
+      end
+
+      if (cfg_req) begin
+        cfg_rdata <= '0;
+        cfg_ack   <= 1'b1;
+        if (cfg_we) begin
+          case (cfg_addr)
+            A_CHG_ID:        {chg_tag, chg_num} <= cfg_wdata[15:0];
+            A_CHG_RATE:      {chg_phase, chg_rate} <= {cfg_wdata[26:16], cfg_wdata[10:0]};
+            A_CHG_SWAP:      chg_swap <= {cfg_wdata[15:0], cfg_wdata[20:16]};
+            A_CHG_ACC:       chg_acc <= cfg_wdata[10:0];
+            A_CHG_COMMIT: begin
+              op_commit <= cfg_wdata[0] && !cfg_wdata[1];
+              op_arm    <= cfg_wdata[1];
+              op_disarm <= cfg_wdata[2] && !cfg_wdata[1] && !cfg_wdata[0];
+              if (cfg_wdata[2:0] != '0) begin
+                commit_busy <= 1'b1;
+                cfg_ack     <= 1'b0;
+              end
+            end
+            A_RELAY_MATCH:   {match_rate, match_tag, match_num} <= {cfg_wdata[26:16], cfg_wdata[15:0]};
+            A_TX_TABLE_ADDR: tx_table_addr <= cfg_wdata[7:0];
+            A_RX_TABLE_ADDR: rx_table_addr <= cfg_wdata[7:0];
+            A_TX_TABLE_DATA: begin
+              table_wdata   <= {cfg_wdata[26:16], cfg_wdata[10:0]};
+              tx_table_req  <= 1'b1;
+              tx_table_we   <= 1'b1;
+              tx_table_busy <= 1'b1;
+              cfg_ack       <= 1'b0;
+            end
+            default: ;
+          endcase
+        end else begin
+          case (cfg_addr)
+            A_STATUS: cfg_rdata <= {22'd0, position_known, pend_valid, 2'd0,
+                                    2'(change_state), 1'b0, !line_rx_rst_n, far_rdi, rx_locked};
+            A_CHG_ID:          cfg_rdata <= {16'd0, chg_tag, chg_num};
+            A_CHG_RATE:        cfg_rdata <= {5'd0, chg_phase, 5'd0, chg_rate};
+            A_CHG_SWAP:        cfg_rdata <= {11'd0, chg_swap.blk, chg_swap.mf};
+            A_CHG_ACC:         cfg_rdata <= {21'd0, chg_acc};
+            A_RELAY_MATCH:     cfg_rdata <= {5'd0, match_rate, match_tag, match_num};
+            A_CHG_REFUSED:     cfg_rdata <= {12'd0, refused_reasons, counter[C_REFUSED]};
+            A_RELAY_UNMATCHED: cfg_rdata <= {16'd0, counter[C_UNMATCHED]};
+            A_RELAY_LATE:      cfg_rdata <= {16'd0, counter[C_LATE]};
+            A_BIP_ERRORS:      cfg_rdata <= {16'd0, counter[C_BIP]};
+            A_OH_CRC_ERRORS:   cfg_rdata <= {16'd0, counter[C_OH]};
+            A_MSG_CRC_ERRORS:  cfg_rdata <= {16'd0, counter[C_MSG]};
+            A_SNAP_CRC_ERRORS: cfg_rdata <= {16'd0, counter[C_SNAP]};
+            A_LOCK_LOSSES:     cfg_rdata <= {16'd0, counter[C_LOCK]};
+            A_HDR_DROPS:       cfg_rdata <= {16'd0, counter[C_HDR]};
+            A_IDLE_DROPS:      cfg_rdata <= {16'd0, counter[C_IDLE]};
+            A_TX_UNDERRUN:     cfg_rdata <= {16'd0, counter[C_UNDERRUN]};
+            A_RX_POSITION:     cfg_rdata <= {11'd0, rx_position.blk, rx_position.mf};
+            A_RX_LAST_CHANGE:  cfg_rdata <= {16'd0, pend_tag, last_num};
+            A_TX_POSITION:     cfg_rdata <= {11'd0, prep_position.blk, prep_position.mf};
+            A_TX_TABLE_ADDR:   cfg_rdata <= {24'd0, tx_table_addr};
+            A_RX_TABLE_ADDR:   cfg_rdata <= {24'd0, rx_table_addr};
+            A_TX_TABLE_DATA: begin
+              tx_table_req  <= 1'b1;
+              tx_table_we   <= 1'b0;
+              tx_table_busy <= 1'b1;
+              cfg_ack       <= 1'b0;
+            end
+            A_RX_TABLE_DATA: begin
+              rx_table_req  <= 1'b1;
+              rx_table_busy <= 1'b1;
+              cfg_ack       <= 1'b0;
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+
+  logic unused;
+  assign unused = ^counter[C_SPARE] ^ ^cfg_wdata[31:27];
+
+endmodule
