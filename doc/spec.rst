@@ -270,7 +270,8 @@ number.
 container. The queue manager then sends four beats with ``rsm_valid``,
 ``rsm_first`` on beat 0, ``rsm_qid[8:0]`` and ``rsm_data[255:0]``. The
 reassembler counts a container as held from its beat 0, and the queue manager
-looks at ``rsm_space`` again only after beat 3. It sends only frames whose last
+looks at ``rsm_space`` again only after beat 3. The reassembler must lower
+``rsm_space`` within one cycle of a last beat that leaves it without room. It sends only frames whose last
 container is queued, and the containers of one frame back to back in order.
 
 **Register access inside the subsystem.** The top-level register block decodes

@@ -1,0 +1,374 @@
+Queue manager and cross-connect
+-------------------------------
+
+The queue manager (``psx_qm``) holds containers in two SRAMs of 512
+containers. Each SRAM is 2048 words of 256 bits (``psx_sram_1r1w``), and
+container ``i`` sits at words ``4*i`` to ``4*i + 3``. SRAM 0 is line-bound and
+is written by the eight segmenters and by the line-to-line path of both
+deframers. SRAM 1 is client-bound and is written by the two deframers. Each
+SRAM has its own free list, queue table, link table and admission table, and
+the two sides share nothing but the deframer buffers and the register port.
+
+Every table operation of one side runs in one of two engines. The admission
+engine owns the per-queue counters and configuration. The list engine owns
+the queue table and the link table. Each engine runs one operation at a time,
+reading its table in the first cycle and writing it back in a later cycle, and
+the next operation reads only after that write. There is therefore no
+read-modify-write overlap and no bypass. The only stalls are the ones listed
+below. An admission operation takes three cycles (read, register the word,
+execute and write back), because the table's output and the counter
+arithmetic do not fit in one cycle at 50 MHz.
+
+Ports
+~~~~~
+
+The unit's ports are the internal interfaces of the specification with the
+names given there, arrays indexed by client or line port. The signals below
+are the ones that interfaces leave open.
+
+==========================  =====  ===============================================
+Port                        Dir    Meaning
+==========================  =====  ===============================================
+lrx_valid/first/data[p]     in     deframer beats, registered on entry
+lrx_flush[p]                in     loss of block lock or line receive reset
+ltx_data[p][255:0]          out    one register shared by both ports, valid with
+                                   ``ltx_valid[p]`` and undefined on idle beats
+rsm_data[c], rsm_qid[c]     out    one register shared by all clients, valid with
+                                   ``rsm_valid[c]``
+cfg_*                       in/    local register port of block 0x1
+                            out
+==========================  =====  ===============================================
+
+Tables
+~~~~~~
+
+=====================  =========  =====  ============================================
+Table                  Entries    Bits   Contents
+=====================  =========  =====  ============================================
+data 0, data 1         2048       256    container beats
+free 0, free 1         512        9      free container indices, FIFO order
+link 0, link 1         512        9      next container of the same queue
+queue 0                512        28     head, tail, count
+queue 1                512        60     head, tail, ctail, pfirst, count, ccount,
+                                         pcount
+admission 0            512        30     used, watermark, limit
+admission 1            512        36     flush generation, stamp, remaining,
+                                         frame state, used, limit, largest
+ready frames           8 x 512    9      queue of every complete frame, per client
+cross-connect          512        13     valid, to line, client port, new tag
+deframer buffer        2 x 8      256    two containers per deframer
+=====================  =========  =====  ============================================
+
+The deframer buffers are ``psx_regfile_1r1w`` instances and all other tables
+are ``psx_sram_1r1w`` instances. The small request queues between the engines
+(four entries each) also sit on ``psx_regfile_1r1w``. After reset the queue,
+admission and cross-connect tables are written with their defaults in 512
+cycles, during which the unit grants nothing and status bits 1:0 read zero.
+The free lists need no fill because indices are handed out from a counter
+until every index has been used once.
+
+``used`` counts the containers of a queue that are reserved, being written,
+queued or being read. The pool counter of each side is the sum of ``used``
+over its queues. A container is returned to its pool only after it is back on
+the free list, so the free list always holds at least as many entries as the
+pool has reserved and not yet written.
+
+Line-bound side
+~~~~~~~~~~~~~~~
+
+**Admission.** A segmenter frame of ``k`` containers is admitted when
+``used + k <= limit`` and ``pool + k + l2l_reserve <= pool0_size``. A
+line-to-line container is admitted one at a time when ``used + 1 <= limit``
+and ``pool + 1 <= pool0_size``, so only line-to-line traffic can use the
+reserve. The admission engine serves, in this order: decrements from the
+readout, releases, line-to-line requests, host table access and segmenter
+requests (round robin). An admitted frame is recorded against its client (two
+frames per client at most), and every grant to that client consumes one
+container of it. While ``cli_rst_n[c]`` is low
+the remaining containers of both records are released, and a container whose
+beats stop mid-write is freed and released.
+
+**Write arbitration.** The write port takes one container every four cycles.
+A source is granted only when its four beats are buffered, a free index is
+ready and the enqueue queue has room. The line-to-line sources go first and
+alternate between themselves, and the segmenters follow in round robin. A
+line-to-line container waits at most 8 cycles (one container in progress and
+the other port). A segmenter container waits at most 56 cycles, because
+seven other segmenters go first and at most six line-to-line containers
+arrive in that time.
+
+=====  =====================================================================
+Cycle  Write path of one container (grant decided in cycle g)
+=====  =====================================================================
+g      free index popped, grant registered
+g+1    grant seen by the source
+g+2    beat 0 at the source output, selected into the write register
+g+3    beat 0 written, beat 1 selected
+g+6    beat 3 written, enqueue request posted
+=====  =====================================================================
+
+**List engine.** Dequeues go ahead of enqueues, and the two ports alternate.
+
+=============  =====================================================
+Operation      Cycles
+=============  =====================================================
+enqueue        read queue; write queue and ``link[tail]``, report
+               ``enq_valid`` to the scheduler of the port
+dequeue        read queue; read ``link[head]`` and start the beat
+               reader; write queue; one spare cycle so that the beat
+               reads of two dequeues never overlap
+=============  =====================================================
+
+A decision for an empty queue is answered as idle and counted. The beat
+reader reads the four beats on consecutive cycles and pushes the container
+onto the free list in the cycle of the last read. A new owner can write its
+beat 0 in that same cycle at the earliest, and the SRAM returns the old word
+on a read during a write.
+
+**Latency.** From ``deq_valid`` to the last ``ltx`` beat takes at most 14
+cycles: one input register, one pending register, up to five cycles behind
+the other port's dequeue and an enqueue in progress, then one cycle of
+lookup, four reads and two output registers. With the scheduler's 17 cycles
+this is 31 of the 38 cycles allowed. An idle decision is answered in 6
+cycles. The testbench measures 14 cycles at most.
+
+**Watermark.** ``l2l_step`` of the port is pulsed when a line-to-line
+admission takes ``used`` from the watermark to one above it.
+
+Client-bound side
+~~~~~~~~~~~~~~~~~
+
+**Deframer buffer.** Each deframer has two container buffers, filled in
+order. The lookup and admission of one buffer can run while the other is
+written. The header of each buffer is also held in a register, so the
+rewritten header replaces beat 0 on the way out. After beat 3 the
+cross-connect table is read at ``{port, rx tag}``.
+An invalid entry drops the container. A valid entry rewrites the tag and seals
+the header again (``header_seal``). Line-to-line containers then ask the
+line-bound admission for queue ``{other port, new tag}``, and client-bound
+containers ask the client-bound admission for queue ``{port, rx tag}``. A
+container from a deframer can therefore wait for a lookup and seal (3 cycles),
+admission (up to 9 cycles) and the write port (up to 8 cycles), and it needs a
+buffer for less than 38 cycles, the time for two more containers to arrive.
+The overflow counter stays zero in every test.
+
+**Frame admission.** The state of the frame in progress is kept per queue
+(idle, admitted or dropping).
+
+==================  =================================================================
+Container           Action
+==================  =================================================================
+sof, fits           reserve ``largest``, ``remaining = largest - 1``, admitted
+sof, does not fit   count the refusal, drop through the last container
+sof, frame open     release the open frame's ``remaining`` first, then as above
+mid or eof          take one from ``remaining``, release the rest at eof
+past ``remaining``  overlong, drop the frame and purge what is queued
+no frame open       drop and count
+==================  =================================================================
+
+A frame fits when ``used + largest <= limit`` and ``pool + largest <=
+pool1_size``. The list engine finds the purged containers itself. A purge that
+a container causes is handed back to that container's buffer, which sends it
+through the write pipeline without writing. It therefore reaches the list
+engine after the enqueue of the other buffer of the same port, which may
+still be waiting for the write port.
+
+Each port has a 2-bit flush generation that counts ``lrx_flush`` pulses, and
+an admitted frame keeps the generation of its sof. A later container of a
+frame from an older generation drops the frame and purges it, because
+containers lost in the outage would otherwise leave a hole. Frames that get
+no further container are purged by the sweep. A buffer overflow
+counts as a flush for the same reason. A generation wraps after four flushes,
+which is far longer than any frame when flushes come from real outages.
+
+**List engine.** A queue is one linked list of ``count`` containers. The
+first ``ccount`` form complete frames ending at ``ctail``, and the last
+``pcount`` are the frame in progress, starting at ``pfirst``. The total is
+stored beside the two parts so that no update has to add two counts in one
+cycle. Enqueue and purge requests
+share one queue in arrival order, and the readout's dequeue goes first.
+
+=============  =============================================================
+Operation      Cycles
+=============  =============================================================
+enqueue        read queue; append (``link[tail]`` when not empty). At eof
+               ``ccount = count``, ``ctail`` moves and the queue is written
+               to the client's ready frames. A sof on a queue with
+               ``pcount > 0`` purges first, reads the queue again after the
+               walk and then appends.
+purge          read queue; ``tail = ctail``, ``count = ccount``,
+               ``pcount = 0``; walk ``pcount``
+               containers through the link table onto the free list, one
+               per cycle; release them to the admission engine
+dequeue        read queue; read ``link[head]`` and start the beat reader;
+               write queue
+=============  =============================================================
+
+The walk pauses for a cycle when the beat reader frees a container, because
+the free list takes one push per cycle.
+
+**Readout.** A client is picked in round robin among those with
+``rsm_space`` high and either a frame in progress or a complete frame waiting.
+Its frame's containers are dequeued one at a time, and the frame ends on the
+eof bit of beat 0. ``rsm_space`` is registered on entry, and after each
+container the client is not picked again for three cycles, so the reassembler
+must lower ``rsm_space`` within one cycle of a last beat that leaves it
+without room. A container takes 10 or 11 cycles, which is 4.7 to 5.1 Gb/s
+against the 4.6 Gb/s that both lines can deliver.
+
+**Purge.** A sweep visits every client-bound queue once per 1536 cycles when
+the admission engine is otherwise idle. It purges the frame in progress of a
+queue when the frame's flush generation is older than its port's, or when
+its stamp is two or more ticks old. The stamp is the tick count (4 bits)
+at the last admitted container, and a tick is ``REASM_TICK`` microseconds of
+50 core cycles. A frame therefore expires between one and two ticks after its
+last container, plus up to one sweep (about 31 µs). A purge waits for the
+next pass while its port's deframer still holds a container, because that
+container's enqueue must reach the list engine first.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench (``tb/unit/qm``, Verilator) drives all 8 segmenters, both
+deframers, both schedulers and all 8 reassemblers with models that act like
+registered units. It checks every beat of every container against what was
+sent, the order per queue, whole frames per client on the client port of the
+cross-connect entry, ``rsm_space``, the idle flag and place of the first beat,
+the answer time of every decision, register ack time, and at the end that
+both pools are zero, both free lists hold 512 and the drop counters match the
+missing containers.
+
+=============  ================================================================  ======
+Test           Case                                                              Checks
+=============  ================================================================  ======
+basic          one frame on each path                                            6,245
+registers      every register and table read back                                200
+random         8 segmenters and 2 deframers, random frames, space and targets    50,518
+partial_fill   64 client-bound frames of 13 containers interleaved on both       18,777
+               ports, whole-frame refusals counted, both ports still deliver
+l2l_reserve    segmenters saturate SRAM 0 at half drain rate while line-to-line  17,736
+               runs, no line-to-line loss
+reuse          SRAM 0 full, every dequeued container written again at once       13,212
+lost_eof       sof after a frame without eof, frame past ``largest``             6,329
+timer_race     short reassembly tick with slow and incomplete frames             15,396
+flush_reset    flush of a partial frame, client reset mid-frame and a frame      13,163
+               right after
+flush_race     flushes while the flushed port still has containers buffered      20,054
+client_rate    both deframers at full rate into client-bound queues, SRAM 1      47,401
+               stays below 100 containers (peak 46)
+=============  ================================================================  ======
+
+Every test passes. The worst decision-to-last-beat time is 14 cycles and the
+worst register ack 6 cycles. ``flush_race`` found two faults that the model
+could not show, because its deframer has one buffer and no flush generation:
+a buffer that a flush emptied in the cycle of its last beat kept a stale full
+flag and sent three old beats behind a new header, and a frame open across a
+flush was completed with a hole. Both are fixed as described above.
+
+The checks were shown to fail on bad input. Three mutants of the RTL
+(``make -C tb/unit/qm mutants``) remove the sof purge, the line-to-line
+reserve and the first-container reservation, and each makes its test fail.
+Nine ``--inject`` options corrupt the expected data, client port, idle flag,
+``rsm_space``, deframer spacing, latency and ack limits, pool and drop
+counts, and each makes the random test fail.
+
+Two faults of the model are not caught by the testbench. Freeing a container
+at its first beat read instead of its last is harmless in the RTL, because a
+new owner must first be admitted, which takes at least 8 cycles after the
+free. A sweep purge that does not wait for an idle buffer needs the sweep to
+reach the queue within the 10 or so cycles that a container spends between
+admission and enqueue, and no test hits that window. The model covers both.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/murphi/qm_pipeline.m`` models the client-bound side cycle by cycle:
+one buffer per deframer, admission with first-container reservation, the
+write port with its free-list pop, the ordered operation queue, the list
+engine with its registered table reads, the purge walk, the ready frames and
+a readout with back-pressure. Its size is 3 containers, 2 queues (one per
+deframer), 4 beats, a largest frame of 2 containers, a limit and pool of 3,
+and an operation queue of 2. Idle fields are undefined, so any use of a stale
+pointer is an error. It checks that every container has exactly one owner,
+that every beat read is the one written, that frames come out whole and in
+order, that the pool equals the sum of the queues and covers every entry off
+the free list, that a deframer buffer drains within 12 cycles, and that from
+every state the SRAM can drain to empty (liveness). It explores 228,096
+states in about 20 seconds on 15 threads (``make -f model/murphi/qm.mk
+model-qm``). The same model with 4 containers and 2 beats ran past five
+minutes and was cut down to this size.
+
+The model leaves out the line-bound side, whose list engine is a subset of
+this one without frames and purges, and it treats admission as done in the
+arrival cycle. It leaves out the second buffer entry of each deframer, the
+flush generation, the host table access, the sweep (a purge is an input
+event) and frames of more than 2 containers.
+
+Three design choices were made from counterexamples, each kept as a switch
+in the model and as a directed test.
+
+=====================  ========================================  ==================
+Switch                 Counterexample                            Test
+=====================  ========================================  ==================
+``FREE_EARLY``         a dequeued container freed at its first   ``reuse``
+                       beat is reused and overwritten before
+                       its last beat is read (ownership, 119
+                       states)
+``PURGE_ANY_TIME``     a timer purge overtakes a buffered        ``timer_race``,
+                       container of the same queue, which then   ``flush_race``
+                       joins a frame without ``pfirst``
+                       (13,137 states)
+``NO_SOF_PURGE``       a sof after a frame that lost its eof     ``lost_eof``
+                       appends behind the stale partial frame,
+                       which is never freed (2,853 states)
+=====================  ========================================  ==================
+
+Registers
+~~~~~~~~~
+
+Block 0x1. Counters saturate and are cleared by a write. Tables are reached
+through ``TBL_SEL`` and ``TBL_DATA``. A write to ``TBL_SEL`` reads the entry
+into ``TBL_DATA``, and a write to ``TBL_DATA`` writes the selected entry.
+Every access is acked within 16 cycles.
+
+=======  ===============  ====  =======  ==========================================
+Address  Name             Bits  Reset    Meaning
+=======  ===============  ====  =======  ==========================================
+0x000    STATUS           1:0   0        bit 0 line side ready, bit 1 client side
+0x001    POOL0_SIZE       9:0   512      SRAM 0 containers available
+0x002    L2L_RESERVE      9:0   64       SRAM 0 containers only line-to-line uses
+0x003    POOL1_SIZE       9:0   512      SRAM 1 containers available
+0x004    REASM_TICK       15:0  1000     reassembly tick in µs
+0x005    POOL0_USED       9:0   ro       SRAM 0 reserved and held
+0x006    POOL1_USED       9:0   ro       SRAM 1 reserved and held
+0x007    FREE0            9:0   ro       SRAM 0 free list length
+0x008    FREE1            9:0   ro       SRAM 1 free list length
+0x010    SEG_REFUSED      31:0  0        segmenter frames refused
+0x011    L2L_DROP         31:0  0        line-to-line containers refused
+0x012    NO_XC            31:0  0        received containers with no table entry
+0x013    C_REFUSED        31:0  0        client-bound frames refused at sof
+0x014    C_DROPPED        31:0  0        client-bound containers dropped
+0x015    C_OVERLONG       31:0  0        frames longer than ``largest``
+0x016    PURGE_FLUSH      31:0  0        partial frames purged on flush
+0x017    PURGE_TIMER      31:0  0        partial frames purged by the timer
+0x018    DEQ_EMPTY        31:0  0        decisions for an empty queue
+0x019    SEG_ABORT        31:0  0        segmenter containers cut off by reset
+0x01A    DEQ_OVERRUN      31:0  0        decisions while one was pending
+0x01B    LRX_OVERFLOW     31:0  0        deframer containers with no buffer
+0x020    TBL_SEL          13:0  0        bits 13:12 table, 8:0 index
+0x021    TBL_DATA         31:0  0        entry, see below
+=======  ===============  ====  =======  ==========================================
+
+=====  ===================  ================================================
+Table  Entry                Fields
+=====  ===================  ================================================
+0      line-bound queue     9:0 limit (26), 19:10 watermark (13),
+                            29:20 used (ro)
+1      client-bound queue   9:0 limit (26), 13:10 largest (13), 23:14 used
+                            (ro), 25:24 frame state (ro), 29:26 remaining (ro)
+2      cross-connect        7:0 new tag, 10:8 client port, 11 to line,
+                            12 valid (0)
+=====  ===================  ================================================
+
+Defaults are in parentheses. Index ``{port, tag}`` selects a queue or
+cross-connect entry.
