@@ -1,0 +1,182 @@
+Host library
+------------
+
+The host library provisions the design and refuses what it cannot carry.
+It reads a provisioning file, places the calendar phase of every new
+service, checks the capacity envelope and the jitter bound of every
+calendar and rate change, and emits the register writes. The command-line
+front end is ``psx_host``. The library is built with the reference model
+(``model/``), and it uses the model's software mode to run a provisioning
+end to end without RTL.
+
+=========================  ==================================================
+Command                    Action
+=========================  ==================================================
+``psx_host FILE``          place phases and run every check
+``psx_host -w FILE``       also print the register writes, if nothing is
+                           refused
+``psx_host -s MS FILE``    also run the software mode for ``MS`` milliseconds
+                           and print the jitter and loss figures
+=========================  ==================================================
+
+Each check prints one line, starting with ``ok`` or ``REFUSED``. The exit
+code is 0 when nothing is refused, 1 when something is refused or the
+software mode sees a loss, an error or a lateness above four slots, and 2
+when the file does not parse.
+
+Provisioning file
+~~~~~~~~~~~~~~~~~
+
+The file is plain text. A ``#`` starts a comment, and every other line is a
+keyword followed by ``key=value`` items and flags. Numbers may be decimal or
+``0x`` hexadecimal. A missing required key, a value out of range or a key
+given twice stops the run.
+
+============  ===============================================================
+Keyword       Keys
+============  ===============================================================
+service       ``line``, ``id`` (service and tag on that line), ``rate``,
+              ``phase`` (number or ``auto``, the default), ``frame`` (largest
+              frame in bytes, default 1522), ``limit`` (SRAM 0 containers,
+              default two largest frames), ``watermark`` (default one largest
+              frame). A client-fed service adds ``client`` and ``vlan``. A
+              line-to-line service has the flag ``l2l`` instead.
+xc            ``line`` and ``tag`` of the receiving port, ``to`` (``client``
+              or ``line``), ``out`` (new tag, default ``tag``). A
+              client-bound entry adds ``client``, ``frame`` and ``limit``
+              (SRAM 1 containers, default two largest frames).
+pvid          ``client``, ``vlan``: VLAN used for untagged frames
+reserve       ``line``, ``units``: unprovisioned units of the port (default 8)
+pool          ``l2l_reserve``: optional, must equal the sum of the SRAM 0
+              limits of the line-to-line services
+change        ``line``, ``id``, ``number``, ``rate`` (0 removes the
+              service), ``phase`` (number or ``auto``), ``mf`` and ``block``
+              of the swap point
+relay         the keys of ``change`` for the outgoing port, with
+              ``match_number``, ``match_tag``, ``match_rate`` of the incoming
+              change and ``in_mf``, ``in_block`` of its swap point
+trace         ``line``, ``dir`` (``tx`` or ``rx``), ``tag``: payload tap
+traffic       software mode: ``client``, ``vlan`` (-1 untagged), ``load``
+              (percent of the service rate, default 95), ``min``, ``max``
+              (frame bytes)
+far           software mode: a service sent by the far end of ``line`` with
+              ``tag``, ``rate``, ``phase``, ``load``, ``min``, ``max``
+ppm           software mode: ``line``, ``value``, the far end's clock offset
+============  ===============================================================
+
+A line-to-line path needs a ``service ... l2l`` on the outgoing port and an
+``xc ... to=line`` on the receiving port whose ``out`` is that service. The
+cases in ``tests/cases/model_*.prov`` are examples.
+
+Phase placement
+~~~~~~~~~~~~~~~
+
+Lateness comes only from services that wait in the due FIFO behind others
+that crossed in the same or an earlier slot. We evaluate a calendar with
+every service backlogged, because that is its worst case, and run it for
+three multiframes from an empty FIFO. The evaluation follows the scheduler
+exactly: crossings enter the FIFO by slot and then by service number, and
+one service leaves per slot.
+
+Services with ``phase=auto`` are placed one at a time, in service order, as
+the host would create them. For each one we try every phase from 0 up and
+take the first that leaves the worst lateness of the calendar unchanged,
+because adding a service can never shorten a wait. When no phase does, the
+phase with the smallest worst lateness, then the shortest FIFO, is taken.
+Line-to-line services are placed among themselves only, because their set
+slides against the local calendar as a whole.
+
+Lateness checks
+~~~~~~~~~~~~~~~
+
+Every check must give a worst lateness of at most four slots.
+
+- **Steady calendar.** A port without line-to-line services is checked as
+  above.
+- **Line-to-line offsets.** Each phase step moves every line-to-line service
+  of the port one slot earlier together. We shift that set against the
+  local calendar by every offset from 0 to 1151 and check each one. The
+  line-to-line rate of a service must not exceed 576 units, because a
+  doubled step above that would cross twice and lose a credit.
+- **Swap transition.** For a rate change we replay the old calendar for two
+  multiframes and up to slot 0 of the swap block, load the service with the
+  new rate and the accumulator ``(p + n*48*b) mod 1152``, and continue with
+  the new calendar for three multiframes. A crossing that the old calendar
+  has already recorded and the new one repeats a few slots later stays in
+  the FIFO as an extra entry, and every later departure is one slot later
+  until an idle slot absorbs it. The steady calendars alone do not show
+  this. The example in the scheduler section (services crossing in slots
+  44 and 48, service A moving from 1 to 2 units) passes both steady checks
+  with four slots and gives five at the swap.
+
+For ``phase=auto`` in a change, we rank every phase by its steady result and
+take the first of the best 64 that also passes the swap transition. A
+change that none of them passes is refused.
+
+Port reserve
+~~~~~~~~~~~~
+
+A port is full when its provisioned units reach 1152 less its reserve. The
+reserve must cover two things.
+
+- A line-to-line service follows a far end whose clock may be 100 ppm fast.
+  All line-to-line services together carry at most 1152 units, so the far
+  end can send up to 0.12 units more than provisioned. Each phase step gives
+  every line-to-line service one extra credit, and the steps come only as
+  often as the watermark asks for them, so one unit covers the drift.
+- An extra FIFO entry after a swap or a phase step leaves only in an idle
+  slot. With every service backlogged a port has exactly one idle slot per
+  unprovisioned unit in every multiframe.
+
+The default is 8 units, one idle slot every 144 slots on average. The
+lateness checks above, and not the reserve alone, decide whether a change
+is safe, because idle slots need not be spread evenly.
+
+Capacity envelope
+~~~~~~~~~~~~~~~~~
+
+The library applies the refusal rule of the capacity section. It sets
+``L2L_RESERVE`` to the sum of the SRAM 0 limits of the line-to-line services,
+refuses a ``pool`` line that gives another value, and prints the SRAM 0 and
+SRAM 1 sums with every run. It also refuses a cross-connect entry ``to=line`` whose ``out``
+is not a line-to-line service of the other port.
+
+Relayed rate change
+~~~~~~~~~~~~~~~~~~~
+
+A transit node checks a relayed change on its outgoing line before the
+source commits, and arms it there (``relay``). The outgoing change must pass
+every check of an ordinary change. Its rate must equal the incoming rate.
+An increase must swap on the outgoing port no later than on the incoming
+one, and a decrease no earlier, with positions compared on wrapping
+multiframe numbers as in the line section.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+``psx_host -w`` prints one access a line. ``W`` is a write and ``P`` a poll,
+which reads the address until the masked value equals the given one.
+
+========================  ===================================================
+Line                      Meaning
+========================  ===================================================
+``W AAAA DDDDDDDD``       write data ``D`` to register address ``A``
+``P AAAA MMMMMMMM VVVV``  read ``A`` until ``(data & M) == V``
+========================  ===================================================
+
+The writes follow the register maps of the unit sections, in this order:
+
+#. the queue manager: ``POOL0_SIZE``, ``L2L_RESERVE``, ``POOL1_SIZE``, then
+   through ``TBL_SEL`` and ``TBL_DATA`` the limit and watermark of every
+   SRAM 0 queue, and the limit and largest frame of every SRAM 1 queue with
+   its cross-connect entry;
+#. every client: ``PVID``, then ``VLAN_ADDR`` and ``VLAN_DATA`` for each
+   mapped VLAN;
+#. every client-fed service: ``POL_ADDR`` and ``POL_RATE`` of its client,
+   each after a poll for ``POL_BUSY`` clear;
+#. every service of each port: ``TX_TABLE_ADDR`` and ``TX_TABLE_DATA`` of the
+   framer, so the snapshot carries it, then a poll for ``LOAD_PENDING``
+   clear and ``LOAD_SERVICE``, ``LOAD_RATE``, ``LOAD_GO`` of the scheduler;
+#. every change: ``CHG_ID``, ``CHG_RATE``, ``CHG_SWAP``, ``CHG_ACC``, and for
+   a relay ``RELAY_MATCH``, then ``CHG_COMMIT`` (bit 0 to commit, bit 1 to
+   arm).

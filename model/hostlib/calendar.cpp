@@ -1,0 +1,185 @@
+#include <algorithm>
+#include <deque>
+
+#include "psx_host.h"
+
+namespace psx::host {
+
+namespace {
+
+constexpr int kRunMultiframes = 3;
+
+struct Crossing {
+  int service;
+  int slot;  // absolute
+};
+
+using SlotLists = std::vector<std::vector<int>>;  // services crossing per slot
+
+// crossings of one multiframe, slot t crosses when acc before it plus n wraps
+void add_crossings(SlotLists& lists, const CalendarService& entry, int shift = 0) {
+  if (entry.rate <= 0) return;
+  for (int t = 0; t < kSlotsPerMf; ++t) {
+    long acc = (entry.phase + static_cast<long>(entry.rate) * (t + shift)) % kUnitsPerLine;
+    if (acc + entry.rate >= kUnitsPerLine) lists[t].push_back(entry.service);
+  }
+}
+
+void sort_lists(SlotLists& lists) {
+  for (auto& list : lists) std::sort(list.begin(), list.end());
+}
+
+// One departure per slot from the head of a FIFO in crossing order.
+class DueFifo {
+ public:
+  void push(int service, int slot) { entries_.push_back(Crossing{service, slot}); }
+
+  void depart(int slot, CalendarResult& result) {
+    result.max_due = std::max(result.max_due, static_cast<int>(entries_.size()));
+    if (entries_.empty()) return;
+    Crossing head = entries_.front();
+    entries_.pop_front();
+    int lateness = slot - head.slot;
+    if (lateness > result.worst) {
+      result.worst = lateness;
+      result.worst_service = head.service;
+      result.worst_slot = slot;
+    }
+  }
+
+ private:
+  std::deque<Crossing> entries_;
+};
+
+CalendarResult run(const SlotLists& lists) {
+  CalendarResult result;
+  DueFifo fifo;
+  for (int mf = 0; mf < kRunMultiframes; ++mf) {
+    for (int t = 0; t < kSlotsPerMf; ++t) {
+      int slot = mf * kSlotsPerMf + t;
+      for (int service : lists[t]) fifo.push(service, slot);
+      fifo.depart(slot, result);
+    }
+  }
+  return result;
+}
+
+}  // namespace
+
+int swap_acc(int rate, int phase, int swap_block) {
+  return static_cast<int>((phase + static_cast<long>(rate) * kSlotsPerBlock * swap_block) %
+                          kUnitsPerLine);
+}
+
+CalendarResult steady_lateness(const std::vector<CalendarService>& services) {
+  SlotLists lists(kSlotsPerMf);
+  for (const CalendarService& entry : services) add_crossings(lists, entry);
+  sort_lists(lists);
+  return run(lists);
+}
+
+CalendarResult combined_lateness(const std::vector<CalendarService>& local,
+                                 const std::vector<CalendarService>& line_to_line) {
+  SlotLists local_lists(kSlotsPerMf);
+  SlotLists moving(kSlotsPerMf);
+  for (const CalendarService& entry : local) add_crossings(local_lists, entry);
+  for (const CalendarService& entry : line_to_line) add_crossings(moving, entry);
+
+  CalendarResult worst;
+  SlotLists merged(kSlotsPerMf);
+  for (int offset = 0; offset < kSlotsPerMf; ++offset) {
+    for (int t = 0; t < kSlotsPerMf; ++t) {
+      merged[t] = local_lists[t];
+      const auto& shifted = moving[(t + offset) % kSlotsPerMf];
+      merged[t].insert(merged[t].end(), shifted.begin(), shifted.end());
+      std::sort(merged[t].begin(), merged[t].end());
+    }
+    CalendarResult result = run(merged);
+    result.offset = offset;
+    if (offset == 0 || result.worst > worst.worst) worst = result;
+  }
+  return worst;
+}
+
+// Steps the accumulators slot by slot so that the swap block is exact.
+CalendarResult swap_lateness(const std::vector<CalendarService>& services, int service,
+                             int new_rate, int new_phase, int swap_block) {
+  constexpr int kWarm = 2;
+  constexpr int kAfter = 3;
+  std::vector<CalendarService> state = services;
+  std::sort(state.begin(), state.end(),
+            [](const CalendarService& a, const CalendarService& b) { return a.service < b.service; });
+  auto found = std::find_if(state.begin(), state.end(),
+                            [&](const CalendarService& entry) { return entry.service == service; });
+  if (found == state.end()) {
+    state.push_back(CalendarService{service, 0, 0});
+    std::sort(state.begin(), state.end(), [](const CalendarService& a, const CalendarService& b) {
+      return a.service < b.service;
+    });
+  }
+  std::vector<int> acc;
+  for (const CalendarService& entry : state) acc.push_back(entry.phase % kUnitsPerLine);
+
+  CalendarResult result;
+  DueFifo fifo;
+  int swap_slot = kWarm * kSlotsPerMf + kSlotsPerBlock * swap_block;
+  int end = (kWarm + kAfter) * kSlotsPerMf;
+  for (int slot = 0; slot < end; ++slot) {
+    for (size_t i = 0; i < state.size(); ++i) {
+      if (slot == swap_slot && state[i].service == service) {
+        state[i].rate = new_rate;
+        acc[i] = swap_acc(new_rate, new_phase, swap_block);
+      }
+      int credit = acc[i] + state[i].rate;
+      acc[i] = credit % kUnitsPerLine;
+      if (credit >= kUnitsPerLine) fifo.push(state[i].service, slot);
+    }
+    fifo.depart(slot, result);
+  }
+  return result;
+}
+
+namespace {
+
+// Phases for a new service, best first (worst lateness, then depth). With
+// stop set, the search ends at the first phase that keeps the calendar's own
+// worst case, because adding a service never shortens a wait.
+std::vector<PhaseRank> search_phases(const std::vector<CalendarService>& existing, int service,
+                                     int rate, bool stop) {
+  SlotLists base(kSlotsPerMf);
+  for (const CalendarService& entry : existing) add_crossings(base, entry);
+  sort_lists(base);
+  int floor = stop ? run(base).worst : -1;
+
+  std::vector<PhaseRank> ranks;
+  SlotLists lists(kSlotsPerMf);
+  for (int phase = 0; phase < kSlotsPerMf; ++phase) {
+    lists = base;
+    for (int t = 0; t < kSlotsPerMf; ++t) {
+      long acc = (phase + static_cast<long>(rate) * t) % kUnitsPerLine;
+      if (acc + rate < kUnitsPerLine) continue;
+      auto& list = lists[t];
+      list.insert(std::upper_bound(list.begin(), list.end(), service), service);
+    }
+    CalendarResult result = run(lists);
+    ranks.push_back(PhaseRank{phase, result.worst, result.max_due});
+    if (result.worst <= floor) break;
+  }
+  std::stable_sort(ranks.begin(), ranks.end(), [](const PhaseRank& a, const PhaseRank& b) {
+    return a.worst != b.worst ? a.worst < b.worst : a.max_due < b.max_due;
+  });
+  return ranks;
+}
+
+}  // namespace
+
+std::vector<PhaseRank> rank_phases(const std::vector<CalendarService>& existing, int service,
+                                   int rate) {
+  return search_phases(existing, service, rate, false);
+}
+
+int place_phase(const std::vector<CalendarService>& existing, int service, int rate) {
+  return search_phases(existing, service, rate, true).front().phase;
+}
+
+}  // namespace psx::host

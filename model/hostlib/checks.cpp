@@ -1,0 +1,238 @@
+#include <algorithm>
+
+#include "psx_host.h"
+
+namespace psx::host {
+
+namespace {
+
+constexpr int kLatenessBound = 4;
+
+int containers_of(int bytes) { return (bytes + kPayloadBytes - 1) / kPayloadBytes; }
+
+Issue refuse(const std::string& text) { return Issue{true, text}; }
+Issue note(const std::string& text) { return Issue{false, text}; }
+
+std::string name(int line, int service) {
+  return "line " + std::to_string(line) + " service " + std::to_string(service);
+}
+
+int line_units(const Provisioning& prov, int line) {
+  int units = 0;
+  for (const ServiceConfig& service : prov.config.services[line]) units += service.rate;
+  return units;
+}
+
+// later(a, b) on wrapping multiframe numbers
+bool later(int mf_a, int block_a, int mf_b, int block_b) {
+  int16_t d = static_cast<int16_t>(static_cast<uint16_t>(mf_a - mf_b));
+  return d > 0 || (d == 0 && block_a > block_b);
+}
+
+void replace(std::vector<CalendarService>& calendar, int service, int rate, int phase) {
+  calendar.erase(std::remove_if(calendar.begin(), calendar.end(),
+                                [&](const CalendarService& entry) { return entry.service == service; }),
+                 calendar.end());
+  if (rate > 0) calendar.push_back(CalendarService{service, rate, phase});
+}
+
+}  // namespace
+
+std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, bool line_to_line) {
+  std::vector<CalendarService> calendar;
+  for (int s = 0; s < kServices; ++s) {
+    const ServiceConfig& service = prov.config.services[line][s];
+    if (service.rate == 0 || service.line_to_line != line_to_line) continue;
+    calendar.push_back(CalendarService{s, service.rate, service.phase});
+  }
+  return calendar;
+}
+
+// PLACEMENT
+
+// Services are placed in index order, as the host would create them. A
+// line-to-line service is placed among its own set only, because that set
+// slides against the local calendar as a whole.
+std::vector<Issue> place_all(Provisioning& prov) {
+  std::vector<Issue> issues;
+  for (int line = 0; line < kLines; ++line) {
+    for (int group = 0; group < 2; ++group) {
+      bool line_to_line = group == 1;
+      std::vector<CalendarService> placed;
+      for (int s = 0; s < kServices; ++s) {
+        ServiceConfig& service = prov.config.services[line][s];
+        if (service.rate == 0 || service.line_to_line != line_to_line) continue;
+        if (prov.auto_phase[line][s]) {
+          service.phase = static_cast<uint16_t>(place_phase(placed, s, service.rate));
+          prov.auto_phase[line][s] = false;
+          issues.push_back(note(name(line, s) + " phase " + std::to_string(service.phase)));
+        }
+        placed.push_back(CalendarService{s, service.rate, service.phase});
+      }
+    }
+  }
+  return issues;
+}
+
+// CAPACITY ENVELOPE
+
+std::vector<Issue> check_capacity(const Provisioning& prov) {
+  std::vector<Issue> issues;
+  const Config& config = prov.config;
+
+  int sram0 = config.l2l_reserve;
+  for (int line = 0; line < kLines; ++line) {
+    for (int s = 0; s < kServices; ++s) {
+      const ServiceConfig& service = config.services[line][s];
+      if (service.rate == 0) continue;
+      int largest = containers_of(prov.service_frame[line][s] ? prov.service_frame[line][s] : kMaxFrame);
+      if (service.limit < 2 * largest)
+        issues.push_back(refuse(name(line, s) + " SRAM 0 limit " + std::to_string(service.limit) +
+                                " below two largest frames (" + std::to_string(2 * largest) + ")"));
+      if (service.line_to_line && service.rate > kUnitsPerLine / 2)
+        issues.push_back(refuse(name(line, s) + " line-to-line rate above 576 units"));
+      if (!service.line_to_line) sram0 += service.limit;
+    }
+  }
+  if (prov.l2l_reserve_given >= 0 && prov.l2l_reserve_given != config.l2l_reserve)
+    issues.push_back(refuse("line-to-line reserve " + std::to_string(prov.l2l_reserve_given) +
+                            " differs from the sum of the line-to-line limits, " +
+                            std::to_string(config.l2l_reserve)));
+  std::string text = "SRAM 0 limits with the line-to-line reserve of " +
+                     std::to_string(config.l2l_reserve) + ": " + std::to_string(sram0) + " of 512";
+  issues.push_back(sram0 > kSramContainers ? refuse(text) : note(text));
+
+  int sram1 = 0;
+  for (int line = 0; line < kLines; ++line) {
+    for (int tag = 0; tag < kServices; ++tag) {
+      const CrossConnect& entry = config.xconnect[line][tag];
+      if (!entry.valid) continue;
+      if (entry.to_line) {
+        const ServiceConfig& out = config.services[1 - line][entry.tag];
+        if (out.rate == 0 || !out.line_to_line)
+          issues.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
+                                  std::to_string(tag) + " leads to no line-to-line service"));
+        continue;
+      }
+      if (entry.limit < 2 * entry.largest)
+        issues.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
+                                std::to_string(tag) + " SRAM 1 limit below two largest frames"));
+      sram1 += entry.limit;
+    }
+  }
+  text = "SRAM 1 limits: " + std::to_string(sram1) + " of 512";
+  issues.push_back(sram1 > kSramContainers ? refuse(text) : note(text));
+  return issues;
+}
+
+// CALENDARS
+
+std::vector<Issue> check_calendars(const Provisioning& prov) {
+  std::vector<Issue> issues;
+  for (int line = 0; line < kLines; ++line) {
+    int units = line_units(prov, line);
+    int limit = kUnitsPerLine - prov.reserve[line];
+    if (units > limit)
+      issues.push_back(refuse("line " + std::to_string(line) + " carries " + std::to_string(units) +
+                              " units, above " + std::to_string(limit)));
+    std::vector<CalendarService> local = calendar_of(prov, line, false);
+    std::vector<CalendarService> moving = calendar_of(prov, line, true);
+    CalendarResult result =
+        moving.empty() ? steady_lateness(local) : combined_lateness(local, moving);
+    std::string text = "line " + std::to_string(line) + " " + std::to_string(units) +
+                       " units, worst lateness " + std::to_string(result.worst);
+    if (!moving.empty()) text += " over all 1152 line-to-line offsets";
+    if (result.worst > kLatenessBound)
+      issues.push_back(refuse(text + " (service " + std::to_string(result.worst_service) + ")"));
+    else
+      issues.push_back(note(text));
+  }
+  return issues;
+}
+
+// RATE CHANGES
+
+std::vector<Issue> check_change(Provisioning& prov, Change& change) {
+  std::vector<Issue> issues;
+  ServiceConfig& service = prov.config.services[change.line][change.service];
+  std::string who = name(change.line, change.service);
+  int units = line_units(prov, change.line) - service.rate + change.rate;
+  if (units > kUnitsPerLine - prov.reserve[change.line]) {
+    issues.push_back(refuse(who + " change to " + std::to_string(change.rate) + " puts " +
+                            std::to_string(units) + " units on the line"));
+    return issues;
+  }
+  if (service.line_to_line && change.rate > kUnitsPerLine / 2) {
+    issues.push_back(refuse(who + " line-to-line rate above 576 units"));
+    return issues;
+  }
+
+  bool line_to_line = service.line_to_line;
+  std::vector<CalendarService> own = calendar_of(prov, change.line, line_to_line);
+  std::vector<CalendarService> other = calendar_of(prov, change.line, !line_to_line);
+  std::vector<CalendarService> everyone = own;
+  everyone.insert(everyone.end(), other.begin(), other.end());
+
+  std::vector<int> candidates;
+  if (change.rate == 0) {
+    candidates.push_back(0);
+  } else if (change.phase != kAutoPhase) {
+    candidates.push_back(change.phase);
+  } else {
+    std::vector<CalendarService> rest = own;
+    replace(rest, change.service, 0, 0);
+    for (const PhaseRank& rank : rank_phases(rest, change.service, change.rate))
+      if (rank.worst <= kLatenessBound) candidates.push_back(rank.phase);
+  }
+
+  // first phase whose steady calendar and swap both hold the bound
+  constexpr int kTries = 64;
+  int tries = 0;
+  std::string last;
+  for (int phase : candidates) {
+    if (++tries > kTries) break;
+    std::vector<CalendarService> after = own;
+    replace(after, change.service, change.rate, phase);
+    CalendarResult steady = other.empty() ? steady_lateness(after)
+                            : line_to_line ? combined_lateness(other, after)
+                                           : combined_lateness(after, other);
+    last = " (phase " + std::to_string(phase) + ": steady worst " + std::to_string(steady.worst);
+    if (steady.worst > kLatenessBound) {
+      last += ")";
+      continue;
+    }
+    CalendarResult swap =
+        swap_lateness(everyone, change.service, change.rate, phase, change.swap_block);
+    last += ", swap worst " + std::to_string(swap.worst) + " at service " +
+            std::to_string(swap.worst_service) + ")";
+    if (swap.worst > kLatenessBound) continue;
+    change.phase = phase;
+    issues.push_back(note(who + " to " + std::to_string(change.rate) + " units at phase " +
+                          std::to_string(phase) + ": steady worst " + std::to_string(steady.worst) +
+                          ", swap worst " + std::to_string(swap.worst)));
+    return issues;
+  }
+  issues.push_back(refuse(who + " change to " + std::to_string(change.rate) +
+                          " units: no phase keeps the worst lateness within four slots" + last));
+  return issues;
+}
+
+// Relayed change, checked on the outgoing line before the source commits.
+std::vector<Issue> check_transit(Provisioning& prov, Change& change) {
+  std::vector<Issue> issues;
+  const ServiceConfig& service = prov.config.services[change.line][change.service];
+  std::string who = name(change.line, change.service);
+  if (!service.line_to_line) issues.push_back(refuse(who + " is not a line-to-line service"));
+  bool increase = change.rate > service.rate;
+  if (increase && later(change.swap_mf, change.swap_block, change.incoming_mf, change.incoming_block))
+    issues.push_back(refuse(who + " increase swaps after the incoming swap"));
+  if (!increase && later(change.incoming_mf, change.incoming_block, change.swap_mf, change.swap_block))
+    issues.push_back(refuse(who + " decrease swaps before the incoming swap"));
+  if (change.match_rate != change.rate)
+    issues.push_back(refuse(who + " relay rate differs from the incoming rate"));
+  std::vector<Issue> calendar = check_change(prov, change);
+  issues.insert(issues.end(), calendar.begin(), calendar.end());
+  return issues;
+}
+
+}  // namespace psx::host

@@ -1,0 +1,119 @@
+#ifndef PSX_HOST_H
+#define PSX_HOST_H
+
+#include <cstdint>
+#include <istream>
+#include <string>
+#include <vector>
+
+#include "psx_model.h"
+
+namespace psx::host {
+
+constexpr int kAutoPhase = -1;
+
+// RATE CHANGES
+struct Change {
+  int line = 0;
+  int service = 0;
+  int number = 0;
+  int rate = 0;
+  int phase = kAutoPhase;
+  int swap_mf = 0;
+  int swap_block = 0;
+  // relay: armed on this line, committed by a matching message on the other
+  bool relay = false;
+  int match_number = 0;
+  int match_tag = 0;
+  int match_rate = 0;
+  int incoming_mf = 0;     // incoming swap point, for the order rule
+  int incoming_block = 0;
+};
+
+struct Provisioning {
+  Config config;
+  std::array<int, kLines> reserve{{8, 8}};  // unprovisioned units per port
+  int l2l_reserve_given = -1;               // from the file, -1 when absent
+  // largest frame in bytes per line-bound service and per cross-connect entry
+  std::array<std::array<int, kServices>, kLines> service_frame{};
+  std::array<std::array<int, kServices>, kLines> xc_frame{};
+  std::array<std::array<bool, kServices>, kLines> auto_phase{};
+  std::vector<Change> changes;
+  // software mode traffic
+  std::array<std::vector<ClientTraffic>, kClients> traffic{};
+  std::array<std::vector<FarEndService>, kLines> far_ends{};
+  std::array<double, kLines> far_end_ppm{};
+  std::vector<std::string> errors;
+};
+
+Provisioning parse(std::istream& in);
+Provisioning parse_file(const std::string& path);
+
+// CALENDAR
+struct CalendarService {
+  int service = 0;
+  int rate = 0;
+  int phase = 0;
+};
+
+struct CalendarResult {
+  int worst = 0;          // worst lateness in slots
+  int worst_service = -1;
+  int worst_slot = -1;    // absolute slot of the worst departure
+  int max_due = 0;        // most services waiting at once
+  int offset = 0;         // line-to-line offset of the worst case
+};
+
+// all services backlogged, three multiframes from an empty due FIFO
+CalendarResult steady_lateness(const std::vector<CalendarService>& services);
+
+// local services against the line-to-line set shifted by every offset
+CalendarResult combined_lateness(const std::vector<CalendarService>& local,
+                                 const std::vector<CalendarService>& line_to_line);
+
+// old calendar up to slot 0 of the swap block, new one from there
+CalendarResult swap_lateness(const std::vector<CalendarService>& services, int service,
+                             int new_rate, int new_phase, int swap_block);
+
+int swap_acc(int rate, int phase, int swap_block);
+
+// PLACEMENT AND CHECKS
+struct Issue {
+  bool refused = false;  // false for a note
+  std::string text;
+};
+
+std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, bool line_to_line);
+struct PhaseRank {
+  int phase = 0;
+  int worst = 0;
+  int max_due = 0;
+};
+std::vector<PhaseRank> rank_phases(const std::vector<CalendarService>& existing, int service,
+                                   int rate);
+int place_phase(const std::vector<CalendarService>& existing, int service, int rate);
+std::vector<Issue> place_all(Provisioning& prov);
+std::vector<Issue> check_capacity(const Provisioning& prov);
+std::vector<Issue> check_calendars(const Provisioning& prov);
+std::vector<Issue> check_change(Provisioning& prov, Change& change);
+std::vector<Issue> check_transit(Provisioning& prov, Change& change);
+
+// REGISTER WRITES
+struct RegisterAccess {
+  enum Kind { Write, Poll } kind = Write;
+  uint16_t address = 0;
+  uint32_t data = 0;   // write data, or the value polled for
+  uint32_t mask = 0;   // poll mask
+  std::string note;
+};
+
+std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov);
+std::vector<RegisterAccess> change_writes(const Change& change);
+std::string format_accesses(const std::vector<RegisterAccess>& accesses);
+
+// SOFTWARE MODE
+SimConfig sim_config(const Provisioning& prov, double milliseconds);
+
+}  // namespace psx::host
+
+#endif

@@ -1,0 +1,716 @@
+#include <sys/wait.h>
+
+#include <algorithm>
+#include <cstdlib>
+#include <cstdio>
+#include <fstream>
+#include <functional>
+#include <set>
+#include <sstream>
+#include <map>
+#include <queue>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "bench.h"
+
+namespace bench {
+
+namespace {
+
+using psx::Container;
+using psx::Frame;
+
+// EVENT QUEUE
+class Events {
+ public:
+  void at(uint64_t cycle, std::function<void()> action) {
+    queue_.push(Event{cycle, order_++, std::move(action)});
+  }
+
+  void run() {
+    while (!queue_.empty()) {
+      Event event = queue_.top();
+      queue_.pop();
+      now_ = event.cycle;
+      event.action();
+    }
+  }
+
+  uint64_t now() const { return now_; }
+
+ private:
+  struct Event {
+    uint64_t cycle;
+    uint64_t order;
+    std::function<void()> action;
+    bool operator>(const Event& other) const {
+      return cycle != other.cycle ? cycle > other.cycle : order > other.order;
+    }
+  };
+  std::priority_queue<Event, std::vector<Event>, std::greater<Event>> queue_;
+  uint64_t order_ = 0;
+  uint64_t now_ = 0;
+};
+
+uint64_t total(const std::map<int, uint64_t>& counts) {
+  uint64_t sum = 0;
+  for (const auto& entry : counts) sum += entry.second;
+  return sum;
+}
+
+uint64_t lost_frames(const psx::Stats& stats, psx::LossCause cause) {
+  return total(stats.frames_lost[static_cast<int>(cause)]);
+}
+
+uint64_t lost_containers(const psx::Stats& stats, psx::LossCause cause) {
+  return total(stats.containers_lost[static_cast<int>(cause)]);
+}
+
+std::string loss_text(const psx::Stats& stats) {
+  std::string text;
+  for (int cause = 0; cause < static_cast<int>(psx::LossCause::Count); ++cause) {
+    uint64_t frames = total(stats.frames_lost[cause]);
+    uint64_t containers = total(stats.containers_lost[cause]);
+    if (frames || containers)
+      text += std::string(" ") + psx::loss_cause_name(static_cast<psx::LossCause>(cause)) + " " +
+              std::to_string(frames) + "/" + std::to_string(containers);
+  }
+  return text.empty() ? " none" : text;
+}
+
+Frame random_frame(std::mt19937& random, int length, int vlan) {
+  Frame frame(static_cast<size_t>(length));
+  std::uniform_int_distribution<int> byte(0, 255);
+  for (auto& value : frame) value = static_cast<uint8_t>(byte(random));
+  if (vlan >= 0) {
+    frame[12] = 0x81;
+    frame[13] = 0x00;
+    frame[14] = static_cast<uint8_t>((vlan >> 8) & 0x0F);
+    frame[15] = static_cast<uint8_t>(vlan);
+  }
+  return frame;
+}
+
+void expect_host(const std::string& file, bool refused, const std::string& name,
+                 const std::string& reason = "") {
+  HostVerdict verdict = host_check(case_path(file));
+  bool good = verdict.parsed && verdict.refused == refused;
+  if (good && !reason.empty()) good = verdict.text().find(reason) != std::string::npos;
+  check(good, name + " (" + file + ")", verdict.text());
+}
+
+// CAPACITY ENVELOPE
+void envelope_tests() {
+  std::string inside = planted("envelope") ? "model_tests_planted_envelope_refused.prov" : "model_tests_envelope_inside.prov";
+  expect_host(inside, false, "SRAM 0 filled to exactly 512 is accepted");
+  expect_host("model_tests_envelope_refused.prov", true, "SRAM 0 one container past 512 is refused", "513");
+  expect_host("model_tests_envelope_l2l_inside.prov", false,
+              "SRAM 0 at 512 with the line-to-line reserve is accepted");
+  expect_host("model_tests_envelope_l2l_refused.prov", true,
+              "SRAM 0 one past 512 with the line-to-line reserve is refused", "513");
+  expect_host("model_tests_sram1_inside.prov", false, "SRAM 1 filled to exactly 512 is accepted");
+  expect_host("model_tests_sram1_refused.prov", true, "SRAM 1 one container past 512 is refused", "513");
+  expect_host("model_tests_limit_refused.prov", true, "SRAM 0 limit below two largest frames is refused");
+  expect_host("model_tests_xc_limit_refused.prov", true, "SRAM 1 limit below two largest frames is refused");
+  expect_host("model_tests_pool_keyword.prov", false, "pool keyword of the provisioning file is read");
+  expect_host("model_tests_pool_short_refused.prov", true,
+              "line-to-line reserve below the sum of line-to-line limits is refused");
+
+  HostVerdict verdict = host_check(case_path("model_tests_envelope_l2l_inside.prov"));
+  check(verdict.parsed && verdict.prov.config.l2l_reserve == 26,
+        "line-to-line reserve equals the sum of line-to-line limits",
+        "reserve " + std::to_string(verdict.prov.config.l2l_reserve));
+}
+
+// SRAM 1 PARTIAL FRAMES
+// 64 client-bound services of line 0 at 18 units each take every slot, and
+// 8 more on line 1 one slot in eight. Every service sends 1518-byte frames
+// back to back and all start within the first 64 slots.
+void partial_fill_test() {
+  psx::Config config;
+  const int line_services[2] = {64, 8};
+  for (int line = 0; line < 2; ++line)
+    for (int tag = 0; tag < line_services[line]; ++tag) {
+      psx::CrossConnect& entry = config.xconnect[line][tag];
+      entry.valid = true;
+      entry.client = static_cast<uint8_t>(tag % 8);
+      entry.tag = static_cast<uint8_t>(tag);
+      entry.limit = 26;
+      entry.largest = 13;
+    }
+  psx::Model model(config);
+  Events events;
+
+  struct Stream {
+    std::vector<Container> containers;
+    Frame frame;
+    size_t next = 0;
+    bool admitted = false;
+    uint16_t seq = 0;
+    std::mt19937 random;
+  };
+  std::vector<Stream> streams(128);
+  for (size_t i = 0; i < streams.size(); ++i) streams[i].random.seed(static_cast<uint32_t>(i + 1));
+
+  struct Totals {
+    uint64_t sent = 0, refused = 0, delivered = 0, admitted_lost = 0, late_delivered = 0;
+  };
+  Totals totals[2];
+  std::array<uint64_t, psx::kClients> client_free{};
+  const int slots = 8 * psx::kSlotsPerMf;
+  const uint64_t last_mf = 1000 + 21ull * (slots - psx::kSlotsPerMf);
+
+  std::function<void(int, int, int)> send = [&](int line, int tag, int slot) {
+    Stream& stream = streams[line * 64 + tag];
+    if (stream.next == stream.containers.size()) {
+      stream.frame = random_frame(stream.random, 1518, -1);
+      stream.containers = psx::segment_frame(stream.frame, static_cast<uint8_t>(tag), stream.seq);
+      stream.next = 0;
+    }
+    const Container& container = stream.containers[stream.next];
+    bool first = stream.next == 0;
+    bool last = ++stream.next == stream.containers.size();
+    psx::LineRxVerdict verdict = model.lrx_container(events.now(), line, container, slot % psx::kSlotsPerMf);
+    Totals& count = totals[line];
+    if (first) {
+      ++count.sent;
+      stream.admitted = !verdict.dropped;
+      if (verdict.dropped) ++count.refused;
+    } else if (stream.admitted && verdict.dropped) {
+      ++count.admitted_lost;
+      stream.admitted = false;
+    }
+    if (!last || !stream.admitted) return;
+
+    // readout of the whole frame, one client at a time
+    int client = tag % 8;
+    int qid = line * psx::kServices + tag;
+    uint64_t start = std::max(events.now() + 10, client_free[client]);
+    client_free[client] = start + 4 * stream.containers.size() + 4;
+    std::vector<Container> containers = stream.containers;
+    Frame frame = stream.frame;
+    for (size_t k = 0; k < containers.size(); ++k) {
+      bool end = k + 1 == containers.size();
+      events.at(start + 4 * k, [&, client, qid, line, end, container = containers[k], frame]() {
+        model.rsm_container(events.now(), client, qid, container);
+        if (!end) return;
+        model.cli_tx_frame(events.now(), client, frame);
+        ++totals[line].delivered;
+        if (events.now() >= last_mf) ++totals[line].late_delivered;
+      });
+    }
+  };
+
+  for (int t = 0; t < slots; ++t) {
+    uint64_t cycle = 1000 + 21ull * t;
+    events.at(cycle, [&, t]() { send(0, t % 64, t); });
+    if (t % 8 == 3) events.at(cycle + 10, [&, t]() { send(1, (t / 8) % 8, t); });
+  }
+  events.run();
+  model.finish();
+
+  const psx::Stats& stats = model.stats();
+  uint64_t refused = totals[0].refused + totals[1].refused;
+  check(refused > 0 && lost_frames(stats, psx::LossCause::Sram1Refused) == refused,
+        "SRAM 1 fill: refused frames are dropped whole and counted",
+        "refused " + std::to_string(refused) + ", loss:" + loss_text(stats));
+  check(totals[0].admitted_lost + totals[1].admitted_lost == 0 &&
+            lost_containers(stats, psx::LossCause::Sram1Overflow) == 0 &&
+            lost_containers(stats, psx::LossCause::BrokenFrame) == 0,
+        "SRAM 1 fill: no container of an admitted frame is lost",
+        "lost " + std::to_string(totals[0].admitted_lost + totals[1].admitted_lost));
+  uint64_t open = 0;
+  for (int line = 0; line < 2; ++line) open += line_services[line];
+  bool accounted = true;
+  for (const Totals& count : totals) accounted = accounted && count.sent >= count.refused + count.delivered;
+  check(accounted && totals[0].sent + totals[1].sent <= refused + totals[0].delivered + totals[1].delivered + open,
+        "SRAM 1 fill: every admitted frame is delivered",
+        "line 0 sent " + std::to_string(totals[0].sent) + " delivered " + std::to_string(totals[0].delivered) +
+            " refused " + std::to_string(totals[0].refused));
+  check(totals[0].late_delivered > 0 && totals[1].late_delivered > 0,
+        "SRAM 1 fill: no deadlock, both ports deliver in the last multiframe",
+        "line 0 " + std::to_string(totals[0].late_delivered) + " line 1 " +
+            std::to_string(totals[1].late_delivered));
+  check(stats.mismatches == 0, "SRAM 1 fill: readout matches the model",
+        stats.mismatches ? model.errors().front() : "");
+  for (int line = 0; line < 2; ++line)
+    note("line " + std::to_string(line) + ": " + std::to_string(totals[line].sent) + " frames sent, " +
+         std::to_string(totals[line].refused) + " refused, " + std::to_string(totals[line].delivered) +
+         " delivered, " + std::to_string(totals[line].late_delivered) + " in the last multiframe");
+}
+
+// LINE-TO-LINE RESERVE
+// Eight segmenters offer 1518-byte frames at line rate to services that drain
+// at 64 units, with queue limits far above their share of SRAM 0, while
+// line-to-line service 200 runs at 100 units from line 1.
+struct ReserveResult {
+  uint64_t l2l_sent = 0, l2l_lost = 0, frames_refused = 0, frames_admitted = 0;
+};
+
+ReserveResult reserve_run(int reserve) {
+  psx::Config config;
+  config.l2l_reserve = static_cast<uint16_t>(reserve);
+  for (int client = 0; client < 8; ++client) {
+    psx::ServiceConfig& service = config.services[0][client];
+    service.rate = 64;
+    service.phase = static_cast<uint16_t>(client * 144);
+    service.client = client;
+    service.limit = 100;
+    config.clients[client].vlan[100] = psx::ClassEntry{true, 0, static_cast<uint8_t>(client)};
+  }
+  psx::ServiceConfig& l2l = config.services[0][200];
+  l2l.rate = 100;
+  l2l.line_to_line = true;
+  l2l.limit = 26;
+  psx::CrossConnect& path = config.xconnect[1][200];
+  path.valid = true;
+  path.to_line = true;
+  path.tag = 200;
+
+  psx::Model model(config);
+  Events events;
+  ReserveResult result;
+  const int slots = 4 * psx::kSlotsPerMf;
+  const uint64_t end = 1000 + 21ull * slots;
+  for (int client = 0; client < 8; ++client) model.policer_rate(10, client, client, psx::kUnitsPerLine);
+
+  // segmenters, one 1518-byte frame every 615 cycles per client
+  std::vector<std::mt19937> randoms(8);
+  std::function<void(int)> offer = [&](int client) {
+    uint64_t now = events.now();
+    if (now >= end) return;
+    Frame frame = random_frame(randoms[client], 1518, 100);
+    psx::ClientVerdict verdict = model.cli_rx_frame(now, client, frame);
+    if (verdict.classified && !verdict.policed) {
+      int qid = verdict.qid, count = verdict.count;
+      events.at(now + 4, [&, client, qid, count]() {
+        bool ok = model.adm_request(events.now(), client, qid, count);
+        model.adm_answer(events.now() + 1, client, ok);
+        if (!ok) {
+          ++result.frames_refused;
+          return;
+        }
+        ++result.frames_admitted;
+        for (int k = 0; k < count; ++k)
+          events.at(events.now() + 8 + 30 * k, [&, qid]() { model.enq(events.now(), 0, qid % psx::kServices); });
+      });
+    }
+    events.at(now + 615, [&, client]() { offer(client); });
+  };
+  for (int client = 0; client < 8; ++client) {
+    randoms[client].seed(static_cast<uint32_t>(client + 11));
+    events.at(1000 + 77 * client, [&, client]() { offer(client); });
+  }
+
+  // line-to-line containers at the far end's crossings of 100 units
+  std::mt19937 far_random(5);
+  std::vector<Container> far_queue;
+  size_t far_next = 0;
+  uint16_t far_seq = 0;
+  for (int t = 0; t < slots; ++t) {
+    uint64_t cycle = 1000 + 21ull * t;
+    events.at(cycle, [&, t]() {
+      psx::SlotRequest request;
+      request.slot = t % psx::kSlotsPerMf;
+      request.mf = static_cast<uint16_t>(t / psx::kSlotsPerMf);
+      model.slot_req(events.now(), 0, request);
+    });
+    if ((100 * t) % psx::kUnitsPerLine + 100 < psx::kUnitsPerLine) continue;
+    events.at(cycle + 7, [&, t]() {
+      if (far_next == far_queue.size()) {
+        far_queue = psx::segment_frame(random_frame(far_random, 1518, -1), 200, far_seq);
+        far_next = 0;
+      }
+      ++result.l2l_sent;
+      psx::LineRxVerdict verdict = model.lrx_container(events.now(), 1, far_queue[far_next++], t % psx::kSlotsPerMf);
+      if (verdict.dropped) {
+        ++result.l2l_lost;
+        return;
+      }
+      events.at(events.now() + 10, [&]() { model.enq(events.now(), 0, 200); });
+    });
+  }
+  events.run();
+  model.finish();
+  return result;
+}
+
+void reserve_test() {
+  int reserve = planted("reserve") ? 0 : 26;
+  ReserveResult result = reserve_run(reserve);
+  std::string text = "line-to-line " + std::to_string(result.l2l_lost) + " of " + std::to_string(result.l2l_sent) +
+                     " lost, segmenter frames " + std::to_string(result.frames_admitted) + " admitted " +
+                     std::to_string(result.frames_refused) + " refused";
+  check(result.frames_refused > 0 && result.l2l_sent > 0 && result.l2l_lost == 0,
+        "segmenters saturate SRAM 0 and no line-to-line container is lost", text);
+  note(text);
+}
+
+// SWAP CASE
+void swap_case_tests() {
+  std::string reason = planted("swap") ? "swap worst 4" : "swap worst 5";
+  expect_host("model_tests_swap_refused.prov", true, "swap transition lateness 5 is refused", reason);
+  expect_host("model_tests_swap_full_refused.prov", true,
+              "swap on a line with all 1152 units is refused", "swap worst 5");
+  expect_host("model_tests_swap_auto.prov", false, "the same change with an automatic phase is accepted");
+
+  // the extra entry on the full line, through the model's own scheduler
+  HostVerdict verdict = host_check(case_path("model_tests_swap_full_refused.prov"));
+  if (!verdict.parsed) {
+    check(false, "full-line swap in the scheduler", "file does not parse");
+    return;
+  }
+  psx::Config config;
+  for (int s = 0; s < psx::kServices; ++s) {
+    const psx::ServiceConfig& source = verdict.prov.config.services[0][s];
+    if (!source.rate) continue;
+    psx::ServiceConfig& service = config.services[0][s];
+    service.rate = source.rate;
+    service.phase = source.phase;
+    service.limit = 8;
+    config.xconnect[1][s] = psx::CrossConnect{true, true, 0, static_cast<uint8_t>(s), 26, 13};
+  }
+  config.l2l_reserve = 0;
+  psx::Model model(config);
+  std::map<int, uint16_t> seq;
+  std::map<int, int> queued;
+  const int swap_slot = 2 * psx::kSlotsPerMf + 48;
+  const int slots = 4 * psx::kSlotsPerMf;
+  int idle_after = 0;
+  for (int t = 0; t < slots; ++t) {
+    uint64_t cycle = 1000 + 21ull * t;
+    for (int s = 0; s < psx::kServices; ++s) {
+      if (!config.services[0][s].rate) continue;
+      while (queued[s] < 2) {
+        Frame frame(64, 0);
+        Container container = psx::segment_frame(frame, static_cast<uint8_t>(s), seq[s]).front();
+        if (model.lrx_container(cycle - 10, 1, container).dropped) break;
+        model.enq(cycle - 8, 0, s);
+        ++queued[s];
+      }
+    }
+    psx::SlotRequest request;
+    request.slot = t % psx::kSlotsPerMf;
+    request.mf = static_cast<uint16_t>(t / psx::kSlotsPerMf);
+    if (t == swap_slot) {
+      request.swap = true;
+      request.rc_service = 20;
+      request.rc_rate = 2;
+      request.rc_acc = static_cast<uint16_t>(psx::host::swap_acc(2, 1054, 1));
+    }
+    psx::Decision decision = model.slot_req(cycle, 0, request);
+    if (decision.idle && t > swap_slot) ++idle_after;
+    if (!decision.idle) --queued[decision.service];
+  }
+  model.finish();
+  std::vector<DecisionRecord> records = decisions(model.trace(), 0);
+  int late_before = 0, late_tail = 0;
+  for (int t = 0; t < static_cast<int>(records.size()); ++t) {
+    if (records[t].idle || records[t].late <= 4) continue;
+    if (t < swap_slot) ++late_before;
+    if (t >= slots - psx::kSlotsPerMf) ++late_tail;
+  }
+  check(late_before == 0 && idle_after == 0 && late_tail > 0,
+        "full line: the extra swap entry never drains",
+        "late before swap " + std::to_string(late_before) + ", idle after " + std::to_string(idle_after) +
+            ", late above 4 in the last multiframe " + std::to_string(late_tail));
+}
+
+// LINE-TO-LINE DRIFT AND SHARED OFFSET
+void drift_tests() {
+  expect_host("model_tests_l2l_shared.prov", false,
+              "two line-to-line services against four local ones hold four slots at every offset",
+              "worst lateness 4 over all 1152");
+
+  using psx::host::CalendarService;
+  std::vector<CalendarService> local;
+  for (int s = 1; s <= 4; ++s) local.push_back(CalendarService{s, 1, 1051});
+  std::vector<CalendarService> together = local;
+  together.push_back(CalendarService{50, 1, 1051});
+  together.push_back(CalendarService{51, 1, 1051});
+  int independent = psx::host::steady_lateness(together).worst;
+  int shared = psx::host::combined_lateness(local, {{50, 1, 1041}, {51, 1, 1031}}).worst;
+  check(independent == 5 && shared == 4,
+        "independent slides would reach five slots, the shared offset keeps four",
+        "independent " + std::to_string(independent) + " shared " + std::to_string(shared));
+
+  // ten steps move A and B together onto the local cluster's neighbourhood
+  psx::Config config;
+  for (int s : {1, 2, 3, 4, 50, 51}) {
+    psx::ServiceConfig& service = config.services[0][s];
+    service.rate = 1;
+    service.phase = s < 50 ? 1051 : s == 50 ? 1041 : 1031;
+    service.line_to_line = s >= 50;
+    config.xconnect[1][s] = psx::CrossConnect{true, true, 0, static_cast<uint8_t>(s), 26, 13};
+  }
+  psx::Model model(config);
+  std::map<int, uint16_t> seq;
+  for (int s : {1, 2, 3, 4, 50, 51})
+    for (int k = 0; k < 3; ++k) {
+      Container container = psx::segment_frame(Frame(64, 0), static_cast<uint8_t>(s), seq[s]).front();
+      model.lrx_container(900, 1, container);
+      model.enq(901, 0, s);
+    }
+  for (int t = 0; t < 300; ++t) {
+    uint64_t cycle = 1000 + 21ull * t;
+    if (t < 10) model.l2l_step(cycle - 5, 0);
+    psx::SlotRequest request;
+    request.slot = t;
+    model.slot_req(cycle, 0, request);
+  }
+  model.finish();
+  std::map<int, int> crossed;
+  int worst = 0, slot = 0;
+  for (const DecisionRecord& record : decisions(model.trace(), 0)) {
+    if (!record.idle) {
+      crossed[record.service] = slot - record.late;
+      worst = std::max(worst, record.late);
+    }
+    ++slot;
+  }
+  check(crossed[50] == 100 && crossed[51] == 110 && crossed[1] == 100 && worst == 4,
+        "ten phase steps move A and B together, the cluster waits at most four slots",
+        "A " + std::to_string(crossed[50]) + " B " + std::to_string(crossed[51]) + " worst " + std::to_string(worst));
+
+  // +100 ppm far end through the software mode
+  HostVerdict drift = host_check(case_path("model_tests_l2l_drift.prov"));
+  if (!drift.parsed || drift.refused) {
+    check(false, "line-to-line drift at +100 ppm", drift.text());
+    return;
+  }
+  psx::SimResult result = psx::simulate(psx::host::sim_config(drift.prov, 60));
+  int steps = 0;
+  for (const DecisionRecord& record : decisions(result.trace, 0)) steps += record.step;
+  bool lost = false;
+  for (int cause = 0; cause < static_cast<int>(psx::LossCause::Count); ++cause)
+    lost = lost || !result.stats.frames_lost[cause].empty() || !result.stats.containers_lost[cause].empty();
+  int worst_late = std::max(result.stats.lateness[0].maximum, result.stats.lateness[1].maximum);
+  check(!lost && result.errors.empty() && steps > 0 && worst_late <= 4 && result.far_end_frames[0] > 0,
+        "line-to-line at +100 ppm: phase steps, no loss, lateness within four slots",
+        "steps " + std::to_string(steps) + ", worst " + std::to_string(worst_late) + ", loss:" +
+            loss_text(result.stats) + (result.errors.empty() ? "" : ", " + result.errors.front()));
+  note("drift run: " + std::to_string(steps) + " phase steps, worst lateness " + std::to_string(worst_late) +
+       ", far-end frames " + std::to_string(result.far_end_frames[0]));
+}
+
+// RELAY
+void relay_tests() {
+  expect_host("model_tests_relay_inside.prov", false, "relayed increase that fills the line to 1144 is accepted");
+  expect_host("model_tests_relay_overfill_refused.prov", true,
+              "relayed increase one unit past the outgoing line is refused", "1145");
+  expect_host("model_tests_relay_order_refused.prov", true,
+              "relayed increase that swaps after the incoming swap is refused");
+  expect_host("model_tests_relay_decrease_refused.prov", true,
+              "relayed decrease that swaps before the incoming swap is refused", "decrease");
+  expect_host("model_tests_relay_mismatch_refused.prov", true,
+              "relayed change at a rate other than the incoming one is refused", "differs from the incoming rate");
+}
+
+// PROVISIONING RULES AND THE COMMAND LINE
+void rule_tests() {
+  expect_host("model_tests_l2l_rate_refused.prov", true, "line-to-line rate of 577 is refused", "576");
+  expect_host("model_tests_xc_dangling_refused.prov", true,
+              "line-to-line cross-connect without its service is refused");
+  expect_host("model_tests_line_full_refused.prov", true, "1145 units against a reserve of 8 is refused", "1145");
+  for (const char* file : {"model_tests_parse_twice.prov", "model_tests_parse_range.prov",
+                           "model_tests_parse_missing.prov"}) {
+    HostVerdict verdict = host_check(case_path(file));
+    check(!verdict.parsed, std::string("file error stops the run (") + file + ")", verdict.text());
+  }
+
+  // psx_host exits with 0 accepted, 1 refused, 2 does not parse
+  if (host_program().empty()) {
+    check(false, "psx_host exit codes", "no --host given");
+    return;
+  }
+  struct Run {
+    const char* file;
+    int code;
+  };
+  for (const Run& run : {Run{"model_tests_envelope_inside.prov", 0}, Run{"model_tests_envelope_refused.prov", 1},
+                         Run{"model_tests_parse_twice.prov", 2}}) {
+    std::string command = host_program() + " " + case_path(run.file) + " > /dev/null 2>&1";
+    int status = std::system(command.c_str());
+    int code = WIFEXITED(status) ? WEXITSTATUS(status) : -1;
+    check(code == run.code, std::string("psx_host exit code ") + std::to_string(run.code) + " for " + run.file,
+          "exit " + std::to_string(code));
+  }
+}
+
+// TWENTY RATE CHANGES
+// Each port's three services go down and back up in turn, 2 ms apart, with
+// both lines full in both directions.
+void change_run_tests() {
+  HostVerdict full = host_check(case_path("model_tests_trace_full.prov"));
+  if (!full.parsed || full.refused) {
+    check(false, "twenty rate changes under full load", full.text());
+    return;
+  }
+  psx::SimConfig sim = psx::host::sim_config(full.prov, 44);
+  for (int i = 0; i < 20; ++i) {
+    psx::RateChangeEvent event;
+    event.at_cycle = 50000 + 100000ull * i;
+    event.line = (i / 2) % 2;
+    event.service = (i / 4) % 3;
+    uint16_t provisioned = full.prov.config.services[event.line][event.service].rate;
+    event.rate = i % 2 ? provisioned : static_cast<uint16_t>(provisioned - 81);
+    event.phase = 0xFFFF;
+    sim.rate_changes.push_back(event);
+  }
+  psx::SimResult result = psx::simulate(sim);
+  int swaps = 0;
+  for (int port = 0; port < 2; ++port)
+    for (const DecisionRecord& record : decisions(result.trace, port)) swaps += record.swap;
+  bool lost = false;
+  for (int cause = 0; cause < static_cast<int>(psx::LossCause::Count); ++cause)
+    lost = lost || !result.stats.frames_lost[cause].empty() || !result.stats.containers_lost[cause].empty();
+  int worst = std::max(result.stats.lateness[0].maximum, result.stats.lateness[1].maximum);
+  std::string text = std::to_string(swaps) + " swaps, worst lateness " + std::to_string(worst) + ", loss:" +
+                     loss_text(result.stats) + (result.errors.empty() ? "" : ", " + result.errors.front());
+  check(swaps == 20 && !lost && worst <= 4 && result.errors.empty(),
+        "twenty rate changes under full load: every swap taken, no loss, four slots", text);
+  note("rate changes: " + text);
+}
+
+// REGISTER WRITES
+// Client, policer, service and change writes in the order of the host
+// library section. The queue manager's writes have no place in that order,
+// so they are compared as a set of lines.
+void write_tests() {
+  HostVerdict verdict = host_check(case_path("model_tests_writes.prov"));
+  std::vector<psx::host::RegisterAccess> accesses = psx::host::provisioning_writes(verdict.prov);
+  for (const psx::host::Change& change : verdict.prov.changes) {
+    std::vector<psx::host::RegisterAccess> more = psx::host::change_writes(change);
+    accesses.insert(accesses.end(), more.begin(), more.end());
+  }
+  auto split = [](std::istream& in, std::vector<std::string>& ordered, std::multiset<std::string>& queue) {
+    std::string line;
+    while (std::getline(in, line)) {
+      line = line.substr(0, line.find('#'));
+      while (!line.empty() && line.back() == ' ') line.pop_back();
+      if (line.empty()) continue;
+      if (line.compare(2, 1, "1") == 0)
+        queue.insert(line);
+      else
+        ordered.push_back(line);
+    }
+  };
+  std::istringstream got_text(psx::host::format_accesses(accesses));
+  std::ifstream want_text(case_path("model_tests_writes.txt"));
+  std::vector<std::string> got, want;
+  std::multiset<std::string> got_queue, want_queue;
+  split(got_text, got, got_queue);
+  split(want_text, want, want_queue);
+  size_t first = 0;
+  while (first < got.size() && first < want.size() && got[first] == want[first]) ++first;
+  check(verdict.parsed && !verdict.refused && !want.empty() && got == want,
+        "register writes in the order and format of the host library section",
+        first < got.size() ? "line " + std::to_string(first) + " is " + got[first] : "output too short");
+  check(!want_queue.empty() && got_queue == want_queue, "queue manager writes: sizes, reserve, queues, cross-connect",
+        std::to_string(got_queue.size()) + " lines");
+}
+
+// TRACE
+struct TraceLoad {
+  double header = 0, decision = 0, payload = 0;
+  uint64_t payload_records = 0, overflow_records = 0, selected = 0;
+  double total() const { return header + decision + payload; }
+};
+
+TraceLoad trace_load(const psx::SimResult& result, const psx::Config& config, uint64_t from, uint64_t to) {
+  TraceLoad load;
+  double seconds = static_cast<double>(to - from) / 50e6;
+  for (const psx::TraceRecord& record : result.trace) {
+    if (record.cycle < from || record.cycle >= to) continue;
+    double bits = 32.0 * static_cast<double>(record.words.size());
+    switch (record.stream) {
+      case psx::TraceStream::Header: {
+        load.header += bits;
+        uint32_t word = record.words[0];
+        bool rx = (word >> 30) & 1;
+        int port = (word >> 29) & 1;
+        int tag = static_cast<int>(((word & 0x3) << 6) | (record.words[1] >> 26));
+        if (!(word >> 31) && rx == (config.trace_direction == 1) && port == config.trace_port &&
+            tag == config.trace_tag)
+          ++load.selected;
+        break;
+      }
+      case psx::TraceStream::Decision: load.decision += bits; break;
+      case psx::TraceStream::Payload:
+        load.payload += bits;
+        if ((record.words[0] >> 30) == 1)
+          ++load.overflow_records;
+        else
+          ++load.payload_records;
+        break;
+    }
+  }
+  load.header /= seconds * 1e9;
+  load.decision /= seconds * 1e9;
+  load.payload /= seconds * 1e9;
+  return load;
+}
+
+std::string load_text(const TraceLoad& load) {
+  char text[200];
+  std::snprintf(text, sizeof text, "header %.3f decision %.3f payload %.3f total %.3f Gb/s, %llu payload %llu overflow",
+                load.header, load.decision, load.payload, load.total(),
+                static_cast<unsigned long long>(load.payload_records),
+                static_cast<unsigned long long>(load.overflow_records));
+  return text;
+}
+
+void trace_tests() {
+  const double run_ms = 10;
+  const uint64_t from = 100000, to = static_cast<uint64_t>(run_ms * 50000);
+
+  HostVerdict full = host_check(case_path("model_tests_trace_full.prov"));
+  if (!full.parsed || full.refused) {
+    check(false, "trace at full load", full.text());
+  } else {
+    psx::SimResult result = psx::simulate(psx::host::sim_config(full.prov, run_ms));
+    TraceLoad load = trace_load(result, full.prov.config, from, to);
+    note("full load: " + load_text(load));
+    check(load.total() <= 1.818, "trace at full load within the 1.818 Gb/s of the trace section", load_text(load));
+    check(load.total() < 2.8, "trace at full load under the 2.8 Gb/s of the SDRAM", load_text(load));
+    check(load.overflow_records == 0 && load.payload_records == load.selected && load.selected > 0,
+          "508-unit selected service: a payload record for every container", load_text(load));
+  }
+
+  HostVerdict fast = host_check(case_path("model_tests_trace_fast.prov"));
+  if (!fast.parsed || fast.refused) {
+    check(false, "trace of a 600-unit service", fast.text());
+    return;
+  }
+  psx::SimResult result = psx::simulate(psx::host::sim_config(fast.prov, run_ms));
+  TraceLoad load = trace_load(result, fast.prov.config, 0, to);
+  note("600-unit tap: " + load_text(load));
+  // bucket full at start, 508 units a slot, 1152 a record
+  double slots = static_cast<double>(to) / 50e6 * 2.4e6;
+  double most = 4 + 508.0 * slots / 1152.0;
+  bool overflow = planted("trace") ? load.overflow_records == 0 : load.overflow_records > 0;
+  check(overflow && load.payload_records + load.overflow_records == load.selected &&
+            static_cast<double>(load.payload_records) <= most,
+        "600-unit selected service produces overflow records",
+        load_text(load) + ", selected " + std::to_string(load.selected));
+}
+
+}  // namespace
+
+void review() {
+  std::printf("# DESIGN REVIEW CASES\n");
+  envelope_tests();
+  partial_fill_test();
+  reserve_test();
+  swap_case_tests();
+  drift_tests();
+  relay_tests();
+  rule_tests();
+  change_run_tests();
+  write_tests();
+  trace_tests();
+}
+
+}  // namespace bench
