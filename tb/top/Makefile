@@ -1,0 +1,83 @@
+ROOT   := $(abspath ../..)
+BUILD  ?= $(ROOT)/build/tb
+PROV   ?= $(ROOT)/tests/cases/top_ci.prov
+JOBS   ?= 8
+SEED   ?= 1
+
+ECP5   := $(wildcard $(ROOT)/tb/ecp5/*.v)
+MODELS := $(ROOT)/tb/models/tb_clock.sv $(ROOT)/tb/models/tb_delay.sv \
+          $(ROOT)/tb/models/rgmii_phy.sv $(ROOT)/tb/models/line_far_end.sv \
+          $(ROOT)/tb/models/ft232h_fifo.sv $(ROOT)/tb/models/sdram_sdr.sv
+TOP    := $(ROOT)/tb/top/tb_top.sv
+
+# Packages first, then the wrappers, the subsystem and the shell
+RTL    := $(ROOT)/rtl/subsys/psx_pkg.sv \
+          $(filter-out %/psx_pkg.sv,$(wildcard $(ROOT)/rtl/subsys/*_pkg.sv)) \
+          $(wildcard $(ROOT)/rtl/shell/*_pkg.sv) \
+          $(wildcard $(ROOT)/rtl/wrap/*.sv) \
+          $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/subsys/*.sv)) \
+          $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/shell/*.sv))
+STANDIN := $(ROOT)/tb/top/standin/proto_top.sv
+SHELL_ONLY := $(ROOT)/rtl/subsys/psx_pkg.sv $(wildcard $(ROOT)/rtl/shell/*_pkg.sv) \
+          $(wildcard $(ROOT)/rtl/wrap/*.sv) $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/shell/*.sv)) \
+          $(ROOT)/tb/top/standin/psx_subsys.sv
+
+CXX_SOURCES := $(ROOT)/tb/top/main.cpp $(ROOT)/tb/top/tb_harness.cpp $(ROOT)/tb/top/host.cpp \
+               $(wildcard $(ROOT)/model/src/*.cpp) \
+               $(filter-out %_main.cpp,$(wildcard $(ROOT)/model/hostlib/*.cpp))
+
+VERILATOR_FLAGS := --cc --exe --build --timing -O2 -j $(JOBS) --top-module tb_top \
+  --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/hostlib -I$(ROOT)/tb/top" \
+  -o Vtb_top
+
+.PHONY: all ci full pull standin bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii sram1 l2l cases shell clean
+all: ci
+
+$(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/top $(ECP5) $(RTL) $(MODELS) $(TOP) $(CXX_SOURCES) \
+	  > $(BUILD)/top.build.log 2>&1 || (tail -40 $(BUILD)/top.build.log; echo "0 passed, 1 failed"; exit 1)
+
+$(BUILD)/standin/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(STANDIN) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/standin $(ECP5) $(STANDIN) $(MODELS) $(TOP) $(CXX_SOURCES) \
+	  > $(BUILD)/standin.build.log 2>&1 || (tail -40 $(BUILD)/standin.build.log; echo "0 passed, 1 failed"; exit 1)
+
+$(BUILD)/shell/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(SHELL_ONLY) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/shell $(ECP5) $(SHELL_ONLY) $(MODELS) $(TOP) $(CXX_SOURCES) \
+	  > $(BUILD)/shell.build.log 2>&1 || (tail -40 $(BUILD)/shell.build.log; echo "0 passed, 1 failed"; exit 1)
+
+# PROFILES
+ci: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=ci +prov=$(PROV) +seed=$(SEED)
+
+full: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=full +prov=$(ROOT)/tests/cases/top_full.prov +seed=$(SEED)
+
+pull: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=pull +prov=$(PROV) +seed=$(SEED)
+
+# DIRECTED CASES
+bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=ci +case=$@ +prov=$(PROV) +seed=$(SEED)
+
+sram1: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=ci +case=sram1 +prov=$(ROOT)/tests/cases/top_sram1.prov +seed=$(SEED)
+
+l2l: $(BUILD)/top/Vtb_top
+	$(BUILD)/top/Vtb_top +profile=ci +case=l2l +prov=$(ROOT)/tests/cases/top_l2l.prov +seed=$(SEED)
+
+cases: bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii sram1 l2l
+
+# MODELS AGAINST THE LOOPBACK STAND-IN
+standin: $(BUILD)/standin/Vtb_top
+	$(BUILD)/standin/Vtb_top +standin +profile=ci +seed=$(SEED)
+
+# SHELL AGAINST A LOOPBACK SUBSYSTEM
+shell: $(BUILD)/shell/Vtb_top
+	$(BUILD)/shell/Vtb_top +standin +shell +profile=ci +seed=$(SEED)
+
+clean:
+	rm -rf $(BUILD)/top $(BUILD)/standin $(BUILD)/shell

@@ -1,0 +1,292 @@
+#include <cstdio>
+#include <deque>
+#include <string>
+#include <vector>
+
+#include "psx_host.h"
+#include "tb_harness.h"
+
+namespace tb {
+
+extern psx::host::Provisioning& provisioning_of();
+
+// COMMAND PROTOCOL
+constexpr uint8_t kRequestSync = 0xA5;
+constexpr uint8_t kResponseSync = 0x5A;
+constexpr uint8_t kOpNop = 0x00;
+constexpr uint8_t kOpWrite = 0x01;
+constexpr uint8_t kOpRead = 0x02;
+constexpr uint32_t kIdentification = 0x50535831;
+constexpr uint64_t kAnswerLimitPs = 200000000;  // 200 us per request
+
+struct Request {
+  uint8_t op = kOpNop;
+  uint16_t address = 0;
+  uint32_t data = 0;
+  uint32_t mask = 0;       // polls only
+  bool poll = false;
+  uint32_t expect = 0;     // checked reads
+  bool check_value = false;
+  bool print = false;      // diagnostic reads
+  std::string note;
+};
+
+static std::deque<Request> script;
+static bool waiting = false;
+static Request current;
+static uint64_t sent_at = 0;
+static std::vector<uint8_t> answer;
+static uint64_t requests_done = 0;
+static uint64_t polls_repeated = 0;
+static bool provisioned = false;
+static bool started = false;
+static bool failed_hard = false;
+
+// Stand-in echo check
+static std::vector<uint8_t> echo_sent;
+static std::vector<uint8_t> echo_received;
+static bool echo_queued = false;
+
+static bool pin_standin() { return options.standin && !options.shell_only; }
+
+static void queue_read(uint16_t address, uint32_t expect, bool check_value, const std::string& note) {
+  Request request;
+  request.op = kOpRead;
+  request.address = address;
+  request.expect = expect;
+  request.check_value = check_value;
+  request.note = note;
+  script.push_back(request);
+}
+
+static void queue_write(uint16_t address, uint32_t data, const std::string& note) {
+  Request request;
+  request.op = kOpWrite;
+  request.address = address;
+  request.data = data;
+  request.note = note;
+  script.push_back(request);
+}
+
+bool host_start() {
+  if (pin_standin()) return true;
+
+  // Find the bridge, then the shell identification
+  Request nop;
+  nop.note = "no operation";
+  script.push_back(nop);
+  queue_read(0xF000, kIdentification, true, "identification");
+  queue_write(0xF002, 0x5A5AC3C3u, "scratch");
+  queue_read(0xF002, 0x5A5AC3C3u, true, "scratch");
+  queue_read(0xF003, 0x3, false, "PLL lock");
+
+  if (options.shell_only) return true;
+
+  psx::host::Provisioning& prov = provisioning_of();
+  for (const psx::host::Issue& issue : psx::host::place_all(prov))
+    if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());
+  for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(prov)) {
+    Request request;
+    if (access.kind == psx::host::RegisterAccess::Write) {
+      request.op = kOpWrite;
+      request.data = access.data;
+    } else {
+      request.op = kOpRead;
+      request.poll = true;
+      request.expect = access.data;
+      request.mask = access.mask;
+    }
+    request.address = access.address;
+    request.note = access.note;
+    script.push_back(request);
+  }
+
+  // The last scheduler load of each port applies only at the next slot 0, up
+  // to one multiframe later, so traffic waits until neither port has one pending
+  for (uint16_t status : {uint16_t(0x2000), uint16_t(0x3000)}) {
+    Request request;
+    request.op = kOpRead;
+    request.poll = true;
+    request.address = status;
+    request.mask = 1;
+    request.expect = 0;
+    request.note = "scheduler load applied";
+    script.push_back(request);
+  }
+  return true;
+}
+
+static std::vector<uint8_t> encode(const Request& request) {
+  std::vector<uint8_t> bytes = {kRequestSync, request.op};
+  if (request.op == kOpWrite || request.op == kOpRead) {
+    bytes.push_back(static_cast<uint8_t>(request.address >> 8));
+    bytes.push_back(static_cast<uint8_t>(request.address));
+  }
+  if (request.op == kOpWrite)
+    for (int shift = 24; shift >= 0; shift -= 8) bytes.push_back(static_cast<uint8_t>(request.data >> shift));
+  return bytes;
+}
+
+static size_t answer_length(uint8_t op) { return op == kOpRead ? 7 : 3; }
+
+void host_poll(uint64_t now) {
+  if (pin_standin()) {
+    if (!echo_queued && now >= options.host_start_ps) {
+      echo_queued = true;
+      for (int i = 0; i < 200; ++i) echo_sent.push_back(static_cast<uint8_t>(i * 37 + 5));
+      host_send(echo_sent);
+    }
+    return;
+  }
+  if (failed_hard || now < options.host_start_ps) return;
+  started = true;
+  if (waiting) {
+    if (now - sent_at > kAnswerLimitPs) {
+      check(false, "host: no answer to opcode %d at 0x%04X within 200 us (%s)", current.op,
+            current.address, current.note.c_str());
+      failed_hard = true;
+    }
+    return;
+  }
+  if (script.empty()) {
+    provisioned = true;
+    return;
+  }
+  current = script.front();
+  script.pop_front();
+  answer.clear();
+  waiting = true;
+  sent_at = now;
+  host_send(encode(current));
+}
+
+void host_byte_in(uint8_t value) {
+  if (pin_standin()) {
+    echo_received.push_back(value);
+    return;
+  }
+  if (!waiting) {
+    check(false, "host: byte 0x%02X with no request outstanding", value);
+    return;
+  }
+  if (answer.empty() && value != kResponseSync) return;
+  answer.push_back(value);
+  if (answer.size() < answer_length(current.op)) return;
+
+  waiting = false;
+  ++requests_done;
+  bool shape = answer[1] == current.op;
+  check(shape, "host: answer opcode %d to opcode %d", answer[1], current.op);
+  uint8_t status = answer[2];
+  if (current.op == kOpNop) {
+    check(status == 0, "host: no operation answered %d", status);
+    return;
+  }
+  check(status == 0, "host: status %d for %s 0x%04X (%s)", status,
+        current.op == kOpWrite ? "write" : "read", current.address, current.note.c_str());
+  if (current.op != kOpRead) return;
+  uint32_t data = (answer[3] << 24) | (answer[4] << 16) | (answer[5] << 8) | answer[6];
+  if (current.poll) {
+    if ((data & current.mask) != current.expect) {
+      // Poll again until the unit is idle
+      ++polls_repeated;
+      check(polls_repeated < 100000, "host: poll of 0x%04X never satisfied", current.address);
+      if (polls_repeated < 100000) script.push_front(current);
+    }
+    return;
+  }
+  if (current.print) {
+    std::printf("register 0x%04X %-24s %u (0x%08X)\n", current.address, current.note.c_str(), data, data);
+    return;
+  }
+  if (current.check_value)
+    check(data == current.expect, "host: %s read 0x%08X, expected 0x%08X", current.note.c_str(), data,
+          current.expect);
+  else
+    check((data & current.expect) == current.expect, "host: %s read 0x%08X", current.note.c_str(), data);
+}
+
+// A soft reset bit set or cleared, and on release a read queued straight
+// behind the write so that it lands as the domain leaves reset
+void host_soft_reset(int bit, bool set) {
+  if (pin_standin()) return;
+  std::printf("%.3f us: soft reset bit %d %s\n", now_ps / 1e6, bit, set ? "set" : "cleared");
+  Request write;
+  write.op = kOpWrite;
+  write.address = 0xF004;
+  write.data = set ? (1u << bit) : 0u;
+  write.note = "soft reset";
+  Request read;
+  read.op = kOpRead;
+  read.address = 0xF000;
+  read.expect = kIdentification;
+  read.check_value = true;
+  read.note = "identification after a reset";
+  script.push_front(read);
+  script.push_front(write);
+}
+
+// Unit status and counters read at the end of the traffic
+void host_diagnostics() {
+  if (pin_standin() || options.shell_only) return;
+  struct Named {
+    uint16_t address;
+    const char* name;
+  };
+  static const Named registers[] = {
+      {0x1000, "QM STATUS"},       {0x1005, "QM POOL0_USED"},   {0x1006, "QM POOL1_USED"},
+      {0x1010, "QM SEG_REFUSED"},  {0x1011, "QM L2L_DROP"},     {0x1012, "QM NO_XC"},
+      {0x1013, "QM C_REFUSED"},    {0x1014, "QM C_DROPPED"},    {0x1015, "QM C_OVERLONG"},
+      {0x1016, "QM PURGE_FLUSH"},  {0x1017, "QM PURGE_TIMER"},  {0x1018, "QM DEQ_EMPTY"},
+      {0x101B, "QM LRX_OVERFLOW"}, {0x2000, "SCHED W STATUS"},  {0x3000, "SCHED E STATUS"},
+      {0x4000, "LINE W STATUS"},   {0x400B, "LINE W BIP_ERRORS"}, {0x400C, "LINE W OH_CRC_ERRORS"},
+      {0x400F, "LINE W LOCK_LOSSES"}, {0x4010, "LINE W HDR_DROPS"}, {0x4011, "LINE W IDLE_DROPS"},
+      {0x4012, "LINE W TX_UNDERRUN"}, {0x5000, "LINE E STATUS"},  {0x500B, "LINE E BIP_ERRORS"},
+      {0x500C, "LINE E OH_CRC_ERRORS"}, {0x500F, "LINE E LOCK_LOSSES"}, {0x5010, "LINE E HDR_DROPS"},
+      {0x5011, "LINE E IDLE_DROPS"}, {0x5012, "LINE E TX_UNDERRUN"}, {0xF005, "SHELL ERRORS"}};
+  for (const Named& reg : registers) {
+    Request request;
+    request.op = kOpRead;
+    request.address = reg.address;
+    request.print = true;
+    request.note = reg.name;
+    script.push_back(request);
+  }
+  for (int c = 0; c < 8; ++c) {
+    static const char* names[] = {"RX_FRAMES", "UNCLASSIFIED", "POLICED", "REFUSED", "ADMITTED",
+                                  "CONTAINERS", "ABORTED", "LEN_ERRORS"};
+    for (int i = 0; i < 8; ++i) {
+      Request request;
+      request.op = kOpRead;
+      request.address = static_cast<uint16_t>(0x6000 | (c << 8) | (0x10 + i));
+      request.print = true;
+      request.note = "client " + std::to_string(c) + " " + names[i];
+      script.push_back(request);
+    }
+    Request frames;
+    frames.op = kOpRead;
+    frames.address = static_cast<uint16_t>(0x6000 | (c << 8) | 0x80 | 0x01);
+    frames.print = true;
+    frames.note = "client " + std::to_string(c) + " egress FRAMES";
+    script.push_back(frames);
+  }
+}
+
+bool host_done() { return pin_standin() || provisioned; }
+
+void host_finish() {
+  if (pin_standin()) {
+    size_t intact = 0;
+    for (size_t i = 0; i < echo_received.size() && i < echo_sent.size(); ++i)
+      if (echo_received[i] == echo_sent[i]) ++intact;
+    check(echo_received == echo_sent, "USB echo: %zu bytes returned, %zu of %zu intact",
+          echo_received.size(), intact, echo_sent.size());
+    return;
+  }
+  check(started && provisioned && script.empty() && !waiting, "host: %zu requests left undone, %llu done", script.size() + (waiting ? 1 : 0),
+        static_cast<unsigned long long>(requests_done));
+  std::printf("host: %llu requests, %llu poll repeats\n", static_cast<unsigned long long>(requests_done),
+              static_cast<unsigned long long>(polls_repeated));
+}
+
+}  // namespace tb

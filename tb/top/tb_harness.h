@@ -1,0 +1,113 @@
+#ifndef TB_HARNESS_H
+#define TB_HARNESS_H
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+// A clock pulled for a while, sources 0 to 7 the clients and 8 and 9 the far ends
+struct Outage {
+  int source = 0;
+  uint64_t from_ps = 0;
+  uint64_t to_ps = 0;
+};
+
+struct Options {
+  bool standin = false;
+  bool shell_only = false;             // real shell, loopback subsystem
+  std::string profile = "ci";
+  std::string test_case;
+  std::string provisioning;
+  uint32_t seed = 1;
+  // Traffic starts once both lines are locked at both ends, and outage
+  // times count from that start.
+  uint64_t lock_timeout_ps = 20000000000ull;  // 20 ms, provisioning included
+  uint64_t settle_ps = 10000000;
+  uint64_t traffic_ps = 300000000;
+  uint64_t drain_ps = 40000000;
+  uint64_t traffic_start_ps = UINT64_MAX;
+  uint64_t traffic_stop_ps = UINT64_MAX;
+  uint64_t end_ps = 20000000000ull;
+  uint64_t recovery_ps = 10000000000;  // the specification's resume limit, 10 ms
+  uint64_t host_start_ps = 10000000;
+  double wall_limit_s = 1800.0;
+
+  int min_frame = 64;
+  int max_frame = 1518;
+  double client_load = 0.1;            // fraction of a gigabit
+  bool client_stalls = false;
+  uint32_t fcs_error_permille = 0;
+  uint64_t line_bit_flips = 0;
+  int far_rate = 100;                  // units per client-bound far-end flow
+
+  double far_ppm[2] = {0.0, 0.0};
+  int far_skew_ps[2][5] = {{0, 0, 0, 0, 0}, {0, 0, 0, 0, 0}};
+  int far_jitter_ps = 0;
+  double phy_ppm[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+
+  // Frames that an overloaded or over-provisioned path may drop whole
+  bool client_lossy = false;
+  bool far_client_lossy = false;
+  bool both_ports_deliver = false;
+
+  std::vector<Outage> outages;
+
+  // Soft resets through the shell registers, source field is the bit. Every
+  // source may lose frames from shortly before the reset until it resumes.
+  std::vector<Outage> soft_resets;
+  std::vector<Outage> usb_stalls;
+  bool usb_random_stalls = false;      // TXE# high one clock in eight
+
+  bool in_outage(int source, uint64_t now) const {
+    for (const Outage& o : outages)
+      if (o.source == source && now >= o.from_ps && now < o.to_ps) return true;
+    return false;
+  }
+  bool far_clock_on(int port, uint64_t now) const { return !in_outage(8 + port, now); }
+  bool phy_clock_on(int port, uint64_t now) const { return !in_outage(port, now); }
+  // Only traffic that enters through the pulled clock may be lost
+  bool lossy_window(int source, uint64_t now) const {
+    for (const Outage& o : outages)
+      if (o.source == source && now + drain_ps >= o.from_ps && now < o.to_ps + recovery_ps)
+        return true;
+    for (const Outage& o : soft_resets)
+      if (now + drain_ps >= o.from_ps && now < o.to_ps + recovery_ps) return true;
+    return false;
+  }
+  bool lossy_any() const { return !outages.empty() || !soft_resets.empty(); }
+  bool usb_stall(uint64_t now) const {
+    if (usb_random_stalls && ((now / 16667) * 2654435761u >> 29) == 0) return true;
+    for (const Outage& o : usb_stalls)
+      if (now >= o.from_ps && now < o.to_ps) return true;
+    return false;
+  }
+};
+
+extern Options options;
+extern uint64_t now_ps;
+
+void check(bool ok, const char* format, ...);
+uint32_t crc32(const uint8_t* data, size_t length);
+
+bool start();
+bool poll_lock(uint64_t now);
+void final_checks();
+void finish(uint64_t end_ps);
+uint64_t passed();
+uint64_t failed();
+
+// HOST
+bool host_start();
+bool host_done();
+void host_diagnostics();
+void host_soft_reset(int bit, bool set);
+void host_poll(uint64_t now);
+void host_byte_in(uint8_t value);
+void host_finish();
+void host_send(const std::vector<uint8_t>& bytes);
+
+}  // namespace tb
+
+#endif
