@@ -14,10 +14,11 @@ ECP5_LIB     = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF          = constraints/proto_top.lpf
 DEVICE       = --85k --package CABGA756 --speed 8
 
-.PHONY: test lint boundary synth pack units model-test tb-ci planted model pnr seeds release clean
+.PHONY: test lint boundary synth pack pins model pnr seeds print-design-files
 
-# CI: every check that fits in about twenty minutes
-test: lint boundary model-test units tb-ci synth pack planted
+# CI: every check that fits in about twenty minutes, run in parallel
+test:
+	python3 flow/run_checks.py --logs $(BUILD)/ci
 
 # LINT
 lint:
@@ -49,10 +50,14 @@ pnr: synth
 seeds: synth
 	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed & done; wait
 
-# PROTOCOL MODELS (outside CI)
+# PROTOCOL MODELS (outside CI, needs rumur)
 model:
-	$(MAKE) -f model/murphi/qm.mk BUILD=$(BUILD)/murphi
-	$(MAKE) -f model/murphi/line.mk BUILD=$(BUILD)/murphi
+	$(MAKE) -f model/murphi/qm.mk model-qm model-qm-faults
+	$(MAKE) -f model/murphi/line.mk model
+
+# PIN PLAN
+pins:
+	$(MAKE) -C tb/unit/shellline pins
 
 FORCE:
 

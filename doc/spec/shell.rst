@@ -1,0 +1,331 @@
+Prototype shell
+---------------
+
+The shell ``proto_top`` holds everything that exists only on the FPGA. It
+places the 226 pins of the interface, runs two PLLs from the 25 MHz
+reference, gears both line ports between 80-bit core words and five 500 Mb/s
+lanes, instantiates the eight RGMII MAC and client adapters and the USB host
+bridge, drives the trace SDRAM pins, and generates one reset per clock
+domain. The subsystem ``psx_subsys`` sits in the middle on the core clock.
+
+The trace SDRAM controller is not built yet. Until it is, ``sdram_io`` holds
+the memory pins inactive through their output registers (clock running, CKE
+low, NOP command, data bus released). The PHY management pins are idle
+(MDC low, MDIO released) for the same reason.
+
+Pin and bank plan
+~~~~~~~~~~~~~~~~~
+
+The plan table ``flow/pinplan/pins.csv`` is the one source of the pinout.
+``flow/pinplan/gen_lpf.py`` writes ``constraints/proto_top.lpf`` from it, and
+``flow/pinplan/check_pins.py`` checks every LOCATE of the LPF against the
+Trellis package database of the LFE5U-85F (ball present in CABGA756, bank,
+PLL and PCLK functions, LVDS on the true pin of a bonded A/B pair in banks 2,
+3, 6 or 7, IO_TYPE against the bank VCCIO, no ball used twice, every pin of
+the interface present). The placed design accepts every pin.
+
+====  ===========  =====  ===========  ====================================
+Bank  Side         VCCIO  Pins used    Use
+====  ===========  =====  ===========  ====================================
+0     top          2.5 V  52 of 56     RGMII 0 to 3, MDC, MDIO, PHY reset,
+                                       reference W
+1     top          2.5 V  48 of 48     RGMII 4 to 7
+7     left upper   2.5 V  24 of 48     west line port, 12 LVDS pairs
+2     right upper  2.5 V  24 of 48     east line port, 12 LVDS pairs
+6     left lower   3.3 V  36 of 64     SDRAM data and byte masks
+4     bottom       3.3 V  21 of 24     SDRAM clock, address and control
+3     right lower  3.3 V  21 of 64     USB FIFO, board reset, status LEDs,
+                                       reference E
+====  ===========  =====  ===========  ====================================
+
+**Top and bottom.** The PHYs need 99 pins (8 × 12 RGMII plus MDC, MDIO and
+the PHY reset) and the SDRAM 57 (32 data, 4 byte masks, 13 address, 2 bank,
+clock, CKE, CS, RAS, CAS and WE). The top and bottom offer 141 (56 in bank 0,
+48 in bank 1, 24 in bank 4 and the 13 configuration pins of bank 8), which is
+15 short of 156. We keep the PHYs on top and move the SDRAM data to bank 6,
+the bank nearest the bottom on the left. The byte masks go with the data,
+because address and control with the masks are 25 pins and bank 4 has 24.
+The configuration pins stay free.
+
+**Reference E.** Bank 2 has exactly 12 bonded A/B pairs and the east line
+port needs 12 (five lanes and a clock in each direction). The only PLL input
+of bank 2 (URC_GPLL0T_IN, C28) is the true pin of one of those pairs, so
+reference E enters LRC_GPLL0T_IN (AD32) in bank 3 and the east PLL is the
+lower-right one. Its CLKOP reaches the bank 2 edge clock through the
+right-side edge-clock route (``G_JLRCPLL0CLKOP`` into ``ECLKSYNC0`` of bank
+2 in the placed design). The reference fan-out on the board must therefore
+drive LVCMOS25 into bank 0 and LVCMOS33 into bank 3.
+
+Clock pins:
+
+===================  ========  ================  ========================
+Port                 Balls     Function          Reaches
+===================  ========  ================  ========================
+ref_clk_w            B3        ULC_GPLL1T_IN     upper-left PLL (west)
+ref_clk_e            AD32      LRC_GPLL0T_IN     lower-right PLL (east)
+line_rx_clk[0]       N6        PCLKT7_1          ECLKSYNCB of bank 7
+line_rx_clk[1]       N27       PCLKT2_1          ECLKSYNCB of bank 2
+rgmii_rxc[0], [1]    C17, A17  PCLKT0_0, 0_1     primary clock
+rgmii_rxc[2], [3]    A16, B16  GR_PCLK0_0, 0_1   general routing
+rgmii_rxc[4], [5]    A18, E17  PCLKT1_0, 1_1     primary clock
+rgmii_rxc[6], [7]    D18, F18  GR_PCLK1_0, 1_1   general routing
+usb_clk              P28       PCLKT3_1          primary clock
+===================  ========  ================  ========================
+
+Four RGMII receive clocks enter through general routing, so their insertion
+delay is longer and the RGMII receive budget must use the placed figures.
+
+Clocks
+~~~~~~
+
+Both PLLs run the VCO at 500 MHz (25 MHz × 10 with CLKOP feedback), inside
+the 400 to 800 MHz range. The settings come from ``ecppll``.
+
+===========  ========  ========  ====================  ====================
+PLL          CLKI_DIV  CLKFB     Outputs               VCO
+===========  ========  ========  ====================  ====================
+west (UL)    1         10        CLKOP 250 MHz (÷2),   500 MHz
+                                 CLKOS 125 MHz (÷4),
+                                 CLKOS2 50 MHz (÷10)
+east (LR)    1         10        CLKOP 250 MHz (÷2)    500 MHz
+===========  ========  ========  ====================  ====================
+
+=====================  =========  ===============================  =========
+Clock                  Frequency  Source                           Network
+=====================  =========  ===============================  =========
+ref W, ref E           25 MHz     board oscillator                 PLL input
+core                   50 MHz     west CLKOS2                      primary
+gtx                    125 MHz    west CLKOS                       primary
+line TX ECLK W, E      250 MHz    CLKOP of each PLL, ECLKSYNCB     edge
+line TX SCLK W, E      125 MHz    CLKDIVF ÷2 of the TX ECLK        primary (2)
+line RX ECLK W, E      250 MHz    forwarded clock pin, ECLKSYNCB   edge
+line RX SCLK W, E      125 MHz    CLKDIVF ÷2 of the RX ECLK        primary (2)
+RGMII RXC 0 to 7       125 MHz    PHYs, ±100 ppm                   primary (8)
+USB                    60 MHz     FIFO chip                        primary
+=====================  =========  ===============================  =========
+
+That is 15 of the 16 primary clocks, and the four CLKDIVF of the device are
+all in use. Every clock of this table has a FREQUENCY constraint in the LPF,
+by port where it enters on a pin and by net otherwise.
+
+Each ECLKSYNCB and CLKDIVF pair starts in the order of the ECP5 high-speed
+I/O technical note (ECP5 and ECP5-5G High-Speed I/O Interface, GDDRX2
+clock synchronization): stop the edge clock, reset the divider and the DDR
+cells, release the reset, restart the edge clock. ``line_clk_sync`` steps
+through this on the core clock, eight core cycles (40 edge-clock cycles) a
+step, and only then lets the domain leave reset. The transmit pair starts
+once its PLL locks, and the receive pair each time the received clock
+returns.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing is one of three kinds: an asynchronous FIFO with Gray pointers
+and two-flop synchronizers, a two-flop synchronizer on a level that is
+static or changes slowly, or a reset synchronizer (asynchronous assert,
+three-flop release). The bound on a Gray pointer path is one period of the
+faster clock, so that no two pointer bits can be caught in different
+cycles. Levels and resets need no bound beyond one period of the receiving
+clock, which only keeps their latency as stated.
+
+=====================================  ================  =========  ==============
+Crossing                               Kind              Bound      Placed max
+=====================================  ================  =========  ==============
+core and line TX SCLK, words           async FIFO of 16  8 ns       3.07, 2.06 ns
+line RX SCLK and core, words           async FIFO of 16  8 ns       1.70, 3.36 ns
+line RX SCLK to core, lock and lanes   two-flop level    20 ns      in 1.70 ns
+line TX SCLK to core, underrun         two-flop level    20 ns      in 2.06 ns
+watched clocks to core, probe toggle   two-flop level    20 ns      in the above
+PLL lock to core                       two-flop level    none       asynchronous
+core to ECLKSYNCB STOP, CLKDIVF RST    held 8 cycles     none       asynchronous
+RGMII RXC and core, frames             async FIFO        8 ns       2.66, 4.34 ns
+core and gtx, frames                   async FIFO        8 ns       3.83, 1.71 ns
+USB and core, register bus             handshake         16.7 ns    6.30, 2.93 ns
+every domain reset                     reset sync        none       asynchronous
+=====================================  ================  =========  ==============
+
+The placed figures are the largest ``Max delay`` lines of the routed nextpnr
+reports over seeds 1 to 4 of the shell with the subsystem replaced by its
+boundary stub, in both directions where words or pointers cross both ways
+(for example ``posedge rx_sclk -> posedge clk_core: 1.67 ns`` on seed 1).
+They cover every path between the two clocks, so they bound the Gray pointer
+paths too. The MAC and host bridge crossings are designed in their own units
+and were measured in the same runs. The lane taps that the host reads are a
+multi-bit field crossing bit by bit, which is consistent only once
+``lanes_trained`` is set.
+
+Line transmit
+~~~~~~~~~~~~~
+
+``line_tx`` takes 80-bit words from the core through a 16-word asynchronous
+FIFO and sends one word every four TX SCLK cycles (31.25 M words/s, 2.5 Gb/s).
+In cycle ``k`` of a word, lane ``l`` gets word bits ``79 - (20k + 5j + l)`` on
+ODDRX2F inputs D0 to D3 (``j`` = 0 to 3, D0 leaves first), which puts block
+bit ``i`` on lane ``i mod 5``. The forwarded clock is an ODDRX2F with the
+pattern 1, 0, 1, 0, so its edges are aligned with the data transitions and
+the receiver centres its own sample point. If the FIFO is empty when a word
+is due, zeros go out and a sticky underrun flag is set, counted only after
+the first word.
+
+Line receive
+~~~~~~~~~~~~
+
+Each lane passes through a DELAYF and an IDDRX2F on the RX ECLK and SCLK,
+and ``line_rx_lane`` finds the eye, the bit alignment and the block start on
+its own. The five lanes are then deskewed and assembled into block-aligned
+words.
+
+**Eye training.** The delay is swept over 32 points, 4 taps apart. At each
+point the lane waits 16 cycles, looks for its 32-bit FAW at any of the four
+bit offsets for at most one block (2,508 cycles) and then checks the FAW at
+the same offset exactly one block later. A point passes when both are seen.
+The eye is the longest run of passing points with the same bit offset, and
+the lane reloads the delay and moves it to the centre of that run. A point
+near an edge fails because edge jitter scrambles the FAW's transitions. A
+point costs at most 5,034 SCLK cycles (40.3 µs), so a sweep takes at most
+1.29 ms. A sweep with no passing point starts again.
+
+**Bit alignment.** A 35-bit history per lane gives the four candidate
+offsets. Once the eye is set the lane takes the first FAW as its offset and
+then expects the FAW every 2,500 cycles at that offset. Four misses in a row
+start a new sweep.
+
+**Deskew.** Every lane's aligned 4-bit stream runs through a delay line of
+8 SCLK cycles (32 bit times). When all lanes are locked, the deskewer times
+the lanes' FAW markers from the first one, gives the last lane no delay and
+every other lane the cycles by which it was early. Board skew of two bit
+times plus a different eye choice per lane stays within two cycles. A
+measurement that runs past 8 cycles is repeated at the next block, because
+the first marker seen can belong to a late lane whose partners passed just
+before, and four failures in a row make every lane retrain. Markers that
+then arrive apart also make the lanes retrain.
+
+**Words.** Four sets of 20 bits form a word, with block bit ``20k + 5j + l``
+taken from bit ``j`` of lane ``l`` in set ``k``. Words pass to the core only
+from the first block start after alignment, so the first word that the core
+sees carries ``line_rx_sob``. ``line_rx_lock`` follows the aligned state
+through a two-flop synchronizer.
+
+Clock loss and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter on the RX SCLK toggles its bit 3 every 8 cycles (64 ns). The
+detector ``clk_monitor`` in the core domain calls the clock lost after 128
+core cycles (2.56 µs) without a toggle edge and present again after 1,024
+edges (65.5 µs). The probe counter is reset only by the board reset, so it
+runs as soon as the clock returns even though the domain itself is still
+held. The restart order stops the divided clock for 24 core cycles, well
+inside the loss threshold.
+
+While the clock is lost, the port's RX SCLK domain, its receive bridge and
+``line_rx_rst_n`` are held in reset. The transmit side, the other port and
+the core are not touched. When the clock returns, the edge clock and divider
+are restarted, the receive domain leaves reset and the lanes retrain.
+
+==============================================  ===========  ==============
+Recovery step                                   Bound        Testbench
+==============================================  ===========  ==============
+clock present again, 1,024 probe edges          65.5 µs
+edge clock and divider restart, 5 steps         0.8 µs
+receive domain leaves reset                     0.1 µs
+eye sweep, 32 points                            1.29 ms
+move to the eye centre and settle               2.2 µs
+first FAW at the chosen offset                  20 µs
+deskew, up to four measurements                 80 µs
+first block start after alignment               20 µs
+shell total                                     1.48 ms      1,257 µs
+deframer block lock and far-end state           8.5 ms left
+==============================================  ===========  ==============
+
+A lane that finds no eye sweeps again, so the specification's 10 ms allows
+several failed sweeps before the deframer's own share is used.
+
+Line status words
+~~~~~~~~~~~~~~~~~
+
+The shell registers show the line ports in status words 0 to 4. Every bit
+crosses to the register clock on its own, so a multi-bit field is only
+consistent while it is static.
+
+====  =======  =========================================================
+Word  Bits     Meaning
+====  =======  =========================================================
+0, 1  0        west (word 0) or east (word 1) received clock present
+      1        ``line_rx_lock``
+      6:2      lanes 4 to 0 trained and locked to their FAW
+      7        transmit underrun since reset, sticky
+      8        receive bridge overflow since reset, sticky
+2, 3  6:0      delay tap of lane 0 of west (word 2) or east (word 3)
+      14:8     lane 1
+      22:16    lane 2
+      30:24    lane 3
+4     6:0      delay tap of west lane 4
+      14:8     delay tap of east lane 4
+====  =======  =========================================================
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  =======  ======  =========  ==========
+Unit (``synth_ecp5 -nowidelut``)   LUT4     FF      DPR16X4    Block RAM
+=================================  =======  ======  =========  ==========
+line_port, one port                1,593    1,564   41         0
+line_rx_lane, one lane             214      141     0          0
+line_tx                            184      246     20         0
+rst_ctrl, 10 clock monitors        346      305     0          0
+=================================  =======  ======  =========  ==========
+
+The line ports hold their FIFOs in distributed RAM and use no block RAM.
+The whole shell with the subsystem stub was placed and routed on seeds 1 to
+4. Every clock of the line ports met its target on every seed:
+
+========  ===========  ===========  ===========  ===========  ==========
+Seed      RX SCLK W    RX SCLK E    TX SCLK W    TX SCLK E    core
+========  ===========  ===========  ===========  ===========  ==========
+1         147.8 MHz    144.9 MHz    269.8 MHz    242.8 MHz    78.4 MHz
+2         138.5 MHz    144.9 MHz    272.8 MHz    305.1 MHz    82.2 MHz
+3         142.7 MHz    147.7 MHz    259.2 MHz    256.3 MHz    95.9 MHz
+4         149.3 MHz    144.7 MHz    262.1 MHz    291.0 MHz    91.4 MHz
+========  ===========  ===========  ===========  ===========  ==========
+
+Seeds 1, 3 and 4 meet every clock of the shell. Seed 2 misses RGMII RXC 1
+by 0.4 MHz inside the MAC receive logic. Two placement fixes were needed for
+the receive SCLK. The FAW compare is registered, and the lane's status copy
+of its delay tap is a separate register, because the host's status reader
+had pulled the tap counter across the device (123.1 MHz on seed 2 before the
+fix).
+
+Unit test
+~~~~~~~~~
+
+``tb/unit/shellline`` loops one port's transmit pins back to its receive pins
+with lane skews of 0, 1.3, 2.6, 3.4 and 4.0 ns (up to two bit times), up to
+0.6 ns of random jitter on every data edge, and the core clock 100 ppm slow
+against the line clock. The cell models are those of ``tb/ecp5``. A second
+test drives ``rst_ctrl`` alone. ``make`` in that folder runs the lint, the
+pin checker, both tests, and ``make faults`` runs the planted faults.
+
+================================================  =============================
+Check                                             Result
+================================================  =============================
+first lock (training, alignment, deskew)          1,281 µs after reset
+lane taps against the eye centres                 40 68 96 64 40, within 50 ps
+loopback, 12 blocks                               0 word errors
+clock pull, loss detected                         2.64 µs
+transmit side during a 200 µs pull                10 blocks sent, no reset
+relock after the clock returns                    1,257 µs
+transmit soft reset alone, relock                 1,180 µs, clean blocks after
+transfers in the first cycle after 4 releases     0
+soft reset and clock loss per domain (16 checks)  only the own domain reset
+pin checker on the committed LPF                  1,329 checks passed
+================================================  =============================
+
+Each check was seen to fail on a planted fault: a flipped bit on one lane, two
+lanes swapped, a clock that never returns, a transmit reset during the pull,
+a pull that keeps the clock running, a stalled word source (underrun), a
+forced word during reset, a wrong eye-centre reference, a soft reset on the
+wrong bit, a clock loss that never happens, and nine wrong pinouts (a receive
+clock off its PCLK pin, an LVDS lane off an A pin, a ball outside the
+package, a pin in the wrong bank, a 3.3 V standard in a 2.5 V bank, two ports
+on one ball, a missing LOCATE, a reference off its PLL input and a lane in
+the other port's bank). The overflow check has no planted fault.

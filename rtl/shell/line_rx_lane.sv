@@ -1,0 +1,286 @@
+// One receive lane with eye training, bit alignment and the FAW flywheel.
+module line_rx_lane #(
+  parameter logic [31:0] FAW          = 32'hF6F6_2828,
+  parameter int          BLOCK_CYCLES = 2500,   // SCLK cycles per block, 10,000 lane bits
+  parameter int          TAP_STEP     = 4,      // delay taps between sweep points
+  parameter int          POINTS       = 32,     // sweep points, 128 taps
+  parameter int          MISS_LIMIT   = 4       // missed FAWs before retraining
+) (
+  input  logic       sclk,
+  input  logic       rst_n,
+  input  logic [3:0] q,              // IDDRX2F Q3..Q0, Q0 received first
+  input  logic       retrain,        // deskew failed
+
+  // DELAY CONTROL
+  output logic       delay_loadn,
+  output logic       delay_move,
+
+  // ALIGNED STREAM
+  output logic [3:0] nibble,         // bit 3 received first
+  output logic       marker,         // nibble holds FAW bits 0 to 3
+  output logic       locked,
+  output logic [6:0] tap             // current delay tap, a copy for status
+);
+
+  localparam int TIMER_BITS = $clog2(2 * BLOCK_CYCLES + 64);
+
+  // HISTORY AND FAW SEARCH
+  // The compare is registered, so the history is kept one cycle longer and
+  // the aligned nibble is taken from that copy.
+  logic [34:0] history, history_last;  // bit 0 newest
+  logic [3:0]  hit;
+  logic        hit_any;
+  logic [1:0]  hit_offset;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      history      <= '0;
+      history_last <= '0;
+      hit          <= '0;
+    end else begin
+      history      <= {history[30:0], q[0], q[1], q[2], q[3]};
+      history_last <= history;
+      for (int k = 0; k < 4; k++)
+        hit[k] <= history[k +: 32] == FAW;
+    end
+
+  always_comb begin
+    hit_offset = '0;
+    for (int k = 3; k >= 0; k--)
+      if (hit[k]) hit_offset = 2'(k);
+    hit_any = |hit;
+  end
+
+  // TRAINING STATE
+  typedef enum logic [3:0] {
+    S_LOAD, S_SETTLE, S_SEEK, S_CONFIRM, S_NEXT, S_MOVE, S_CHOOSE,
+    S_PLACE, S_PLACE_SETTLE, S_HUNT, S_LOCKED
+  } state_t;
+
+  state_t state;
+  logic [TIMER_BITS-1:0] timer;
+  logic [4:0]  point;
+  logic [6:0]  moves_left;
+  logic        move_phase;
+  logic [1:0]  seek_offset, lock_offset;
+  logic        point_pass;
+  logic [2:0]  misses;
+
+  // Eye runs: consecutive passing points with the same bit offset
+  logic [4:0]  run_start, best_start;
+  logic [5:0]  run_length, best_length;
+  logic [1:0]  run_offset;
+  logic [6:0]  target_tap;
+  logic [6:0]  tap_count;
+
+  // Run lengths change only in S_NEXT, at least 16 cycles apart, so their
+  // compare and the target tap are registered to keep them off the state path
+  logic run_beats_best;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      run_beats_best <= 1'b0;
+      target_tap     <= '0;
+    end else begin
+      run_beats_best <= run_length >= best_length;
+      target_tap     <= 7'(int'(best_start) * TAP_STEP + (int'(best_length) - 1) * TAP_STEP / 2);
+    end
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      state       <= S_LOAD;
+      timer       <= '0;
+      point       <= '0;
+      moves_left  <= '0;
+      move_phase  <= 1'b0;
+      seek_offset <= '0;
+      lock_offset <= '0;
+      point_pass  <= 1'b0;
+      misses      <= '0;
+      run_start   <= '0;
+      run_length  <= '0;
+      run_offset  <= '0;
+      best_start  <= '0;
+      best_length <= '0;
+      tap_count   <= '0;
+    end else if (retrain && state == S_LOCKED) begin
+      state <= S_LOAD;
+      timer <= '0;
+    end else begin
+      timer <= timer + 1'b1;
+      case (state)
+        // Delay to tap 0, sweep from the first point
+        S_LOAD: begin
+          point       <= '0;
+          run_length  <= '0;
+          best_length <= '0;
+          tap_count   <= '0;
+          if (timer == 3) begin
+            state <= S_SETTLE;
+            timer <= '0;
+          end
+        end
+
+        S_SETTLE:
+          if (timer == 15) begin
+            state <= S_SEEK;
+            timer <= '0;
+          end
+
+        S_SEEK:
+          if (hit_any) begin
+            seek_offset <= hit_offset;
+            state       <= S_CONFIRM;
+            timer       <= TIMER_BITS'(1);
+          end else if (timer == TIMER_BITS'(BLOCK_CYCLES + 8)) begin
+            point_pass <= 1'b0;
+            state      <= S_NEXT;
+          end
+
+        S_CONFIRM:
+          if (timer == TIMER_BITS'(BLOCK_CYCLES)) begin
+            point_pass <= hit[seek_offset];
+            state      <= S_NEXT;
+          end
+
+        S_NEXT: begin
+          if (point_pass && run_length != 0 && seek_offset == run_offset) begin
+            run_length <= run_length + 1'b1;
+            if (run_beats_best) begin
+              best_start  <= run_start;
+              best_length <= run_length + 1'b1;
+            end
+          end else if (point_pass) begin
+            run_start  <= point;
+            run_length <= 6'd1;
+            run_offset <= seek_offset;
+            if (best_length == 0) begin
+              best_start  <= point;
+              best_length <= 6'd1;
+            end
+          end else begin
+            run_length <= '0;
+          end
+          if (point == 5'(POINTS - 1)) begin
+            state <= S_CHOOSE;
+            timer <= '0;
+          end else begin
+            moves_left <= 7'(TAP_STEP);
+            move_phase <= 1'b0;
+            state      <= S_MOVE;
+          end
+        end
+
+        // One tap per two cycles: MOVE high, then low
+        S_MOVE: begin
+          move_phase <= ~move_phase;
+          if (move_phase) begin
+            tap_count  <= tap_count + 1'b1;
+            moves_left <= moves_left - 1'b1;
+            if (moves_left == 7'd1) begin
+              point <= point + 1'b1;
+              state <= S_SETTLE;
+              timer <= '0;
+            end
+          end
+        end
+
+        // Centre of the widest eye, reached again from tap 0. LOADN falls
+        // two cycles before the first MOVE.
+        S_CHOOSE:
+          if (best_length == 0) begin
+            state <= S_LOAD;
+            timer <= '0;
+          end else if (timer[1:0] == 2'd3) begin
+            tap_count  <= '0;
+            moves_left <= target_tap;
+            move_phase <= 1'b0;
+            state      <= (target_tap == 0) ? S_PLACE_SETTLE : S_PLACE;
+            timer      <= '0;
+          end
+
+        S_PLACE: begin
+          move_phase <= ~move_phase;
+          if (move_phase) begin
+            tap_count  <= tap_count + 1'b1;
+            moves_left <= moves_left - 1'b1;
+            if (moves_left == 7'd1) begin
+              state <= S_PLACE_SETTLE;
+              timer <= '0;
+            end
+          end
+        end
+
+        S_PLACE_SETTLE:
+          if (timer == 15) begin
+            state <= S_HUNT;
+            timer <= '0;
+          end
+
+        S_HUNT:
+          if (hit_any) begin
+            lock_offset <= hit_offset;
+            misses      <= '0;
+            state       <= S_LOCKED;
+            timer       <= TIMER_BITS'(1);
+          end else if (timer == TIMER_BITS'(2 * BLOCK_CYCLES)) begin
+            state <= S_LOAD;
+            timer <= '0;
+          end
+
+        // Flywheel: the FAW is expected every BLOCK_CYCLES at the same offset
+        S_LOCKED:
+          if (timer == TIMER_BITS'(BLOCK_CYCLES)) begin
+            timer <= TIMER_BITS'(1);
+            if (hit[lock_offset]) begin
+              misses <= '0;
+            end else if (misses == 3'(MISS_LIMIT - 1)) begin
+              state <= S_LOAD;
+              timer <= '0;
+            end else begin
+              misses <= misses + 1'b1;
+            end
+          end
+
+        default: begin
+          state <= S_LOAD;
+          timer <= '0;
+        end
+      endcase
+    end
+
+  // DELAY CONTROL
+  // Registered, so that the cell inputs at the pins see no logic
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      delay_loadn <= 1'b0;
+      delay_move  <= 1'b0;
+    end else begin
+      delay_loadn <= !(state == S_LOAD || (state == S_CHOOSE && timer[1:0] == 2'd1));
+      delay_move  <= (state == S_MOVE || state == S_PLACE) && !move_phase;
+    end
+
+  // The status copy of the tap is registered apart, so that its far reader
+  // does not pull the counter away from the lane
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) tap <= '0;
+    else        tap <= tap_count;
+
+  // ALIGNED OUTPUT
+  logic [1:0] out_offset;
+
+  assign out_offset = (state == S_HUNT) ? hit_offset : lock_offset;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      nibble <= '0;
+      marker <= 1'b0;
+      locked <= 1'b0;
+    end else begin
+      nibble <= history_last[6'(out_offset) + 6'd28 +: 4];
+      marker <= (state == S_HUNT && hit_any) ||
+                (state == S_LOCKED && timer == TIMER_BITS'(BLOCK_CYCLES));
+      locked <= (state == S_HUNT && hit_any) || state == S_LOCKED;
+    end
+
+endmodule

@@ -1,0 +1,63 @@
+ROOT  := ../../..
+BUILD := $(ROOT)/build/shellline
+SHELL_RTL := $(addprefix $(ROOT)/rtl/shell/, rst_ctrl_pkg.sv rst_sync.sv clk_sync_bit.sv \
+  clk_monitor.sv clk_plls.sv rst_ctrl.sv line_clk_sync.sv line_tx.sv line_rx_lane.sv line_rx.sv \
+  line_port.sv sdram_io.sv bridge_async_fifo.sv bridge_frame_fifo.sv bridge_gray_sync.sv \
+  bridge_reset_pair.sv)
+PKG   := $(ROOT)/rtl/subsys/psx_pkg.sv
+CELLS := $(addprefix $(ROOT)/tb/ecp5/, ECLKSYNCB.v CLKDIVF.v ODDRX2F.v IDDRX2F.v DELAYF.v)
+ALL_RTL   := $(filter-out %/rst_ctrl_pkg.sv,$(wildcard $(ROOT)/rtl/shell/*.sv))
+TOP_CELLS := $(wildcard $(ROOT)/tb/ecp5/*.v)
+LINE_FAULTS := plant_flip plant_swap plant_no_return plant_tx_reset plant_keep_clock plant_stall \
+  plant_leak plant_offcentre
+RESET_FAULTS := plant_wrong_bit plant_no_stop
+
+.PHONY: all test lint pins line resets faults clean
+
+all: lint pins line resets
+
+test: all
+
+# Shell lint against the cell models and the subsystem boundary stub. The
+# subsystem has its own lint, and the top-level lint reads both together.
+lint:
+	verilator --lint-only -Wall --timescale 1ps/1ps lint.vlt --top-module proto_top $(PKG) \
+	  $(ROOT)/rtl/shell/rst_ctrl_pkg.sv $(ALL_RTL) psx_subsys_stub.sv $(TOP_CELLS)
+
+# The committed LPF must be the generator's output for the committed plan
+pins:
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/flow/pinplan/gen_lpf.py --out $(BUILD)/proto_top.lpf
+	cmp $(BUILD)/proto_top.lpf $(ROOT)/constraints/proto_top.lpf
+	python3 $(ROOT)/flow/pinplan/check_pins.py
+	python3 test_pins.py
+
+$(BUILD)/line/tb_line_port: tb_line_port.sv $(SHELL_RTL) $(CELLS)
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_line_port -Mdir $(BUILD)/line -o tb_line_port \
+	  $(PKG) $(SHELL_RTL) $(CELLS) tb_line_port.sv
+
+RESET_RTL := $(addprefix $(ROOT)/rtl/shell/, rst_ctrl_pkg.sv rst_sync.sv clk_sync_bit.sv \
+  clk_monitor.sv rst_ctrl.sv)
+
+$(BUILD)/resets/tb_rst_ctrl: tb_rst_ctrl.sv $(RESET_RTL)
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_rst_ctrl -Mdir $(BUILD)/resets -o tb_rst_ctrl $(RESET_RTL) tb_rst_ctrl.sv
+
+resets: $(BUILD)/resets/tb_rst_ctrl
+	$(BUILD)/resets/tb_rst_ctrl > $(BUILD)/resets.log; status=$$?; cat $(BUILD)/resets.log; exit $$status
+
+line: $(BUILD)/line/tb_line_port
+	$(BUILD)/line/tb_line_port > $(BUILD)/line.log; status=$$?; cat $(BUILD)/line.log; exit $$status
+
+# every planted fault must make its check fail
+faults: $(BUILD)/line/tb_line_port $(BUILD)/resets/tb_rst_ctrl
+	@for f in $(LINE_FAULTS); do \
+	  if $(BUILD)/line/tb_line_port +$$f > $(BUILD)/fault_$$f.log 2>&1; then \
+	    echo "$$f not caught"; exit 1; else echo "$$f caught: `grep -m1 FAIL $(BUILD)/fault_$$f.log`"; fi; done
+	@for f in $(RESET_FAULTS); do \
+	  if $(BUILD)/resets/tb_rst_ctrl +$$f > $(BUILD)/fault_$$f.log 2>&1; then \
+	    echo "$$f not caught"; exit 1; else echo "$$f caught: `grep -m1 FAIL $(BUILD)/fault_$$f.log`"; fi; done
+
+clean:
+	rm -rf $(BUILD)/line $(BUILD)/resets
