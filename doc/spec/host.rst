@@ -6,9 +6,9 @@ synchronous 245 FIFO mode. ``usb_host_bridge`` runs the FIFO pins on the
 60 MHz clock from the chip (``usb_fifo_if``), turns request bytes into
 register accesses (``host_cmd``), carries each access to the core clock
 (``host_reg_cross``) and answers addresses 0xF000 to 0xFFFF from the shell
-registers (``host_shell_regs``) instead of the subsystem. The eight
-bidirectional data pads are in ``usb_io``, which proto_top places between the
-pins and the bridge.
+registers (``host_shell_regs``) instead of the subsystem. proto_top drives
+the eight bidirectional data pins from ``usb_d_out`` and ``usb_d_oe`` and
+synthesis maps them to tristate I/O cells.
 
 Ports
 ~~~~~
@@ -18,8 +18,8 @@ Port                          Dir    Domain  Meaning
 ============================  =====  ======  ==============================================
 usb_clk                       in     usb     60 MHz clock from the chip
 usb_arst_n                    in     any     USB domain reset (board reset, usb_clk loss)
-usb_d_in[7:0]                 in     usb     from ``usb_io``
-usb_d_out[7:0], usb_d_oe      out    usb     to ``usb_io``
+usb_d_in[7:0]                 in     usb     from the ``usb_d`` pins
+usb_d_out[7:0], usb_d_oe      out    usb     to the ``usb_d`` pins
 usb_rxf_n, usb_txe_n          in     usb     chip flags
 usb_rd_n, usb_wr_n            out    usb     strobes
 usb_oe_n, usb_siwu_n          out    usb     chip output enable, send immediate
@@ -34,9 +34,6 @@ line_status[255:0]            in     any     eight 32-bit line status words
 mac_tally[383:0]              in     core    ``mac_tally`` of clients 0 to 7, in order
 soft_reset[31:0]              out    core    soft reset bits
 ============================  =====  ======  ==============================================
-
-``usb_io`` has ``usb_d[7:0]`` (inout, the pins), ``d_out[7:0]``, ``d_oe`` and
-``d_in[7:0]``, and holds one BB cell per bit.
 
 FIFO pins
 ~~~~~~~~~

@@ -12,7 +12,7 @@ its last word has arrived, so the wire side can never underrun.
 The PHYs run RGMII-ID, so the receive cells sample with RXC straight from the
 pin and the transmit clock leaves edge-aligned with the data through an
 ODDRX1F. The 2 ns delays inside the PHY are assumed figures of the I/O
-budget. Device primitives appear only in ``rgmii_io`` and ``usb_io``.
+budget. Device primitives appear only in ``rgmii_io``.
 
 Ports
 ~~~~~

@@ -20,9 +20,9 @@ all: lint test
 test: tb_bridge tb_mac tb_usb tb_ifg
 
 lint:
-	for top in mac_client_adapter usb_host_bridge bridge_async_fifo usb_io; do \
+	for top in mac_client_adapter usb_host_bridge bridge_async_fifo; do \
 	  verilator --lint-only -Wall --timescale 1ps/1ps lint.vlt $(sort $(MAC) $(USB)) \
-	    $(SHELL_RTL)/bridge_async_fifo.sv $(SHELL_RTL)/usb_io.sv \
+	    $(SHELL_RTL)/bridge_async_fifo.sv \
 	    -v $(CELLS) -v $(ECP5)/io.v --top-module $$top || exit 1; \
 	done
 
