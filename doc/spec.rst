@@ -99,38 +99,38 @@ on, 16 bits per word.
 
 Overhead layout, by block bit:
 
-==========  ====  ===================================================
-Bits        Size  Field
-==========  ====  ===================================================
-0-159       160   frame alignment word, 32 bits per lane (not scrambled)
-160-167     8     block number within the multiframe, 0 to 23
-168-183     16    multiframe number, counts up and wraps
-184         1     remote defect indication (RDI)
-185-191     7     reserved
-192-199     8     BIP-8 over the previous block
-200-215     16    OH CRC-16 over bits 160-199
-216         1     rate-change message valid
-217-223     7     reserved
-224-231     8     change number
-232-239     8     tag
-240-250     11    new rate ``n``
-251-261     11    new calendar phase ``p``
-262-277     16    swap multiframe number
-278-282     5     swap block number, 0 to 23
-283-295     13    reserved
-296-311     16    message CRC-16 over bits 216-295
-312-319     8     snapshot entry A tag
-320-330     11    snapshot entry A rate (0 means no service)
-331-341     11    snapshot entry A calendar phase
-342-343     2     reserved
-344-351     8     snapshot entry B tag
-352-362     11    snapshot entry B rate
-363-373     11    snapshot entry B calendar phase
-374-375     2     reserved
-376-391     16    snapshot CRC-16 over bits 312-375
-392-847     456   reserved, zero before scrambling
-848-50,000  49152 48 container slots
-==========  ====  ===================================================
+==========  =====  ===================================================
+Bits        Size   Field
+==========  =====  ===================================================
+0-159       160    frame alignment word, 32 bits per lane (not scrambled)
+160-167     8      block number within the multiframe, 0 to 23
+168-183     16     multiframe number, counts up and wraps
+184         1      remote defect indication (RDI)
+185-191     7      reserved
+192-199     8      BIP-8 over the previous block
+200-215     16     OH CRC-16 over bits 160-199
+216         1      rate-change message valid
+217-223     7      reserved
+224-231     8      change number
+232-239     8      tag
+240-250     11     new rate ``n``
+251-261     11     new calendar phase ``p``
+262-277     16     swap multiframe number
+278-282     5      swap block number, 0 to 23
+283-295     13     reserved
+296-311     16     message CRC-16 over bits 216-295
+312-319     8      snapshot entry A tag
+320-330     11     snapshot entry A rate (0 means no service)
+331-341     11     snapshot entry A calendar phase
+342-343     2      reserved
+344-351     8      snapshot entry B tag
+352-362     11     snapshot entry B rate
+363-373     11     snapshot entry B calendar phase
+374-375     2      reserved
+376-391     16     snapshot CRC-16 over bits 312-375
+392-847     456    reserved, zero before scrambling
+848-49,999  49152  48 container slots
+==========  =====  ===================================================
 
 Multi-bit fields are sent most significant bit first. The three CRC-16 fields
 use the header CRC definition above, over the named bits in time order.
@@ -159,52 +159,8 @@ Every tag passes once every 128 blocks (2.56 ms).
 Subsystem boundary
 ------------------
 
-All ports are synchronous to ``clk`` (50 MHz). ``rst_n`` resets the whole
-subsystem. The per-port resets come from the shell already synchronized to
-``clk``. Port widths of the eight clients and two lines are packed arrays
-indexed by port number (``[7:0]`` and ``[1:0]``). Line port 0 is west and
-line port 1 is east.
-
-=====================  =====  ====================================================
-Port                   Dir    Meaning
-=====================  =====  ====================================================
-clk                    in     core clock, 50 MHz
-rst_n                  in     subsystem reset, asynchronous assert
-cli_rst_n[c]           in     client ``c`` receive side in reset (shell bridge reset)
-cli_rx_valid[c]        in     client receive word valid
-cli_rx_ready[c]        out    classifier takes the word
-cli_rx_data[c][31:0]   in     frame bytes, earliest byte in bits 31:24
-cli_rx_first[c]        in     first word of a frame
-cli_rx_last[c]         in     last word of a frame
-cli_rx_keep[c][1:0]    in     bytes used in the last word, minus one
-cli_rx_len[c][10:0]    in     frame length in bytes with FCS, valid with first
-cli_tx_valid[c]        out    client transmit word valid
-cli_tx_ready[c]        in     shell bridge takes the word
-cli_tx_data[c][31:0]   out    frame bytes, earliest byte in bits 31:24
-cli_tx_first[c]        out    first word of a frame
-cli_tx_last[c]         out    last word of a frame
-cli_tx_keep[c][1:0]    out    bytes used in the last word, minus one
-line_tx_valid[p]       out    80-bit line word valid, held high once started
-line_tx_ready[p]       in     shell bridge takes the word
-line_tx_word[p][79:0]  out    next 80 bits of the line stream
-line_rx_rst_n[p]       in     line ``p`` receive side in reset (clock loss)
-line_rx_lock[p]        in     shell lanes deskewed and word-aligned
-line_rx_valid[p]       in     80-bit word valid, no back-pressure
-line_rx_sob[p]         in     word is the first of a block (shell FAW search)
-line_rx_word[p][79:0]  in     received 80 bits
-reg_req                in     register access, one-cycle pulse
-reg_we                 in     write
-reg_addr[15:0]         in     word address
-reg_wdata[31:0]        in     write data
-reg_ack                out    access done, one-cycle pulse
-reg_rdata[31:0]        out    read data, valid with ack
-trace_*                out    trace taps, see the trace section
-=====================  =====  ====================================================
-
-A client word has four bytes. In the last word of a frame only the top
-``keep + 1`` bytes are used. The shell offers a frame to ``cli_rx`` only when
-it is complete in its receive FIFO with a good FCS, so ``cli_rx_len`` is known
-at the first word and a frame never stalls on the client clock.
+The ports of ``psx_subsys`` and of ``proto_top`` are listed in the interface
+document. Every subsystem port is synchronous to the core clock.
 
 Internal interfaces
 -------------------
@@ -217,20 +173,20 @@ line. In SRAM 1 (client-bound) ``qid = {receiving line port, received tag}``.
 
 **Segmenter to queue manager** (one per client ``c``, prefix ``seg_``).
 
-==================  ========  ==============================================
-Signal              Dir       Meaning
-==================  ========  ==============================================
-seg_adm_req         seg→qm    admission request, held until ack
-seg_adm_qid[8:0]    seg→qm    SRAM 0 queue of the frame
-seg_adm_count[3:0]  seg→qm    containers in the frame, 1 to 13
-seg_adm_ack         qm→seg    one-cycle answer
-seg_adm_ok          qm→seg    frame admitted, valid with ack
-seg_ctn_req         seg→qm    one whole admitted container is buffered
-seg_ctn_qid[8:0]    seg→qm    its queue
-seg_ctn_grant       qm→seg    one-cycle grant of the write port
-seg_ctn_valid       seg→qm    beats 0 to 3 on the four cycles after grant
-seg_ctn_data[255:0] seg→qm    beat data
-==================  ========  ==============================================
+====================  ========  ==============================================
+Signal                Dir       Meaning
+====================  ========  ==============================================
+seg_adm_req           seg→qm    admission request, held until ack
+seg_adm_qid[8:0]      seg→qm    SRAM 0 queue of the frame
+seg_adm_count[3:0]    seg→qm    containers in the frame, 1 to 13
+seg_adm_ack           qm→seg    one-cycle answer
+seg_adm_ok            qm→seg    frame admitted, valid with ack
+seg_ctn_req           seg→qm    one whole admitted container is buffered
+seg_ctn_qid[8:0]      seg→qm    its queue
+seg_ctn_grant         qm→seg    one-cycle grant of the write port
+seg_ctn_valid         seg→qm    beats 0 to 3 on the four cycles after grant
+seg_ctn_data[255:0]   seg→qm    beat data
+====================  ========  ==============================================
 
 An admitted frame has all its containers reserved in the queue manager, so
 they are never refused later. ``seg_ctn_req`` falls, or moves on to the next
@@ -274,29 +230,11 @@ looks at ``rsm_space`` again only after beat 3. The reassembler must lower
 ``rsm_space`` within one cycle of a last beat that leaves it without room. It sends only frames whose last
 container is queued, and the containers of one frame back to back in order.
 
-**Register access inside the subsystem.** The top-level register block decodes
-``reg_addr[15:12]`` and gives each unit a local port ``cfg_req``, ``cfg_we``,
+**Register access inside the subsystem.** The top-level register block
+decodes ``reg_addr[15:12]`` into the unit blocks listed in the interface
+document and gives each unit a local port ``cfg_req``, ``cfg_we``,
 ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, with ``cfg_ack`` and
-``cfg_rdata[31:0]`` back. A unit acks within 16 cycles. An access with no ack
-after 64 cycles ends with read data 0xBAD0BAD0 and sets a sticky error bit.
-
-=======  =========================================================
-Block    Unit
-=======  =========================================================
-0x0      global: identification, scratch, error status
-0x1      queue manager and cross-connect table
-0x2      scheduler, line 0 (west)
-0x3      scheduler, line 1 (east)
-0x4      framer and deframer, line 0
-0x5      framer and deframer, line 1
-0x6      clients: ``cfg_addr[10:8]`` is the client port
-0x8      trace capture
-0xF      shell registers (handled in the host bridge, never reaches the
-         subsystem)
-=======  =========================================================
-
-Tables larger than a few registers are reached indirectly through an address
-register and a data register per table.
+``cfg_rdata[31:0]`` back. A unit acks within 16 cycles.
 
 Unit sections
 -------------

@@ -128,8 +128,9 @@ on a read during a write.
 **Latency.** From ``deq_valid`` to the last ``ltx`` beat takes at most 14
 cycles: one input register, one pending register, up to five cycles behind
 the other port's dequeue and an enqueue in progress, then one cycle of
-lookup, four reads and two output registers. With the scheduler's 17 cycles
-this is 31 of the 38 cycles allowed. An idle decision is answered in 6
+lookup, four reads and two output registers. The scheduler raises
+``deq_valid`` in cycle 19 after the slot request, so this is 33 of the 38
+cycles allowed. An idle decision is answered in 6
 cycles. The testbench measures 14 cycles at most.
 
 **Watermark.** ``l2l_step`` of the port is pulsed when a line-to-line
