@@ -75,12 +75,17 @@ Largest frame        c(s)        Services per     Services per port,
 120 bytes or less    1           256              128
 ===================  ==========  ===============  ======================
 
-The count per SRAM is ``floor(512 / (2*c))`` and counts client-fed and
-line-to-line services together in SRAM 0. With 1518-byte frames at full load
-we get 9 services per port (18 of the 19, 468 containers), and a line-to-line
-service takes one of those places. Only short frames approach 256 per port,
-and only when one port carries all of them. With 120-byte frames a single
-port can have 256 services, or both ports 128 each.
+Every line-bound service puts its ``limit0`` into the SRAM 0 sum exactly
+once, a client-fed one directly and a line-to-line one through
+``L2L_RESERVE``, so the count per SRAM is ``floor(512 / (2*c))`` whatever the
+mix, and no reserve is counted on top. A port without line-to-line services
+writes ``L2L_RESERVE = 0``. With 1518-byte frames 19 services need
+19 x 26 = 494 containers and a 20th would need 520. Both ports alike get 9
+each (468 containers), and the 44 entries left hold a 19th service on one
+port. A line-to-line service takes one of these places. Only short frames
+approach 256 per port, and only when one port carries all of them. With
+120-byte frames a single port can have 256 services, or both ports 128
+each.
 
 Conflict
 ~~~~~~~~

@@ -46,9 +46,10 @@ xc            ``line`` and ``tag`` of the receiving port, ``to`` (``client``
               client-bound entry adds ``client``, ``frame`` and ``limit``
               (SRAM 1 containers, default two largest frames).
 pvid          ``client``, ``vlan``: VLAN used for untagged frames
-reserve       ``line``, ``units``: unprovisioned units of the port (default 8)
-pool          ``l2l_reserve``: optional, must equal the sum of the SRAM 0
-              limits of the line-to-line services
+reserve       ``line``, ``units``: unprovisioned units of the port (default 8,
+              see the port reserve below)
+pool          ``l2l_reserve``: optional, must equal the reserve that the
+              capacity section's rule gives
 change        ``line``, ``id``, ``number``, ``rate`` (0 removes the
               service), ``phase`` (number or ``auto``), ``mf`` and ``block``
               of the swap point
@@ -116,30 +117,45 @@ change that none of them passes is refused.
 Port reserve
 ~~~~~~~~~~~~
 
-A port is full when its provisioned units reach 1152 less its reserve. The
-reserve must cover two things.
+A port is full when its provisioned units reach 1152 less its reserve
+``R``. With every service backlogged the port then has exactly ``R`` idle
+slots per multiframe, and an idle slot is the only place where an entry
+beyond the calendar's own crossings leaves the due FIFO. Two things need
+such slots.
 
-- A line-to-line service follows a far end whose clock may be 100 ppm fast.
-  All line-to-line services together carry at most 1152 units, so the far
-  end can send up to 0.12 units more than provisioned. Each phase step gives
-  every line-to-line service one extra credit, and the steps come only as
-  often as the watermark asks for them, so one unit covers the drift.
-- An extra FIFO entry after a swap or a phase step leaves only in an idle
-  slot. With every service backlogged a port has exactly one idle slot per
-  unprovisioned unit in every multiframe.
+- **Extra entry after a swap.** A swap can leave one extra entry, which
+  makes every later departure one slot later until an idle slot absorbs it.
+  It must be gone before the next swap can add a second one, because two
+  extra entries on a calendar that is already at three slots break the
+  bound. A port holds one change in flight, and the line section's lead of
+  8 blocks puts consecutive swaps at least 8 x 48 = 384 slots apart, so a
+  multiframe can hold 1152 / 384 = 3 swaps. That takes 3 idle slots per
+  multiframe.
+- **Far end 100 ppm fast.** The line-to-line services of the port carry
+  ``U`` units and the far end sends ``U x 10^-4`` containers per multiframe
+  more than that. Each phase step of the scheduler section moves the whole
+  line-to-line set one slot earlier, which takes the crossings of one slot
+  early, ``U / 1152`` containers on average. The watermark therefore asks
+  for ``1152 x 10^-4 = 0.12`` steps per multiframe (one every 8.7
+  multiframes), and they use ``U x 10^-4 <= 0.12`` idle slots per
+  multiframe, since ``U <= 1152``. One unit covers it.
 
-The default is 8 units, one idle slot every 144 slots on average. The
-lateness checks above, and not the reserve alone, decide whether a change
-is safe, because idle slots need not be spread evenly.
+The average need is 3 + 1 = 4 units. Idle slots fall where the calendar's
+crossings leave a gap, so they are not spread evenly, and we double the
+figure to keep one idle slot between two swaps when the gaps are up to
+twice the mean. The default reserve is therefore 8 units, one idle slot
+every 144 slots on average against the 384 between swaps. A file may give
+another value with ``reserve``. The lateness checks above, and not the
+reserve, decide whether a given change is safe.
 
 Capacity envelope
 ~~~~~~~~~~~~~~~~~
 
-The library applies the refusal rule of the capacity section. It sets
-``L2L_RESERVE`` to the sum of the SRAM 0 limits of the line-to-line services,
-refuses a ``pool`` line that gives another value, and prints the SRAM 0 and
-SRAM 1 sums with every run. It also refuses a cross-connect entry ``to=line`` whose ``out``
-is not a line-to-line service of the other port.
+The library applies the refusal rule of the capacity section as written
+there, and writes the ``L2L_RESERVE`` that the rule gives. It refuses a
+``pool`` line that gives another value, and prints the SRAM 0 and SRAM 1 sums
+with every run. It also refuses a cross-connect entry ``to=line`` whose
+``out`` is not a line-to-line service of the other port.
 
 Relayed rate change
 ~~~~~~~~~~~~~~~~~~~
@@ -175,8 +191,16 @@ The writes follow the register maps of the unit sections, in this order:
 #. every client-fed service: ``POL_ADDR`` and ``POL_RATE`` of its client,
    each after a poll for ``POL_BUSY`` clear;
 #. every service of each port: ``TX_TABLE_ADDR`` and ``TX_TABLE_DATA`` of the
-   framer, so the snapshot carries it, then a poll for ``LOAD_PENDING``
-   clear and ``LOAD_SERVICE``, ``LOAD_RATE``, ``LOAD_GO`` of the scheduler;
+   framer, so the snapshot carries it, then ``LOAD_SERVICE``, ``LOAD_RATE``
+   and ``LOAD_GO`` of the scheduler, and after the last service of the port
+   one poll for ``LOAD_PENDING`` clear;
 #. every change: ``CHG_ID``, ``CHG_RATE``, ``CHG_SWAP``, ``CHG_ACC``, and for
    a relay ``RELAY_MATCH``, then ``CHG_COMMIT`` (bit 0 to commit, bit 1 to
    arm).
+
+The scheduler keeps a pending entry per service, so the loads of a port are
+written back to back and all apply at the next slot 0. The final poll must
+not be left out. It returns after that slot 0, at most one multiframe later,
+and traffic must not start before it does. A service whose load is still
+pending is not scheduled, so its queue fills and further containers are
+dropped at the queue limit.

@@ -10,8 +10,8 @@ constexpr int kLatenessBound = 4;
 
 int containers_of(int bytes) { return (bytes + kPayloadBytes - 1) / kPayloadBytes; }
 
-Issue refuse(const std::string& text) { return Issue{true, text}; }
-Issue note(const std::string& text) { return Issue{false, text}; }
+Finding refuse(const std::string& text) { return Finding{true, text}; }
+Finding note(const std::string& text) { return Finding{false, text}; }
 
 std::string name(int line, int service) {
   return "line " + std::to_string(line) + " service " + std::to_string(service);
@@ -53,8 +53,8 @@ std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, boo
 // Services are placed in index order, as the host would create them. A
 // line-to-line service is placed among its own set only, because that set
 // slides against the local calendar as a whole.
-std::vector<Issue> place_all(Provisioning& prov) {
-  std::vector<Issue> issues;
+std::vector<Finding> place_all(Provisioning& prov) {
+  std::vector<Finding> findings;
   for (int line = 0; line < kLines; ++line) {
     for (int group = 0; group < 2; ++group) {
       bool line_to_line = group == 1;
@@ -65,42 +65,45 @@ std::vector<Issue> place_all(Provisioning& prov) {
         if (prov.auto_phase[line][s]) {
           service.phase = static_cast<uint16_t>(place_phase(placed, s, service.rate));
           prov.auto_phase[line][s] = false;
-          issues.push_back(note(name(line, s) + " phase " + std::to_string(service.phase)));
+          findings.push_back(note(name(line, s) + " phase " + std::to_string(service.phase)));
         }
         placed.push_back(CalendarService{s, service.rate, service.phase});
       }
     }
   }
-  return issues;
+  return findings;
 }
 
 // CAPACITY ENVELOPE
 
-std::vector<Issue> check_capacity(const Provisioning& prov) {
-  std::vector<Issue> issues;
+std::vector<Finding> check_capacity(const Provisioning& prov) {
+  std::vector<Finding> findings;
   const Config& config = prov.config;
 
-  int sram0 = config.l2l_reserve;
+  // Each line-bound limit counts once, a line-to-line one through the reserve
+  int client_fed = 0;
+  int reserve = 0;
   for (int line = 0; line < kLines; ++line) {
     for (int s = 0; s < kServices; ++s) {
       const ServiceConfig& service = config.services[line][s];
       if (service.rate == 0) continue;
       int largest = containers_of(prov.service_frame[line][s] ? prov.service_frame[line][s] : kMaxFrame);
       if (service.limit < 2 * largest)
-        issues.push_back(refuse(name(line, s) + " SRAM 0 limit " + std::to_string(service.limit) +
-                                " below two largest frames (" + std::to_string(2 * largest) + ")"));
+        findings.push_back(refuse(name(line, s) + " SRAM 0 limit " + std::to_string(service.limit) +
+                                  " below two largest frames (" + std::to_string(2 * largest) + ")"));
       if (service.line_to_line && service.rate > kUnitsPerLine / 2)
-        issues.push_back(refuse(name(line, s) + " line-to-line rate above 576 units"));
-      if (!service.line_to_line) sram0 += service.limit;
+        findings.push_back(refuse(name(line, s) + " line-to-line rate above 576 units"));
+      (service.line_to_line ? reserve : client_fed) += service.limit;
     }
   }
-  if (prov.l2l_reserve_given >= 0 && prov.l2l_reserve_given != config.l2l_reserve)
-    issues.push_back(refuse("line-to-line reserve " + std::to_string(prov.l2l_reserve_given) +
-                            " differs from the sum of the line-to-line limits, " +
-                            std::to_string(config.l2l_reserve)));
-  std::string text = "SRAM 0 limits with the line-to-line reserve of " +
-                     std::to_string(config.l2l_reserve) + ": " + std::to_string(sram0) + " of 512";
-  issues.push_back(sram0 > kSramContainers ? refuse(text) : note(text));
+  if (prov.l2l_reserve_given >= 0 && prov.l2l_reserve_given != reserve)
+    findings.push_back(refuse("line-to-line reserve " + std::to_string(prov.l2l_reserve_given) +
+                              " differs from the sum of the line-to-line limits, " +
+                              std::to_string(reserve)));
+  int sram0 = client_fed + reserve;
+  std::string text = "SRAM 0 limits with the line-to-line reserve of " + std::to_string(reserve) +
+                     ": " + std::to_string(sram0) + " of 512";
+  findings.push_back(sram0 > kSramContainers ? refuse(text) : note(text));
 
   int sram1 = 0;
   for (int line = 0; line < kLines; ++line) {
@@ -110,31 +113,31 @@ std::vector<Issue> check_capacity(const Provisioning& prov) {
       if (entry.to_line) {
         const ServiceConfig& out = config.services[1 - line][entry.tag];
         if (out.rate == 0 || !out.line_to_line)
-          issues.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
-                                  std::to_string(tag) + " leads to no line-to-line service"));
+          findings.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
+                                    std::to_string(tag) + " leads to no line-to-line service"));
         continue;
       }
       if (entry.limit < 2 * entry.largest)
-        issues.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
-                                std::to_string(tag) + " SRAM 1 limit below two largest frames"));
+        findings.push_back(refuse("cross-connect line " + std::to_string(line) + " tag " +
+                                  std::to_string(tag) + " SRAM 1 limit below two largest frames"));
       sram1 += entry.limit;
     }
   }
   text = "SRAM 1 limits: " + std::to_string(sram1) + " of 512";
-  issues.push_back(sram1 > kSramContainers ? refuse(text) : note(text));
-  return issues;
+  findings.push_back(sram1 > kSramContainers ? refuse(text) : note(text));
+  return findings;
 }
 
 // CALENDARS
 
-std::vector<Issue> check_calendars(const Provisioning& prov) {
-  std::vector<Issue> issues;
+std::vector<Finding> check_calendars(const Provisioning& prov) {
+  std::vector<Finding> findings;
   for (int line = 0; line < kLines; ++line) {
     int units = line_units(prov, line);
     int limit = kUnitsPerLine - prov.reserve[line];
     if (units > limit)
-      issues.push_back(refuse("line " + std::to_string(line) + " carries " + std::to_string(units) +
-                              " units, above " + std::to_string(limit)));
+      findings.push_back(refuse("line " + std::to_string(line) + " carries " + std::to_string(units) +
+                                " units, above " + std::to_string(limit)));
     std::vector<CalendarService> local = calendar_of(prov, line, false);
     std::vector<CalendarService> moving = calendar_of(prov, line, true);
     CalendarResult result =
@@ -143,28 +146,28 @@ std::vector<Issue> check_calendars(const Provisioning& prov) {
                        " units, worst lateness " + std::to_string(result.worst);
     if (!moving.empty()) text += " over all 1152 line-to-line offsets";
     if (result.worst > kLatenessBound)
-      issues.push_back(refuse(text + " (service " + std::to_string(result.worst_service) + ")"));
+      findings.push_back(refuse(text + " (service " + std::to_string(result.worst_service) + ")"));
     else
-      issues.push_back(note(text));
+      findings.push_back(note(text));
   }
-  return issues;
+  return findings;
 }
 
 // RATE CHANGES
 
-std::vector<Issue> check_change(Provisioning& prov, Change& change) {
-  std::vector<Issue> issues;
+std::vector<Finding> check_change(Provisioning& prov, Change& change) {
+  std::vector<Finding> findings;
   ServiceConfig& service = prov.config.services[change.line][change.service];
   std::string who = name(change.line, change.service);
   int units = line_units(prov, change.line) - service.rate + change.rate;
   if (units > kUnitsPerLine - prov.reserve[change.line]) {
-    issues.push_back(refuse(who + " change to " + std::to_string(change.rate) + " puts " +
-                            std::to_string(units) + " units on the line"));
-    return issues;
+    findings.push_back(refuse(who + " change to " + std::to_string(change.rate) + " puts " +
+                              std::to_string(units) + " units on the line"));
+    return findings;
   }
   if (service.line_to_line && change.rate > kUnitsPerLine / 2) {
-    issues.push_back(refuse(who + " line-to-line rate above 576 units"));
-    return issues;
+    findings.push_back(refuse(who + " line-to-line rate above 576 units"));
+    return findings;
   }
 
   bool line_to_line = service.line_to_line;
@@ -207,32 +210,32 @@ std::vector<Issue> check_change(Provisioning& prov, Change& change) {
             std::to_string(swap.worst_service) + ")";
     if (swap.worst > kLatenessBound) continue;
     change.phase = phase;
-    issues.push_back(note(who + " to " + std::to_string(change.rate) + " units at phase " +
-                          std::to_string(phase) + ": steady worst " + std::to_string(steady.worst) +
-                          ", swap worst " + std::to_string(swap.worst)));
-    return issues;
+    findings.push_back(note(who + " to " + std::to_string(change.rate) + " units at phase " +
+                            std::to_string(phase) + ": steady worst " + std::to_string(steady.worst) +
+                            ", swap worst " + std::to_string(swap.worst)));
+    return findings;
   }
-  issues.push_back(refuse(who + " change to " + std::to_string(change.rate) +
-                          " units: no phase keeps the worst lateness within four slots" + last));
-  return issues;
+  findings.push_back(refuse(who + " change to " + std::to_string(change.rate) +
+                            " units: no phase keeps the worst lateness within four slots" + last));
+  return findings;
 }
 
 // Relayed change, checked on the outgoing line before the source commits.
-std::vector<Issue> check_transit(Provisioning& prov, Change& change) {
-  std::vector<Issue> issues;
+std::vector<Finding> check_transit(Provisioning& prov, Change& change) {
+  std::vector<Finding> findings;
   const ServiceConfig& service = prov.config.services[change.line][change.service];
   std::string who = name(change.line, change.service);
-  if (!service.line_to_line) issues.push_back(refuse(who + " is not a line-to-line service"));
+  if (!service.line_to_line) findings.push_back(refuse(who + " is not a line-to-line service"));
   bool increase = change.rate > service.rate;
   if (increase && later(change.swap_mf, change.swap_block, change.incoming_mf, change.incoming_block))
-    issues.push_back(refuse(who + " increase swaps after the incoming swap"));
+    findings.push_back(refuse(who + " increase swaps after the incoming swap"));
   if (!increase && later(change.incoming_mf, change.incoming_block, change.swap_mf, change.swap_block))
-    issues.push_back(refuse(who + " decrease swaps before the incoming swap"));
+    findings.push_back(refuse(who + " decrease swaps before the incoming swap"));
   if (change.match_rate != change.rate)
-    issues.push_back(refuse(who + " relay rate differs from the incoming rate"));
-  std::vector<Issue> calendar = check_change(prov, change);
-  issues.insert(issues.end(), calendar.begin(), calendar.end());
-  return issues;
+    findings.push_back(refuse(who + " relay rate differs from the incoming rate"));
+  std::vector<Finding> calendar = check_change(prov, change);
+  findings.insert(findings.end(), calendar.begin(), calendar.end());
+  return findings;
 }
 
 }  // namespace psx::host

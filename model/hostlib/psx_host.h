@@ -78,10 +78,11 @@ CalendarResult swap_lateness(const std::vector<CalendarService>& services, int s
 int swap_acc(int rate, int phase, int swap_block);
 
 // PLACEMENT AND CHECKS
-struct Issue {
+struct Finding {
   bool refused = false;  // false for a note
   std::string text;
 };
+using Issue = Finding;  // earlier name, still used by tb/model
 
 std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, bool line_to_line);
 struct PhaseRank {
@@ -92,11 +93,11 @@ struct PhaseRank {
 std::vector<PhaseRank> rank_phases(const std::vector<CalendarService>& existing, int service,
                                    int rate);
 int place_phase(const std::vector<CalendarService>& existing, int service, int rate);
-std::vector<Issue> place_all(Provisioning& prov);
-std::vector<Issue> check_capacity(const Provisioning& prov);
-std::vector<Issue> check_calendars(const Provisioning& prov);
-std::vector<Issue> check_change(Provisioning& prov, Change& change);
-std::vector<Issue> check_transit(Provisioning& prov, Change& change);
+std::vector<Finding> place_all(Provisioning& prov);
+std::vector<Finding> check_capacity(const Provisioning& prov);
+std::vector<Finding> check_calendars(const Provisioning& prov);
+std::vector<Finding> check_change(Provisioning& prov, Change& change);
+std::vector<Finding> check_transit(Provisioning& prov, Change& change);
 
 // REGISTER WRITES
 struct RegisterAccess {

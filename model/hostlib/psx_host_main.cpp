@@ -14,11 +14,11 @@ int usage() {
   return 2;
 }
 
-bool report(const std::vector<Issue>& issues) {
+bool report(const std::vector<Finding>& findings) {
   bool refused = false;
-  for (const Issue& issue : issues) {
-    std::printf("%s %s\n", issue.refused ? "REFUSED" : "ok     ", issue.text.c_str());
-    refused = refused || issue.refused;
+  for (const Finding& finding : findings) {
+    std::printf("%s %s\n", finding.refused ? "REFUSED" : "ok     ", finding.text.c_str());
+    refused = refused || finding.refused;
   }
   return refused;
 }

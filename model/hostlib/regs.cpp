@@ -137,6 +137,7 @@ std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov) {
 
   // SCHEDULER LOADS AND TRANSMIT TABLE
   for (int line = 0; line < kLines; ++line) {
+    bool loaded = false;
     for (int s = 0; s < kServices; ++s) {
       const ServiceConfig& service = config.services[line][s];
       if (service.rate == 0) continue;
@@ -144,13 +145,17 @@ std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov) {
       out.push_back(write(line_register(line, kTxTableAddr), static_cast<uint32_t>(s)));
       out.push_back(write(line_register(line, kTxTableData),
                           service.rate | (static_cast<uint32_t>(service.phase) << 16)));
-      out.push_back(poll(scheduler_register(line, kSchedStatus), kLoadPending, 0));
       out.push_back(write(scheduler_register(line, kSchedLoadService),
                           static_cast<uint32_t>(s) | (service.line_to_line ? 1u << 16 : 0)));
       out.push_back(write(scheduler_register(line, kSchedLoadRate),
                           service.rate | (static_cast<uint32_t>(service.phase) << 16)));
       out.push_back(write(scheduler_register(line, kSchedLoadGo), 1, who));
+      loaded = true;
     }
+
+    // Every load applies at the next slot 0, so one poll after the last
+    // LOAD_GO keeps traffic from starting before the port is loaded.
+    if (loaded) out.push_back(poll(scheduler_register(line, kSchedStatus), kLoadPending, 0, "loads applied"));
   }
   return out;
 }

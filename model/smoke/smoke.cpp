@@ -1,5 +1,6 @@
 #include <cstdio>
 #include <cstring>
+#include <memory>
 #include <string>
 
 #include "psx_host.h"
@@ -266,6 +267,151 @@ void smoke_scheduler() {
   expect(stats.lateness[0].decisions == 60 && stats.lateness[0].idle == 50, "model decisions");
 }
 
+// HOST LOADS
+// Services are fed through a line-to-line cross-connect from the other
+// port and start with empty scheduler tables, so only loads make them run.
+class LoadBench {
+ public:
+  static constexpr uint64_t kStart = 1000;
+
+  explicit LoadBench(const std::vector<int>& services) {
+    Config config;
+    config.loaded_at_start = false;
+    for (int s : services)
+      config.xconnect[1][s] = CrossConnect{true, true, 0, static_cast<uint8_t>(s), 26, 13};
+    model_ = std::make_unique<Model>(config);
+    uint64_t cycle = 10;
+    for (int s : services) {
+      Frame frame(6 * kPayloadBytes, static_cast<uint8_t>(s));
+      uint16_t seq = 0;
+      for (const Container& container : segment_frame(frame, static_cast<uint8_t>(s), seq)) {
+        model_->lrx_container(cycle, 1, container);
+        model_->enq(cycle + 5, 0, s);
+        cycle += 1;
+      }
+    }
+  }
+
+  static uint64_t cycle_of(int slot) { return kStart + 20 * static_cast<uint64_t>(slot); }
+
+  void load(uint64_t cycle, int service, int rate, int phase, bool line_to_line = false) {
+    model_->sched_load(cycle, 0, service, static_cast<uint16_t>(rate), static_cast<uint16_t>(phase),
+                       line_to_line);
+  }
+
+  void request(int slot, SlotRequest request = SlotRequest()) {
+    request.slot = slot % kSlotsPerMf;
+    request.mf = static_cast<uint16_t>(slot / kSlotsPerMf);
+    model_->slot_req(cycle_of(slot), 0, request);
+  }
+
+  void step(int slot) { model_->l2l_step(cycle_of(slot) - 3, 0); }
+
+  // departure slots of one service
+  std::vector<int> departures(int service) {
+    model_->finish();
+    std::vector<int> slots;
+    for (const TraceRecord& record : model_->trace()) {
+      if (record.stream != TraceStream::Decision) continue;
+      uint32_t word = record.words[0];
+      if (word >> 29 & 1 || static_cast<int>(word >> 21 & 0xFF) != service) continue;
+      slots.push_back(static_cast<int>((record.cycle - 19 - kStart) / 20));
+    }
+    return slots;
+  }
+
+ private:
+  std::unique_ptr<Model> model_;
+};
+
+std::string first_slots(const std::vector<int>& slots) {
+  std::string text;
+  for (size_t i = 0; i < slots.size() && i < 3; ++i) text += " " + std::to_string(slots[i]);
+  return text;
+}
+
+void smoke_loads() {
+  const int mf = kSlotsPerMf;
+  const int slots = 2 * mf + 8;
+
+  // three entries pending at once, one of them rewritten
+  LoadBench table({5, 40, 200});
+  for (int t = 0; t < slots; ++t) {
+    if (t == 3) {
+      table.load(LoadBench::cycle_of(t) + 2, 5, 1, 1151);
+      table.load(LoadBench::cycle_of(t) + 4, 40, 1, 1000);
+      table.load(LoadBench::cycle_of(t) + 6, 200, 1, 1149);
+      table.load(LoadBench::cycle_of(t) + 8, 40, 1, 1150);
+    }
+    table.request(t);
+  }
+  std::vector<int> got5 = table.departures(5), got40 = table.departures(40), got200 = table.departures(200);
+  expect(!got5.empty() && got5[0] == mf && !got200.empty() && got200[0] == mf + 2,
+         "pending entries apply together at slot 0:" + first_slots(got5) + " /" + first_slots(got200));
+  expect(!got40.empty() && got40[0] == mf + 1, "rewrite of a pending entry applies its last values:" +
+                                               first_slots(got40));
+
+  // LOAD_GO in cycle d of the slot 0 request, group 2 at d = 2, group 3 at d = 4
+  LoadBench race({33, 49});
+  for (int t = 0; t < slots; ++t) {
+    race.request(t);
+    if (t == mf) {
+      race.load(LoadBench::cycle_of(t) + 2, 33, 576, 576);
+      race.load(LoadBench::cycle_of(t) + 4, 49, 576, 576);
+    }
+  }
+  std::vector<int> got33 = race.departures(33), got49 = race.departures(49);
+  expect(!got33.empty() && got33[0] == mf, "LOAD_GO in cycle g applies in that slot 0:" + first_slots(got33));
+  expect(!got49.empty() && got49[0] == 2 * mf,
+         "LOAD_GO in cycle g + 1 waits for the next slot 0:" + first_slots(got49));
+
+  // load and swap of one service at slot 0: swap values, load flag
+  LoadBench both({70, 71});
+  for (int t = 0; t < slots; ++t) {
+    SlotRequest request;
+    if (t == 3) {
+      both.load(LoadBench::cycle_of(t), 70, 100, 0, true);
+      both.load(LoadBench::cycle_of(t), 71, 1, 1145);
+    }
+    if (t == mf) {
+      request.swap = true;
+      request.rc_service = 70;
+      request.rc_rate = 576;
+      request.rc_acc = 576;
+    }
+    if (t == mf + 1) both.step(t);
+    both.request(t, request);
+  }
+  std::vector<int> got70 = both.departures(70), got71 = both.departures(71);
+  expect(got70.size() >= 2 && got70[0] == mf && got70[1] == mf + 1,
+         "load and swap at one slot 0 give the swap rate and the load flag:" + first_slots(got70));
+  expect(!got71.empty() && got71[0] == mf + 6, "swap leaves the load of its group alone:" + first_slots(got71));
+
+  // swap after slot 0 is replaced by the pending entry, a bad rate is refused
+  LoadBench later({80, 90});
+  for (int t = 0; t < 2 * mf + 110; ++t) {
+    SlotRequest request;
+    if (t == 60) {
+      later.load(LoadBench::cycle_of(t), 80, 576, 576);
+      later.load(LoadBench::cycle_of(t), 90, 1, 1148);
+      later.load(LoadBench::cycle_of(t) + 1, 90, 1153, 0);
+    }
+    if (t == 100 || t == mf + 100) {
+      request.swap = true;
+      request.rc_service = static_cast<uint8_t>(t == 100 ? 80 : 90);
+      request.rc_rate = 1;
+      request.rc_acc = 1151;
+    }
+    later.request(t, request);
+  }
+  std::vector<int> got80 = later.departures(80), got90 = later.departures(90);
+  expect(got80.size() >= 2 && got80[0] == 100 && got80[1] == mf,
+         "pending entry replaces an earlier swap at slot 0:" + first_slots(got80));
+  expect(!got90.empty() && got90[0] == mf + 3, "load above 1152 changes no entry:" + first_slots(got90));
+  expect(got90.size() >= 3 && got90[1] == mf + 100 && got90[2] == 2 * mf + 100,
+         "an applied entry is not applied again:" + first_slots(got90));
+}
+
 // POLICER DEPTH AND ENQUEUE WINDOW
 void smoke_rules() {
   Config config;
@@ -374,6 +520,7 @@ int main() {
   smoke_receiver();
   smoke_calendar();
   smoke_scheduler();
+  smoke_loads();
   smoke_rules();
   smoke_simulate();
   smoke_payload_tap();

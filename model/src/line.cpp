@@ -277,9 +277,10 @@ struct LineRx {
     if (!last.message_crc_good) ++counters[4];
     for (const Container& slot : last.slots) {
       uint64_t word_header = container_header(slot);
-      if (!header_good(word_header)) {
+      int type = header_unpack(word_header).type;
+      if (!header_good(word_header) || (type != kTypeData && type != kTypeIdle)) {
         ++counters[5];
-      } else if (header_unpack(word_header).type != kTypeData) {
+      } else if (type == kTypeIdle) {
         ++counters[6];
       } else {
         ++counters[7];

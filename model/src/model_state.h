@@ -78,8 +78,7 @@ struct Model::State {
     uint16_t mask;
   };
   struct Load {
-    bool pending = false;
-    uint64_t cycle = 0;
+    uint64_t cycle = 0;  // of the LOAD_GO write
     int service = 0;
     int rate = 0;
     int phase = 0;
@@ -89,7 +88,6 @@ struct Model::State {
     uint64_t cycle;
     SlotRequest request;
     bool step;
-    bool load;
   };
   struct Scheduler {
     std::array<int, kServices> rate{};
@@ -100,7 +98,7 @@ struct Model::State {
     std::deque<Enq> enqs;  // seen, not yet counted
     std::deque<DueGroup> due;
     std::deque<OpenSlot> open;
-    Load load;
+    std::vector<Load> loads;  // LOAD_GO writes not yet applied, in write order
     bool step_pending = false;
     uint64_t step_cycle = 0;
     uint64_t credits_lost = 0;

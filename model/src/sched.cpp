@@ -41,9 +41,8 @@ void Model::sched_load(uint64_t cycle, int line, int service, uint16_t rate, uin
                        bool line_to_line) {
   State& s = *state_;
   s.advance(cycle);
-  State::Load& load = s.schedulers[line].load;
-  if (load.pending || rate > kUnitsPerLine || phase >= kUnitsPerLine) return;
-  load = State::Load{true, cycle, service, rate, phase, line_to_line};
+  if (rate > kUnitsPerLine || phase >= kUnitsPerLine) return;
+  s.schedulers[line].loads.push_back(State::Load{cycle, service, rate, phase, line_to_line});
 }
 
 Decision Model::slot_req(uint64_t cycle, int line, const SlotRequest& request) {
@@ -76,16 +75,11 @@ Decision Model::slot_req(uint64_t cycle, int line, const SlotRequest& request) {
   scheduler.have_request = true;
   scheduler.last_request = cycle;
 
-  State::OpenSlot slot{cycle, request, false, false};
+  State::OpenSlot slot{cycle, request, false};
   if (scheduler.step_pending && scheduler.step_cycle < cycle) {
     slot.step = true;
     scheduler.step_pending = false;
   }
-  const State::Load& load = scheduler.load;
-  // a swap in the load's group makes the load wait a multiframe
-  bool same_group = request.swap && request.rc_service / rules::kGroupSize ==
-                                        load.service / rules::kGroupSize;
-  if (load.pending && load.cycle < cycle && request.slot == 0 && !same_group) slot.load = true;
   scheduler.open.push_back(slot);
 
   // provisional answer from the enqueues seen so far
@@ -100,17 +94,19 @@ Decision Model::slot_req(uint64_t cycle, int line, const SlotRequest& request) {
 Decision Model::State::sweep(Scheduler& scheduler, const OpenSlot& slot) {
   const SlotRequest& request = slot.request;
   uint64_t now = (static_cast<uint64_t>(request.mf) * kSlotsPerMf + request.slot) % kAbsSlots;
-  if (slot.load) {
-    int service = scheduler.load.service;
-    scheduler.rate[service] = scheduler.load.rate;
-    scheduler.acc[service] = scheduler.load.phase;
-    scheduler.line_to_line[service] = scheduler.load.line_to_line;
-    scheduler.load.pending = false;
-  }
-  if (request.swap) {
-    int service = request.rc_service;
-    scheduler.rate[service] = std::min<int>(request.rc_rate, kUnitsPerLine);
-    scheduler.acc[service] = request.rc_acc % kUnitsPerLine;
+
+  // host loads of slot 0
+  // Group g is read in cycle g + 1, so the last LOAD_GO up to cycle g of the
+  // request applies and a later one waits for the next slot 0.
+  std::array<const State::Load*, kServices> applied{};
+  std::vector<State::Load> waiting;
+  if (request.slot == 0) {
+    for (const State::Load& load : scheduler.loads) {
+      if (load.cycle <= slot.cycle + load.service / rules::kGroupSize)
+        applied[load.service] = &load;
+      else
+        waiting.push_back(load);
+    }
   }
 
   for (int group = 0; group < rules::kGroups; ++group) {
@@ -121,6 +117,16 @@ Decision Model::State::sweep(Scheduler& scheduler, const OpenSlot& slot) {
     uint16_t mask = 0;
     for (int bit = 0; bit < rules::kGroupSize; ++bit) {
       int service = group * rules::kGroupSize + bit;
+      if (const State::Load* load = applied[service]) {
+        scheduler.rate[service] = load->rate;
+        scheduler.acc[service] = load->phase;
+        scheduler.line_to_line[service] = load->line_to_line;
+      }
+      if (request.swap && request.rc_service == service) {
+        scheduler.rate[service] = std::min<int>(request.rc_rate, kUnitsPerLine);
+        scheduler.acc[service] = request.rc_acc % kUnitsPerLine;
+      }
+
       int rate = scheduler.rate[service];
       int steps = slot.step && scheduler.line_to_line[service] ? 2 : 1;
       int credit = scheduler.acc[service] + steps * rate;
@@ -140,6 +146,7 @@ Decision Model::State::sweep(Scheduler& scheduler, const OpenSlot& slot) {
       if (mask & (1u << bit)) ++scheduler.claim[group * rules::kGroupSize + bit];
     scheduler.due.push_back(DueGroup{now, group, mask});
   }
+  if (request.slot == 0) scheduler.loads = std::move(waiting);
 
   Decision decision;
   decision.slot = request.slot;

@@ -331,10 +331,10 @@ void SimDriver::run() {
       change.phase = event.phase == 0xFFFF ? host::kAutoPhase : event.phase;
       change.swap_mf = static_cast<int>(block / kBlocksPerMf) & 0xFFFF;
       change.swap_block = static_cast<int>(block % kBlocksPerMf);
-      std::vector<host::Issue> issues = host::check_change(current, change);
-      for (const host::Issue& issue : issues) {
-        if (!issue.refused) continue;
-        state().errors.push_back("cycle " + std::to_string(clock) + ": " + issue.text);
+      std::vector<host::Finding> findings = host::check_change(current, change);
+      for (const host::Finding& finding : findings) {
+        if (!finding.refused) continue;
+        state().errors.push_back("cycle " + std::to_string(clock) + ": " + finding.text);
         return;
       }
       current.config.services[change.line][change.service].rate = static_cast<uint16_t>(change.rate);

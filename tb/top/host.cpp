@@ -18,6 +18,7 @@ constexpr uint8_t kOpWrite = 0x01;
 constexpr uint8_t kOpRead = 0x02;
 constexpr uint32_t kIdentification = 0x50535831;
 constexpr uint64_t kAnswerLimitPs = 200000000;  // 200 us per request
+constexpr uint16_t kSoftReset = 0xF004;
 
 struct Request {
   uint8_t op = kOpNop;
@@ -38,6 +39,9 @@ static uint64_t sent_at = 0;
 static std::vector<uint8_t> answer;
 static uint64_t requests_done = 0;
 static uint64_t polls_repeated = 0;
+static uint64_t slowest_ps = 0;
+static size_t urgent = 0;  // soft reset requests at the head of the script, in order
+static std::string slowest_note;
 static bool provisioned = false;
 static bool started = false;
 static bool failed_hard = false;
@@ -83,9 +87,14 @@ bool host_start() {
   if (options.shell_only) return true;
 
   psx::host::Provisioning& prov = provisioning_of();
-  for (const psx::host::Issue& issue : psx::host::place_all(prov))
+  for (const psx::host::Finding& issue : psx::host::place_all(prov))
     if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());
   for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(prov)) {
+    // Loads may all be pending at once and apply together at the next slot 0,
+    // so the wait before each load is left out and only the final poll stays
+    bool load_wait = access.kind == psx::host::RegisterAccess::Poll &&
+                     (access.address == 0x2000 || access.address == 0x3000);
+    if (load_wait) continue;
     Request request;
     if (access.kind == psx::host::RegisterAccess::Write) {
       request.op = kOpWrite;
@@ -101,8 +110,8 @@ bool host_start() {
     script.push_back(request);
   }
 
-  // The last scheduler load of each port applies only at the next slot 0, up
-  // to one multiframe later, so traffic waits until neither port has one pending
+  // Pending loads apply only at the next slot 0, up to one multiframe later,
+  // so traffic waits until neither port has one pending
   for (uint16_t status : {uint16_t(0x2000), uint16_t(0x3000)}) {
     Request request;
     request.op = kOpRead;
@@ -111,6 +120,18 @@ bool host_start() {
     request.mask = 1;
     request.expect = 0;
     request.note = "scheduler load applied";
+    script.push_back(request);
+  }
+
+  // The deframers need three good blocks after the lanes lock
+  for (uint16_t status : {uint16_t(0x4000), uint16_t(0x5000)}) {
+    Request request;
+    request.op = kOpRead;
+    request.poll = true;
+    request.address = status;
+    request.mask = 1;
+    request.expect = 1;
+    request.note = "block lock";
     script.push_back(request);
   }
   return true;
@@ -149,11 +170,15 @@ void host_poll(uint64_t now) {
     return;
   }
   if (script.empty()) {
+    if (!provisioned) std::printf("%.3f us: provisioning done\n", now / 1e6);
     provisioned = true;
     return;
   }
   current = script.front();
   script.pop_front();
+  if (urgent) --urgent;
+  if (current.address == kSoftReset && current.op == kOpWrite)
+    std::printf("%.3f us: soft reset register written with 0x%04X\n", now / 1e6, current.data);
   answer.clear();
   waiting = true;
   sent_at = now;
@@ -175,6 +200,10 @@ void host_byte_in(uint8_t value) {
 
   waiting = false;
   ++requests_done;
+  if (now_ps - sent_at > slowest_ps) {
+    slowest_ps = now_ps - sent_at;
+    slowest_note = current.note + " at " + std::to_string(sent_at / 1000000) + " us";
+  }
   bool shape = answer[1] == current.op;
   check(shape, "host: answer opcode %d to opcode %d", answer[1], current.op);
   uint8_t status = answer[2];
@@ -191,7 +220,7 @@ void host_byte_in(uint8_t value) {
       // Poll again until the unit is idle
       ++polls_repeated;
       check(polls_repeated < 100000, "host: poll of 0x%04X never satisfied", current.address);
-      if (polls_repeated < 100000) script.push_front(current);
+      if (polls_repeated < 100000) script.insert(script.begin() + urgent, current);
     }
     return;
   }
@@ -206,14 +235,14 @@ void host_byte_in(uint8_t value) {
     check((data & current.expect) == current.expect, "host: %s read 0x%08X", current.note.c_str(), data);
 }
 
-// A soft reset bit set or cleared, and on release a read queued straight
-// behind the write so that it lands as the domain leaves reset
+// A soft reset bit set or cleared, with a read queued straight behind the
+// write so that it lands as the domain leaves reset
 void host_soft_reset(int bit, bool set) {
   if (pin_standin()) return;
   std::printf("%.3f us: soft reset bit %d %s\n", now_ps / 1e6, bit, set ? "set" : "cleared");
   Request write;
   write.op = kOpWrite;
-  write.address = 0xF004;
+  write.address = kSoftReset;
   write.data = set ? (1u << bit) : 0u;
   write.note = "soft reset";
   Request read;
@@ -222,8 +251,9 @@ void host_soft_reset(int bit, bool set) {
   read.expect = kIdentification;
   read.check_value = true;
   read.note = "identification after a reset";
-  script.push_front(read);
-  script.push_front(write);
+  // Behind earlier soft reset requests, so that a clear never overtakes its set
+  script.insert(script.begin() + urgent, {write, read});
+  urgent += 2;
 }
 
 // Unit status and counters read at the end of the traffic
@@ -243,7 +273,7 @@ void host_diagnostics() {
       {0x400F, "LINE W LOCK_LOSSES"}, {0x4010, "LINE W HDR_DROPS"}, {0x4011, "LINE W IDLE_DROPS"},
       {0x4012, "LINE W TX_UNDERRUN"}, {0x5000, "LINE E STATUS"},  {0x500B, "LINE E BIP_ERRORS"},
       {0x500C, "LINE E OH_CRC_ERRORS"}, {0x500F, "LINE E LOCK_LOSSES"}, {0x5010, "LINE E HDR_DROPS"},
-      {0x5011, "LINE E IDLE_DROPS"}, {0x5012, "LINE E TX_UNDERRUN"}, {0xF005, "SHELL ERRORS"}};
+      {0x5011, "LINE E IDLE_DROPS"}, {0x5012, "LINE E TX_UNDERRUN"}, {0xF004, "SHELL SOFT_RESET"}, {0xF005, "SHELL ERRORS"}};
   for (const Named& reg : registers) {
     Request request;
     request.op = kOpRead;
@@ -285,8 +315,9 @@ void host_finish() {
   }
   check(started && provisioned && script.empty() && !waiting, "host: %zu requests left undone, %llu done", script.size() + (waiting ? 1 : 0),
         static_cast<unsigned long long>(requests_done));
-  std::printf("host: %llu requests, %llu poll repeats\n", static_cast<unsigned long long>(requests_done),
-              static_cast<unsigned long long>(polls_repeated));
+  std::printf("host: %llu requests, %llu poll repeats, slowest answer %.1f us (%s)\n",
+              static_cast<unsigned long long>(requests_done),
+              static_cast<unsigned long long>(polls_repeated), slowest_ps / 1e6, slowest_note.c_str());
 }
 
 }  // namespace tb
