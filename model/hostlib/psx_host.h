@@ -82,7 +82,6 @@ struct Finding {
   bool refused = false;  // false for a note
   std::string text;
 };
-using Issue = Finding;  // earlier name, still used by tb/model
 
 std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, bool line_to_line);
 struct PhaseRank {

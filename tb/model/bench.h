@@ -29,7 +29,7 @@ std::string case_path(const std::string& name);
 struct HostVerdict {
   bool parsed = false;
   bool refused = false;
-  std::vector<psx::host::Issue> issues;
+  std::vector<psx::host::Finding> findings;
   psx::host::Provisioning prov;
   std::string text() const;
 };

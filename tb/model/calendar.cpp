@@ -80,16 +80,22 @@ class SchedulerBench {
     ++fed_[service];
   }
 
-  void load(int slot, int service, int rate, int phase) {
-    model_->sched_load(slot_cycle(slot) - 2, 0, service, static_cast<uint16_t>(rate), static_cast<uint16_t>(phase),
-                       false);
+  void load(int slot, int service, int rate, int phase, bool line_to_line = false) {
+    load_at(slot_cycle(slot) - 2, service, rate, phase, line_to_line);
+  }
+
+  // LOAD_GO in a given cycle, passed to the model in cycle order with the requests
+  void load_at(uint64_t cycle, int service, int rate, int phase, bool line_to_line = false) {
+    loads_.emplace(cycle, Load{service, rate, phase, line_to_line});
   }
 
   void request(int slot, psx::SlotRequest request = psx::SlotRequest()) {
+    write_loads(slot_cycle(slot));
     request.slot = slot % psx::kSlotsPerMf;
     request.mf = static_cast<uint16_t>(slot / psx::kSlotsPerMf);
     psx::Decision decision = model_->slot_req(slot_cycle(slot), 0, request);
     if (!decision.idle) ++left_[decision.service];
+    write_loads(slot_cycle(slot + 1));
   }
 
   std::vector<Departure> finish() {
@@ -108,6 +114,21 @@ class SchedulerBench {
   const std::vector<int>& step_slots() const { return step_slots_; }
 
  private:
+  struct Load {
+    int service, rate, phase;
+    bool line_to_line;
+  };
+
+  void write_loads(uint64_t before) {
+    while (!loads_.empty() && loads_.begin()->first < before) {
+      const Load& load = loads_.begin()->second;
+      model_->sched_load(loads_.begin()->first, 0, load.service, static_cast<uint16_t>(load.rate),
+                         static_cast<uint16_t>(load.phase), load.line_to_line);
+      loads_.erase(loads_.begin());
+    }
+  }
+
+  std::multimap<uint64_t, Load> loads_;
   psx::Config config_;
   std::unique_ptr<psx::Model> model_;
   std::map<int, uint16_t> seq_;
@@ -361,9 +382,30 @@ std::vector<int> first_departures(SchedulerBench& bench, int service, size_t cou
   return out;
 }
 
+std::vector<int> departures_of(const std::vector<Departure>& departures, int service) {
+  std::vector<int> out;
+  for (const Departure& departure : departures)
+    if (departure.service == service) out.push_back(departure.slot);
+  return out;
+}
+
+std::vector<int> every(int first, int last, int step) {
+  std::vector<int> out;
+  for (int slot = first; slot <= last; slot += step) out.push_back(slot);
+  return out;
+}
+
+// A planted fault moves every expected slot of the load checks by one.
+std::vector<int> expected(std::vector<int> slots) {
+  if (planted("load"))
+    for (int& slot : slots) ++slot;
+  return slots;
+}
+
 void load_tests() {
-  const int slots = 2 * psx::kSlotsPerMf + 10;
-  std::vector<int> want = {1153, 1155, 1157};
+  const int mf = psx::kSlotsPerMf;
+  const int slots = 2 * mf + 10;
+  std::vector<int> want = expected({mf + 1, mf + 3, mf + 5});
 
   SchedulerBench plain({}, false);
   for (int t = 0; t < slots; ++t) {
@@ -374,39 +416,176 @@ void load_tests() {
   std::vector<int> got = first_departures(plain, 40, 3);
   check(got == want, "load applies at the next slot 0 with acc = p", "model " + slots_text(got));
 
-  // a swap for another service of the group at that slot 0 defers the load
-  SchedulerBench deferred({}, false);
+  // a swap for another service of the group at that slot 0
+  SchedulerBench neighbour({}, false);
   for (int t = 0; t < slots; ++t) {
-    deferred.backlog(t, {41});
-    if (t == 3) deferred.load(t, 41, 576, 0);
+    neighbour.backlog(t, {41, 42});
+    if (t == 3) neighbour.load(t, 41, 576, 0);
     psx::SlotRequest request;
-    if (t == psx::kSlotsPerMf) {
+    if (t == mf) {
       request.swap = true;
       request.rc_service = 42;
       request.rc_rate = 1;
-      request.rc_acc = 0;
+      request.rc_acc = 1151;
     }
-    deferred.request(t, request);
+    neighbour.request(t, request);
   }
-  got = first_departures(deferred, 41, 1);
-  check(got == std::vector<int>{2 * psx::kSlotsPerMf + 1}, "swap in the same group defers the load a multiframe",
-        "model " + slots_text(got));
+  std::vector<Departure> all = neighbour.finish();
+  std::vector<int> loaded = departures_of(all, 41), swapped = departures_of(all, 42);
+  loaded.resize(std::min<size_t>(loaded.size(), 3));
+  check(loaded == want && swapped == expected({mf, 2 * mf}),
+        "a swap of another service in the same group leaves the load alone",
+        "loaded " + slots_text(loaded) + " swapped " + slots_text(swapped));
 
-  // refused loads, a rate above 1152 and a second load while one is pending
+  // refused loads change no entry, not even a pending one
   SchedulerBench refused({}, false);
-  for (int t = 0; t < psx::kSlotsPerMf + 10; ++t) {
-    refused.backlog(t, {43, 44, 45});
+  for (int t = 0; t < mf + 10; ++t) {
+    refused.backlog(t, {45, 46, 47});
     if (t == 3) {
       refused.load(t, 45, 1153, 0);
-      refused.load(t + 1, 43, 576, 0);
-      refused.load(t + 2, 44, 576, 0);
+      refused.load(t, 46, 576, 1152);
+      refused.load(t, 47, 576, 0);
+      refused.load(t + 1, 47, 1153, 576);
+      refused.load(t + 2, 47, 1, 1152);
     }
     refused.request(t);
   }
+  all = refused.finish();
   std::set<int> departed;
-  for (const Departure& departure : refused.finish()) departed.insert(departure.service);
-  check(departed == std::set<int>{43}, "load above 1152 and load while pending are ignored",
-        std::to_string(departed.size()) + " services departed");
+  for (const Departure& departure : all) departed.insert(departure.service);
+  got = departures_of(all, 47);
+  got.resize(std::min<size_t>(got.size(), 3));
+  check(departed == std::set<int>{47} && got == want,
+        "load with a rate above 1152 or a phase above 1151 changes no entry",
+        std::to_string(departed.size()) + " services departed, 47 at " + slots_text(got));
+
+  // a rewrite of a pending entry replaces it, the earlier values are never seen
+  SchedulerBench rewrite({}, false);
+  for (int t = 0; t < slots; ++t) {
+    rewrite.backlog(t, {43});
+    if (t == 3) rewrite.load(t, 43, 1, 0);
+    if (t == 400) rewrite.load(t, 43, 576, 576);
+    rewrite.request(t);
+  }
+  got = first_departures(rewrite, 43, 3);
+  check(got == expected({mf, mf + 2, mf + 4}), "rewrite of a pending entry replaces its rate and phase",
+        "model " + slots_text(got));
+
+  // sixteen entries across all groups, written back to back, all apply at one slot 0
+  SchedulerBench several({}, false);
+  for (int k = 0; k < 16; ++k) {
+    int service = 17 * k;
+    several.feed(0, service);
+    several.load_at(several.slot_cycle(5) + static_cast<uint64_t>(k), service, 1, 1151 - 10 * k);
+  }
+  for (int t = 0; t < slots; ++t) several.request(t);
+  all = several.finish();
+  std::string text;
+  bool good = all.size() == 16;
+  for (int k = 0; k < 16; ++k) {
+    std::vector<int> slots_of = departures_of(all, 17 * k);
+    bool right = slots_of == expected({mf + 10 * k});
+    if (!right && text.empty()) text = "service " + std::to_string(17 * k) + " at " + slots_text(slots_of);
+    good = good && right;
+  }
+  check(good, "sixteen pending entries in all groups apply together at the next slot 0",
+        std::to_string(all.size()) + " departures " + text);
+
+  // a whole port: 256 loads, one container each
+  SchedulerBench port({}, false);
+  for (int service = 0; service < psx::kServices; ++service) {
+    port.feed(0, service);
+    port.load_at(port.slot_cycle(5) + static_cast<uint64_t>(service), service, 1, 1151 - 4 * service);
+  }
+  for (int t = 0; t < slots; ++t) port.request(t);
+  all = port.finish();
+  int wrong = 0, first_wrong = -1;
+  for (const Departure& departure : all)
+    if (departure.slot != expected({mf + 4 * departure.service})[0] || departure.late != 0) {
+      ++wrong;
+      if (first_wrong < 0) first_wrong = departure.service;
+    }
+  check(all.size() == psx::kServices && wrong == 0, "all 256 loads of a port apply at one slot 0",
+        std::to_string(all.size()) + " departures, " + std::to_string(wrong) + " wrong, first service " +
+            std::to_string(first_wrong));
+
+  // LOAD_GO in cycle d of a slot 0 request applies for group g when d <= g
+  const int group = 5, service = 16 * group + 5;
+  auto boundary = [&](int rewrite_cycle, bool first_write) {
+    SchedulerBench bench({}, false);
+    if (first_write) bench.load(3, service, 576, 0);
+    bench.load_at(bench.slot_cycle(mf) + static_cast<uint64_t>(rewrite_cycle), service, 576, 576);
+    for (int t = 0; t < slots; ++t) {
+      bench.backlog(t, {service});
+      bench.request(t);
+    }
+    std::vector<Departure> out = bench.finish();
+    std::vector<int> slots_of = departures_of(out, service);
+    return std::vector<int>(slots_of.begin(), slots_of.begin() + std::min<size_t>(slots_of.size(), 2));
+  };
+  got = boundary(group, false);
+  check(got == expected({mf, mf + 2}), "LOAD_GO in cycle g of a slot 0 request applies in that request",
+        "model " + slots_text(got));
+  got = boundary(group + 1, false);
+  check(got == expected({2 * mf, 2 * mf + 2}), "LOAD_GO in cycle g + 1 waits for the next slot 0",
+        "model " + slots_text(got));
+  got = boundary(group, true);
+  check(got == expected({mf, mf + 2}), "rewrite in cycle g replaces the pending entry before the sweep reads it",
+        "model " + slots_text(got));
+
+  // a rewrite in cycle g + 1: old values now, new values at the next slot 0
+  SchedulerBench late({}, false);
+  late.load(3, service, 576, 0);
+  late.load_at(late.slot_cycle(mf) + group + 1, service, 1, 1151);
+  for (int t = 0; t < 3 * mf; ++t) {
+    late.backlog(t, {service});
+    late.request(t);
+  }
+  got = departures_of(late.finish(), service);
+  std::vector<int> old_then_new = every(mf + 1, 2 * mf - 1, 2);
+  old_then_new.push_back(2 * mf);
+  check(got == expected(old_then_new), "rewrite in cycle g + 1 leaves the new values pending for the next slot 0",
+        std::to_string(got.size()) + " departures, first " + slots_text(got, 2) + " last " +
+            (got.empty() ? std::string("none") : std::to_string(got.back())));
+
+  // load and swap of one service in one slot 0 request: swap rate and acc, load flag
+  SchedulerBench both({}, false);
+  both.load(3, 90, 576, 0, true);
+  for (int t = 0; t < slots; ++t) {
+    both.backlog(t, {90});
+    psx::SlotRequest request;
+    if (t == mf) {
+      request.swap = true;
+      request.rc_service = 90;
+      request.rc_rate = 1;
+      request.rc_acc = 1000;
+    }
+    if (t == mf + 50) both.step(t);
+    both.request(t, request);
+  }
+  got = departures_of(both.finish(), 90);
+  check(got == expected({mf + 150}), "load and swap of one service at slot 0: swap rate and acc, load flag",
+        "model " + slots_text(got));
+
+  // a swap at slot 48 is replaced by the pending entry at slot 0
+  SchedulerBench replaced({}, false);
+  replaced.load(3, 91, 576, 576);
+  for (int t = 0; t < mf + 10; ++t) {
+    replaced.backlog(t, {91});
+    psx::SlotRequest request;
+    if (t == 48) {
+      request.swap = true;
+      request.rc_service = 91;
+      request.rc_rate = 1152;
+      request.rc_acc = 0;
+    }
+    replaced.request(t, request);
+  }
+  got = departures_of(replaced.finish(), 91);
+  std::vector<int> swap_then_load = every(48, mf, 1);
+  for (int slot = mf + 2; slot < mf + 10; slot += 2) swap_then_load.push_back(slot);
+  check(got == expected(swap_then_load), "swap away from slot 0 leaves the pending entry, which applies at slot 0",
+        std::to_string(got.size()) + " departures, first " + slots_text(got, 2));
 }
 
 // POLICER

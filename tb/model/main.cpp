@@ -38,8 +38,8 @@ std::string case_path(const std::string& name) { return cases + "/" + name; }
 
 std::string HostVerdict::text() const {
   std::string out;
-  for (const psx::host::Issue& issue : issues)
-    out += std::string(issue.refused ? "REFUSED " : "ok ") + issue.text + "; ";
+  for (const psx::host::Finding& finding : findings)
+    out += std::string(finding.refused ? "REFUSED " : "ok ") + finding.text + "; ";
   return out;
 }
 
@@ -48,14 +48,14 @@ HostVerdict host_check(const std::string& path) {
   HostVerdict verdict;
   verdict.prov = parse_file(path);
   if (!verdict.prov.errors.empty()) {
-    for (const std::string& error : verdict.prov.errors) verdict.issues.push_back(Issue{true, error});
+    for (const std::string& error : verdict.prov.errors) verdict.findings.push_back(Finding{true, error});
     return verdict;
   }
   verdict.parsed = true;
-  auto add = [&](const std::vector<Issue>& issues) {
-    for (const Issue& issue : issues) {
-      verdict.issues.push_back(issue);
-      verdict.refused = verdict.refused || issue.refused;
+  auto add = [&](const std::vector<Finding>& findings) {
+    for (const Finding& finding : findings) {
+      verdict.findings.push_back(finding);
+      verdict.refused = verdict.refused || finding.refused;
     }
   };
   add(place_all(verdict.prov));

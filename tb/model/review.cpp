@@ -124,6 +124,144 @@ void envelope_tests() {
         "reserve " + std::to_string(verdict.prov.config.l2l_reserve));
 }
 
+// CAPACITY RULE ARITHMETIC
+// Provisionings built service by service: client-fed services on each line,
+// line-to-line services on line 0 with their cross-connects on line 1, and
+// client-bound cross-connects on line 0. Limits are the defaults, two largest
+// frames, unless given.
+struct Envelope {
+  std::array<int, psx::kLines> client_fed{};
+  int line_to_line = 0;
+  int client_bound = 0;
+  int frame = 1518;
+  int l2l_limit = 0;  // 0 for the default
+};
+
+std::string envelope_text(Envelope envelope) {
+  // the planted fault adds a service of every kind and one container to the frame
+  if (planted("capacity")) {
+    ++envelope.client_fed[0];
+    ++envelope.line_to_line;
+    ++envelope.client_bound;
+    if (envelope.frame + 120 <= psx::kMaxFrame) envelope.frame += 120;
+  }
+  std::ostringstream text;
+  int id[psx::kLines] = {0, 0};
+  for (int line = 0; line < psx::kLines; ++line)
+    for (int k = 0; k < envelope.client_fed[line]; ++k, ++id[line])
+      text << "service line=" << line << " id=" << id[line] << " rate=1 phase=0 client=" << id[line] % 8
+           << " vlan=" << 100 + line * 256 + id[line] << " frame=" << envelope.frame << "\n";
+  for (int k = 0; k < envelope.line_to_line; ++k, ++id[0]) {
+    text << "service line=0 id=" << id[0] << " rate=1 phase=0 frame=" << envelope.frame;
+    if (envelope.l2l_limit) text << " limit=" << envelope.l2l_limit;
+    text << " l2l\nxc line=1 tag=" << id[0] << " to=line out=" << id[0] << "\n";
+  }
+  for (int tag = 0; tag < envelope.client_bound; ++tag)
+    text << "xc line=0 tag=" << tag << " to=client client=" << tag % 8 << " frame=" << envelope.frame << "\n";
+  return text.str();
+}
+
+void capacity_case(const std::string& name, const Envelope& envelope, bool refused, int sram, int sum) {
+  std::istringstream in(envelope_text(envelope));
+  psx::host::Provisioning prov = psx::host::parse(in);
+  if (!prov.errors.empty()) {
+    check(false, name, "does not parse: " + prov.errors.front());
+    return;
+  }
+  bool any = false;
+  std::string text, wanted = std::to_string(sum) + " of 512";
+  bool sum_seen = false;
+  for (const psx::host::Finding& finding : psx::host::check_capacity(prov)) {
+    any = any || finding.refused;
+    text += std::string(finding.refused ? "REFUSED " : "ok ") + finding.text + "; ";
+    bool this_sram = finding.text.compare(0, 6, "SRAM " + std::to_string(sram)) == 0;
+    if (this_sram && finding.text.size() >= wanted.size() &&
+        finding.text.compare(finding.text.size() - wanted.size(), wanted.size(), wanted) == 0)
+      sum_seen = true;
+  }
+  check(any == refused && sum_seen, name, text);
+}
+
+void capacity_tests() {
+  auto one_port = [](int services, int frame) {
+    Envelope envelope;
+    envelope.client_fed[0] = services;
+    envelope.frame = frame;
+    return envelope;
+  };
+
+  // floor(512 / (2*c)) services per SRAM for each row of the table
+  struct Row {
+    int frame, c, count;
+  };
+  for (const Row& row : {Row{1518, 13, 19}, Row{1522, 13, 19}, Row{600, 5, 51}, Row{240, 2, 128}, Row{120, 1, 256}}) {
+    std::string frame = std::to_string(row.frame) + "-byte frames";
+    capacity_case(frame + ": " + std::to_string(row.count) + " services in SRAM 0 are accepted",
+                  one_port(row.count, row.frame), false, 0, row.count * 2 * row.c);
+    Envelope past = one_port(row.count, row.frame);
+    if (row.count == psx::kServices) ++past.client_fed[1]; else ++past.client_fed[0];
+    capacity_case(frame + ": " + std::to_string(row.count + 1) + " services in SRAM 0 are refused", past, true, 0,
+                  (row.count + 1) * 2 * row.c);
+  }
+
+  // both ports count against one sum
+  Envelope both;
+  both.client_fed = {9, 9};
+  capacity_case("1518 bytes, 9 services on each port are accepted (468)", both, false, 0, 468);
+  both.client_fed = {10, 9};
+  capacity_case("1518 bytes, a 19th service on one port is accepted (494)", both, false, 0, 494);
+  both.client_fed = {10, 10};
+  capacity_case("1518 bytes, 10 services on each port are refused (520)", both, true, 0, 520);
+  Envelope short_frames;
+  short_frames.client_fed = {128, 128};
+  short_frames.frame = 120;
+  capacity_case("120 bytes, 128 services on each port are accepted (512)", short_frames, false, 0, 512);
+
+  // a line-to-line service takes one place through the reserve, nothing on top
+  Envelope transit;
+  transit.client_fed[0] = 18;
+  transit.line_to_line = 1;
+  capacity_case("18 client-fed and one line-to-line service are accepted (494)", transit, false, 0, 494);
+  transit.client_fed[0] = 19;
+  capacity_case("19 client-fed and one line-to-line service are refused (520)", transit, true, 0, 520);
+  Envelope large;
+  large.client_fed[0] = 0;
+  large.line_to_line = 2;
+  large.l2l_limit = 300;
+  capacity_case("line-to-line limits summing to 600 are refused, not clipped", large, true, 0, 600);
+
+  // SRAM 1, limit1 = 2*c with largest = c
+  Envelope bound;
+  bound.client_bound = 19;
+  capacity_case("19 client-bound 1518-byte services in SRAM 1 are accepted (494)", bound, false, 1, 494);
+  bound.client_bound = 20;
+  capacity_case("20 client-bound 1518-byte services in SRAM 1 are refused (520)", bound, true, 1, 520);
+  bound.client_bound = 1;
+  bound.frame = 600;
+  std::istringstream in(envelope_text(bound));
+  psx::host::Provisioning prov = psx::host::parse(in);
+  const psx::CrossConnect& entry = prov.config.xconnect[0][0];
+  check(prov.errors.empty() && entry.largest == 5 && entry.limit == 10,
+        "client-bound 600-byte service: largest 5, SRAM 1 limit 10",
+        "largest " + std::to_string(entry.largest) + " limit " + std::to_string(entry.limit));
+
+  // L2L_RESERVE as written: 0 without line-to-line services, else their limits
+  auto reserve_written = [](const Envelope& envelope) {
+    std::istringstream text(envelope_text(envelope));
+    psx::host::Provisioning parsed = psx::host::parse(text);
+    for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(parsed))
+      if (access.kind == psx::host::RegisterAccess::Write && access.address == 0x1002)
+        return static_cast<int>(access.data);
+    return -1;
+  };
+  Envelope local = one_port(19, 1518);
+  transit.client_fed[0] = 18;
+  transit.line_to_line = 2;
+  int none = reserve_written(local), two = reserve_written(transit);
+  check(none == 0 && two == 52, "L2L_RESERVE written as 0 without line-to-line services and 52 with two",
+        "written " + std::to_string(none) + " and " + std::to_string(two));
+}
+
 // SRAM 1 PARTIAL FRAMES
 // 64 client-bound services of line 0 at 18 units each take every slot, and
 // 8 more on line 1 one slot in eight. Every service sends 1518-byte frames
@@ -575,9 +713,9 @@ void change_run_tests() {
 }
 
 // REGISTER WRITES
-// Client, policer, service and change writes in the order of the host
-// library section. The queue manager's writes have no place in that order,
-// so they are compared as a set of lines.
+// Queue manager, client, policer, service and change writes in the order of
+// the host library section. The queue manager's lines are checked apart, so
+// a failure names the group that is out of order.
 void write_tests() {
   HostVerdict verdict = host_check(case_path("model_tests_writes.prov"));
   std::vector<psx::host::RegisterAccess> accesses = psx::host::provisioning_writes(verdict.prov);
@@ -585,22 +723,22 @@ void write_tests() {
     std::vector<psx::host::RegisterAccess> more = psx::host::change_writes(change);
     accesses.insert(accesses.end(), more.begin(), more.end());
   }
-  auto split = [](std::istream& in, std::vector<std::string>& ordered, std::multiset<std::string>& queue) {
+  auto split = [](std::istream& in, std::vector<std::string>& ordered, std::vector<std::string>& queue) {
     std::string line;
+    bool others = false;
     while (std::getline(in, line)) {
       line = line.substr(0, line.find('#'));
       while (!line.empty() && line.back() == ' ') line.pop_back();
       if (line.empty()) continue;
-      if (line.compare(2, 1, "1") == 0)
-        queue.insert(line);
-      else
-        ordered.push_back(line);
+      bool queue_line = line.compare(2, 1, "1") == 0;
+      if (queue_line && others) line += " after other writes";
+      others = others || !queue_line;
+      (queue_line ? queue : ordered).push_back(line);
     }
   };
   std::istringstream got_text(psx::host::format_accesses(accesses));
-  std::ifstream want_text(case_path("model_tests_writes.txt"));
-  std::vector<std::string> got, want;
-  std::multiset<std::string> got_queue, want_queue;
+  std::ifstream want_text(case_path(planted("writes") ? "model_tests_planted_writes.txt" : "model_tests_writes.txt"));
+  std::vector<std::string> got, want, got_queue, want_queue;
   split(got_text, got, got_queue);
   split(want_text, want, want_queue);
   size_t first = 0;
@@ -608,8 +746,47 @@ void write_tests() {
   check(verdict.parsed && !verdict.refused && !want.empty() && got == want,
         "register writes in the order and format of the host library section",
         first < got.size() ? "line " + std::to_string(first) + " is " + got[first] : "output too short");
-  check(!want_queue.empty() && got_queue == want_queue, "queue manager writes: sizes, reserve, queues, cross-connect",
-        std::to_string(got_queue.size()) + " lines");
+  size_t queue_first = 0;
+  while (queue_first < got_queue.size() && queue_first < want_queue.size() &&
+         got_queue[queue_first] == want_queue[queue_first])
+    ++queue_first;
+  check(!want_queue.empty() && got_queue == want_queue,
+        "queue manager writes first: sizes, reserve, queues, cross-connect",
+        queue_first < got_queue.size() ? "line " + std::to_string(queue_first) + " is " + got_queue[queue_first]
+                                       : std::to_string(got_queue.size()) + " lines");
+
+  // loads of each port back to back, then exactly one LOAD_PENDING poll
+  HostVerdict full = host_check(case_path("model_tests_trace_full.prov"));
+  std::vector<std::string> lines;
+  std::istringstream full_text(psx::host::format_accesses(psx::host::provisioning_writes(full.prov)));
+  std::ifstream planted_text(case_path("model_tests_planted_writes.txt"));
+  std::istream& source = planted("writes") ? static_cast<std::istream&>(planted_text) : full_text;
+  for (std::string line; std::getline(source, line);) lines.push_back(line.substr(0, line.find("  #")));
+  std::string problem;
+  int ports = 0;
+  for (const char* block : {"2", "3"}) {
+    std::string poll = std::string("P ") + block + "000 00000001 00000000";
+    std::string go = std::string("W ") + block + "006 ";
+    int polls = 0, loads = 0, last_go = -1, poll_at = -1;
+    for (int i = 0; i < static_cast<int>(lines.size()); ++i) {
+      if (lines[i] == poll) {
+        ++polls;
+        poll_at = i;
+      }
+      if (lines[i].compare(0, go.size(), go) == 0) {
+        ++loads;
+        last_go = i;
+      }
+    }
+    if (!loads) continue;
+    ++ports;
+    if (polls != 1 || poll_at < last_go)
+      problem += std::string("block ") + block + "000: " + std::to_string(loads) + " loads, " +
+                 std::to_string(polls) + " polls; ";
+  }
+  check(full.parsed && !full.refused && ports == 2 && problem.empty(),
+        "one LOAD_PENDING poll per port after its last LOAD_GO (model_tests_trace_full.prov)",
+        problem.empty() ? std::to_string(ports) + " ports loaded" : problem);
 }
 
 // TRACE
@@ -702,6 +879,7 @@ void trace_tests() {
 void review() {
   std::printf("# DESIGN REVIEW CASES\n");
   envelope_tests();
+  capacity_tests();
   partial_fill_test();
   reserve_test();
   swap_case_tests();
