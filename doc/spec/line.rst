@@ -5,10 +5,11 @@ The unit ``psx_line`` holds one framer and one deframer per line port, a
 register block per port (0x4 west, 0x5 east) and the relay path between the
 two ports. The framer builds the line frame of the common format from the
 containers that the queue manager sends for each slot, and the deframer takes
-the shell's block-aligned words apart again. Both run on ``clk``. Every bit
-of the block is a multiple of 16 bits from the block start (848 = 53 × 16,
-1024 = 64 × 16, 80 = 5 × 16), so the gearboxes between 256-bit beats and
-80-bit words work on 16-bit units and need only five shift positions.
+the shell's block-aligned words apart again. Both run on ``clk``. Every
+field of the block starts on a 16-bit boundary (848 = 53 × 16,
+1024 = 64 × 16, 80 = 5 × 16), so both directions keep slot data as 16-bit
+units in sixteen banks of LUT RAM, unit ``i`` of every 256-bit beat in bank
+``i``, and move whole units between beats and words.
 
 Ports
 ~~~~~
@@ -17,34 +18,34 @@ Signals toward the shell, the queue manager and the scheduler keep their
 subsystem names and are indexed by line port (``[1:0]``). The register ports
 are one ``cfg_*`` set per port.
 
-=======================  =====  ==================================================
-Port                     Dir    Meaning
-=======================  =====  ==================================================
-line_tx_valid/ready      out/in 80-bit line word handshake, valid held high once
-                                the first block starts
-line_tx_word[79:0]       out    next word of the block
-line_rx_rst_n            in     receive side in reset (line clock lost)
-line_rx_lock             in     shell lanes deskewed, words usable
-line_rx_valid/sob        in     word valid, first word of a block
-line_rx_word[79:0]       in     received word
-ltx_valid/first/idle     in     container beats for the requested slot
-ltx_data[255:0]          in     beat data
-lrx_valid/first          out    good data container, four beats back to back
-lrx_data[255:0]          out    beat data
-lrx_flush                out    lock lost (one cycle), or high while in reset
-slot_req                 out    one request per slot, at least 19 cycles apart
-slot_num[10:0]           out    multiframe slot the answer is sent in
-slot_mf[15:0]            out    multiframe of that slot
-slot_swap                out    swap of ``rc_service`` at this slot
-rc_service[7:0]          out    service (tag) that swaps
-rc_rate[10:0]            out    new rate ``n``
-rc_acc[10:0]             out    accumulator to load before the slot is swept
-pol_slot                 out    policer slot tick, same cycle as ``slot_req``
-pol_swap                 out    policer page swap, same cycle as ``slot_swap``
-pol_service[7:0]         out    service that swaps
-pol_rate[10:0]           out    its new rate
-cfg_*                    —      register port of the block
-=======================  =====  ==================================================
+=======================  =======  ==================================================
+Port                     Dir      Meaning
+=======================  =======  ==================================================
+line_tx_valid/ready      out/in   80-bit line word handshake, valid held high once
+                                  the first block starts
+line_tx_word[79:0]       out      next word of the block
+line_rx_rst_n            in       receive side in reset (line clock lost)
+line_rx_lock             in       shell lanes deskewed, words usable
+line_rx_valid/sob        in       word valid, first word of a block
+line_rx_word[79:0]       in       received word
+ltx_valid/first/idle     in       container beats for the requested slot
+ltx_data[255:0]          in       beat data
+lrx_valid/first          out      good data container, four beats back to back
+lrx_data[255:0]          out      beat data
+lrx_flush                out      lock lost (one cycle), or high while in reset
+slot_req                 out      one request per slot, at least 19 cycles apart
+slot_num[10:0]           out      multiframe slot the answer is sent in
+slot_mf[15:0]            out      multiframe of that slot
+slot_swap                out      swap of ``rc_service`` at this slot
+rc_service[7:0]          out      service (tag) that swaps
+rc_rate[10:0]            out      new rate ``n``
+rc_acc[10:0]             out      accumulator to load before the slot is swept
+pol_slot                 out      policer slot tick, same cycle as ``slot_req``
+pol_swap                 out      policer page swap, same cycle as ``slot_swap``
+pol_service[7:0]         out      service that swaps
+pol_rate[10:0]           out      its new rate
+cfg_*                    —        register port of the block
+=======================  =======  ==================================================
 
 The policer broadcast is one tick per slot of the port and, at the swap slot,
 one swap pulse with the service and its new rate. A policer adds ``n`` to the
@@ -55,21 +56,36 @@ Transmit
 ~~~~~~~~
 
 The framer asks the scheduler for a decision with ``slot_req`` for every
-slot, ahead of time. It keeps up to eight containers buffered or requested,
-and it issues a request when fewer than eight are held and at least 19
-cycles have passed since the last one. The answer of a request (last beat at
-most 38 cycles later) therefore lands several slots before its first bit is
-needed. An idle answer becomes an idle container. The framer raises
-``line_tx_valid`` only after eight containers are buffered, and from then on
-it holds it high.
+slot, ahead of time. It keeps up to four containers buffered or requested,
+and it issues a request when fewer than four are held and at least 19
+cycles have passed since the last one. A container is released once its
+last unit has gone into a finished word. Finished words wait in a buffer of
+52 words (72 bits in block RAM, the low byte in LUT RAM), and words are made
+whenever that buffer has room. In steady state the buffer is full, so a
+request goes out about 90 words (the buffer and three containers) before the
+first word that needs its answer, far more than the 38 cycles the answer may
+take. An idle answer becomes an idle container. The framer raises
+``line_tx_valid`` only after the word buffer holds 52 words and four
+containers are buffered, and from then on it holds it high.
 
 At the line rate ``line_tx_ready`` is high in 62.5% of the cycles. A shell
 bridge that fills after reset gives a continuous ready instead, which drains
 the framer by about 0.33 words per cycle, because one slot of 12.8 words can
-be requested only every 19 cycles. The eight buffered containers cover a
-bridge of up to 64 words (tested), and a 96-word bridge underruns. The
-shell's bridge holds 16 words. A word that cannot be made in time is counted
-in ``TX_UNDERRUN`` and valid drops for that cycle.
+be requested only every 19 cycles. The four containers and 52 words, about
+as much as eight containers, cover a bridge of up to 64 words (tested), and
+a 128-word bridge underruns (tested). The shell's bridge holds 16 words. A
+word that cannot be sent in time is counted in ``TX_UNDERRUN`` and valid
+drops for that cycle.
+
+Slot data is counted in units from slot 0 of the block. A block carries
+3,072 data units, a whole number of buffers, so slot 0 of every block starts
+at container 0, and word 10 starts three units before it. A word takes five
+consecutive units, which lie in five consecutive banks and at most two rows,
+so each bank has its own read row. Exactly one of the five banks falls in
+each residue class mod 5, counting a wrapped bank as bank + 16, so the word
+is gathered with one 4-way pick per class and a rotation by five units. The
+units of an idle container are replaced by the idle header and zeros as the
+word is gathered.
 
 The overhead of the next block is prepared while the current one is sent.
 Preparation takes the block and multiframe numbers, the RDI state, the
@@ -80,6 +96,12 @@ the previous block has been scrambled, so the OH CRC is computed over bits
 160-191 during preparation and finished over the eight BIP bits as word 2
 leaves. Words 0 and 1 are exactly the FAW and are sent unscrambled. Words 2
 to 624 are scrambled with 80 keystream bits per word and feed the BIP-8.
+
+The keystream of a word is taken from the last 120 keystream bits. The
+generator squared three times gives ``x[n] = x[n-112] ^ x[n-120]``, so every
+keystream bit is one XOR of two stored bits. Word 2 uses the fixed first 80
+bits from seed 0x7FFF, and the 40 bits that would precede the seed are loaded
+with it. The deframer descrambles in the same way.
 
 The snapshot of a block shows the active table as it stands at the first
 slot of that block, so the framer writes a swapping change into its active
@@ -103,16 +125,21 @@ once and holds ``lrx_flush`` high while reset lasts.
 
 In lock every word from 2 on is descrambled. Words 2 to 4 hold the fields,
 and the OH, message and snapshot CRCs are checked bit-serially once word 4
-has arrived. BIP-8 is computed over the received scrambled words 2 to 624
-and compared with the field of the next block. The errored bits (0 to 8 per
+has arrived. BIP-8 is computed over the received scrambled words 2 to 624 and
+compared with the field of the next block. The errored bits (0 to 8 per
 block) add to ``BIP_ERRORS``. The first block after lock is gained is not
-compared. Slots are cut into beats. A container with a bad hcs, or with type
-2 or 3, is dropped and counted in ``HDR_DROPS``. Idle containers are dropped
-and counted in ``IDLE_DROPS``. Good data containers go out on ``lrx_*`` as
-four beats on consecutive cycles. A container that is cut by lock loss is
-dropped without a count. A container already going out on ``lrx_*`` is
-finished first, so the flush pulse can come up to three cycles after the
-lock loss, and containers still waiting in the buffer are dropped with it.
+compared. Each descrambled slot word is rotated by its first bank mod 5 and
+written into five consecutive banks of a four-container receive buffer laid
+out like the transmit buffer. The header of a container is taken from banks 0
+to 3 as its first row is written and is judged in the next cycle. A kept
+container is read out one row per beat. A container with a bad hcs, or with
+type 2 or 3, is dropped and counted in ``HDR_DROPS``. Idle containers are
+dropped and counted in ``IDLE_DROPS``. Good data containers go out on
+``lrx_*`` as four beats on consecutive cycles. A container that is cut by
+lock loss is dropped without a count. A container already going out on
+``lrx_*`` is finished first, so the flush pulse can come up to three cycles
+after the lock loss, and containers still waiting in the buffer are dropped
+with it.
 
 The received position is the pair (multiframe, block) of the block being
 processed. It is loaded from every block with a good OH CRC and advanced by
@@ -328,9 +355,10 @@ drops       a container with a bad hcs is dropped and counted            12
 lock        three broken FAWs keep lock, four lose it with one flush,    15
             lock returns
 change      swap at slot 0 of the swap block with service, rate and      24
-            accumulator, policer swap with its tick, receiver applies at
-            the same block, a busy commit, short lead, repeated number
-            and out-of-range rate are refused with their reason bits
+            accumulator, policer swap with its tick, receiver applies
+            at the same block, a busy commit, short lead, repeated
+            number and out-of-range rate are refused with their reason
+            bits
 pull        receive reset across the swap, table kept while down, both   15
             ends agree 8 blocks after the clock returns
 outage      two changes while the receiver is away, the last comes from  13
@@ -360,34 +388,62 @@ Size and timing
 
 We size the unit with ``synth_ecp5 -nowidelut`` and time it alone with
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67``
-(default seed).
+(default seed). LUT sites count LUT4 + 2 × CCU2C + 6 × DPR16X4, because a
+carry cell takes two LUT sites and a 16 × 4 LUT RAM takes four LUTs and two
+RAMW sites.
 
-==============================  ========  ========  =====  ========  =========
-Design                          LUT4      FF        BRAM   LUT RAM   fmax
-==============================  ========  ========  =====  ========  =========
-framer alone                    2,894     1,033     1      128       —
-deframer alone                  2,110     1,132     1      64        —
-``psx_line`` (two ports)        13,965    5,036     4      384       88.0 MHz
-==============================  ========  ========  =====  ========  =========
+=====================  ======  =====  =======  =========  =====  ====  =========
+Design                 LUT4    CCU2C  DPR16X4  LUT sites  FF     BRAM  fmax
+=====================  ======  =====  =======  =========  =====  ====  =========
+framer, first version  2,894   107    128      3,876      1,033  1     —
+framer                 1,895   89     72       2,505      908    3     —
+deframer, first        2,110   65     64       2,624      1,132  1     —
+deframer               1,488   51     64       1,974      984    1     —
+``psx_line``, first    10,365  648    384      13,965     5,036  4     88.0 MHz
+``psx_line``           7,538   369    280      9,956      4,268  8     89.3 MHz
+=====================  ======  =====  =======  =========  =====  ====  =========
 
-The ``psx_line`` LUT4 figure is nextpnr's total, which includes the 648 carry
-cells (CCU2C) and the LUT RAM. Per port that is about 7,000 LUT4 against the
-plan's 2,500 for a line port with its shell gearing and deskew, so the unit
-does not meet the plan's budget. Most of it is in the two gearboxes, whose
-five unit offsets cost about four LUT4 per bit on 320-bit registers, in the
-80-bit scrambler and descrambler, in the 232-bit and 240-bit overhead
-registers with their bit-serial CRC selection, and in the 256-bit idle
-substitution. Five explicit gearbox offsets in place of a computed shift,
-and a shifted add for 48 times the swap block, saved about 1,000 LUT4 and
-the two multipliers that synthesis had inferred. The worst path (11.4 ns) runs from the receive
-gearbox count through the beat selection into the container buffer.
-The four block RAMs hold the two rate tables of each port, and the LUT RAM
-holds the two container buffers of each port.
+The first version shifted 320-bit queues by five unit offsets in both
+directions, kept eight containers in a 32-row LUT RAM and counted with twelve
+adders per port. We replaced it with the following, a saving of 29%:
+
+* banked unit buffers, with a 4-way pick and a five-unit rotation on the
+  80-bit side only, in place of both gearboxes;
+* four transmit containers and a 52-word block RAM word buffer in place of
+  eight containers, which removes half of the transmit LUT RAM and its row
+  select;
+* the scrambler and descrambler keystream from a 120-bit window, at one XOR
+  of two bits per keystream bit;
+* idle substitution on the five units of a word in place of 256 bits;
+* one shared adder for the twelve counters of a port, in a 16 × 16 LUT RAM;
+* one lead check in the framer and one swap comparison in the deframer, each
+  shared between the two cases that use it.
+
+Per port that is still about 5,000 LUT sites against the plan's 2,500 for a
+line port with its shell gearing and deskew, so the unit does not meet the
+plan's budget. What is left was measured by removing one part at a time:
+the word rotation is about 280 LUT4 in each direction, the bit-serial CRC
+selection about 150 in the framer and 195 in the deframer, the framer's
+change and relay logic about 260, the header check about 100 and the receive
+table writes about 115. The LUT RAM (1,680 sites) is at its floor, because
+sixteen banks of 16-bit units need 64 LUT RAMs per buffer at any depth up to
+16 rows. A shared word select for the CRC sweep, tried in both directions,
+saved nothing and was dropped.
+
+The eight block RAMs hold the two rate tables and the two word buffers (two
+block RAMs each) of each port. The worst path (11.2 ns) runs from the
+framer's unit pointer through the word gather and the scrambler into the
+keystream window.
 
 Registers
 ~~~~~~~~~
 
-Counters are 16 bits, saturate, and clear on any write.
+Counters are 16 bits, saturate, and clear on any write. The twelve counters
+of a port share one adder, which visits one counter per cycle and adds the
+events gathered since its last visit. A count therefore appears up to 12
+cycles after its event, and one round later for each host access to a
+counter register in between. A refused commit is counted before the write
+to ``CHG_COMMIT`` is acknowledged.
 
 =======  ================  ===  ================================================
 Address  Name              Acc  Contents

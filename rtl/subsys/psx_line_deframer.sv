@@ -125,20 +125,23 @@ module psx_line_deframer
     end
 
   // DESCRAMBLER AND BIP-8
-  logic        processing;
-  logic [14:0] prbs_state;
-  logic [94:0] prbs_next;
-  logic [79:0] clear_word;
-  logic [7:0]  bip_running, bip_calc;
-  logic        bip_calc_valid;
+  localparam logic [94:0] FIRST_KEY   = prbs_word(PRBS_SEED);
+  localparam logic [39:0] KEY_HISTORY = prbs_history();
 
-  assign processing    = word_in && aligned && in_block && index >= 10'd2;
-  assign prbs_next  = prbs_word(index == 10'd2 ? PRBS_SEED : prbs_state);
-  assign clear_word = line_rx_word ^ prbs_next[79:0];
+  logic         processing;
+  logic [119:0] key_window;
+  logic [79:0]  keystream;
+  logic [79:0]  clear_word;
+  logic [7:0]   bip_running, bip_calc;
+  logic         bip_calc_valid;
+
+  assign processing = word_in && aligned && in_block && index >= 10'd2;
+  assign keystream  = index == 10'd2 ? FIRST_KEY[79:0] : prbs_next_word(key_window[119:32]);
+  assign clear_word = line_rx_word ^ keystream;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      prbs_state     <= PRBS_SEED;
+      key_window     <= '0;
       bip_running    <= '0;
       bip_calc       <= '0;
       bip_calc_valid <= 1'b0;
@@ -149,7 +152,7 @@ module psx_line_deframer
     end else begin
       bip_errors <= '0;
       if (processing) begin
-        prbs_state  <= prbs_next[94:80];
+        key_window  <= {index == 10'd2 ? KEY_HISTORY : key_window[39:0], keystream};
         bip_running <= (index == 10'd2 ? 8'd0 : bip_running) ^ fold_bytes(line_rx_word);
         if (index == 10'd2 && bip_calc_valid)
           bip_errors <= 4'($countones(clear_word[47:40] ^ bip_calc));
@@ -223,6 +226,7 @@ module psx_line_deframer
 
   check_state_t check_state;
   logic [7:0]   crc_index;
+  logic         sweep_oh, sweep_msg, sweep_snap;
   logic [15:0]  crc_oh, crc_msg, crc_snap;
   logic         crc_bit;
   logic         oh_ok, msg_ok, snap_ok, fresh;
@@ -240,15 +244,19 @@ module psx_line_deframer
   assign snap_ok = crc_snap == f_snap_crc;
   assign fresh   = f_msg_valid && msg_ok && position_known && !(has_num && f_num == last_num);
 
+  // one position comparison, for the received swap or the pending one
+  logic swap_reached;
+  assign swap_reached = reached(check_state == CHECK_ACCEPT ? f_swap : pend_swap, position);
+
   always_comb begin
     table_wr      = 1'b0;
     table_wr_addr = pend_tag;
     table_wr_data = {pend_phase, pend_rate};
     case (check_state)
-      CHECK_PENDING: table_wr = pend_valid && position_known && reached(pend_swap, position);
+      CHECK_PENDING: table_wr = pend_valid && position_known && swap_reached;
       CHECK_MESSAGE: table_wr = fresh && pend_valid;
       CHECK_ACCEPT: begin
-        table_wr      = reached(f_swap, position);
+        table_wr      = swap_reached;
         table_wr_addr = f_tag;
         table_wr_data = {f_phase, f_rate};
       end
@@ -301,7 +309,7 @@ module psx_line_deframer
         CHECK_ACCEPT: begin
           has_num  <= 1'b1;
           last_num <= f_num;
-          if (!reached(f_swap, position)) begin
+          if (!swap_reached) begin
             pend_valid <= 1'b1;
             {pend_tag, pend_rate, pend_phase, pend_swap} <= {f_tag, f_rate, f_phase, f_swap};
           end
@@ -314,6 +322,9 @@ module psx_line_deframer
     if (!rst_n) begin
       check_state    <= CHECK_IDLE;
       crc_index      <= '0;
+      sweep_oh       <= 1'b0;
+      sweep_msg      <= 1'b0;
+      sweep_snap     <= 1'b0;
       crc_oh         <= '1;
       crc_msg        <= '1;
       crc_snap       <= '1;
@@ -346,18 +357,22 @@ module psx_line_deframer
         CHECK_IDLE:
           if (capture_done) begin
             crc_index   <= '0;
+            sweep_oh    <= 1'b1;
+            sweep_msg   <= 1'b0;
+            sweep_snap  <= 1'b0;
             crc_oh      <= '1;
             crc_msg     <= '1;
             crc_snap    <= '1;
             check_state <= CHECK_CRC;
           end
         CHECK_CRC: begin
-          if (crc_index < 8'd40)
-            crc_oh <= crc16_step(crc_oh, crc_bit);
-          if (crc_index >= 8'(MSG_CRC_FIRST) && crc_index < 8'(MSG_CRC_FIRST + MSG_CRC_BITS))
-            crc_msg <= crc16_step(crc_msg, crc_bit);
-          if (crc_index >= 8'(SNAP_CRC_FIRST))
-            crc_snap <= crc16_step(crc_snap, crc_bit);
+          if (sweep_oh)   crc_oh   <= crc16_step(crc_oh, crc_bit);
+          if (sweep_msg)  crc_msg  <= crc16_step(crc_msg, crc_bit);
+          if (sweep_snap) crc_snap <= crc16_step(crc_snap, crc_bit);
+          if (crc_index == 8'd39)                                sweep_oh   <= 1'b0;
+          if (crc_index == 8'(MSG_CRC_FIRST - 1))                sweep_msg  <= 1'b1;
+          if (crc_index == 8'(MSG_CRC_FIRST + MSG_CRC_BITS - 1)) sweep_msg  <= 1'b0;
+          if (crc_index == 8'(SNAP_CRC_FIRST - 1))               sweep_snap <= 1'b1;
           crc_index <= crc_index + 8'd1;
           if (crc_index == 8'(CRC_SWEEP - 1)) check_state <= CHECK_POSITION;
         end
@@ -394,96 +409,125 @@ module psx_line_deframer
       endcase
     end
 
-  // SLOT GEARBOX
-  // Received units enter at the bottom and a beat leaves from the top of the
-  // valid units, so only five extraction offsets exist.
-  logic [319:0] gear;
-  logic [4:0]   gear_units;
-  logic         gear_pop;
-  logic [255:0] beat;
-  logic [1:0]   beat_index;
+  // SLOT BUFFER
+  // Four containers in sixteen banks of 16-bit units, unit i of every beat in
+  // bank i, so a beat leaves as one row of all banks. A word fills five
+  // consecutive banks, each at its own row.
+  localparam int BANKS = 16;
+  localparam logic [5:0] WORD10_UNIT = 6'd61;
+
   logic         slot_word;
+  logic [5:0]   write_unit;       // container unit of the word's first unit
+  logic [3:0]   first_bank;
+  logic [2:0]   first_residue;
+  logic [1:0]   write_ctn, next_ctn, read_ctn, out_beat;
+  logic         keep, ctn_end;
+  logic [15:0]  rotated   [5];
+  logic [BANKS-1:0] bank_we;
+  logic [3:0]   bank_row  [BANKS];
+  logic [15:0]  bank_data [BANKS];
+  logic [15:0]  bank_unit [BANKS];
 
-  assign slot_word = processing && index >= 10'd10;
-  assign gear_pop  = gear_units >= 5'd16;
+  assign slot_word     = processing && index >= 10'd10;
+  assign first_bank    = write_unit[3:0];
+  assign first_residue = 3'(first_bank % 4'd5);
+  assign next_ctn      = keep ? write_ctn + 2'd1 : write_ctn;
+  assign ctn_end       = slot_word && write_unit >= 6'd59;
 
-  // a beat leaves with 16 to 20 units held
+  // Rotating the word by its residue puts unit j where bank b = first + j
+  // expects it in class b mod 5. A wrapped bank (first + j >= 16) is one
+  // class further on, and only banks 0 to 3 can wrap.
+  logic [79:0] rotated_word;
+  assign rotated_word = rotate_units(clear_word, 3'((5 - 32'(first_residue)) % 5));
   always_comb
-    case (gear_units)
-      5'd16:   beat = gear[255:0];
-      5'd17:   beat = gear[271:16];
-      5'd18:   beat = gear[287:32];
-      5'd19:   beat = gear[303:48];
-      default: beat = gear[319:64];
-    endcase
+    for (int k = 0; k < 5; k++) rotated[k] = rotated_word[79 - 16 * k -: 16];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      gear       <= '0;
-      gear_units <= '0;
-    end else if (rx_clear || drop_lock) begin
-      gear_units <= '0;
-    end else begin
-      if (slot_word && index == 10'd10)
-        gear <= {gear[287:0], clear_word[31:0]};
-      else if (slot_word)
-        gear <= {gear[239:0], clear_word};
-      gear_units <= gear_units - (gear_pop ? 5'd16 : 5'd0) +
-                    (!slot_word ? 5'd0 : index == 10'd10 ? 5'd2 : 5'd5);
-    end
+  // Bank b takes unit j = b - first (plus 16 when wrapped). Word 10 starts
+  // at unit 61, so only its wrapped banks carry data.
+  logic [3:0] next_row;
+  assign next_row = write_unit[5:4] == 2'd3 ? {next_ctn, 2'd0} : {write_ctn, write_unit[5:4] + 2'd1};
+
+  // first banks for which bank b holds a unit of the word
+  function automatic logic [15:0] first_banks(input int b, input int shift);
+    logic [15:0] mask;
+    for (int s = 0; s < 16; s++) mask[s] = b + shift >= s && b + shift <= s + 4;
+    return mask;
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam logic [15:0] PLAIN   = first_banks(b, 0);
+    localparam logic [15:0] WRAPPED = first_banks(b, 16);
+    logic wrapped, in_word;
+
+    assign wrapped      = WRAPPED[first_bank];
+    assign in_word      = wrapped || (index != 10'd10 && PLAIN[first_bank]);
+    assign bank_data[b] = wrapped ? rotated[(b + 1) % 5] : rotated[b % 5];
+    assign bank_we[b]   = slot_word && in_word;
+    assign bank_row[b]  = wrapped ? next_row : {write_ctn, write_unit[5:4]};
+
+    psx_regfile_1r1w #(.WIDTH(16), .DEPTH(16)) u_bank (
+      .clk     (clk),
+      .wr_en   (bank_we[b]),
+      .wr_addr (bank_row[b]),
+      .wr_data (bank_data[b]),
+      .rd_addr ({read_ctn, out_beat}),
+      .rd_data (bank_unit[b])
+    );
+  end
 
   // CONTAINER FILTER
+  // The header is taken from banks 0 to 3 as row 0 of a container is written,
+  // and judged in the next cycle.
   header_t     header;
-  logic        header_ok, keep;
-  logic [1:0]  write_ctn, read_ctn, out_beat;
+  logic        header_ok, header_check;
   logic [2:0]  ready_count;
   logic        sending, flush_wait;
+  logic        container_done;
   logic [255:0] stored_beat;
 
-  assign header    = beat[255:192];
   assign header_ok = header_good(header) && !header.kind[1];
+  assign container_done = ctn_end && keep && !drop_lock;
 
-  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(16)) u_containers (
-    .clk     (clk),
-    .wr_en   (gear_pop),
-    .wr_addr ({write_ctn, beat_index}),
-    .wr_data (beat),
-    .rd_addr ({read_ctn, out_beat}),
-    .rd_data (stored_beat)
-  );
+  always_comb
+    for (int b = 0; b < BANKS; b++) stored_beat[255 - 16 * b -: 16] = bank_unit[b];
 
-  logic container_done;
-  assign container_done = gear_pop && beat_index == 2'd3 && keep && !drop_lock;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) header <= '0;
+    else
+      for (int b = 0; b < 4; b++)
+        if (bank_we[b] && bank_row[b][1:0] == 2'd0) header[63 - 16 * b -: 16] <= bank_data[b];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      beat_index  <= '0;
-      keep        <= 1'b0;
-      hdr_drop    <= 1'b0;
-      idle_drop   <= 1'b0;
-      write_ctn   <= '0;
-      read_ctn    <= '0;
-      out_beat    <= '0;
-      ready_count <= '0;
-      sending     <= 1'b0;
-      flush_wait  <= 1'b0;
-      lrx_valid   <= 1'b0;
-      lrx_first   <= 1'b0;
-      lrx_data    <= '0;
-      lrx_flush   <= 1'b0;
+      write_unit   <= WORD10_UNIT;
+      write_ctn    <= '0;
+      keep         <= 1'b0;
+      header_check <= 1'b0;
+      hdr_drop     <= 1'b0;
+      idle_drop    <= 1'b0;
+      read_ctn     <= '0;
+      out_beat     <= '0;
+      ready_count  <= '0;
+      sending      <= 1'b0;
+      flush_wait   <= 1'b0;
+      lrx_valid    <= 1'b0;
+      lrx_first    <= 1'b0;
+      lrx_data     <= '0;
+      lrx_flush    <= 1'b0;
     end else if (rx_clear) begin
-      beat_index  <= '0;
-      keep        <= 1'b0;
-      hdr_drop    <= 1'b0;
-      idle_drop   <= 1'b0;
-      read_ctn    <= write_ctn;
-      out_beat    <= '0;
-      ready_count <= '0;
-      sending     <= 1'b0;
-      flush_wait  <= 1'b0;
-      lrx_valid   <= 1'b0;
-      lrx_first   <= 1'b0;
-      lrx_flush   <= 1'b1;
+      write_unit   <= WORD10_UNIT;
+      keep         <= 1'b0;
+      header_check <= 1'b0;
+      hdr_drop     <= 1'b0;
+      idle_drop    <= 1'b0;
+      read_ctn     <= write_ctn;
+      out_beat     <= '0;
+      ready_count  <= '0;
+      sending      <= 1'b0;
+      flush_wait   <= 1'b0;
+      lrx_valid    <= 1'b0;
+      lrx_first    <= 1'b0;
+      lrx_flush    <= 1'b1;
     end else begin
       hdr_drop  <= 1'b0;
       idle_drop <= 1'b0;
@@ -491,17 +535,24 @@ module psx_line_deframer
       lrx_valid <= 1'b0;
       lrx_first <= 1'b0;
 
-      // beats in
+      // units in
+      header_check <= bank_we[3] && bank_row[3][1:0] == 2'd0 && !drop_lock;
       if (drop_lock) begin
-        beat_index <= '0;
-      end else if (gear_pop) begin
-        beat_index <= beat_index + 2'd1;
-        if (beat_index == 2'd0) begin
+        write_unit   <= WORD10_UNIT;
+        keep         <= 1'b0;
+        header_check <= 1'b0;
+      end else begin
+        if (processing && index < 10'd10) write_unit <= WORD10_UNIT;
+        if (slot_word) write_unit <= write_unit + 6'd5;
+        if (ctn_end) begin
+          write_ctn <= next_ctn;
+          keep      <= 1'b0;
+        end
+        if (header_check) begin
           keep      <= header_ok && header.kind == TYPE_DATA;
           hdr_drop  <= !header_ok;
           idle_drop <= header_ok && header.kind == TYPE_IDLE;
         end
-        if (container_done) write_ctn <= write_ctn + 2'd1;
       end
 
       // containers out, a started one always finishes

@@ -70,62 +70,53 @@ module psx_line_framer
 );
 
   // CONTAINER BUFFER
-  // Eight containers of four beats, requested or buffered, which covers the
-  // continuous ready of a filling shell bridge at start.
-  localparam int BUFFERED = 8;
+  // Four containers of four beats, requested or buffered. Unit i of every
+  // beat is kept in bank i, so each bank has its own read row.
+  localparam int BUFFERED = 4;
+  localparam int BANKS    = 16;
 
   logic [3:0]   held;
   logic [3:0]   complete;
-  logic [2:0]   write_ctn, read_ctn;
-  logic [1:0]   write_beat, read_beat;
+  logic [1:0]   write_ctn;
+  logic [1:0]   write_beat;
   logic [BUFFERED-1:0] ctn_idle;
-  logic [255:0] buffer_beat;
-  logic         push_slot_beat;
-  logic         last_beat_pushed;
   logic         request;
+  logic         release_ctn;
+  logic [3:0]   bank_row  [BANKS];
+  logic [15:0]  bank_unit [BANKS];
 
-  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(4 * BUFFERED)) u_buffer (
-    .clk     (clk),
-    .wr_en   (ltx_valid),
-    .wr_addr ({write_ctn, ltx_first ? 2'd0 : write_beat}),
-    .wr_data (ltx_data),
-    .rd_addr ({read_ctn, read_beat}),
-    .rd_data (buffer_beat)
-  );
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    psx_regfile_1r1w #(.WIDTH(16), .DEPTH(4 * BUFFERED)) u_bank (
+      .clk     (clk),
+      .wr_en   (ltx_valid),
+      .wr_addr ({write_ctn, ltx_first ? 2'd0 : write_beat}),
+      .wr_data (ltx_data[255 - 16 * b -: 16]),
+      .rd_addr (bank_row[b]),
+      .rd_data (bank_unit[b])
+    );
+  end
 
   localparam header_t IDLE_HEADER = idle_header();
 
-  logic [255:0] slot_beat;
-  assign slot_beat = !ctn_idle[read_ctn] ? buffer_beat :
-                     (read_beat == 2'd0) ? {IDLE_HEADER, 192'd0} : 256'd0;
-
   logic beat3_written;
   assign beat3_written = ltx_valid && !ltx_first && write_beat == 2'd3;
-  assign last_beat_pushed = push_slot_beat && read_beat == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_ctn  <= '0;
       write_beat <= '0;
       ctn_idle   <= '0;
-      read_ctn   <= '0;
-      read_beat  <= '0;
       held       <= '0;
       complete   <= '0;
     end else begin
       if (ltx_valid) begin
         write_beat <= ltx_first ? 2'd1 : write_beat + 2'd1;
         if (ltx_first) ctn_idle[write_ctn] <= ltx_idle;
-        if (beat3_written) write_ctn <= write_ctn + 3'd1;
+        if (beat3_written) write_ctn <= write_ctn + 2'd1;
       end
 
-      if (push_slot_beat) begin
-        read_beat <= read_beat + 2'd1;
-        if (read_beat == 2'd3) read_ctn <= read_ctn + 3'd1;
-      end
-
-      held     <= held + 4'(request) - 4'(last_beat_pushed);
-      complete <= complete + 4'(beat3_written) - 4'(last_beat_pushed);
+      held     <= held + 4'(request) - 4'(release_ctn);
+      complete <= complete + 4'(beat3_written) - 4'(release_ctn);
     end
 
   // OVERHEAD PREPARATION
@@ -138,6 +129,7 @@ module psx_line_framer
   logic [6:0]   snap_row;
   logic [231:0] fields;
   logic [7:0]   crc_index;
+  logic         sweep_oh, sweep_msg, sweep_snap;
   logic [15:0]  crc_oh, crc_msg, crc_snap;
   logic         oh_ready;
   logic         prep_start;
@@ -226,6 +218,9 @@ module psx_line_framer
       snap_row   <= '0;
       fields     <= '0;
       crc_index  <= '0;
+      sweep_oh   <= 1'b0;
+      sweep_msg  <= 1'b0;
+      sweep_snap <= 1'b0;
       crc_oh     <= '1;
       crc_msg    <= '1;
       crc_snap   <= '1;
@@ -255,18 +250,21 @@ module psx_line_framer
         PREP_TAKE_B: begin
           fields[47:16] <= {{snap_row, 1'b1}, table_rd_data[10:0], table_rd_data[21:11], 2'd0};
           crc_index     <= '0;
+          sweep_oh      <= 1'b1;
           crc_oh        <= '1;
           crc_msg       <= '1;
           crc_snap      <= '1;
           prep_state    <= PREP_CRC;
         end
         PREP_CRC: begin
-          if (crc_index < 8'(OH_CRC_BITS))
-            crc_oh <= crc16_step(crc_oh, fields[231 - crc_index]);
-          if (crc_index >= 8'(MSG_CRC_FIRST) && crc_index < 8'(MSG_CRC_FIRST + MSG_CRC_BITS))
-            crc_msg <= crc16_step(crc_msg, fields[231 - crc_index]);
-          if (crc_index >= 8'(SNAP_CRC_FIRST))
-            crc_snap <= crc16_step(crc_snap, fields[231 - crc_index]);
+          if (sweep_oh)   crc_oh   <= crc16_step(crc_oh, fields[231 - crc_index]);
+          if (sweep_msg)  crc_msg  <= crc16_step(crc_msg, fields[231 - crc_index]);
+          if (sweep_snap) crc_snap <= crc16_step(crc_snap, fields[231 - crc_index]);
+          if (crc_index == 8'(OH_CRC_BITS - 1))                  sweep_oh   <= 1'b0;
+          if (crc_index == 8'(MSG_CRC_FIRST - 1))                sweep_msg  <= 1'b1;
+          if (crc_index == 8'(MSG_CRC_FIRST + MSG_CRC_BITS - 1)) sweep_msg  <= 1'b0;
+          if (crc_index == 8'(SNAP_CRC_FIRST - 1))               sweep_snap <= 1'b1;
+          if (crc_index == 8'(CRC_SWEEP - 1))                    sweep_snap <= 1'b0;
           crc_index <= crc_index + 8'd1;
           if (crc_index == 8'(CRC_SWEEP - 1)) prep_state <= PREP_DONE;
         end
@@ -301,8 +299,14 @@ module psx_line_framer
     return 6'(swap.blk) >= 6'(from.blk) + 6'(MIN_LEAD);
   endfunction
 
+  // one lead check, for the relay commit when it fires, else the host
+  position_t lead_swap;
+  logic      relay_hit;
+  assign relay_hit = relay_valid && change_state == CHANGE_ARMED && relay_tag == expect_tag;
+  assign lead_swap = relay_hit ? pend_swap : chg_swap;
+
   assign ahead_mf  = mf_delta(chg_swap.mf, lead_from.mf);
-  assign lead_ok   = lead_fits(chg_swap, lead_from);
+  assign lead_ok   = lead_fits(lead_swap, lead_from);
   assign range_ok  = chg_rate <= RATE_MAX && chg_phase <= ACC_MAX && chg_acc <= ACC_MAX &&
                      chg_swap.blk <= 5'(BLOCKS_PER_MF - 1);
   assign number_ok = !has_last || chg_num != last_num;
@@ -341,10 +345,10 @@ module psx_line_framer
 
       if (swap_request) change_state <= CHANGE_IDLE;
 
-      if (relay_valid && change_state == CHANGE_ARMED && relay_tag == expect_tag) begin
+      if (relay_hit) begin
         if (relay_num != expect_num || relay_rate != expect_rate)
           relay_unmatched <= 1'b1;
-        else if (!lead_fits(pend_swap, lead_from)) begin
+        else if (!lead_ok) begin
           relay_late   <= 1'b1;
           change_state <= CHANGE_IDLE;
         end else begin
@@ -433,86 +437,114 @@ module psx_line_framer
   assign pol_service = rc_service;
   assign pol_rate    = rc_rate;
 
-  // PUSH SEQUENCE
-  // Units of 16 bits wait in a queue whose head is at the top. A word takes
-  // five units off the head and a beat adds sixteen at the tail.
-  logic [319:0] queue;
-  logic [4:0]   queue_units, units_left;
-  logic         in_overhead;
-  logic [1:0]   oh_chunk;
-  logic [5:0]   push_slot;
-  logic         pop, push, push_overhead;
-  logic [255:0] push_data;
-  logic [4:0]   push_units;
-  logic         started;
+  // WORD SELECTION
+  // Slot data is counted in units from slot 0 of the block. A block holds
+  // 3,072 data units, a multiple of the buffer, so slot 0 always starts at
+  // container 0 and word 10 starts three units before it.
+  localparam logic [7:0] WORD10_UNIT = 8'd253;
 
-  assign units_left     = pop ? queue_units - 5'd5 : queue_units;
-  assign push_overhead  = in_overhead && oh_ready && units_left <= 5'd4;
-  assign push_slot_beat = !in_overhead && complete != '0 && units_left <= 5'd4;
-  assign push           = push_overhead || push_slot_beat;
-  assign push_units     = (in_overhead && oh_chunk == 2'd3) ? 5'd5 : 5'd16;
-  assign prep_start     = push_overhead && oh_chunk == 2'd3;
+  logic [9:0]  word_index;
+  logic        past_faw, past_fields, in_slots, past_word10;  // word index above 1, 4, 9 and 10
+  logic [7:0]  unit_ptr;           // buffer unit of the word's first unit
+  logic [3:0]  first_bank;
+  logic [2:0]  first_residue;
+  logic        crossing;
+  logic        word_ready;
+  logic        produce;
+  logic        fifo_space;
 
-  always_comb begin
-    case (oh_chunk)
-      2'd0:    push_data = {faw_word(1'b1), faw_word(1'b0), fields[231:136]};
-      2'd1:    push_data = {fields[135:0], 120'd0};
-      default: push_data = '0;
-    endcase
-    if (!in_overhead) push_data = slot_beat;
+  assign first_bank    = unit_ptr[3:0];
+  assign first_residue = 3'(first_bank % 4'd5);
+  assign crossing      = unit_ptr[5:0] >= 6'd60;
+
+  // a bank before the first one holds a unit of the next row
+  for (genvar b = 0; b < BANKS; b++) begin : g_row
+    if (b == BANKS - 1) begin : g_last
+      assign bank_row[b] = unit_ptr[7:4];
+    end else begin : g_other
+      assign bank_row[b] = (first_bank > 4'(b)) ? unit_ptr[7:4] + 4'd1 : unit_ptr[7:4];
+    end
   end
 
-  // a push only happens with at most four units left, so five offsets
-  logic [319:0] queue_next, queue_shifted;
-  always_comb begin
-    queue_shifted = pop ? {queue[239:0], 80'd0} : queue;
-    queue_next    = queue_shifted;
-    if (push)
-      case (units_left)
-        5'd0:    queue_next = {push_data, queue_shifted[63:0]};
-        5'd1:    queue_next = {queue_shifted[319:304], push_data, queue_shifted[47:0]};
-        5'd2:    queue_next = {queue_shifted[319:288], push_data, queue_shifted[31:0]};
-        5'd3:    queue_next = {queue_shifted[319:272], push_data, queue_shifted[15:0]};
-        default: queue_next = {queue_shifted[319:256], push_data};
-      endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      queue       <= '0;
-      queue_units <= '0;
-      in_overhead <= 1'b1;
-      oh_chunk    <= '0;
-      push_slot   <= '0;
-      started     <= 1'b0;
-    end else begin
-      queue       <= queue_next;
-      queue_units <= units_left + (push ? push_units : 5'd0);
-      if (push_overhead) begin
-        oh_chunk <= oh_chunk + 2'd1;
-        if (oh_chunk == 2'd3) begin
-          in_overhead <= 1'b0;
-          push_slot   <= '0;
-        end
-      end
-      if (last_beat_pushed) begin
-        push_slot <= push_slot + 6'd1;
-        if (push_slot == 6'(SLOTS_PER_BLOCK - 1)) in_overhead <= 1'b1;
-      end
-      if (complete == 4'(BUFFERED)) started <= 1'b1;
+  // Of the banks first_bank to first_bank + 4, exactly one lies in each
+  // residue class of 5, counting a wrapped bank as bank + 16. Picking per
+  // class and then rotating avoids a 16-way select on every bit.
+  logic [15:0] by_residue [5];
+  always_comb
+    for (int k = 0; k < 5; k++) begin
+      by_residue[k] = bank_unit[(k + 15) % 16];
+      for (int m = 2; m >= 0; m--)
+        if (4'(k + 5 * m) >= first_bank) by_residue[k] = bank_unit[k + 5 * m];
     end
 
-  // WORD STAGE
-  logic [9:0]  word_index;
-  logic [14:0] prbs_state;
-  logic [7:0]  bip_running, bip_sent;
-  logic [79:0] raw_word, patched_word, scrambled_word;
-  logic [94:0] prbs_next;
-  logic [15:0] crc_full;
+  // Placement of unit j of a word by the first unit's place in its container:
+  // crossed into the next container, header unit, unit of the header.
+  function automatic logic [4:0][63:0][3:0] unit_places();
+    logic [4:0][63:0][3:0] places;
+    for (int j = 0; j < 5; j++)
+      for (int low = 0; low < 64; low++)
+        places[j][low] = {low + j >= 64, (low + j) % 64 < 4, 2'((low + j) % 4)};
+    return places;
+  endfunction
 
-  assign pop       = started && queue_units >= 5'd5 && (!line_tx_valid || line_tx_ready);
-  assign raw_word  = queue[319:240];
-  assign prbs_next = prbs_word(word_index == 10'd2 ? PRBS_SEED : prbs_state);
+  localparam logic [4:0][63:0][3:0] PLACES = unit_places();
+
+  logic [3:0]  idle_rotated;
+  logic        idle_here, idle_next;
+  logic [79:0] by_position, data_word;
+
+  assign idle_rotated = {ctn_idle[0], ctn_idle[3:1]};
+  assign idle_here    = ctn_idle[unit_ptr[7:6]];
+  assign idle_next    = idle_rotated[unit_ptr[7:6]];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) by_position[79 - 16 * k -: 16] = by_residue[k];
+    by_position = rotate_units(by_position, first_residue);
+    for (int j = 0; j < 5; j++) begin
+      logic [3:0]  place;
+      logic [15:0] unit;
+      place = PLACES[j][unit_ptr[5:0]];
+      unit  = by_position[79 - 16 * j -: 16];
+      if (place[3] ? idle_next : idle_here)
+        unit = place[2] ? IDLE_HEADER[63 - 16 * place[1:0] -: 16] : '0;
+      if (word_index == 10'd10 && j < 3) unit = '0;
+      data_word[79 - 16 * j -: 16] = unit;
+    end
+  end
+
+  logic [79:0] raw_word;
+  always_comb
+    case (word_index)
+      10'd0:   raw_word = faw_word(1'b1);
+      10'd1:   raw_word = faw_word(1'b0);
+      10'd2:   raw_word = fields[231:152];
+      10'd3:   raw_word = fields[151:72];
+      10'd4:   raw_word = {fields[71:0], 8'd0};
+      10'd5, 10'd6, 10'd7, 10'd8, 10'd9: raw_word = '0;
+      default: raw_word = data_word;
+    endcase
+
+  // a word spanning two containers needs both
+  always_comb
+    if (!past_fields)                   word_ready = oh_ready;
+    else if (!in_slots)                 word_ready = 1'b1;
+    else if (!past_word10 || !crossing) word_ready = complete != '0;
+    else                                word_ready = complete >= 4'd2;
+
+  assign produce     = word_ready && fifo_space;
+  assign prep_start  = produce && word_index == 10'd4;
+  assign release_ctn = produce && past_word10 && (crossing || unit_ptr[5:0] == 6'd59);
+
+  // WORD STAGE
+  logic [7:0]   bip_running, bip_sent;
+  logic [79:0]  patched_word, scrambled_word, keystream;
+  logic [119:0] key_window;
+  logic [15:0]  crc_full;
+
+  localparam logic [94:0] FIRST_KEY   = prbs_word(PRBS_SEED);
+  localparam logic [39:0] KEY_HISTORY = prbs_history();
+
+  assign keystream = word_index == 10'd2 ? FIRST_KEY[79:0] : prbs_next_word(key_window[119:32]);
   assign crc_full  = crc16_byte(crc_oh, bip_sent);
 
   always_comb begin
@@ -521,33 +553,95 @@ module psx_line_framer
       patched_word[47:40] = bip_sent;
       patched_word[39:24] = crc_full;
     end
-    scrambled_word = (word_index >= 10'd2) ? patched_word ^ prbs_next[79:0] : patched_word;
+    scrambled_word = past_faw ? patched_word ^ keystream : patched_word;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word_index    <= '0;
-      prbs_state    <= PRBS_SEED;
-      bip_running   <= '0;
-      bip_sent      <= '0;
-      line_tx_valid <= 1'b0;
-      line_tx_word  <= '0;
-      underrun      <= 1'b0;
+      word_index  <= '0;
+      past_faw    <= 1'b0;
+      past_fields <= 1'b0;
+      in_slots    <= 1'b0;
+      past_word10 <= 1'b0;
+      unit_ptr    <= WORD10_UNIT;
+      key_window  <= '0;
+      bip_running <= '0;
+      bip_sent    <= '0;
+    end else if (produce) begin
+      if (word_index == 10'd1)  past_faw    <= 1'b1;
+      if (word_index == 10'd4)  past_fields <= 1'b1;
+      if (word_index == 10'd9)  in_slots    <= 1'b1;
+      if (word_index == 10'd10) past_word10 <= 1'b1;
+      if (past_faw)
+        key_window <= {word_index == 10'd2 ? KEY_HISTORY : key_window[39:0], keystream};
+      if (in_slots)
+        unit_ptr <= word_index == 10'(WORDS_PER_BLOCK - 1) ? WORD10_UNIT : unit_ptr + 8'd5;
+      if (past_faw)
+        bip_running <= (word_index == 10'd2 ? 8'd0 : bip_running) ^ fold_bytes(scrambled_word);
+      if (word_index == 10'(WORDS_PER_BLOCK - 1)) begin
+        word_index  <= '0;
+        past_faw    <= 1'b0;
+        past_fields <= 1'b0;
+        in_slots    <= 1'b0;
+        past_word10 <= 1'b0;
+        bip_sent    <= bip_running ^ fold_bytes(scrambled_word);
+      end else begin
+        word_index <= word_index + 10'd1;
+      end
+    end
+
+  // WORD BUFFER
+  // Finished words wait in block RAM, 72 bits wide, with the low byte in a
+  // small table. Together with the four containers this holds about as much
+  // as eight containers, which a filling shell bridge drains at start.
+  localparam int WORDS = 52;
+
+  logic [5:0]  word_head, word_tail;
+  logic [6:0]  word_count;
+  logic        send, started;
+  logic [7:0]  low_byte;
+
+  assign fifo_space = word_count < 7'(WORDS);
+  assign send       = started && word_count != '0 && (!line_tx_valid || line_tx_ready);
+
+  psx_sram_1r1w #(.WIDTH(72), .DEPTH(64)) u_words (
+    .clk     (clk),
+    .wr_en   (produce),
+    .wr_addr (word_tail),
+    .wr_data (scrambled_word[79:8]),
+    .rd_en   (send),
+    .rd_addr (word_head),
+    .rd_data (line_tx_word[79:8])
+  );
+
+  psx_regfile_1r1w #(.WIDTH(8), .DEPTH(64)) u_word_low (
+    .clk     (clk),
+    .wr_en   (produce),
+    .wr_addr (word_tail),
+    .wr_data (scrambled_word[7:0]),
+    .rd_addr (word_head),
+    .rd_data (low_byte)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_head         <= '0;
+      word_tail         <= '0;
+      word_count        <= '0;
+      started           <= 1'b0;
+      line_tx_valid     <= 1'b0;
+      line_tx_word[7:0] <= '0;
+      underrun          <= 1'b0;
     end else begin
-      underrun <= 1'b0;
+      underrun   <= 1'b0;
+      word_count <= word_count + 7'(produce) - 7'(send);
+      if (produce) word_tail <= word_tail + 6'd1;
+      if (word_count == 7'(WORDS) && complete == 4'(BUFFERED)) started <= 1'b1;
       if (line_tx_ready) line_tx_valid <= 1'b0;
-      if (pop) begin
-        line_tx_valid <= 1'b1;
-        line_tx_word  <= scrambled_word;
-        prbs_state    <= prbs_next[94:80];
-        if (word_index >= 10'd2)
-          bip_running <= (word_index == 10'd2 ? 8'd0 : bip_running) ^ fold_bytes(scrambled_word);
-        if (word_index == 10'(WORDS_PER_BLOCK - 1)) begin
-          word_index <= '0;
-          bip_sent   <= bip_running ^ fold_bytes(scrambled_word);
-        end else begin
-          word_index <= word_index + 10'd1;
-        end
+      if (send) begin
+        word_head         <= word_head + 6'd1;
+        line_tx_valid     <= 1'b1;
+        line_tx_word[7:0] <= low_byte;
       end else if (started && line_tx_valid && line_tx_ready) begin
         underrun <= 1'b1;
       end

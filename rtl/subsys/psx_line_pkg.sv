@@ -53,6 +53,34 @@ package psx_line_pkg;
     return {s, stream};
   endfunction
 
+  // Keystream bits x[-40] to x[-1] that precede the seed, oldest at the top.
+  // The generator runs backward with x[n-15] = x[n] ^ x[n-14].
+  function automatic logic [39:0] prbs_history();
+    logic [40:1] back;            // back[k] holds x[-k]
+    for (int k = 1; k <= 15; k++) back[k] = PRBS_SEED[k - 1];
+    for (int k = 1; k <= 25; k++) back[k + 15] = back[k] ^ back[k + 14];
+    return back;
+  endfunction
+
+  // Keystream of the next word from the last 120 keystream bits, oldest at
+  // the top. The generator squared three times gives x[n] = x[n-112] ^ x[n-120],
+  // so every bit is one XOR of two stored bits.
+  function automatic logic [79:0] prbs_next_word(input logic [119:32] window);
+    return window[111:32] ^ window[119:40];
+  endfunction
+
+  // Five 16-bit units, unit j at the top for j = 0. Unit j of the result is
+  // unit (j + amount) mod 5 of the input, done in three stages of one, two
+  // and four units.
+  function automatic logic [79:0] rotate_units(input logic [79:0] units, input logic [2:0] amount);
+    logic [79:0] r;
+    r = units;
+    if (amount[0]) r = {r[63:0], r[79:64]};
+    if (amount[1]) r = {r[47:0], r[79:48]};
+    if (amount[2]) r = {r[15:0], r[79:16]};
+    return r;
+  endfunction
+
   function automatic logic [7:0] fold_bytes(input logic [79:0] word);
     logic [7:0] parity;
     parity = '0;

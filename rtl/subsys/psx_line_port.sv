@@ -155,8 +155,21 @@ module psx_line_port
   );
 
   // COUNTERS
-  logic [15:0] counter [COUNTERS];
+  // Events gather in small pending counts, and one pass per cycle adds the
+  // pending count of one counter into a table, so the twelve counters share
+  // one adder. The pass skips a cycle in which the host uses the table, and
+  // the first pass after reset writes zeros.
+  localparam int PENDING_MAX = 31;
+
+  logic [4:0]  pending [COUNTERS];
   logic [3:0]  increment [COUNTERS];
+  logic [3:0]  service;
+  logic        counters_ready;
+  logic        counter_access, counter_write, counter_pass;
+  logic [3:0]  counter_select, counter_addr;
+  logic [15:0] counter_value, counter_next, counter_shown;
+  logic [16:0] counter_sum;
+  logic        counter_we;
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) increment[i] = '0;
@@ -173,25 +186,43 @@ module psx_line_port
     increment[C_UNDERRUN]  = 4'(underrun);
   end
 
-  // write to a counter clears it
-  logic       counter_write;
-  logic [3:0] counter_select;
-  assign counter_write  = cfg_req && cfg_we && cfg_addr >= A_CHG_REFUSED && cfg_addr <= A_TX_UNDERRUN;
+  // any access to a counter takes the table, a write clears the counter
+  assign counter_access = cfg_req && cfg_addr >= A_CHG_REFUSED && cfg_addr <= A_TX_UNDERRUN;
+  assign counter_write  = counter_access && cfg_we;
   assign counter_select = 4'(cfg_addr - A_CHG_REFUSED);
+  assign counter_pass   = counters_ready && !counter_access;
+
+  assign counter_sum  = {1'b0, counter_value} + 17'(pending[service]);
+  assign counter_next = counter_sum[16] ? 16'hFFFF : counter_sum[15:0];
+  assign counter_addr = counter_access && counters_ready ? counter_select : service;
+  assign counter_we   = counter_write || counter_pass || !counters_ready;
+  assign counter_shown = counters_ready ? counter_value : 16'd0;
+
+  psx_regfile_1r1w #(.WIDTH(16), .DEPTH(16)) u_counters (
+    .clk     (clk),
+    .wr_en   (counter_we),
+    .wr_addr (counter_addr),
+    .wr_data (counter_pass ? counter_next : 16'd0),
+    .rd_addr (counter_addr),
+    .rd_data (counter_value)
+  );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+      for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
+      service         <= '0;
+      counters_ready  <= 1'b0;
       refused_reasons <= '0;
     end else begin
+      service <= service == 4'(COUNTERS - 1) ? 4'd0 : service + 4'd1;
+      if (service == 4'(COUNTERS - 1)) counters_ready <= 1'b1;
+
       for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_write && counter_select == 4'(i))
-          counter[i] <= '0;
-        else if ({1'b0, counter[i]} + 17'(increment[i]) > 17'hFFFF)
-          counter[i] <= 16'hFFFF;
-        else
-          counter[i] <= counter[i] + 16'(increment[i]);
+        logic [5:0] total;
+        total = (counter_pass && service == 4'(i) ? 6'd0 : 6'(pending[i])) + 6'(increment[i]);
+        pending[i] <= total > 6'(PENDING_MAX) ? 5'(PENDING_MAX) : total[4:0];
       end
+
       if (counter_write && counter_select == 4'(C_REFUSED)) refused_reasons <= '0;
       else refused_reasons <= refused_reasons | op_refused;
     end
@@ -226,9 +257,14 @@ module psx_line_port
       op_disarm <= 1'b0;
 
       // a commit is acknowledged once it is taken or refused and counted
-      commit_settle <= commit_busy && op_done;
-      if (commit_busy && op_done) commit_busy <= 1'b0;
-      if (commit_settle) cfg_ack <= 1'b1;
+      if (commit_busy && op_done) begin
+        commit_busy   <= 1'b0;
+        commit_settle <= 1'b1;
+      end
+      if (commit_settle && pending[C_REFUSED] == '0) begin
+        commit_settle <= 1'b0;
+        cfg_ack       <= 1'b1;
+      end
 
       if (tx_table_busy && tx_table_ack) begin
         tx_table_busy <= 1'b0;
@@ -282,17 +318,17 @@ module psx_line_port
             A_CHG_SWAP:        cfg_rdata <= {11'd0, chg_swap.blk, chg_swap.mf};
             A_CHG_ACC:         cfg_rdata <= {21'd0, chg_acc};
             A_RELAY_MATCH:     cfg_rdata <= {5'd0, match_rate, match_tag, match_num};
-            A_CHG_REFUSED:     cfg_rdata <= {12'd0, refused_reasons, counter[C_REFUSED]};
-            A_RELAY_UNMATCHED: cfg_rdata <= {16'd0, counter[C_UNMATCHED]};
-            A_RELAY_LATE:      cfg_rdata <= {16'd0, counter[C_LATE]};
-            A_BIP_ERRORS:      cfg_rdata <= {16'd0, counter[C_BIP]};
-            A_OH_CRC_ERRORS:   cfg_rdata <= {16'd0, counter[C_OH]};
-            A_MSG_CRC_ERRORS:  cfg_rdata <= {16'd0, counter[C_MSG]};
-            A_SNAP_CRC_ERRORS: cfg_rdata <= {16'd0, counter[C_SNAP]};
-            A_LOCK_LOSSES:     cfg_rdata <= {16'd0, counter[C_LOCK]};
-            A_HDR_DROPS:       cfg_rdata <= {16'd0, counter[C_HDR]};
-            A_IDLE_DROPS:      cfg_rdata <= {16'd0, counter[C_IDLE]};
-            A_TX_UNDERRUN:     cfg_rdata <= {16'd0, counter[C_UNDERRUN]};
+            A_CHG_REFUSED:     cfg_rdata <= {12'd0, refused_reasons, counter_shown};
+            A_RELAY_UNMATCHED: cfg_rdata <= {16'd0, counter_shown};
+            A_RELAY_LATE:      cfg_rdata <= {16'd0, counter_shown};
+            A_BIP_ERRORS:      cfg_rdata <= {16'd0, counter_shown};
+            A_OH_CRC_ERRORS:   cfg_rdata <= {16'd0, counter_shown};
+            A_MSG_CRC_ERRORS:  cfg_rdata <= {16'd0, counter_shown};
+            A_SNAP_CRC_ERRORS: cfg_rdata <= {16'd0, counter_shown};
+            A_LOCK_LOSSES:     cfg_rdata <= {16'd0, counter_shown};
+            A_HDR_DROPS:       cfg_rdata <= {16'd0, counter_shown};
+            A_IDLE_DROPS:      cfg_rdata <= {16'd0, counter_shown};
+            A_TX_UNDERRUN:     cfg_rdata <= {16'd0, counter_shown};
             A_RX_POSITION:     cfg_rdata <= {11'd0, rx_position.blk, rx_position.mf};
             A_RX_LAST_CHANGE:  cfg_rdata <= {16'd0, pend_tag, last_num};
             A_TX_POSITION:     cfg_rdata <= {11'd0, prep_position.blk, prep_position.mf};
@@ -316,6 +352,6 @@ module psx_line_port
     end
 
   logic unused;
-  assign unused = ^counter[C_SPARE] ^ ^cfg_wdata[31:27];
+  assign unused = ^pending[C_SPARE] ^ ^cfg_wdata[31:27];
 
 endmodule
