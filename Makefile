@@ -45,10 +45,10 @@ pack: synth
 
 # PLACE AND ROUTE (outside CI)
 pnr: synth
-	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(BUILD)
 
 seeds: synth
-	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed & done; wait
+	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(BUILD) & done; wait
 
 # PROTOCOL MODELS (outside CI, needs rumur)
 model:

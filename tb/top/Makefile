@@ -9,6 +9,7 @@ MODELS := $(ROOT)/tb/models/tb_clock.sv $(ROOT)/tb/models/tb_delay.sv \
           $(ROOT)/tb/models/rgmii_phy.sv $(ROOT)/tb/models/line_far_end.sv \
           $(ROOT)/tb/models/ft232h_fifo.sv $(ROOT)/tb/models/sdram_sdr.sv
 TOP    := $(ROOT)/tb/top/tb_top.sv
+MONITOR := $(ROOT)/tb/top/tb_monitor.sv
 
 # Packages first, then the wrappers, the subsystem and the shell
 RTL    := $(ROOT)/rtl/subsys/psx_pkg.sv \
@@ -23,20 +24,23 @@ SHELL_ONLY := $(ROOT)/rtl/subsys/psx_pkg.sv $(wildcard $(ROOT)/rtl/shell/*_pkg.s
           $(ROOT)/tb/top/standin/psx_subsys.sv
 
 CXX_SOURCES := $(ROOT)/tb/top/main.cpp $(ROOT)/tb/top/tb_harness.cpp $(ROOT)/tb/top/host.cpp \
+               $(ROOT)/tb/top/judge.cpp \
                $(wildcard $(ROOT)/model/src/*.cpp) \
                $(filter-out %_main.cpp,$(wildcard $(ROOT)/model/hostlib/*.cpp))
 
-VERILATOR_FLAGS := --cc --exe --build --timing -O2 -j $(JOBS) --top-module tb_top \
+VOPT   ?= -O2
+CXXOPT ?= -O2
+VERILATOR_FLAGS := --cc --exe --build --timing $(VOPT) -j $(JOBS) --top-module tb_top \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/hostlib -I$(ROOT)/tb/top" \
+  -CFLAGS "$(CXXOPT) -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/hostlib -I$(ROOT)/tb/top" \
   -o Vtb_top
 
-.PHONY: all ci full pull standin bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii sram1 l2l cases shell clean
+.PHONY: all ci full pull standin bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov sram1 l2l cases plant shell clean
 all: ci
 
-$(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
+$(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(MONITOR) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/top $(ECP5) $(RTL) $(MODELS) $(TOP) $(CXX_SOURCES) \
+	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/top $(ECP5) $(RTL) $(MODELS) $(TOP) $(MONITOR) $(CXX_SOURCES) \
 	  > $(BUILD)/top.build.log 2>&1 || (tail -40 $(BUILD)/top.build.log; echo "0 passed, 1 failed"; exit 1)
 
 $(BUILD)/standin/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(STANDIN) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
@@ -60,7 +64,7 @@ pull: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=pull +prov=$(PROV) +seed=$(SEED)
 
 # DIRECTED CASES
-bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii: $(BUILD)/top/Vtb_top
+bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=ci +case=$@ +prov=$(PROV) +seed=$(SEED)
 
 sram1: $(BUILD)/top/Vtb_top
@@ -69,7 +73,20 @@ sram1: $(BUILD)/top/Vtb_top
 l2l: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=ci +case=l2l +prov=$(ROOT)/tests/cases/top_l2l.prov +seed=$(SEED)
 
-cases: bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii sram1 l2l
+cases: bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov sram1 l2l plant
+
+# PLANTED MISMATCHES
+# Each run must fail on a mismatch report of the model or of the line stream
+# check, so the target passes only when the judge catches the planted fault.
+plant: plant_decision plant_container plant_frame plant_line
+
+plant_%: $(BUILD)/top/Vtb_top
+	@if $(BUILD)/top/Vtb_top +profile=ci +prov=$(PROV) +seed=$(SEED) +traffic_us=60 +plant=$* \
+	    > $(BUILD)/plant_$*.log 2>&1; then \
+	  echo "planted $* mismatch not caught"; echo "0 passed, 1 failed"; exit 1; fi
+	@if grep -q "^model mismatch\|^FAIL line [01] mf" $(BUILD)/plant_$*.log; then \
+	  grep -m 2 "planted\|^model mismatch\|^FAIL line [01] mf" $(BUILD)/plant_$*.log; echo "1 passed, 0 failed"; \
+	else tail -20 $(BUILD)/plant_$*.log; echo "0 passed, 1 failed"; exit 1; fi
 
 # MODELS AGAINST THE LOOPBACK STAND-IN
 standin: $(BUILD)/standin/Vtb_top

@@ -43,6 +43,7 @@ static uint64_t slowest_ps = 0;
 static size_t urgent = 0;  // soft reset requests at the head of the script, in order
 static std::string slowest_note;
 static bool provisioned = false;
+static bool writes_done = false;
 static bool started = false;
 static bool failed_hard = false;
 
@@ -90,8 +91,8 @@ bool host_start() {
   for (const psx::host::Finding& issue : psx::host::place_all(prov))
     if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());
   for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(prov)) {
-    // Loads may all be pending at once and apply together at the next slot 0,
-    // so the wait before each load is left out and only the final poll stays
+    // Both ports' polls of LOAD_PENDING move to the end, so that the two ports
+    // load in the same multiframe
     bool load_wait = access.kind == psx::host::RegisterAccess::Poll &&
                      (access.address == 0x2000 || access.address == 0x3000);
     if (load_wait) continue;
@@ -177,6 +178,10 @@ void host_poll(uint64_t now) {
   current = script.front();
   script.pop_front();
   if (urgent) --urgent;
+  if (current.note == "scheduler load applied" && !writes_done) {
+    writes_done = true;
+    std::printf("%.3f us: provisioning writes done\n", now / 1e6);
+  }
   if (current.address == kSoftReset && current.op == kOpWrite)
     std::printf("%.3f us: soft reset register written with 0x%04X\n", now / 1e6, current.data);
   answer.clear();

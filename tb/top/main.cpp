@@ -46,8 +46,12 @@ static void set_profile(const std::string& profile) {
     int skew[2][5] = {{0, 1500, 3900, 800, 2600}, {3000, 0, 1200, 3950, 400}};
     std::memcpy(options.far_skew_ps, skew, sizeof skew);
     for (int c = 0; c < 8; ++c) options.phy_ppm[c] = (c % 2 ? 1 : -1) * (100.0 - 25.0 * (c / 2));
-    // Receive clock of client 5 pulled in mid-traffic, a reset of its domain alone
+    // Receive clock of client 5 pulled in mid-traffic, a reset of its domain
+    // alone, and a soft reset of each other domain type, one at a time
     options.outages.push_back({5, 100000000ull, 140000000ull});
+    options.soft_resets.push_back({1, 30000000ull, 40000000ull});
+    options.soft_resets.push_back({2 + 3, 60000000ull, 70000000ull});
+    options.soft_resets.push_back({11, 180000000ull, 190000000ull});
   } else if (profile == "full") {
     // Line rate, minimum and maximum frames, both lines full, 10 ms
     options.traffic_ps = 10000000000ull;
@@ -73,6 +77,7 @@ static void set_profile(const std::string& profile) {
     options.traffic_ps = 12000000000ull;
     options.wall_limit_s = 86400.0;
     options.outages.clear();
+    options.soft_resets.clear();
     options.outages.push_back({8, 1000000000ull, 2000000000ull});
   }
 }
@@ -88,13 +93,15 @@ int main(int argc, char** argv) {
   if (const char* value = plusarg(argc, argv, "case")) options.test_case = value;
   if (const char* value = plusarg(argc, argv, "prov")) options.provisioning = value;
   if (const char* value = plusarg(argc, argv, "seed")) options.seed = std::strtoul(value, nullptr, 0);
+  if (const char* value = plusarg(argc, argv, "plant")) options.plant = value;
   if (const char* value = plusarg(argc, argv, "traffic_us"))
     options.traffic_ps = std::strtoull(value, nullptr, 0) * 1000000ull;
   if (const char* value = plusarg(argc, argv, "wall_s")) options.wall_limit_s = std::atof(value);
   if (const char* value = plusarg(argc, argv, "jitter_ps")) options.far_jitter_ps = std::atoi(value);
   if (flag(argc, argv, "no_skew")) std::memset(options.far_skew_ps, 0, sizeof options.far_skew_ps);
 
-  // Directed cases
+  // Directed cases, each with only its own resets
+  if (!options.test_case.empty()) options.soft_resets.clear();
   if (options.test_case == "bitflip") {
     options.line_bit_flips = 3;
   } else if (options.test_case == "sram1") {
@@ -126,6 +133,11 @@ int main(int argc, char** argv) {
   } else if (options.test_case == "soft_rgmii") {
     options.outages.clear();
     options.soft_resets.push_back({2 + 3, 100000000ull, 110000000ull});
+  } else if (options.test_case == "rgmii_reset_prov") {
+    // Receive domain of client 3 reset while the host writes the provisioning,
+    // which runs from about 140 to 230 us in CI
+    options.outages.clear();
+    options.soft_resets.push_back({2 + 3, 200000000ull, 210000000ull, true});
   } else if (options.test_case == "rgmii_pull") {
     options.outages.push_back({2, 100000000ull, 140000000ull});
   } else if (options.test_case == "line_pull") {
@@ -162,7 +174,7 @@ int main(int argc, char** argv) {
       last_check = tb::now_ps;
       tb::poll_lock(tb::now_ps);
       for (tb::Outage& reset : options.soft_resets) {
-        if (options.traffic_start_ps == UINT64_MAX) break;
+        if (options.traffic_start_ps == UINT64_MAX && !reset.absolute) continue;
         if (tb::now_ps >= reset.from_ps && !reset_applied[&reset - &options.soft_resets[0]]) {
           reset_applied[&reset - &options.soft_resets[0]] = true;
           tb::host_soft_reset(reset.source, true);

@@ -43,6 +43,8 @@ void check(bool ok, const char* format, ...) {
   }
 }
 
+void add_checks(uint64_t count) { checks_passed += count; }
+
 // ---------------------------------------------------------------------------
 // FRAMES
 // ---------------------------------------------------------------------------
@@ -89,6 +91,7 @@ struct Expect {
   int tag = 0;      // tag on the line
   bool bad_fcs = false;
   bool may_lose = false;
+  bool case_lossy = false;  // the case allows whole-frame drops on this path
   int delivered = 0;
   uint64_t sent_ps = 0;
   uint64_t delivered_ps = 0;
@@ -232,6 +235,7 @@ struct PhyState {
   std::vector<uint8_t> received;
   uint64_t frames_sent = 0;
   uint64_t frames_received = 0;
+  uint64_t short_gaps = 0;
 };
 
 static PhyState phys[psx::kClients];
@@ -296,7 +300,8 @@ extern "C" int tb_phy_tx_start(int port, int forced) {
     phy.error_at = kTestHeader + 5;
     expect.kind = Expect::Dropped;
   }
-  expect.may_lose = options.lossy_window(port, now_ps) || options.client_lossy;
+  expect.case_lossy = options.client_lossy;
+  expect.may_lose = options.lossy_window(port, now_ps) || expect.case_lossy;
   expected[record_key(port, serial)] = expect;
   ++phy.frames_sent;
 
@@ -321,6 +326,14 @@ static void deliver(int kind, int port, int tag, const std::vector<uint8_t>& fra
   uint32_t serial = 0;
   const char* where = kind == Expect::Client ? "client" : "line";
   if (!parse_test_header(frame, source, serial)) {
+    // A reset of the transmit side can cut a frame before its test header
+    bool cut = !fcs_ok && options.lossy_window(-1, now_ps);
+    if (cut) {
+      ++damaged;
+      std::printf("%s %d: fragment of %zu bytes cut in an outage or reset, FCS bad\n", where, port,
+                  frame.size());
+      return;
+    }
     check(false, "%s %d: frame of %zu bytes without a test header", where, port, frame.size());
     return;
   }
@@ -361,7 +374,9 @@ extern "C" void tb_phy_rx_end(int port, int error, int preamble, int gap) {
   ++phy.frames_received;
   check(!error, "client %d: RX_ER or bad preamble in a transmitted frame", port);
   check(preamble == 7, "client %d: preamble of %d bytes", port, preamble);
-  check(gap >= 12, "client %d: interframe gap of %d bytes", port, gap);
+  // The egress MAC may shorten the gap to 11 bytes above its watermark
+  check(gap >= 11, "client %d: interframe gap of %d bytes", port, gap);
+  if (gap == 11) ++phy.short_gaps;
   deliver(Expect::Client, port, 0, phy.received, fcs_good(phy.received));
   phy.received.clear();
 }
@@ -417,8 +432,8 @@ static void far_generate_frame(int port, Flow& flow) {
   expect.tag = flow.to_tag;
   expect.sent_ps = now_ps;
   expect.bytes = frame;
-  expect.may_lose = options.lossy_window(kFarSource + port, now_ps) ||
-                    (options.far_client_lossy && flow.to == Expect::Client);
+  expect.case_lossy = options.far_client_lossy && flow.to == Expect::Client;
+  expect.may_lose = options.lossy_window(kFarSource + port, now_ps) || expect.case_lossy;
 
   std::vector<psx::Container> containers = psx::segment_frame(frame, static_cast<uint8_t>(flow.tag), flow.seq);
 
@@ -691,8 +706,10 @@ void finish(uint64_t end_ps) {
   int lost_prints = 0;
 
   // Resume after each pulled clock. The first frame sent after the clock
-  // returns that arrives marks the resume time. Loss is allowed only before it.
-  for (const Outage& outage : options.outages) {
+  // returns that arrives marks the resume time.
+  std::vector<uint64_t> outage_resumed(options.outages.size(), UINT64_MAX);
+  for (size_t i = 0; i < options.outages.size(); ++i) {
+    const Outage& outage = options.outages[i];
     if (outage.from_ps >= options.traffic_stop_ps) {
       std::printf("source %d: clock pull at %.1f us lies after the traffic and is not judged\n",
                   outage.source, outage.from_ps / 1e6);
@@ -712,21 +729,23 @@ void finish(uint64_t end_ps) {
           outage.source, (resumed - outage.to_ps) / 1e6);
     std::printf("source %d: resumed %.1f us after the clock returned\n", outage.source,
                 (resumed - outage.to_ps) / 1e6);
-    for (auto& item : expected)
-      if (static_cast<int>(item.first >> 32) == outage.source && item.second.sent_ps >= resumed)
-        item.second.may_lose = false;
+    outage_resumed[i] = resumed;
   }
 
-  // After a soft reset every path (source to destination) must resume, and
-  // may lose frames only until its own first arrival
-  for (const Outage& reset : options.soft_resets) {
-    std::map<std::tuple<int, int, int, int>, uint64_t> resumed;
+  // After a soft reset every path (source to destination) must resume
+  using Path = std::tuple<int, int, int, int>;
+  auto path_of = [](uint64_t key, const Expect& expect) {
+    return std::make_tuple(static_cast<int>(key >> 32), static_cast<int>(expect.kind), expect.port,
+                           expect.tag);
+  };
+  std::vector<std::map<Path, uint64_t>> reset_resumed(options.soft_resets.size());
+  for (size_t i = 0; i < options.soft_resets.size(); ++i) {
+    const Outage& reset = options.soft_resets[i];
+    std::map<Path, uint64_t>& resumed = reset_resumed[i];
     for (auto& item : expected) {
       const Expect& expect = item.second;
       if (expect.kind == Expect::Dropped || expect.sent_ps < reset.to_ps) continue;
-      auto path = std::make_tuple(static_cast<int>(item.first >> 32), static_cast<int>(expect.kind),
-                                  expect.port, expect.tag);
-      auto& first = resumed.emplace(path, UINT64_MAX).first->second;
+      auto& first = resumed.emplace(path_of(item.first, expect), UINT64_MAX).first->second;
       if (expect.delivered) first = std::min(first, expect.sent_ps);
     }
     uint64_t slowest = 0;
@@ -740,13 +759,29 @@ void finish(uint64_t end_ps) {
     }
     std::printf("soft reset bit %d: %zu paths resumed, the slowest %.1f us after the reset ended\n",
                 reset.source, resumed.size(), slowest / 1e6);
-    for (auto& item : expected) {
-      Expect& expect = item.second;
-      auto path = std::make_tuple(static_cast<int>(item.first >> 32), static_cast<int>(expect.kind),
-                                  expect.port, expect.tag);
-      auto found = resumed.find(path);
-      if (found != resumed.end() && expect.sent_ps >= found->second) expect.may_lose = false;
+  }
+
+  // A frame may be lost only inside the window of a pull or reset that
+  // touched its path and before that path resumed from it
+  for (auto& item : expected) {
+    Expect& expect = item.second;
+    if (!expect.may_lose || expect.case_lossy) continue;
+    int source = static_cast<int>(item.first >> 32);
+    auto inside = [&](const Outage& event) {
+      return expect.sent_ps + options.drain_ps >= event.from_ps &&
+             expect.sent_ps < event.to_ps + options.recovery_ps;
+    };
+    bool excused = false;
+    for (size_t i = 0; i < options.outages.size(); ++i)
+      if (options.outages[i].source == source && inside(options.outages[i]) &&
+          expect.sent_ps < outage_resumed[i])
+        excused = true;
+    for (size_t i = 0; i < options.soft_resets.size(); ++i) {
+      if (!inside(options.soft_resets[i])) continue;
+      auto found = reset_resumed[i].find(path_of(item.first, expect));
+      if (found == reset_resumed[i].end() || expect.sent_ps < found->second) excused = true;
     }
+    expect.may_lose = excused;
   }
 
   for (auto& item : expected) {
@@ -775,6 +810,11 @@ void finish(uint64_t end_ps) {
   check(locked, "lines not locked at both ends, or provisioning not done, within %.0f us (status %d)",
         options.lock_timeout_ps / 1e6, status_led);
   check(lost == 0, "%llu frames lost", static_cast<unsigned long long>(lost));
+  for (int c = 0; c < psx::kClients; ++c)
+    if (phys[c].short_gaps)
+      std::printf("client %d: %llu interframe gaps of 11 bytes\n", c,
+                  static_cast<unsigned long long>(phys[c].short_gaps));
+  if (!options.standin) judge_finish();
 
   // Both line ports still deliver in the last quarter of the run, judged by
   // arrival time, because an overloaded client's backlog delays every frame
@@ -828,6 +868,7 @@ bool poll_lock(uint64_t now) {
     outage.to_ps += options.traffic_start_ps;
   }
   for (Outage& reset : options.soft_resets) {
+    if (reset.absolute) continue;
     reset.from_ps += options.traffic_start_ps;
     reset.to_ps += options.traffic_start_ps;
   }

@@ -12,6 +12,7 @@ struct Outage {
   int source = 0;
   uint64_t from_ps = 0;
   uint64_t to_ps = 0;
+  bool absolute = false;  // from the start of the run, not from the traffic start
 };
 
 struct Options {
@@ -21,6 +22,7 @@ struct Options {
   std::string test_case;
   std::string provisioning;
   uint32_t seed = 1;
+  std::string plant;                   // decision, container, line or frame
   // Traffic starts once both lines are locked at both ends, and outage
   // times count from that start.
   uint64_t lock_timeout_ps = 20000000000ull;  // 20 ms, provisioning included
@@ -89,6 +91,7 @@ extern Options options;
 extern uint64_t now_ps;
 
 void check(bool ok, const char* format, ...);
+void add_checks(uint64_t count);
 uint32_t crc32(const uint8_t* data, size_t length);
 
 bool start();
@@ -97,6 +100,9 @@ void final_checks();
 void finish(uint64_t end_ps);
 uint64_t passed();
 uint64_t failed();
+
+// MODEL
+void judge_finish();
 
 // HOST
 bool host_start();
