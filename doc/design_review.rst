@@ -159,3 +159,112 @@ Second set of cases
      - The egress MAC shortens the gap by one byte while its backlog is above
        a watermark.
      - ``tb/unit/shellhost`` ``tb_ifg``
+
+Review of later changes
+-----------------------
+
+The changes made to the plan during the work were reviewed the same way, by
+a reviewer with only the requirements, the plan and the list of changes:
+the east reference on bank 3, the SDRAM byte masks on bank 6, limits of two
+largest frames, the carried FCS, the gap shrink, the shared line-to-line
+step, the prepared relay, the grouped due FIFO with bulk loads, the framer
+buffering, the default port reserve of 8 units and the block RAM counts.
+The pin moves, the carried FCS, the gap shrink, the due FIFO depth, the
+framer buffering and the block RAM total held. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A 508-unit service of 64-byte frames has a limit of 2 containers, but
+       a frame waiting for its crossing plus two slots of lateness sees two
+       more arrive 2.27 slots apart, so a conforming frame is refused.
+     - blocks req. 1
+     - Limit of the larger of two largest frames and the policer burst plus
+       1 plus ceil(4n/1152), plus ceil(4n/1152) per upstream hop for
+       line-to-line services.
+     - host library rule, see the known issues for its state
+   * - L2
+     - With a minimum limit of two containers, SRAM 0 holds at most 256
+       services for both ports, so not even short frames reach 256 per port.
+     - requirement conflict
+     - Both figures kept and the arithmetic recorded in the capacity
+       envelope.
+     - capacity envelope
+   * - L3
+     - Line-to-line limits counted twice against the pool.
+     - minor
+     - None needed. The refusal rule counts client-fed limits plus a reserve
+       equal to the line-to-line limits, so each limit counts once.
+     - ``tb/model`` capacity checks
+   * - L4
+     - Line-to-line A and B at 500 units and local C at 144: the step slot
+       puts the crossings of two calendar slots together, three entries where
+       both static offsets show two, and the backlog stays one higher.
+     - blocks req. 1 and 2
+     - Replay each offset's calendar up to the step slot and the next
+       offset's after it, or require a static lateness of at most 4 - m.
+     - host library check, see the known issues for its state
+   * - L5
+     - A 714-unit line-to-line service (64-byte frames at line rate) is
+       refused by the 576-unit cap on line-to-line services.
+     - minor
+     - Defer the step of a service that would cross twice. Not done.
+     - open, in the known issues
+   * - L6
+     - The relay match ignores the incoming swap point. The multiframe
+       counters of two links drift one block every 0.2 s at 100 ppm, so an
+       increase from 100 to 600 units armed early can swap a block late on
+       the outgoing side and overrun a 26-container limit.
+     - blocks req. 2
+     - Include the incoming swap point in the match and check the order in
+       hardware. Not done.
+     - open, in the known issues
+   * - L7
+     - No ordering rule for a relayed decrease: swapping the outgoing side a
+       block early grows the queue by 20.8 containers.
+     - blocks req. 2
+     - The outgoing swap of a decrease is no earlier than the incoming one.
+       Not done.
+     - open, in the known issues
+   * - L8
+     - An armed relay holds the port's one change with no time-out or
+       cancel, and a match after the armed swap point is not defined.
+     - degrades
+     - Arm time-out, host disarm (exists) and a late commit that swaps at
+       once. Only the disarm exists.
+     - open, in the known issues
+   * - L9
+     - A standby rate written in the scheduler's pending table applies only
+       at the next slot 0, after a closer swap point.
+     - blocks req. 2
+     - None needed. A swap takes its rate and accumulator from the framer's
+       change register, not from the pending table, and a load and a swap
+       in one slot-0 request apply load first.
+     - ``tb/unit/sched`` load and swap tests
+   * - L10
+     - A rate and a phase written either side of slot 0 apply a multiframe
+       apart.
+     - minor
+     - None needed. ``LOAD_GO`` copies the staged rate, phase and flag into
+       the entry in one write.
+     - ``tb/unit/sched`` load race test
+   * - L11
+     - Slot requests tied to the word count can arrive 18 cycles apart.
+     - minor
+     - None needed. The framer spaces requests at least 19 cycles apart.
+     - ``tb/unit/line`` request spacing check
+   * - L12
+     - With 1144 units all 8 idle slots can fall in slots 1039 to 1151, so
+       three swaps each leave an extra entry and a calendar accepted at
+       lateness 2 runs 5 slots late.
+     - blocks req. 1 and 2
+     - The swap check carries the leftover backlog from one swap to the
+       next, or a swap waits until the previous extra entry has drained.
+     - host library check, see the known issues for its state
