@@ -38,9 +38,11 @@ Keyword       Keys
 service       ``line``, ``id`` (service and tag on that line), ``rate``,
               ``phase`` (number or ``auto``, the default), ``frame`` (largest
               frame in bytes, default 1522), ``limit`` (SRAM 0 containers,
-              default two largest frames), ``watermark`` (default one largest
-              frame). A client-fed service adds ``client`` and ``vlan``. A
-              line-to-line service has the flag ``l2l`` instead.
+              default the per-service limit of the capacity section),
+              ``watermark`` (default one largest frame). A client-fed
+              service adds ``client`` and ``vlan``. A line-to-line service
+              has the flag ``l2l`` instead and may give ``hops``, the
+              number of upstream line hops (default 1).
 xc            ``line`` and ``tag`` of the receiving port, ``to`` (``client``
               or ``line``), ``out`` (new tag, default ``tag``). A
               client-bound entry adds ``client``, ``frame`` and ``limit``
@@ -99,16 +101,40 @@ Every check must give a worst lateness of at most four slots.
   local calendar by every offset from 0 to 1151 and check each one. The
   line-to-line rate of a service must not exceed 576 units, because a
   doubled step above that would cross twice and lose a credit.
-- **Swap transition.** For a rate change we replay the old calendar for two
-  multiframes and up to slot 0 of the swap block, load the service with the
-  new rate and the accumulator ``(p + n*48*b) mod 1152``, and continue with
-  the new calendar for three multiframes. A crossing that the old calendar
-  has already recorded and the new one repeats a few slots later stays in
-  the FIFO as an extra entry, and every later departure is one slot later
-  until an idle slot absorbs it. The steady calendars alone do not show
-  this. The example in the scheduler section (services crossing in slots
-  44 and 48, service A moving from 1 to 2 units) passes both steady checks
-  with four slots and gives five at the swap.
+- **Line-to-line steps.** In the slot ``s`` where the offset steps from
+  ``k`` to ``k+1``, the line-to-line crossings of slots ``s`` and ``s+1``
+  under offset ``k`` land together, which neither static offset shows.
+  Line-to-line services A and B at 500 units and a local service C at 144
+  show it. Under offset ``k`` A and C cross in slot ``s`` and B in ``s+1``,
+  and a step at ``s`` puts all three in slot ``s``. Both offsets show two
+  entries there, and the backlog stays one higher until the next idle slot.
+  For every ``k`` and every ``s`` we therefore replay offset ``k`` up to
+  ``s``, the merged slot, and offset ``k+1`` after it, carrying the
+  backlog. The replay counts entries per slot, because with one departure
+  per slot the last entry of a slot leaves ``backlog + entries - 1`` slots
+  late. It starts from the steady backlog of offset ``k`` and stops where
+  the backlog meets the steady backlog of offset ``k+1``, so the whole check
+  takes about 0.1 s for a full line. We use this exact replay rather than
+  the sufficient rule (static worst lateness at most ``4 - m`` at every
+  offset, ``m`` the most line-to-line crossings in one slot), because that
+  rule refuses calendars that hold the bound.
+- **Swap sequence.** For a rate change we replay the provisioned calendar
+  for two multiframes, then apply every change accepted so far on that port
+  and the new one, each at slot 0 of its swap block, loading the service
+  with the new rate and the accumulator ``(p + n*48*b) mod 1152``. The
+  replay continues three multiframes past the last swap. A crossing that the
+  old calendar has already recorded and the new one repeats a few slots
+  later stays in the FIFO as an extra entry, and every later departure is
+  one slot later until an idle slot absorbs it. The due FIFO is carried from
+  one swap to the next, so extra entries that no idle slot drains in
+  between add up. A gap of more than two multiframes between two swaps is
+  cut to two multiframes plus the same slot within the multiframe, because
+  the calendar then repeats with whatever backlog it carries. The steady
+  checks alone do not show this. The example in the scheduler section
+  (services crossing in slots 44 and 48, service A moving from 1 to 2 units)
+  passes both steady checks with four slots and gives five at the swap.
+  Changes are checked in the order of the file, and each one is checked
+  against the calendar that the accepted ones before it leave.
 
 For ``phase=auto`` in a change, we rank every phase by its steady result and
 take the first of the best 64 that also passes the swap transition. A
@@ -125,12 +151,10 @@ such slots.
 
 - **Extra entry after a swap.** A swap can leave one extra entry, which
   makes every later departure one slot later until an idle slot absorbs it.
-  It must be gone before the next swap can add a second one, because two
-  extra entries on a calendar that is already at three slots break the
-  bound. A port holds one change in flight, and the line section's lead of
-  8 blocks puts consecutive swaps at least 8 x 48 = 384 slots apart, so a
-  multiframe can hold 1152 / 384 = 3 swaps. That takes 3 idle slots per
-  multiframe.
+  A port holds one change in flight, and the line section's lead of 8
+  blocks puts consecutive swaps at least 8 x 48 = 384 slots apart, so a
+  multiframe can hold 1152 / 384 = 3 swaps. Draining one extra entry per
+  swap takes 3 idle slots per multiframe on average.
 - **Far end 100 ppm fast.** The line-to-line services of the port carry
   ``U`` units and the far end sends ``U x 10^-4`` containers per multiframe
   more than that. Each phase step of the scheduler section moves the whole
@@ -140,19 +164,25 @@ such slots.
   multiframes), and they use ``U x 10^-4 <= 0.12`` idle slots per
   multiframe, since ``U <= 1152``. One unit covers it.
 
-The average need is 3 + 1 = 4 units. Idle slots fall where the calendar's
-crossings leave a gap, so they are not spread evenly, and we double the
-figure to keep one idle slot between two swaps when the gaps are up to
-twice the mean. The default reserve is therefore 8 units, one idle slot
-every 144 slots on average against the 384 between swaps. A file may give
-another value with ``reserve``. The lateness checks above, and not the
-reserve, decide whether a given change is safe.
+The average need is 3 + 1 = 4 units, and the default reserve is 8 units.
+The reserve fixes only how many idle slots a multiframe has, not where they
+fall, so it does not bound the distance between them. With services at 576,
+288, 144 and 72 units and sixty-four 1-unit services (1144 units), all 8
+idle slots can fall in slots 1039 to 1151. Three changes that move a
+1-unit service from before its swap block to after it, swapping at blocks
+1, 9 and 17, then each leave an extra entry that nothing drains before the
+next. Each change alone shows a worst lateness of 3 on a calendar at 2, and
+the three in sequence give 5. The swap
+sequence check above, and not the reserve, decides whether a change is
+safe. A file may give another reserve with ``reserve``.
 
 Capacity envelope
 ~~~~~~~~~~~~~~~~~
 
 The library applies the refusal rule of the capacity section as written
-there, and writes the ``L2L_RESERVE`` that the rule gives. It refuses a
+there, including the per-service limit with the policer burst, and writes
+the ``L2L_RESERVE`` that the rule gives. A ``limit`` below that limit is
+refused. It refuses a
 ``pool`` line that gives another value, and prints the SRAM 0 and SRAM 1 sums
 with every run. It also refuses a cross-connect entry ``to=line`` whose
 ``out`` is not a line-to-line service of the other port.

@@ -78,6 +78,60 @@ CalendarResult steady_lateness(const std::vector<CalendarService>& services) {
   return run(lists);
 }
 
+namespace {
+
+// Backlog carried into each slot of a multiframe once the calendar repeats
+std::vector<int> steady_backlog(const std::vector<int>& arrivals) {
+  std::vector<int> backlog(kSlotsPerMf);
+  int queue = 0;
+  for (int slot = 0; slot < kRunMultiframes * kSlotsPerMf; ++slot) {
+    int t = slot % kSlotsPerMf;
+    if (slot >= (kRunMultiframes - 1) * kSlotsPerMf) backlog[t] = queue;
+    queue = std::max(queue + arrivals[t] - 1, 0);
+  }
+  return backlog;
+}
+
+// Offset k up to slot s, where the line-to-line crossings of s and s+1 land
+// together, then offset k+1. With one departure per slot the last entry of
+// a slot waits backlog + arrivals - 1 slots. The replay stops where the
+// backlog meets the steady backlog of offset k+1.
+void check_steps(const std::vector<int>& local, const std::vector<int>& moving,
+                 CalendarResult& worst) {
+  std::vector<std::vector<int>> arrivals(kSlotsPerMf, std::vector<int>(kSlotsPerMf));
+  std::vector<std::vector<int>> backlog(kSlotsPerMf);
+  for (int k = 0; k < kSlotsPerMf; ++k) {
+    for (int t = 0; t < kSlotsPerMf; ++t) arrivals[k][t] = local[t] + moving[(t + k) % kSlotsPerMf];
+    backlog[k] = steady_backlog(arrivals[k]);
+  }
+
+  for (int k = 0; k < kSlotsPerMf; ++k) {
+    int next = (k + 1) % kSlotsPerMf;
+    for (int s = 0; s < kSlotsPerMf; ++s) {
+      int queue = backlog[k][s];
+      int count = local[s] + moving[(s + k) % kSlotsPerMf] + moving[(s + k + 1) % kSlotsPerMf];
+      for (int j = 0; j <= 2 * kSlotsPerMf; ++j) {
+        int t = (s + j) % kSlotsPerMf;
+        if (j > 0) {
+          if (queue == backlog[next][t]) break;
+          count = arrivals[next][t];
+        }
+        if (count > 0 && queue + count - 1 > worst.worst) {
+          worst.worst = queue + count - 1;
+          worst.worst_service = -1;
+          worst.worst_slot = t;
+          worst.offset = k;
+          worst.step_slot = s;
+        }
+        queue = std::max(queue + count - 1, 0);
+        worst.max_due = std::max(worst.max_due, queue);
+      }
+    }
+  }
+}
+
+}  // namespace
+
 CalendarResult combined_lateness(const std::vector<CalendarService>& local,
                                  const std::vector<CalendarService>& line_to_line) {
   SlotLists local_lists(kSlotsPerMf);
@@ -85,6 +139,7 @@ CalendarResult combined_lateness(const std::vector<CalendarService>& local,
   for (const CalendarService& entry : local) add_crossings(local_lists, entry);
   for (const CalendarService& entry : line_to_line) add_crossings(moving, entry);
 
+  // static offsets
   CalendarResult worst;
   SlotLists merged(kSlotsPerMf);
   for (int offset = 0; offset < kSlotsPerMf; ++offset) {
@@ -98,37 +153,46 @@ CalendarResult combined_lateness(const std::vector<CalendarService>& local,
     result.offset = offset;
     if (offset == 0 || result.worst > worst.worst) worst = result;
   }
+
+  // offset steps
+  std::vector<int> local_count(kSlotsPerMf);
+  std::vector<int> moving_count(kSlotsPerMf);
+  for (int t = 0; t < kSlotsPerMf; ++t) {
+    local_count[t] = static_cast<int>(local_lists[t].size());
+    moving_count[t] = static_cast<int>(moving[t].size());
+  }
+  check_steps(local_count, moving_count, worst);
   return worst;
 }
 
-// Steps the accumulators slot by slot so that the swap block is exact.
-CalendarResult swap_lateness(const std::vector<CalendarService>& services, int service,
-                             int new_rate, int new_phase, int swap_block) {
-  constexpr int kWarm = 2;
+// Steps the accumulators slot by slot so that every swap block is exact.
+CalendarResult swap_sequence_lateness(const std::vector<CalendarService>& services,
+                                      const std::vector<SwapStep>& swaps) {
   constexpr int kAfter = 3;
+  auto by_service = [](const CalendarService& a, const CalendarService& b) {
+    return a.service < b.service;
+  };
   std::vector<CalendarService> state = services;
-  std::sort(state.begin(), state.end(),
-            [](const CalendarService& a, const CalendarService& b) { return a.service < b.service; });
-  auto found = std::find_if(state.begin(), state.end(),
-                            [&](const CalendarService& entry) { return entry.service == service; });
-  if (found == state.end()) {
-    state.push_back(CalendarService{service, 0, 0});
-    std::sort(state.begin(), state.end(), [](const CalendarService& a, const CalendarService& b) {
-      return a.service < b.service;
+  for (const SwapStep& swap : swaps) {
+    bool present = std::any_of(state.begin(), state.end(), [&](const CalendarService& entry) {
+      return entry.service == swap.service;
     });
+    if (!present) state.push_back(CalendarService{swap.service, 0, 0});
   }
+  std::sort(state.begin(), state.end(), by_service);
   std::vector<int> acc;
   for (const CalendarService& entry : state) acc.push_back(entry.phase % kUnitsPerLine);
 
   CalendarResult result;
   DueFifo fifo;
-  int swap_slot = kWarm * kSlotsPerMf + kSlotsPerBlock * swap_block;
-  int end = (kWarm + kAfter) * kSlotsPerMf;
+  int end = (kAfter + 2) * kSlotsPerMf;
+  for (const SwapStep& swap : swaps) end = std::max(end, swap.slot + kAfter * kSlotsPerMf);
   for (int slot = 0; slot < end; ++slot) {
     for (size_t i = 0; i < state.size(); ++i) {
-      if (slot == swap_slot && state[i].service == service) {
-        state[i].rate = new_rate;
-        acc[i] = swap_acc(new_rate, new_phase, swap_block);
+      for (const SwapStep& swap : swaps) {
+        if (slot != swap.slot || state[i].service != swap.service) continue;
+        state[i].rate = swap.rate;
+        acc[i] = swap.rate ? swap_acc(swap.rate, swap.phase, swap.block) : 0;
       }
       int credit = acc[i] + state[i].rate;
       acc[i] = credit % kUnitsPerLine;
@@ -137,6 +201,14 @@ CalendarResult swap_lateness(const std::vector<CalendarService>& services, int s
     fifo.depart(slot, result);
   }
   return result;
+}
+
+CalendarResult swap_lateness(const std::vector<CalendarService>& services, int service,
+                             int new_rate, int new_phase, int swap_block) {
+  constexpr int kWarm = 2;
+  SwapStep swap{service, new_rate, new_phase, swap_block,
+                kWarm * kSlotsPerMf + kSlotsPerBlock * swap_block};
+  return swap_sequence_lateness(services, {swap});
 }
 
 namespace {

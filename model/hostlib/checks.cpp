@@ -36,7 +36,19 @@ void replace(std::vector<CalendarService>& calendar, int service, int rate, int 
   if (rate > 0) calendar.push_back(CalendarService{service, rate, phase});
 }
 
+int late_containers(int rate) { return (4 * rate + kUnitsPerLine - 1) / kUnitsPerLine; }
+
 }  // namespace
+
+// A frame waits for its crossing and up to four slots of lateness while the
+// policer lets its whole bucket through behind it. Each upstream line hop
+// can bunch arrivals by its own four slots.
+int queue_limit(int frame_bytes, int rate, bool line_to_line, int upstream_hops) {
+  int late = late_containers(rate);
+  int limit = std::max(2 * containers_of(frame_bytes), kPolicerBurst + 1 + late);
+  if (line_to_line) limit += upstream_hops * late;
+  return limit;
+}
 
 std::vector<CalendarService> calendar_of(const Provisioning& prov, int line, bool line_to_line) {
   std::vector<CalendarService> calendar;
@@ -87,10 +99,17 @@ std::vector<Finding> check_capacity(const Provisioning& prov) {
     for (int s = 0; s < kServices; ++s) {
       const ServiceConfig& service = config.services[line][s];
       if (service.rate == 0) continue;
-      int largest = containers_of(prov.service_frame[line][s] ? prov.service_frame[line][s] : kMaxFrame);
+      int frame = prov.service_frame[line][s] ? prov.service_frame[line][s] : kMaxFrame;
+      int largest = containers_of(frame);
+      int hops = service.line_to_line ? std::max(prov.upstream_hops[line][s], 1) : 0;
+      int needed = queue_limit(frame, service.rate, service.line_to_line, hops);
       if (service.limit < 2 * largest)
         findings.push_back(refuse(name(line, s) + " SRAM 0 limit " + std::to_string(service.limit) +
                                   " below two largest frames (" + std::to_string(2 * largest) + ")"));
+      else if (service.limit < needed)
+        findings.push_back(refuse(name(line, s) + " SRAM 0 limit " + std::to_string(service.limit) +
+                                  " below the policer burst and lateness (" +
+                                  std::to_string(needed) + ")"));
       if (service.line_to_line && service.rate > kUnitsPerLine / 2)
         findings.push_back(refuse(name(line, s) + " line-to-line rate above 576 units"));
       (service.line_to_line ? reserve : client_fed) += service.limit;
@@ -144,9 +163,16 @@ std::vector<Finding> check_calendars(const Provisioning& prov) {
         moving.empty() ? steady_lateness(local) : combined_lateness(local, moving);
     std::string text = "line " + std::to_string(line) + " " + std::to_string(units) +
                        " units, worst lateness " + std::to_string(result.worst);
-    if (!moving.empty()) text += " over all 1152 line-to-line offsets";
-    if (result.worst > kLatenessBound)
+    if (!moving.empty()) {
+      text += " over all 1152 line-to-line offsets and steps";
+      if (result.step_slot >= 0)
+        text += " (step from offset " + std::to_string(result.offset) + " at slot " +
+                std::to_string(result.step_slot) + ")";
+    }
+    if (result.worst > kLatenessBound && result.worst_service >= 0)
       findings.push_back(refuse(text + " (service " + std::to_string(result.worst_service) + ")"));
+    else if (result.worst > kLatenessBound)
+      findings.push_back(refuse(text));
     else
       findings.push_back(note(text));
   }
@@ -155,26 +181,67 @@ std::vector<Finding> check_calendars(const Provisioning& prov) {
 
 // RATE CHANGES
 
+// Calendar of one group of a port with the changes accepted so far applied
+std::vector<CalendarService> current_calendar(const Provisioning& prov, int line, bool line_to_line) {
+  std::vector<CalendarService> calendar = calendar_of(prov, line, line_to_line);
+  for (const Change& change : prov.accepted[line])
+    if (prov.config.services[line][change.service].line_to_line == line_to_line)
+      replace(calendar, change.service, change.rate, change.phase < 0 ? 0 : change.phase);
+  return calendar;
+}
+
+// Swap slots of the accepted changes of a port and a new one, in order. A
+// gap of more than two multiframes is cut to two plus the slots within the
+// multiframe, because the calendar then repeats with the carried backlog.
+bool swap_steps(const Provisioning& prov, const Change& change, std::vector<SwapStep>& steps) {
+  constexpr int kWarm = 2;
+  std::vector<Change> sequence = prov.accepted[change.line];
+  sequence.push_back(change);
+  int slot = kWarm * kSlotsPerMf;
+  for (size_t i = 0; i < sequence.size(); ++i) {
+    const Change& entry = sequence[i];
+    if (i > 0) {
+      const Change& last = sequence[i - 1];
+      int mf_gap = static_cast<int16_t>(static_cast<uint16_t>(entry.swap_mf - last.swap_mf));
+      long gap = static_cast<long>(mf_gap) * kSlotsPerMf + kSlotsPerBlock * (entry.swap_block - last.swap_block);
+      if (gap <= 0) return false;
+      if (gap > kWarm * kSlotsPerMf) gap = kWarm * kSlotsPerMf + gap % kSlotsPerMf;
+      slot += static_cast<int>(gap);
+    } else {
+      slot += kSlotsPerBlock * entry.swap_block;
+    }
+    steps.push_back(SwapStep{entry.service, entry.rate, entry.phase < 0 ? 0 : entry.phase,
+                             entry.swap_block, slot});
+  }
+  return true;
+}
+
 std::vector<Finding> check_change(Provisioning& prov, Change& change) {
   std::vector<Finding> findings;
   ServiceConfig& service = prov.config.services[change.line][change.service];
   std::string who = name(change.line, change.service);
-  int units = line_units(prov, change.line) - service.rate + change.rate;
+  bool line_to_line = service.line_to_line;
+  std::vector<CalendarService> own = current_calendar(prov, change.line, line_to_line);
+  std::vector<CalendarService> other = current_calendar(prov, change.line, !line_to_line);
+
+  int units = change.rate;
+  for (const auto* group : {&own, &other})
+    for (const CalendarService& entry : *group)
+      if (entry.service != change.service) units += entry.rate;
   if (units > kUnitsPerLine - prov.reserve[change.line]) {
     findings.push_back(refuse(who + " change to " + std::to_string(change.rate) + " puts " +
                               std::to_string(units) + " units on the line"));
     return findings;
   }
-  if (service.line_to_line && change.rate > kUnitsPerLine / 2) {
+  if (line_to_line && change.rate > kUnitsPerLine / 2) {
     findings.push_back(refuse(who + " line-to-line rate above 576 units"));
     return findings;
   }
 
-  bool line_to_line = service.line_to_line;
-  std::vector<CalendarService> own = calendar_of(prov, change.line, line_to_line);
-  std::vector<CalendarService> other = calendar_of(prov, change.line, !line_to_line);
-  std::vector<CalendarService> everyone = own;
-  everyone.insert(everyone.end(), other.begin(), other.end());
+  // the swap replay starts from the provisioned calendar of the whole port
+  std::vector<CalendarService> provisioned = calendar_of(prov, change.line, false);
+  std::vector<CalendarService> moving = calendar_of(prov, change.line, true);
+  provisioned.insert(provisioned.end(), moving.begin(), moving.end());
 
   std::vector<int> candidates;
   if (change.rate == 0) {
@@ -188,7 +255,7 @@ std::vector<Finding> check_change(Provisioning& prov, Change& change) {
       if (rank.worst <= kLatenessBound) candidates.push_back(rank.phase);
   }
 
-  // first phase whose steady calendar and swap both hold the bound
+  // first phase whose steady calendar and swap sequence both hold the bound
   constexpr int kTries = 64;
   int tries = 0;
   std::string last;
@@ -204,15 +271,25 @@ std::vector<Finding> check_change(Provisioning& prov, Change& change) {
       last += ")";
       continue;
     }
-    CalendarResult swap =
-        swap_lateness(everyone, change.service, change.rate, phase, change.swap_block);
+    Change trial = change;
+    trial.phase = phase;
+    std::vector<SwapStep> steps;
+    if (!swap_steps(prov, trial, steps)) {
+      findings.push_back(refuse(who + " change " + std::to_string(change.number) +
+                                " swaps no later than the change before it"));
+      return findings;
+    }
+    CalendarResult swap = swap_sequence_lateness(provisioned, steps);
     last += ", swap worst " + std::to_string(swap.worst) + " at service " +
-            std::to_string(swap.worst_service) + ")";
+            std::to_string(swap.worst_service) + " after " + std::to_string(steps.size()) +
+            " swaps)";
     if (swap.worst > kLatenessBound) continue;
     change.phase = phase;
+    prov.accepted[change.line].push_back(change);
     findings.push_back(note(who + " to " + std::to_string(change.rate) + " units at phase " +
                             std::to_string(phase) + ": steady worst " + std::to_string(steady.worst) +
-                            ", swap worst " + std::to_string(swap.worst)));
+                            ", swap worst " + std::to_string(swap.worst) + " after " +
+                            std::to_string(steps.size()) + " swaps"));
     return findings;
   }
   findings.push_back(refuse(who + " change to " + std::to_string(change.rate) +

@@ -70,9 +70,12 @@ void read_service(const Line& line, Provisioning& prov) {
   if (phase != "auto") service.phase = static_cast<uint16_t>(reader.number("phase", 0, 0, kSlotsPerMf - 1));
   int frame = reader.number("frame", 1522, kMinFrame, kMaxFrame);
   prov.service_frame[port][id] = frame;
-  service.limit = static_cast<uint16_t>(reader.number("limit", 2 * containers_of(frame), 1, kSramContainers));
-  service.watermark = static_cast<uint16_t>(reader.number("watermark", containers_of(frame), 1, kSramContainers));
   service.line_to_line = has_flag(line, "l2l");
+  int hops = service.line_to_line ? reader.number("hops", 1, 1, 16) : 0;
+  prov.upstream_hops[port][id] = hops;
+  int limit = queue_limit(frame, service.rate, service.line_to_line, hops);
+  service.limit = static_cast<uint16_t>(reader.number("limit", limit, 1, kSramContainers));
+  service.watermark = static_cast<uint16_t>(reader.number("watermark", containers_of(frame), 1, kSramContainers));
   if (service.line_to_line) return;
 
   int client = reader.number("client", -1, 0, kClients - 1);

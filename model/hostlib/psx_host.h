@@ -11,6 +11,7 @@
 namespace psx::host {
 
 constexpr int kAutoPhase = -1;
+constexpr int kPolicerBurst = 26;  // bucket depth 29952 in containers
 
 // RATE CHANGES
 struct Change {
@@ -38,7 +39,9 @@ struct Provisioning {
   std::array<std::array<int, kServices>, kLines> service_frame{};
   std::array<std::array<int, kServices>, kLines> xc_frame{};
   std::array<std::array<bool, kServices>, kLines> auto_phase{};
+  std::array<std::array<int, kServices>, kLines> upstream_hops{};  // line-to-line only
   std::vector<Change> changes;
+  std::array<std::vector<Change>, kLines> accepted{};  // changes passed so far, in order
   // software mode traffic
   std::array<std::vector<ClientTraffic>, kClients> traffic{};
   std::array<std::vector<FarEndService>, kLines> far_ends{};
@@ -62,12 +65,30 @@ struct CalendarResult {
   int worst_slot = -1;    // absolute slot of the worst departure
   int max_due = 0;        // most services waiting at once
   int offset = 0;         // line-to-line offset of the worst case
+  int step_slot = -1;     // slot of the offset step, -1 for a static offset
 };
+
+// SRAM 0 limit that a conforming stream needs
+int queue_limit(int frame_bytes, int rate, bool line_to_line, int upstream_hops);
+
+// one swap of a sequence, at an absolute slot of the replay
+struct SwapStep {
+  int service = 0;
+  int rate = 0;
+  int phase = 0;
+  int block = 0;
+  int slot = 0;
+};
+
+// swaps in order, the due FIFO carried from one to the next
+CalendarResult swap_sequence_lateness(const std::vector<CalendarService>& services,
+                                      const std::vector<SwapStep>& swaps);
 
 // all services backlogged, three multiframes from an empty due FIFO
 CalendarResult steady_lateness(const std::vector<CalendarService>& services);
 
-// local services against the line-to-line set shifted by every offset
+// local services against the line-to-line set shifted by every offset, and
+// every step from offset k to k+1 at every slot
 CalendarResult combined_lateness(const std::vector<CalendarService>& local,
                                  const std::vector<CalendarService>& line_to_line);
 
