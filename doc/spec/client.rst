@@ -107,13 +107,15 @@ that counts ticks. An update at counter value ``t`` computes
 ``e = (t - s) mod 2^16``,  ``b = min(D, b + n*e)``,  ``s = t``
 
 which gives exactly the per-tick result, because ``min(D, min(D, x + u) + v)``
-equals ``min(D, x + u + v)`` for non-negative gains. The product is formed by
-shift and add in at most 16 cycles. The partial product and the shifted rate
-are both held at 2^15 at most, since any gain of 2^15 or more fills the
-bucket, so 16-bit terms give the exact result. A swap first updates the entry with the old rate at the counter value
-of its tick and then loads the new rate. A background sweep updates one entry
-every 64 cycles, and a sweep step waits at most for one frame decision, so
-every entry is updated within about 40,000 cycles. Wrapping ``e`` takes
+equals ``min(D, x + u + v)`` for non-negative gains. The product ``n*e`` (11
+by 16 bits, 27-bit result) comes from one multiplier. Any gain of 2^15 or
+more fills the bucket, so the sum is formed from the low 15 bits of the
+product, and a non-zero upper part sets ``b = D`` directly. An update takes
+six cycles from its start to its write. A swap first updates the entry with
+the old rate at the counter value of its tick and then loads the new rate. A
+background sweep updates one entry every 64 cycles, and a sweep step waits at
+most for one frame decision, so every entry is updated within about 40,000
+cycles. Wrapping ``e`` takes
 65,536 ticks, at least 1.2 million cycles.
 
 The frame takes the counter value of cycle ``a``. A new frame is taken only
@@ -136,8 +138,11 @@ and ``seg_adm_count = k``, held until ``seg_adm_ack``. A frame answered
 without ``seg_adm_ok`` is dropped whole and counted in ``REFUSED``.
 
 Words are written into a buffer of four containers while the decision is
-pending. The unit stops taking words when the first container is full, or
-the frame has ended, before the decision is known. A dropped frame is read
+pending. The container count ``k`` is found by subtracting 120 from the
+length once a cycle, so it is known at most 12 cycles after the first word,
+and the VLAN lookup starts only when both ``k`` and word 3 are in. The unit
+stops taking words when the first container is full, or the frame has ended,
+before the decision is known. A dropped frame is read
 to its last word and never leaves the buffer.
 
 Container ``i`` of an admitted frame (``0 <= i < k``) has the header below,
@@ -156,9 +161,10 @@ type   1 (data)
 
 Payload byte ``j`` of container ``i`` is frame byte ``120*i + j``, FCS
 included. The ``w``-th frame word carried in a container therefore lands in
-container bytes ``8 + 4*w`` to ``11 + 4*w``, and bytes past ``len`` are zero. A
-container asks for the write port with ``seg_ctn_req`` once all its bytes
-are buffered, and containers leave in frame order.
+container bytes ``8 + 4*w`` to ``11 + 4*w``, and bytes past ``len`` are
+zero. The sealed header is written into bytes 0 to 7 of the buffered
+container in the two cycles after the decision, and the container then asks
+for the write port with ``seg_ctn_req``. Containers leave in frame order.
 
 ``cli_rx_len`` governs the container count and the len fields. Words past
 the length are discarded up to ``cli_rx_last``. When ``cli_rx_last`` comes
@@ -245,9 +251,10 @@ The egress unit is reset only by ``rst_n``, since ``cli_rst_n`` concerns the
 receive side of the client.
 
 The payload of an open frame is written into a ring of 512 words of 36 bits
-(one block RAM) as it arrives. A discarded frame rewinds the write pointer to
-the end of the last completed frame, and a completed frame moves the commit
-pointer. The client side reads only committed words, so a broken frame never
+(one block RAM) as it arrives. The read register of the ring drives
+``cli_tx`` directly, and a new word is read only when the current one is
+taken or absent. A discarded frame rewinds the write pointer to the end of
+the last completed frame, and a completed frame moves the commit pointer. The client side reads only committed words, so a broken frame never
 reaches ``cli_tx``. A frame is at most 381 words, so the ring always has room
 for the open frame once the completed frames ahead of it have left.
 
@@ -314,9 +321,10 @@ Sizes and margins
 A gigabit client delivers a 64-byte frame every 84 byte times (672 ns, 33.6
 cycles) and a 1518-byte frame every 12.3 µs (615 cycles). The ingress unit
 takes a 64-byte frame in 16 word cycles plus the part of its decision that
-outlasts the words (VLAN read 3 cycles, policer read and product 5 to 21
-cycles, admission answer). The four-container buffer lets the words of the
-next container arrive while the last one waits for its write grant.
+outlasts the words (VLAN read 3 cycles, policer update 6 cycles, admission
+answer) and two header cycles per container. The four-container buffer lets
+the words of the next container arrive while the last one waits for its
+write grant.
 
 The egress unit copies one word per cycle after a two-cycle header check, so
 a container of 120 bytes takes at most 33 cycles, which is 1.45 Gb/s. Four
@@ -330,7 +338,7 @@ The unit testbench measured the rates below with an immediate
 ===========================  ======================  ========
 Case                         Cycles per frame        Needed
 ===========================  ======================  ========
-ingress, 64-byte frames      26.3                    33.6
+ingress, 64-byte frames      22.4                    33.6
 egress, 64-byte frames       19.2                    33.6
 egress, 1518-byte frames     422.9                   615.2
 ===========================  ======================  ========
@@ -338,14 +346,29 @@ egress, 1518-byte frames     422.9                   615.2
 Each unit alone, synthesized with ``synth_ecp5 -nowidelut`` and placed out of
 context for the 85k device at speed grade 8:
 
-==========  =====  =====  =========  =====  ========  ==========
-Unit        LUT4   CCU2C  DPR16X4    FF     DP16KD    fmax (MHz)
-==========  =====  =====  =========  =====  ========  ==========
-psx_client  1159   203    81         1007   5         122.9
-psx_reasm   666    76     72         475    2         110.6
-==========  =====  =====  =========  =====  ========  ==========
+==========  =====  =====  =======  ====  ======  =====  ==========
+Unit        LUT4   CCU2C  DPR16X4  FF    DP16KD  MULT   fmax (MHz)
+==========  =====  =====  =======  ====  ======  =====  ==========
+psx_client  991    94     75       994   5       1      96.4
+psx_reasm   524    53     72       401   2       0      113.2
+==========  =====  =====  =======  ====  ======  =====  ==========
 
 The ingress block RAMs are three for the VLAN table and two for the 58-bit
 policer entries. The egress unit has one for the ring and one for the
-sequence table.
+sequence table. The multiplier is the policer's product, one
+``MULT18X18D`` on the FPGA.
 
+We count the logic of a port in LUT sites as LUT4 + 2 × CCU2C + 6 × DPR16X4,
+because a carry cell fills two sites and a 16 × 4 distributed RAM takes four
+RAM LUTs and two write-port sites. A port comes to 1,629 sites for the
+ingress unit and 1,062 for the egress unit, 2,691 in all.
+
+The largest single item is the container buffer of each unit, 64 DPR16X4 or
+384 sites. Its size is set by the 256-bit side, where every beat reads or
+writes all 64 cells at once. A DPR16X4 is 16 words deep whatever the number
+of rows used, so a buffer of two containers would need the same 64 cells,
+and we keep four. The egress unit also selects one of eight 32-bit lanes for
+each copied word, which is about 160 LUT4 of the remaining logic.
+
+Narrow counters with a load or a hold, and comparisons against constants,
+are written as plain logic, because a carry chain costs more sites there.

@@ -40,7 +40,7 @@ module psx_client
 );
 
   typedef enum logic [2:0] {
-    F_IDLE, F_DATA, F_PAD, F_COMMIT, F_SEAL, F_NEXT, F_SKIP
+    F_IDLE, F_DATA, F_PAD, F_COMMIT, F_HEAD, F_SEAL, F_NEXT, F_SKIP
   } frame_state_t;
 
   typedef enum logic [2:0] {
@@ -50,6 +50,27 @@ module psx_client
   typedef enum logic [1:0] {
     C_IDLE, C_VREAD, C_VWAIT, C_COUNT
   } cfg_state_t;
+
+  // Greater-than against a constant, written as plain logic so that
+  // synthesis does not spend a carry chain on it.
+  function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
+    logic greater;
+    greater = 1'b0;
+    for (int i = 0; i < 11; i++)
+      greater = limit[i] ? (value[i] && greater) : (value[i] || greater);
+    return greater;
+  endfunction
+
+  // Count up by one in plain logic. Narrow counters with a load or a hold
+  // cost fewer cells this way than on a carry chain.
+  function automatic logic [11:0] plus_one(input logic [11:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 12; b++) begin
+      plus_one[b] = count[b] ^ carry;
+      carry       = carry && count[b];
+    end
+  endfunction
 
   // counter indices
   localparam int CNT_RX        = 0;
@@ -124,7 +145,7 @@ module psx_client
 
   // FRAME REGISTERS
   logic [10:0]   frame_len;
-  logic [8:0]    frame_words;
+  logic [8:0]    last_word;        // index of the final word
   logic [3:0]    frame_containers;
   logic [8:0]    word_index;
   logic [3:0]    container_index;
@@ -140,9 +161,9 @@ module psx_client
   logic          take_word;
   logic          write_word;
   logic          final_word;
-  logic [31:0]   word_data;
+  logic [27:0]   tag_data;         // TPID and VLAN ID of word 3
   logic [31:0]   word_masked;
-  logic [3:0]    containers_of_len;
+  logic [3:0]    byte_keep;
   logic          len_bad;
   logic          len_error_now;
 
@@ -170,16 +191,30 @@ module psx_client
   logic          frame_pay;
 
   // LENGTH DECODE
-  always_comb begin
-    containers_of_len = 4'd1;
-    for (int c = 1; c <= 12; c++)
-      if (cli_rx_len > 11'(120 * c)) containers_of_len = containers_of_len + 4'd1;
-    len_bad = cli_rx_len < 11'd64 || cli_rx_len > 11'd1522;
-  end
+  assign len_bad = cli_rx_len[10:6] == 5'd0 || above(cli_rx_len, 11'd1522);
+
+  // The container count is found by stepping 120 bytes a cycle, at most 12
+  // cycles, and the lookup waits for it. What is left is the last length.
+  logic [10:0] len_left;
+  logic        count_done;
+
+  assign count_done = !above(len_left, 11'd120);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      len_left         <= '0;
+      frame_containers <= '0;
+    end else if (accept && cli_rx_first) begin
+      len_left         <= cli_rx_len;
+      frame_containers <= 4'd1;
+    end else if (!count_done) begin
+      len_left         <= len_left - 11'd120;
+      frame_containers <= 4'(plus_one(12'(frame_containers)));
+    end
 
   // WORD PATH
   assign accept = fstate == F_IDLE && cli_rx_valid && cli_rx_ready;
-  assign final_word = word_index == frame_words - 9'd1;
+  assign final_word = word_index == last_word;
 
   // A frame starts only while the policer is quiet, so the slot count it
   // takes is never older than a stamp in the policer table.
@@ -194,21 +229,45 @@ module psx_client
     take_word  = fstate == F_DATA && cli_rx_valid && cli_rx_ready;
     write_word = (fstate == F_DATA && cli_rst_n && (rx_done || cli_rx_valid)) ||
                  (accept && cli_rx_first && !len_bad);
-    word_data  = (fstate == F_DATA && rx_done) ? 32'd0 : cli_rx_data;
-    word_masked = word_data;
-    if (fstate == F_DATA && final_word)
+    tag_data   = (fstate == F_DATA && rx_done) ? 28'd0 : {cli_rx_data[31:16], cli_rx_data[11:0]};
+
+    // bytes past the frame and padding words are zero
+    byte_keep = 4'b1111;
+    if (fstate == F_PAD || (fstate == F_DATA && rx_done))
+      byte_keep = 4'b0000;
+    else if (fstate == F_DATA && final_word)
       case (frame_len[1:0])
-        2'd1:    word_masked = {word_data[31:24], 24'd0};
-        2'd2:    word_masked = {word_data[31:16], 16'd0};
-        2'd3:    word_masked = {word_data[31:8], 8'd0};
-        default: word_masked = word_data;
+        2'd1:    byte_keep = 4'b1000;
+        2'd2:    byte_keep = 4'b1100;
+        2'd3:    byte_keep = 4'b1110;
+        default: byte_keep = 4'b1111;
       endcase
+    for (int b = 0; b < 4; b++)
+      word_masked[8*b +: 8] = cli_rx_data[8*b +: 8] & {8{byte_keep[b]}};
   end
 
   // early or late end of the received frame against its length
   assign len_error_now = !len_error && (
       (take_word && cli_rx_last && (!final_word || cli_rx_keep != 2'(frame_len - 11'd1))) ||
       (fstate == F_SKIP && final_written && cli_rx_valid && cli_rx_ready));
+
+  // CONTAINER HEADER
+  logic [15:0]   next_seq;
+  logic [6:0]    next_len;
+  logic          next_sof;
+  logic          next_eof;
+  header_t       header_word;
+
+  always_comb begin
+    header_word      = '0;
+    header_word.tag  = frame_qid[7:0];
+    header_word.seq  = next_seq;
+    header_word.len  = next_len;
+    header_word.sof  = next_sof;
+    header_word.eof  = next_eof;
+    header_word.kind = TYPE_DATA;
+    header_word      = header_seal(header_word);
+  end
 
   // BUFFER WRITE
   logic [7:0]       lane_wr_en;
@@ -217,12 +276,22 @@ module psx_client
   logic [3:0]       lane_rd_row;
   logic [7:0][31:0] lane_rd_data;
 
-  // one data bus for all lanes, since padding writes zeros in cycles of its own
+  // One data bus for all lanes, since padding and the two header words are
+  // written in cycles of their own. The header goes into lanes 0 and 1 of
+  // beat 0, which carry no payload.
   always_comb begin
     lane_wr_en  = '0;
     lane_wr_row = {tail, (fstate == F_PAD) ? pad_beat : beat};
-    lane_data   = (fstate == F_PAD) ? 32'd0 : word_masked;
-    if (fstate == F_PAD) begin
+    lane_data   = word_masked;
+    if (fstate == F_HEAD) begin
+      lane_wr_en[0] = 1'b1;
+      lane_wr_row   = {tail, 2'd0};
+      lane_data     = header_word[63:32];
+    end else if (fstate == F_SEAL) begin
+      lane_wr_en[1] = 1'b1;
+      lane_wr_row   = {tail, 2'd0};
+      lane_data     = header_word[31:0];
+    end else if (fstate == F_PAD) begin
       for (int l = 0; l < 8; l++) lane_wr_en[l] = 3'(l) >= pad_lane;
     end else if (accept) begin
       lane_wr_en[2] = cli_rx_first && !len_bad;
@@ -244,24 +313,11 @@ module psx_client
   end
 
   // FRAME WRITER
-  logic [15:0]   next_seq;
-  logic [6:0]    next_len;
-  logic          next_sof;
-  logic          next_eof;
-  logic [10:0]   last_base;
-  logic [6:0]    last_len;
-
-  always_comb begin
-    last_base = {frame_containers - 4'd1, 7'd0} - {4'd0, frame_containers - 4'd1, 3'd0};
-    last_len  = 7'(frame_len - last_base);
-  end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fstate           <= F_IDLE;
       frame_len        <= '0;
-      frame_words      <= '0;
-      frame_containers <= '0;
+      last_word        <= '0;
       word_index       <= '0;
       container_index  <= '0;
       beat             <= '0;
@@ -283,8 +339,7 @@ module psx_client
       case (fstate)
         F_IDLE: if (accept && cli_rx_first) begin
           frame_len        <= cli_rx_len;
-          frame_words      <= 9'((cli_rx_len + 11'd3) >> 2);
-          frame_containers <= containers_of_len;
+          last_word        <= 9'((cli_rx_len - 11'd1) >> 2);
           rx_done          <= cli_rx_last;
           final_written    <= 1'b0;
           len_error        <= len_bad;
@@ -298,13 +353,13 @@ module psx_client
 
         F_DATA: if (write_word) begin
           if (take_word && cli_rx_last) rx_done <= 1'b1;
-          word_index <= word_index + 9'd1;
-          lane       <= lane + 3'd1;
-          if (lane == 3'd7) beat <= beat + 2'd1;
+          word_index <= 9'(plus_one(12'(word_index)));
+          lane       <= 3'(plus_one(12'(lane)));
+          if (lane == 3'd7) beat <= 2'(plus_one(12'(beat)));
           if (final_word) begin
             final_written <= 1'b1;
-            pad_beat      <= (lane == 3'd7) ? beat + 2'd1 : beat;
-            pad_lane      <= lane + 3'd1;
+            pad_beat      <= (lane == 3'd7) ? 2'(plus_one(12'(beat))) : beat;
+            pad_lane      <= 3'(plus_one(12'(lane)));
             if (beat == 2'd3 && lane == 3'd7) fstate <= F_COMMIT;
             else                              fstate <= F_PAD;
           end else if (beat == 2'd3 && lane == 3'd7) begin
@@ -313,7 +368,7 @@ module psx_client
         end
 
         F_PAD: begin
-          pad_beat <= pad_beat + 2'd1;
+          pad_beat <= 2'(plus_one(12'(pad_beat)));
           pad_lane <= 3'd0;
           if (pad_beat == 2'd3) fstate <= F_COMMIT;
         end
@@ -321,16 +376,18 @@ module psx_client
         F_COMMIT: if (verdict_known) begin
           if (verdict_admit) begin
             next_seq <= frame_seq + {12'd0, container_index};
-            next_len <= (container_index == frame_containers - 4'd1) ? last_len : 7'd120;
+            next_len <= (container_index == frame_containers - 4'd1) ? len_left[6:0] : 7'd120;
             next_sof <= container_index == 4'd0;
             next_eof <= container_index == frame_containers - 4'd1;
-            fstate               <= F_SEAL;
+            fstate   <= F_HEAD;
           end else if (rx_done) begin
             fstate <= F_IDLE;
           end else begin
             fstate <= F_SKIP;
           end
         end
+
+        F_HEAD: fstate <= F_SEAL;
 
         F_SEAL: begin
           if (!final_written) fstate <= F_NEXT;
@@ -339,7 +396,7 @@ module psx_client
         end
 
         F_NEXT: if (held != 3'd4 || pop) begin
-          container_index <= container_index + 4'd1;
+          container_index <= 4'(plus_one(12'(container_index)));
           beat            <= 2'd0;
           lane            <= 3'd2;
           fstate          <= F_DATA;
@@ -352,6 +409,11 @@ module psx_client
     end
 
   // DECISION PATH
+  logic tag_seen;
+  logic tag_word;
+
+  assign tag_word = write_word && word_index == 9'd3;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       dstate        <= D_IDLE;
@@ -361,6 +423,7 @@ module psx_client
       frame_seq     <= '0;
       lookup_vlan   <= '0;
       abort_pending <= 1'b0;
+      tag_seen      <= 1'b0;
       seg_adm_req   <= 1'b0;
       seg_adm_qid   <= '0;
       seg_adm_count <= '0;
@@ -377,6 +440,7 @@ module psx_client
           verdict_known <= len_bad;
           verdict_admit <= 1'b0;
           abort_pending <= 1'b0;
+          tag_seen      <= 1'b0;
           if (len_bad) dstate <= D_DONE;
           else         dstate <= D_WAIT;
         end
@@ -385,13 +449,16 @@ module psx_client
           if (!cli_rst_n) begin
             frame_close <= 1'b1;
             dstate      <= D_DONE;
-          end else if (write_word && word_index == 9'd3) begin
-            if ((word_data[31:16] == 16'h8100 || word_data[31:16] == 16'h88A8) &&
-                word_data[11:0] != 12'd0)
-              lookup_vlan <= word_data[11:0];
-            else
-              lookup_vlan <= pvid;
-            dstate <= D_LOOKUP;
+          end else begin
+            if (tag_word) begin
+              if ((tag_data[27:12] == 16'h8100 || tag_data[27:12] == 16'h88A8) &&
+                  tag_data[11:0] != 12'd0)
+                lookup_vlan <= tag_data[11:0];
+              else
+                lookup_vlan <= pvid;
+              tag_seen <= 1'b1;
+            end
+            if ((tag_seen || tag_word) && count_done) dstate <= D_LOOKUP;
           end
         end
 
@@ -490,33 +557,21 @@ module psx_client
     .swap_overrun     (swap_overrun)
   );
 
-  // DESCRIPTORS
-  logic [33:0] desc_rd_data;
-  header_t     send_header;
+  // CONTAINER QUEUES
+  logic [8:0] head_qid;
 
   assign push = fstate == F_SEAL;
 
-  psx_regfile_1r1w #(.WIDTH(34), .DEPTH(4)) descriptors (
+  psx_regfile_1r1w #(.WIDTH(9), .DEPTH(4)) container_qids (
     .clk     (clk),
     .wr_en   (push),
     .wr_addr (tail),
-    .wr_data ({frame_qid, next_seq, next_len, next_sof, next_eof}),
+    .wr_data (frame_qid),
     .rd_addr (head),
-    .rd_data (desc_rd_data)
+    .rd_data (head_qid)
   );
 
   // CONTAINER SENDER
-  always_comb begin
-    send_header          = '0;
-    send_header.tag      = desc_rd_data[32:25];
-    send_header.seq      = desc_rd_data[24:9];
-    send_header.len      = desc_rd_data[8:2];
-    send_header.sof      = desc_rd_data[1];
-    send_header.eof      = desc_rd_data[0];
-    send_header.kind     = TYPE_DATA;
-    send_header          = header_seal(send_header);
-  end
-
   assign pop = sending && send_beat == 2'd3;
   assign lane_rd_row = {head, sending ? send_beat : 2'd0};
 
@@ -525,10 +580,8 @@ module psx_client
 
   assign in_flight = sending || (seg_ctn_req && seg_ctn_grant);
 
-  always_comb begin
+  always_comb
     for (int l = 0; l < 8; l++) beat_data[255 - 32*l -: 32] = lane_rd_data[l];
-    if (!sending) beat_data[255:192] = send_header;
-  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -550,22 +603,22 @@ module psx_client
         sending     <= 1'b1;
         send_beat   <= 2'd1;
       end else if (sending) begin
-        send_beat <= send_beat + 2'd1;
+        send_beat <= 2'(plus_one(12'(send_beat)));
         if (send_beat == 2'd3) sending <= 1'b0;
       end else if (!seg_ctn_req && held != 3'd0 && cli_rst_n) begin
         seg_ctn_req <= 1'b1;
-        seg_ctn_qid <= desc_rd_data[33:25];
+        seg_ctn_qid <= head_qid;
       end
 
-      if (pop) head <= head + 2'd1;
+      if (pop) head <= 2'(plus_one(12'(head)));
 
       if (!cli_rst_n) begin
         // drop every container that has not started its beats
         seg_ctn_req <= 1'b0;
-        tail        <= in_flight ? head + 2'd1 : head;
+        tail        <= in_flight ? 2'(plus_one(12'(head))) : head;
         held        <= (in_flight && !pop) ? 3'd1 : 3'd0;
       end else begin
-        if (push) tail <= tail + 2'd1;
+        if (push) tail <= 2'(plus_one(12'(tail)));
         held <= held + {2'd0, push} - {2'd0, pop};
       end
     end
@@ -604,6 +657,26 @@ module psx_client
   assign host_snap = cfg_req && cfg_we && cfg_addr == 7'h04;
   assign host_rate = cfg_req && cfg_we && cfg_addr == 7'h05;
 
+  // Read data is zero outside the ack, so both units of a port can share
+  // one bus. The counter bank returns zero outside its own reads.
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (cstate == C_VWAIT) read_value[9:0] = vlan_rd_data;
+    if (cstate == C_IDLE && cfg_req && !cfg_we)
+      case (cfg_addr)
+        7'h00:   read_value[2:0]  = {swap_overrun_seen, host_busy, !init_done};
+        7'h01:   read_value[11:0] = pvid;
+        7'h02:   read_value[11:0] = vlan_addr;
+        7'h04:   read_value[8:0]  = pol_addr;
+        7'h05:   read_value[10:0] = snap_rate;
+        7'h06:   read_value[14:0] = snap_bucket;
+        7'h07:   read_value[15:0] = snap_seq;
+        default: ;
+      endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       cstate            <= C_IDLE;
@@ -614,9 +687,8 @@ module psx_client
       pol_addr          <= '0;
       swap_overrun_seen <= 1'b0;
     end else begin
-      // read data is zero outside the ack, so both units of a port can share one bus
       cfg_ack   <= 1'b0;
-      cfg_rdata <= '0;
+      cfg_rdata <= read_value | count_value;
       if (swap_overrun) swap_overrun_seen <= 1'b1;
 
       case (cstate)
@@ -625,28 +697,17 @@ module psx_client
             case (cfg_addr)
               7'h01: pvid      <= cfg_wdata[11:0];
               7'h02: vlan_addr <= cfg_wdata[11:0];
-              7'h03: if (!vlan_init_busy) vlan_addr <= vlan_addr + 12'd1;
+              7'h03: if (!vlan_init_busy) vlan_addr <= 12'(plus_one(12'(vlan_addr)));
               7'h04: if (!host_busy) pol_addr <= cfg_wdata[8:0];
               default: ;
             endcase
             cfg_ack   <= 1'b1;
-            cfg_rdata <= '0;
           end else if (cfg_addr == 7'h03) begin
             cstate <= C_VREAD;
           end else if (count_read) begin
             cstate <= C_COUNT;
           end else begin
             cfg_ack <= 1'b1;
-            case (cfg_addr)
-              7'h00: cfg_rdata <= {29'd0, swap_overrun_seen, host_busy, !init_done};
-              7'h01: cfg_rdata <= {20'd0, pvid};
-              7'h02: cfg_rdata <= {20'd0, vlan_addr};
-              7'h04: cfg_rdata <= {23'd0, pol_addr};
-              7'h05: cfg_rdata <= {21'd0, snap_rate};
-              7'h06: cfg_rdata <= {17'd0, snap_bucket};
-              7'h07: cfg_rdata <= {16'd0, snap_seq};
-              default: cfg_rdata <= '0;
-            endcase
           end
         end
 
@@ -654,15 +715,13 @@ module psx_client
         C_VREAD: if (dstate != D_LOOKUP) cstate <= C_VWAIT;
 
         C_VWAIT: begin
-          cfg_ack   <= 1'b1;
-          cfg_rdata <= {22'd0, vlan_rd_data};
-          cstate    <= C_IDLE;
+          cfg_ack <= 1'b1;
+          cstate  <= C_IDLE;
         end
 
         C_COUNT: if (count_valid) begin
-          cfg_ack   <= 1'b1;
-          cfg_rdata <= count_value;
-          cstate    <= C_IDLE;
+          cfg_ack <= 1'b1;
+          cstate  <= C_IDLE;
         end
 
         default: cstate <= C_IDLE;

@@ -1,7 +1,8 @@
 // Bank of saturating 32-bit event counters kept in a small memory.
 module psx_client_counters #(
   parameter int COUNT = 8,
-  localparam int INDEX_BITS = $clog2(COUNT)
+  localparam int INDEX_BITS = $clog2(COUNT),
+  localparam int PEND_BITS = $clog2(2 * COUNT + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -14,8 +15,20 @@ module psx_client_counters #(
 
   // Events wait in a count per counter until the round-robin update adds
   // them. Host reads steal at most every other cycle, so a round takes at
-  // most 2 * COUNT cycles and 31 pending events never overflow.
-  logic [COUNT-1:0][4:0]  pending;
+  // most 2 * COUNT cycles and a count of PEND_BITS never overflows. Each
+  // cycle without a read writes one counter back, adding nothing when none
+  // is pending.
+  // a ripple increment in plain logic, since a carry chain costs more here
+  function automatic logic [PEND_BITS-1:0] step(input logic [PEND_BITS-1:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < PEND_BITS; b++) begin
+      step[b] = count[b] ^ carry;
+      carry   = carry && count[b];
+    end
+  endfunction
+
+  logic [COUNT-1:0][PEND_BITS-1:0] pending;
   logic [INDEX_BITS-1:0]  turn;
   logic                   clearing;
   logic [31:0]            value;
@@ -25,8 +38,8 @@ module psx_client_counters #(
   logic [31:0]            mem_wr_data;
 
   assign mem_addr    = read_req ? read_index : turn;
-  assign update      = !read_req && (clearing || pending[turn] != 5'd0);
-  assign sum         = {1'b0, value} + {28'd0, pending[mem_addr]};
+  assign update      = !read_req;
+  assign sum         = {1'b0, value} + 33'(pending[mem_addr]);
   assign mem_wr_data = clearing ? 32'd0 : (sum[32] ? 32'hFFFF_FFFF : sum[31:0]);
 
   psx_regfile_1r1w #(.WIDTH(32), .DEPTH(COUNT)) bank (
@@ -38,18 +51,20 @@ module psx_client_counters #(
     .rd_data (value)
   );
 
+  // Read data is zero outside a read, so the unit can OR it onto its bus.
+  // A read includes the events still pending, and the bank holds no
+  // defined value until its first round has passed.
+  always_ff @(posedge clk)
+    read_data <= (read_req && !clearing) ? mem_wr_data : 32'd0;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pending    <= '0;
       turn       <= '0;
       clearing   <= 1'b1;
       read_valid <= 1'b0;
-      read_data  <= '0;
     end else begin
       read_valid <= read_req;
-      // a read includes the events still pending, and the bank holds no
-      // defined value until its first round has passed
-      if (read_req) read_data <= clearing ? 32'd0 : mem_wr_data;
 
       if (!read_req) begin
         turn <= (turn == INDEX_BITS'(COUNT - 1)) ? '0 : turn + 1'b1;
@@ -57,8 +72,8 @@ module psx_client_counters #(
       end
 
       for (int i = 0; i < COUNT; i++)
-        if (update && !clearing && turn == INDEX_BITS'(i)) pending[i] <= {4'd0, event_pulse[i]};
-        else if (event_pulse[i])                           pending[i] <= pending[i] + 5'd1;
+        if (update && !clearing && turn == INDEX_BITS'(i)) pending[i] <= PEND_BITS'(event_pulse[i]);
+        else if (event_pulse[i])                           pending[i] <= step(pending[i]);
     end
 
 endmodule

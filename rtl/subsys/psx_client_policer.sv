@@ -44,7 +44,28 @@ module psx_client_policer (
     S_IDLE, S_INIT, S_READ, S_LOAD, S_MUL, S_SUM, S_WRITE, S_HOLD
   } state_t;
 
+  // Greater-than against a constant, written as plain logic so that
+  // synthesis does not spend a carry chain on it.
+  function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
+    logic greater;
+    greater = 1'b0;
+    for (int i = 0; i < 11; i++)
+      greater = limit[i] ? (value[i] && greater) : (value[i] || greater);
+    return greater;
+  endfunction
+
   state_t state;
+
+  // Count up by one in plain logic. Narrow counters with a load or a hold
+  // cost fewer cells this way than on a carry chain.
+  function automatic logic [11:0] plus_one(input logic [11:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 12; b++) begin
+      plus_one[b] = count[b] ^ carry;
+      carry       = carry && count[b];
+    end
+  endfunction
 
   // SLOT COUNTERS
   logic [1:0][15:0] slot_count;
@@ -109,7 +130,7 @@ module psx_client_policer (
           end else begin
             swap_pending[p] <= 1'b1;
             swap_service[p] <= pol_swap_service[p];
-            swap_rate[p]    <= (pol_swap_rate[p] > RATE_MAX) ? RATE_MAX : pol_swap_rate[p];
+            swap_rate[p]    <= pol_swap_rate[p];
             swap_time[p]    <= slot_count[p];
           end
         end
@@ -146,6 +167,15 @@ module psx_client_policer (
   assign quiet         = state == S_IDLE && !start_op && !frame_open;
 
   // ENGINE
+  // sum at or above the depth
+  function automatic logic reaches_depth(input logic [15:0] value);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 15; i++)
+      below = DEPTH[i] ? (!value[i] || below) : (!value[i] && below);
+    return value[15] || !below;
+  endfunction
+
   op_t         op;
   logic [8:0]  op_qid;
   logic [15:0] op_time;
@@ -153,23 +183,27 @@ module psx_client_policer (
   logic [8:0]  init_index;
 
   logic [10:0] entry_rate;
-  logic [14:0] entry_bucket;
   logic [15:0] entry_seq;
-  logic [15:0] mul_addend;
-  logic [15:0] mul_left;
-  logic [15:0] product;
-  logic [16:0] product_sum;
-  logic [16:0] bucket_sum;
+  logic [15:0] elapsed;
+  logic [26:0] gain;
+  logic [15:0] bucket_sum;        // the read port holds its entry until the next op
   logic [14:0] bucket_now;
   logic [14:0] frame_cost;
+  logic [15:0] bucket_paid;
+  logic [10:0] rate_capped;
 
-  assign frame_cost  = {1'b0, frame_count, 10'd0} + {4'd0, frame_count, 7'd0};
-  assign product_sum = {1'b0, product} + {1'b0, mul_addend};
-  assign bucket_sum  = {1'b0, product} + {2'd0, entry_bucket};
-
+  logic [10:0] write_rate;
+  logic [14:0] write_bucket;
+  logic [15:0] write_seq;
   logic        ram_wr_en;
   logic [57:0] ram_wr_data;
   logic [57:0] ram_rd_data;
+
+  // rates are capped once, where they are written
+  assign rate_capped = above(op_rate, RATE_MAX) ? RATE_MAX : op_rate;
+  assign frame_cost  = {1'b0, frame_count, 10'd0} + {4'd0, frame_count, 7'd0};
+  assign bucket_sum  = {1'b0, ram_rd_data[46:32]} + {1'b0, gain[14:0]};
+  assign bucket_paid = {1'b0, bucket_now} - {1'b0, frame_cost};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,11 +215,9 @@ module psx_client_policer (
       op_time       <= '0;
       op_rate       <= '0;
       entry_rate    <= '0;
-      entry_bucket  <= '0;
       entry_seq     <= '0;
-      mul_addend    <= '0;
-      mul_left      <= '0;
-      product       <= '0;
+      elapsed       <= '0;
+      gain          <= '0;
       bucket_now    <= '0;
       police_done   <= 1'b0;
       police_pass   <= 1'b0;
@@ -208,12 +240,12 @@ module psx_client_policer (
         host_pending  <= 1'b1;
         host_is_rate  <= host_rate;
         host_index    <= host_qid;
-        host_new_rate <= (host_rate_value > RATE_MAX) ? RATE_MAX : host_rate_value;
+        host_new_rate <= host_rate_value;
       end
 
       // sweep pacing
       if (sweep_timer == 6'(SWEEP_GAP - 1)) sweep_due <= 1'b1;
-      sweep_timer <= sweep_timer + 6'd1;
+      sweep_timer <= 6'(plus_one(12'(sweep_timer)));
 
       case (state)
         S_INIT: begin
@@ -224,65 +256,54 @@ module psx_client_policer (
           end
         end
 
+        // operands follow the arbiter's priority, and op_rate matters only
+        // for swaps and rate writes
         S_IDLE: if (start_op) begin
           op    <= next_op;
           state <= S_READ;
-          case (next_op)
-            OP_POLICE: begin
-              op_qid  <= police_qid;
-              op_time <= frame_time[police_qid[8]];
-            end
-            OP_SWAP0: begin
-              op_qid  <= {1'b0, swap_service[0]};
-              op_time <= swap_time[0];
-              op_rate <= swap_rate[0];
-            end
-            OP_SWAP1: begin
-              op_qid  <= {1'b1, swap_service[1]};
-              op_time <= swap_time[1];
-              op_rate <= swap_rate[1];
-            end
-            OP_SNAP, OP_RATE: begin
-              op_qid  <= host_index;
-              op_time <= slot_count[host_index[8]];
-              op_rate <= host_new_rate;
-            end
-            default: begin
-              op_qid      <= sweep_index;
-              op_time     <= slot_count[sweep_index[8]];
-              sweep_index <= sweep_index + 9'd1;
-              sweep_due   <= 1'b0;
-              sweep_timer <= '0;
-            end
-          endcase
+          if (police_pending) begin
+            op_qid  <= police_qid;
+            op_time <= frame_time[police_qid[8]];
+          end else if (swap_pending[0]) begin
+            op_qid  <= {1'b0, swap_service[0]};
+            op_time <= swap_time[0];
+          end else if (swap_pending[1]) begin
+            op_qid  <= {1'b1, swap_service[1]};
+            op_time <= swap_time[1];
+          end else if (host_pending) begin
+            op_qid  <= host_index;
+            op_time <= slot_count[host_index[8]];
+          end else begin
+            op_qid  <= sweep_index;
+            op_time <= slot_count[sweep_index[8]];
+          end
+          if (swap_pending[0])      op_rate <= swap_rate[0];
+          else if (swap_pending[1]) op_rate <= swap_rate[1];
+          else                      op_rate <= host_new_rate;
+          if (next_op == OP_SWEEP) begin
+            sweep_index <= 9'(plus_one(12'(sweep_index)));
+            sweep_due   <= 1'b0;
+            sweep_timer <= '0;
+          end
         end
 
         S_READ: state <= S_LOAD;
 
         S_LOAD: begin
-          entry_rate   <= ram_rd_data[57:47];
-          entry_bucket <= ram_rd_data[46:32];
-          entry_seq    <= ram_rd_data[15:0];
-          mul_addend   <= {5'd0, ram_rd_data[57:47]};
-          mul_left     <= op_time - ram_rd_data[31:16];
-          product      <= '0;
-          state        <= S_MUL;
+          entry_rate <= ram_rd_data[57:47];
+          entry_seq  <= ram_rd_data[15:0];
+          elapsed    <= op_time - ram_rd_data[31:16];
+          state      <= S_MUL;
         end
 
-        // Shift and add, with both terms held at 2^15 at most. Any gain of
-        // 2^15 or more fills the bucket, so the cap never changes a result.
+        // gain of the elapsed slots, on a multiplier cell
         S_MUL: begin
-          if (mul_left == '0) begin
-            state <= S_SUM;
-          end else begin
-            if (mul_left[0]) product <= product_sum[16:15] != 2'd0 ? 16'h8000 : product_sum[15:0];
-            mul_addend <= mul_addend[15:14] != 2'd0 ? 16'h8000 : {mul_addend[14:0], 1'b0};
-            mul_left   <= mul_left >> 1;
-          end
+          gain  <= entry_rate * elapsed;
+          state <= S_SUM;
         end
 
         S_SUM: begin
-          bucket_now <= (bucket_sum >= {2'd0, DEPTH}) ? DEPTH : bucket_sum[14:0];
+          bucket_now <= (gain[26:15] != '0 || reaches_depth(bucket_sum)) ? DEPTH : bucket_sum[14:0];
           state      <= S_WRITE;
         end
 
@@ -291,15 +312,15 @@ module psx_client_policer (
           case (op)
             OP_POLICE: begin
               police_done <= 1'b1;
-              police_pass <= bucket_now >= frame_cost;
+              police_pass <= !bucket_paid[15];
               police_seq  <= entry_seq;
               state       <= S_HOLD;
             end
             OP_SNAP, OP_RATE: begin
               host_pending <= 1'b0;
-              snap_rate    <= (op == OP_RATE) ? op_rate : entry_rate;
-              snap_bucket  <= (op == OP_RATE) ? DEPTH : bucket_now;
-              snap_seq     <= entry_seq;
+              snap_rate    <= write_rate;
+              snap_bucket  <= write_bucket;
+              snap_seq     <= write_seq;
             end
             default: ;
           endcase
@@ -313,24 +334,22 @@ module psx_client_policer (
     end
 
   // TABLE PORTS
-  logic [10:0] write_rate;
-  logic [14:0] write_bucket;
-  logic [15:0] write_seq;
 
   always_comb begin
     write_rate   = entry_rate;
     write_bucket = bucket_now;
     write_seq    = entry_seq;
-    if (op == OP_SWAP0 || op == OP_SWAP1 || op == OP_RATE) write_rate = op_rate;
+    if (op == OP_SWAP0 || op == OP_SWAP1 || op == OP_RATE) write_rate = rate_capped;
     if (op == OP_RATE) write_bucket = DEPTH;
     if (state == S_HOLD) begin
-      write_bucket = bucket_now - frame_cost;
+      write_bucket = bucket_paid[14:0];
       write_seq    = entry_seq + {12'd0, frame_count};
     end
 
     ram_wr_en   = state == S_INIT || (state == S_WRITE && op != OP_POLICE) ||
                   (state == S_HOLD && frame_close && frame_pay);
-    ram_wr_data = (state == S_INIT) ? 58'd0 : {write_rate, write_bucket, op_time, write_seq};
+    // every field is still at its reset value of zero during S_INIT
+    ram_wr_data = {write_rate, write_bucket, op_time, write_seq};
   end
 
   psx_sram_1r1w #(.WIDTH(58), .DEPTH(512)) table_ram (

@@ -117,7 +117,7 @@ module psx_reasm
   logic [9:0]  rd_ptr;
   logic        ring_full;
 
-  assign ring_full = (wr_ptr - rd_ptr) == 10'd512;
+  assign ring_full = wr_ptr[8:0] == rd_ptr[8:0] && wr_ptr[9] != rd_ptr[9];
 
   psx_sram_1r1w #(.WIDTH(36), .DEPTH(512)) ring (
     .clk     (clk),
@@ -144,13 +144,17 @@ module psx_reasm
   logic [4:0]  word_count;
   logic [4:0]  word_index;
   logic [1:0]  copy_beat;
-  logic [2:0]  copy_lane;
+  logic [7:0]  copy_lane;        // one-hot
+
+  // len above 120, written out so that it needs no carry chain
+  logic len_over;
+  assign len_over = header.len[6:3] == 4'hF && header.len[2:0] != 3'd0;
 
   // the queue manager has checked the hcs and the tag is carried by the queue
   logic unused_header;
   assign unused_header = ^{header.tag, header.reserved, header.hcs};
 
-  assign malformed = header.kind != TYPE_DATA || header.len == 7'd0 || header.len > 7'd120 ||
+  assign malformed = header.kind != TYPE_DATA || header.len == 7'd0 || len_over ||
                      (!header.eof && header.len != 7'd120);
   assign in_sequence   = frame_open && qid == frame_qid && header.seq == frame_next &&
                      frame_count < 4'd13;
@@ -182,7 +186,7 @@ module psx_reasm
       word_count  <= '0;
       word_index  <= '0;
       copy_beat   <= '0;
-      copy_lane   <= '0;
+      copy_lane   <= 8'd1;
       wr_ptr      <= '0;
       commit_ptr  <= '0;
     end else begin
@@ -203,7 +207,7 @@ module psx_reasm
           word_count <= 5'((header.len + 7'd3) >> 2);
           word_index <= '0;
           copy_beat  <= 2'd0;
-          copy_lane  <= 3'd2;
+          copy_lane  <= 8'd4;
           if (broken) begin
             wr_ptr     <= commit_ptr;
             frame_open <= 1'b0;
@@ -229,8 +233,8 @@ module psx_reasm
         P_COPY: if (!ring_full) begin
           wr_ptr     <= wr_ptr + 10'd1;
           word_index <= word_index + 5'd1;
-          copy_lane  <= copy_lane + 3'd1;
-          if (copy_lane == 3'd7) copy_beat <= copy_beat + 2'd1;
+          copy_lane  <= {copy_lane[6:0], copy_lane[7]};
+          if (copy_lane[7]) copy_beat <= copy_beat + 2'd1;
           if (word_index == word_count - 5'd1) pstate <= P_DONE;
         end
 
@@ -250,7 +254,11 @@ module psx_reasm
   logic        copy_last;
   logic [1:0]  header_keep;
 
-  assign copy_word   = stage_rd_data[copy_lane];
+  always_comb begin
+    copy_word = '0;
+    for (int l = 0; l < 8; l++)
+      if (copy_lane[l]) copy_word = copy_word | stage_rd_data[l];
+  end
   assign copy_last   = commit && word_index == word_count - 5'd1;
   assign header_keep = 2'(header.len - 7'd1);
 
@@ -261,53 +269,24 @@ module psx_reasm
   end
 
   // CLIENT OUTPUT
-  logic       rd_inflight;
-  logic [1:0] out_count;
-  logic [35:0] out_head;
-  logic [35:0] out_next;
-  logic        out_pop;
-
-  assign out_pop    = cli_tx_valid && cli_tx_ready;
-  assign ring_rd_en = rd_ptr != commit_ptr &&
-                      ({1'b0, out_count} - {1'b0, out_pop} + {1'b0, rd_inflight}) < 3'd2;
+  // The ring's read register is the output word. A read is issued only when
+  // that word is taken or absent, so it holds while the client stalls.
+  assign ring_rd_en = rd_ptr != commit_ptr && (!cli_tx_valid || cli_tx_ready);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rd_ptr      <= '0;
-      rd_inflight <= 1'b0;
-      out_count   <= '0;
-      out_head    <= '0;
-      out_next    <= '0;
+      rd_ptr       <= '0;
+      cli_tx_valid <= 1'b0;
     end else begin
-      rd_inflight <= ring_rd_en;
       if (ring_rd_en) rd_ptr <= rd_ptr + 10'd1;
-
-      case ({rd_inflight, out_pop})
-        2'b10: begin
-          if (out_count == 2'd0) out_head <= ring_rd_data;
-          else                   out_next <= ring_rd_data;
-          out_count <= out_count + 2'd1;
-        end
-        2'b01: begin
-          out_head  <= out_next;
-          out_count <= out_count - 2'd1;
-        end
-        2'b11: begin
-          if (out_count == 2'd1) out_head <= ring_rd_data;
-          else begin
-            out_head <= out_next;
-            out_next <= ring_rd_data;
-          end
-        end
-        default: ;
-      endcase
+      if (ring_rd_en)        cli_tx_valid <= 1'b1;
+      else if (cli_tx_ready) cli_tx_valid <= 1'b0;
     end
 
-  assign cli_tx_valid = out_count != 2'd0;
-  assign cli_tx_first = out_head[35];
-  assign cli_tx_last  = out_head[34];
-  assign cli_tx_keep  = out_head[33:32];
-  assign cli_tx_data  = out_head[31:0];
+  assign cli_tx_first = ring_rd_data[35];
+  assign cli_tx_last  = ring_rd_data[34];
+  assign cli_tx_keep  = ring_rd_data[33:32];
+  assign cli_tx_data  = ring_rd_data[31:0];
 
   // COUNTERS
   logic [4:0]  count_inc;
@@ -352,7 +331,7 @@ module psx_reasm
       plain_read  <= cfg_req && !count_read;
       status_read <= cfg_req && !cfg_we && cfg_addr == 7'h00;
       cfg_ack     <= plain_read || count_valid;
-      cfg_rdata   <= count_valid ? count_value : {31'd0, init_busy && status_read};
+      cfg_rdata   <= count_value | {31'd0, init_busy && status_read};
     end
 
 endmodule

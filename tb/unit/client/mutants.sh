@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")"
 root=../../..
-build=$root/build/client/mutants
+build=${BUILD:-$root/build/client}/mutants
 rtl=$root/rtl/subsys
 common="$rtl/psx_pkg.sv $root/rtl/wrap/psx_sram_1r1w.sv $root/rtl/wrap/psx_regfile_1r1w.sv"
 status=0
@@ -38,7 +38,7 @@ run() {
   fi
 }
 
-run rdata_held   psx_client.sv         "/      cfg_rdata <= '0;\$/d"                             psx_client
+run rdata_held   psx_client.sv         "s/      cfg_rdata <= read_value | count_value;/      cfg_rdata <= read_value | count_value | (cfg_ack ? cfg_rdata : 32'd0);/" psx_client
 run tpid         psx_client.sv         "s/16'h88A8/16'h88A9/"                                    psx_client
 run depth        psx_client_policer.sv "s/15'd29952/15'd28800/"                                  psx_client
 run swap_tick    psx_client_policer.sv "s/swap_time\[p\]    <= slot_count\[p\];/swap_time[p] <= slot_count[p] + 16'd1;/" psx_client
@@ -49,4 +49,8 @@ run space_init   psx_reasm.sv          "s/rsm_space   <= !init_busy \&\& /rsm_sp
 run long_frame   psx_reasm.sv          "s/frame_count < 4'd13/frame_count < 4'd14/"              psx_reasm
 run gap_compare  psx_reasm.sv          "s/seq_rd_data\[15:0\] != header.seq/seq_rd_data[15:0] == header.seq/" psx_reasm
 run keep         psx_reasm.sv          "s/2'(header.len - 7'd1)/2'(header.len)/"                 psx_reasm
+run count_step   psx_client.sv         "s/len_left - 11'd120/len_left - 11'd119/"                psx_client
+run header_low   psx_client.sv         "s/lane_wr_en\[1\] = 1'b1;/lane_wr_en[1] = 1'b0;/"             psx_client
+run gain_cap     psx_client_policer.sv "s/(gain\[26:15\] != '0 || reaches_depth/(reaches_depth/"   psx_client
+run tx_hold      psx_reasm.sv          "s/(!cli_tx_valid || cli_tx_ready)/1'b1/"                   psx_reasm
 exit $status
