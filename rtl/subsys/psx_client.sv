@@ -51,27 +51,6 @@ module psx_client
     C_IDLE, C_VREAD, C_VWAIT, C_COUNT
   } cfg_state_t;
 
-  // Greater-than against a constant, written as plain logic so that
-  // synthesis does not spend a carry chain on it.
-  function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
-    logic greater;
-    greater = 1'b0;
-    for (int i = 0; i < 11; i++)
-      greater = limit[i] ? (value[i] && greater) : (value[i] || greater);
-    return greater;
-  endfunction
-
-  // Count up by one in plain logic. Narrow counters with a load or a hold
-  // cost fewer cells this way than on a carry chain.
-  function automatic logic [11:0] plus_one(input logic [11:0] count);
-    logic carry;
-    carry = 1'b1;
-    for (int b = 0; b < 12; b++) begin
-      plus_one[b] = count[b] ^ carry;
-      carry       = carry && count[b];
-    end
-  endfunction
-
   // counter indices
   localparam int CNT_RX        = 0;
   localparam int CNT_UNCLASS   = 1;

@@ -22,9 +22,9 @@ module psx_client_counters #(
   function automatic logic [PEND_BITS-1:0] step(input logic [PEND_BITS-1:0] count);
     logic carry;
     carry = 1'b1;
-    for (int b = 0; b < PEND_BITS; b++) begin
-      step[b] = count[b] ^ carry;
-      carry   = carry && count[b];
+    for (int position = 0; position < PEND_BITS; position++) begin
+      step[position] = count[position] ^ carry;
+      carry          = carry && count[position];
     end
   endfunction
 

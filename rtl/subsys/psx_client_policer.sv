@@ -1,5 +1,7 @@
 // Lazy token-bucket policer with one entry per line-bound queue.
-module psx_client_policer (
+module psx_client_policer
+  import psx_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -44,28 +46,7 @@ module psx_client_policer (
     S_IDLE, S_INIT, S_READ, S_LOAD, S_MUL, S_SUM, S_WRITE, S_HOLD
   } state_t;
 
-  // Greater-than against a constant, written as plain logic so that
-  // synthesis does not spend a carry chain on it.
-  function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
-    logic greater;
-    greater = 1'b0;
-    for (int i = 0; i < 11; i++)
-      greater = limit[i] ? (value[i] && greater) : (value[i] || greater);
-    return greater;
-  endfunction
-
   state_t state;
-
-  // Count up by one in plain logic. Narrow counters with a load or a hold
-  // cost fewer cells this way than on a carry chain.
-  function automatic logic [11:0] plus_one(input logic [11:0] count);
-    logic carry;
-    carry = 1'b1;
-    for (int b = 0; b < 12; b++) begin
-      plus_one[b] = count[b] ^ carry;
-      carry       = carry && count[b];
-    end
-  endfunction
 
   // SLOT COUNTERS
   logic [1:0][15:0] slot_count;

@@ -72,4 +72,25 @@ package psx_pkg;
     return h.hcs == crc16_48(h[63:16]);
   endfunction
 
+  // Greater-than against a constant, written as plain logic so that
+  // synthesis does not spend a carry chain on it.
+  function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
+    logic greater;
+    greater = 1'b0;
+    for (int position = 0; position < 11; position++)
+      greater = limit[position] ? (value[position] && greater) : (value[position] || greater);
+    return greater;
+  endfunction
+
+  // Count up by one in plain logic. Narrow counters with a load or a hold
+  // cost fewer cells this way than on a carry chain.
+  function automatic logic [11:0] plus_one(input logic [11:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int position = 0; position < 12; position++) begin
+      plus_one[position] = count[position] ^ carry;
+      carry              = carry && count[position];
+    end
+  endfunction
+
 endpackage
