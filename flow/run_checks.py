@@ -2,10 +2,17 @@
 """Run the CI checks in parallel and print one line per check."""
 import argparse
 import concurrent.futures
+import os
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+
+# Each check runs as if started from a shell, so variables given to an outer
+# make never reach the unit makefiles
+ENVIRONMENT = {key: value for key, value in os.environ.items()
+               if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 
 
 def run(name, command, log_dir, timeout):
@@ -14,7 +21,7 @@ def run(name, command, log_dir, timeout):
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, executable="/bin/bash")
+                                    timeout=timeout, executable="/bin/bash", env=ENVIRONMENT)
             status = "pass" if result.returncode == 0 else "FAIL (exit %d)" % result.returncode
         except subprocess.TimeoutExpired:
             status = "FAIL (time-out after %d s)" % timeout
