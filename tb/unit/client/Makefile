@@ -16,11 +16,13 @@ lint:
 	verilator --lint-only $(VFLAGS) $(RTL) $(ROOT)/rtl/subsys/psx_reasm.sv --top-module psx_reasm
 
 $(BUILD)/client/Vpsx_client: tb_client.cpp $(ROOT)/rtl/subsys/psx_client_counters.sv $(ROOT)/rtl/subsys/psx_client.sv $(ROOT)/rtl/subsys/psx_client_policer.sv
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 $(VFLAGS) --Mdir $(BUILD)/client --top-module psx_client \
 	  $(RTL) $(ROOT)/rtl/subsys/psx_client_policer.sv $(ROOT)/rtl/subsys/psx_client.sv \
 	  $(CURDIR)/tb_client.cpp -o Vpsx_client
 
 $(BUILD)/reasm/Vpsx_reasm: tb_reasm.cpp $(ROOT)/rtl/subsys/psx_client_counters.sv $(ROOT)/rtl/subsys/psx_reasm.sv
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 $(VFLAGS) --Mdir $(BUILD)/reasm --top-module psx_reasm \
 	  $(RTL) $(ROOT)/rtl/subsys/psx_reasm.sv $(CURDIR)/tb_reasm.cpp -o Vpsx_reasm
 

@@ -27,15 +27,18 @@ lint:
 	done
 
 tb_bridge:
+	mkdir -p $(BUILD)
 	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ $@.sv $(FIFO) $(SHELL_RTL)/bridge_async_fifo.sv
 	$(BUILD)/$@/V$@
 
 tb_mac tb_ifg:
+	mkdir -p $(BUILD)
 	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ shellhost_tb_pkg.sv $@.sv $(MAC) \
 	  $(ECP5)/IDDRX1F.v $(ECP5)/ODDRX1F.v
 	$(BUILD)/$@/V$@
 
 tb_usb:
+	mkdir -p $(BUILD)
 	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ $@.sv $(USB)
 	$(BUILD)/$@/V$@
 
