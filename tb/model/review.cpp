@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cstdlib>
 #include <cstdio>
+#include <deque>
 #include <fstream>
 #include <functional>
 #include <set>
@@ -112,14 +113,20 @@ void envelope_tests() {
               "SRAM 0 one past 512 with the line-to-line reserve is refused", "513");
   expect_host("model_tests_sram1_inside.prov", false, "SRAM 1 filled to exactly 512 is accepted");
   expect_host("model_tests_sram1_refused.prov", true, "SRAM 1 one container past 512 is refused", "513");
-  expect_host("model_tests_limit_refused.prov", true, "SRAM 0 limit below two largest frames is refused");
+  expect_host("model_tests_limit_refused.prov", true, "SRAM 0 limit of 27 at 10 units is refused, burst term 28");
+  expect_host("model_tests_limit_short_refused.prov", true,
+              "64-byte frames at 508 units with a limit of 28 are refused, burst term 29");
+  expect_host("model_tests_limit_short_inside.prov", false, "64-byte frames at 508 units with a limit of 29 are accepted");
+  expect_host("model_tests_limit_hops_refused.prov", true,
+              "line-to-line at 500 units, three hops, limit 34 is refused, needs 35");
+  expect_host("model_tests_limit_hops_inside.prov", false, "line-to-line at 500 units, three hops, limit 35 is accepted");
   expect_host("model_tests_xc_limit_refused.prov", true, "SRAM 1 limit below two largest frames is refused");
   expect_host("model_tests_pool_keyword.prov", false, "pool keyword of the provisioning file is read");
   expect_host("model_tests_pool_short_refused.prov", true,
               "line-to-line reserve below the sum of line-to-line limits is refused");
 
   HostVerdict verdict = host_check(case_path("model_tests_envelope_l2l_inside.prov"));
-  check(verdict.parsed && verdict.prov.config.l2l_reserve == 26,
+  check(verdict.parsed && verdict.prov.config.l2l_reserve == 29,
         "line-to-line reserve equals the sum of line-to-line limits",
         "reserve " + std::to_string(verdict.prov.config.l2l_reserve));
 }
@@ -127,13 +134,14 @@ void envelope_tests() {
 // CAPACITY RULE ARITHMETIC
 // Provisionings built service by service: client-fed services on each line,
 // line-to-line services on line 0 with their cross-connects on line 1, and
-// client-bound cross-connects on line 0. Limits are the defaults, two largest
-// frames, unless given.
+// client-bound cross-connects on line 0, then line 1 past 256. Limits are the
+// defaults unless given.
 struct Envelope {
   std::array<int, psx::kLines> client_fed{};
   int line_to_line = 0;
-  int client_bound = 0;
+  std::array<int, psx::kLines> client_bound{};
   int frame = 1518;
+  int rate = 1;
   int l2l_limit = 0;  // 0 for the default
 };
 
@@ -142,22 +150,25 @@ std::string envelope_text(Envelope envelope) {
   if (planted("capacity")) {
     ++envelope.client_fed[0];
     ++envelope.line_to_line;
-    ++envelope.client_bound;
+    ++envelope.client_bound[0];
     if (envelope.frame + 120 <= psx::kMaxFrame) envelope.frame += 120;
   }
   std::ostringstream text;
   int id[psx::kLines] = {0, 0};
   for (int line = 0; line < psx::kLines; ++line)
     for (int k = 0; k < envelope.client_fed[line]; ++k, ++id[line])
-      text << "service line=" << line << " id=" << id[line] << " rate=1 phase=0 client=" << id[line] % 8
-           << " vlan=" << 100 + line * 256 + id[line] << " frame=" << envelope.frame << "\n";
+      text << "service line=" << line << " id=" << id[line] << " rate=" << envelope.rate
+           << " phase=0 client=" << id[line] % 8 << " vlan=" << 100 + line * 256 + id[line]
+           << " frame=" << envelope.frame << "\n";
   for (int k = 0; k < envelope.line_to_line; ++k, ++id[0]) {
-    text << "service line=0 id=" << id[0] << " rate=1 phase=0 frame=" << envelope.frame;
+    text << "service line=0 id=" << id[0] << " rate=" << envelope.rate << " phase=0 frame=" << envelope.frame;
     if (envelope.l2l_limit) text << " limit=" << envelope.l2l_limit;
     text << " l2l\nxc line=1 tag=" << id[0] << " to=line out=" << id[0] << "\n";
   }
-  for (int tag = 0; tag < envelope.client_bound; ++tag)
-    text << "xc line=0 tag=" << tag << " to=client client=" << tag % 8 << " frame=" << envelope.frame << "\n";
+  for (int line = 0; line < psx::kLines; ++line)
+    for (int tag = 0; tag < envelope.client_bound[line]; ++tag)
+      text << "xc line=" << line << " tag=" << tag << " to=client client=" << tag % 8
+           << " frame=" << envelope.frame << "\n";
   return text.str();
 }
 
@@ -182,6 +193,60 @@ void capacity_case(const std::string& name, const Envelope& envelope, bool refus
   check(any == refused && sum_seen, name, text);
 }
 
+// SRAM 0 limit from the capacity section, written out here on its own
+int expected_limit(int frame, int rate, int hops) {
+  int containers = (frame + 119) / 120;
+  int lateness = (4 * rate + psx::kUnitsPerLine - 1) / psx::kUnitsPerLine;
+  // the planted fault falls back to two largest frames
+  int burst = planted("capacity") ? 0 : 26 + 1 + lateness;
+  return std::max(2 * containers, burst) + hops * lateness;
+}
+
+void limit_tests() {
+  // the rows of the capacity table, client-fed and one hop
+  struct Row {
+    int rate, client_fed, one_hop;
+  };
+  for (const Row& row : {Row{1, 28, 29}, Row{288, 28, 29}, Row{289, 29, 31}, Row{576, 29, 31}, Row{577, 30, 0},
+                         Row{864, 30, 0}, Row{865, 31, 0}, Row{1152, 31, 0}}) {
+    for (int frame : {64, 600, 1518, 1522}) {
+      std::string name = std::to_string(row.rate) + " units, " + std::to_string(frame) + "-byte frames";
+      int client_fed = psx::host::queue_limit(frame, row.rate, false, 0);
+      bool good = client_fed == row.client_fed && client_fed == expected_limit(frame, row.rate, 0);
+      std::string detail = "client-fed " + std::to_string(client_fed);
+      if (row.one_hop) {
+        int one_hop = psx::host::queue_limit(frame, row.rate, true, 1);
+        good = good && one_hop == row.one_hop && one_hop == expected_limit(frame, row.rate, 1);
+        detail += ", one hop " + std::to_string(one_hop);
+      }
+      check(good, "SRAM 0 limit at " + name, detail);
+    }
+  }
+
+  // more hops, each adding ceil(4n/1152)
+  for (int hops : {2, 3}) {
+    for (int rate : {1, 500}) {
+      int got = psx::host::queue_limit(1518, rate, true, hops);
+      int want = expected_limit(1518, rate, hops);
+      check(got == want, "SRAM 0 limit of a line-to-line service at " + std::to_string(rate) + " units, " +
+                             std::to_string(hops) + " hops is " + std::to_string(want),
+            "got " + std::to_string(got));
+    }
+  }
+
+  // the default limit in a parsed file is the same figure
+  std::istringstream text(
+      "service line=0 id=1 rate=508 client=0 vlan=10 frame=64\n"
+      "service line=0 id=2 rate=900 client=1 vlan=11\n"
+      "service line=0 id=3 rate=500 l2l hops=2\nxc line=1 tag=3 to=line out=3\n");
+  psx::host::Provisioning prov = psx::host::parse(text);
+  int first = prov.config.services[0][1].limit, second = prov.config.services[0][2].limit,
+      third = prov.config.services[0][3].limit;
+  check(prov.errors.empty() && first == 29 && second == 31 && third == 33,
+        "default limits in a file: 508 units with 64-byte frames 29, 900 units 31, two hops at 500 units 33",
+        std::to_string(first) + " " + std::to_string(second) + " " + std::to_string(third));
+}
+
 void capacity_tests() {
   auto one_port = [](int services, int frame) {
     Envelope envelope;
@@ -190,53 +255,68 @@ void capacity_tests() {
     return envelope;
   };
 
-  // floor(512 / (2*c)) services per SRAM for each row of the table
-  struct Row {
-    int frame, c, count;
-  };
-  for (const Row& row : {Row{1518, 13, 19}, Row{1522, 13, 19}, Row{600, 5, 51}, Row{240, 2, 128}, Row{120, 1, 256}}) {
-    std::string frame = std::to_string(row.frame) + "-byte frames";
-    capacity_case(frame + ": " + std::to_string(row.count) + " services in SRAM 0 are accepted",
-                  one_port(row.count, row.frame), false, 0, row.count * 2 * row.c);
-    Envelope past = one_port(row.count, row.frame);
-    if (row.count == psx::kServices) ++past.client_fed[1]; else ++past.client_fed[0];
-    capacity_case(frame + ": " + std::to_string(row.count + 1) + " services in SRAM 0 are refused", past, true, 0,
-                  (row.count + 1) * 2 * row.c);
+  // every SRAM 0 limit is at least 28, so 18 services whatever the frame
+  for (int frame : {64, 120, 240, 600, 1518, 1522}) {
+    std::string name = std::to_string(frame) + "-byte frames";
+    capacity_case(name + ": 18 services in SRAM 0 are accepted (504)", one_port(18, frame), false, 0, 504);
+    capacity_case(name + ": 19 services in SRAM 0 are refused (532)", one_port(19, frame), true, 0, 532);
   }
+  Envelope fast = one_port(16, 1518);
+  fast.rate = 865;
+  capacity_case("16 services at 865 units take 31 each (496)", fast, false, 0, 496);
+  fast.client_fed[0] = 17;
+  capacity_case("17 services at 865 units are refused (527)", fast, true, 0, 527);
 
   // both ports count against one sum
   Envelope both;
   both.client_fed = {9, 9};
-  capacity_case("1518 bytes, 9 services on each port are accepted (468)", both, false, 0, 468);
+  capacity_case("1518 bytes, 9 services on each port are accepted (504)", both, false, 0, 504);
   both.client_fed = {10, 9};
-  capacity_case("1518 bytes, a 19th service on one port is accepted (494)", both, false, 0, 494);
-  both.client_fed = {10, 10};
-  capacity_case("1518 bytes, 10 services on each port are refused (520)", both, true, 0, 520);
+  capacity_case("1518 bytes, a 10th service on one port is refused (532)", both, true, 0, 532);
   Envelope short_frames;
-  short_frames.client_fed = {128, 128};
+  short_frames.client_fed = {9, 9};
   short_frames.frame = 120;
-  capacity_case("120 bytes, 128 services on each port are accepted (512)", short_frames, false, 0, 512);
+  capacity_case("120 bytes, 9 services on each port are accepted (504)", short_frames, false, 0, 504);
+  short_frames.client_fed = {10, 10};
+  capacity_case("120 bytes, 10 services on each port are refused (560)", short_frames, true, 0, 560);
 
   // a line-to-line service takes one place through the reserve, nothing on top
   Envelope transit;
-  transit.client_fed[0] = 18;
+  transit.client_fed[0] = 17;
   transit.line_to_line = 1;
-  capacity_case("18 client-fed and one line-to-line service are accepted (494)", transit, false, 0, 494);
-  transit.client_fed[0] = 19;
-  capacity_case("19 client-fed and one line-to-line service are refused (520)", transit, true, 0, 520);
+  capacity_case("17 client-fed and one line-to-line service are accepted (505)", transit, false, 0, 505);
+  transit.client_fed[0] = 18;
+  capacity_case("18 client-fed and one line-to-line service are refused (533)", transit, true, 0, 533);
   Envelope large;
   large.client_fed[0] = 0;
   large.line_to_line = 2;
   large.l2l_limit = 300;
   capacity_case("line-to-line limits summing to 600 are refused, not clipped", large, true, 0, 600);
 
-  // SRAM 1, limit1 = 2*c with largest = c
+  // SRAM 1, limit1 = 2*c with largest = c, for each row of its table
+  struct Row {
+    int frame, c, count, per_port;
+  };
+  for (const Row& row : {Row{1518, 13, 19, 9}, Row{1522, 13, 19, 9}, Row{600, 5, 51, 25}, Row{240, 2, 128, 64},
+                         Row{120, 1, 256, 128}}) {
+    std::string name = std::to_string(row.frame) + "-byte frames: ";
+    Envelope bound;
+    bound.frame = row.frame;
+    bound.client_bound = {std::min(row.count, psx::kServices), std::max(0, row.count - psx::kServices)};
+    capacity_case(name + std::to_string(row.count) + " client-bound services in SRAM 1 are accepted", bound, false,
+                  1, row.count * 2 * row.c);
+    if (row.count < psx::kServices) ++bound.client_bound[0]; else ++bound.client_bound[1];
+    capacity_case(name + std::to_string(row.count + 1) + " client-bound services in SRAM 1 are refused", bound, true,
+                  1, (row.count + 1) * 2 * row.c);
+    bound.client_bound = {row.per_port, row.per_port};
+    capacity_case(name + std::to_string(row.per_port) + " client-bound services per port are accepted", bound,
+                  false, 1, 2 * row.per_port * 2 * row.c);
+    bound.client_bound = {row.per_port + 1, row.per_port + 1};
+    capacity_case(name + std::to_string(row.per_port + 1) + " client-bound services per port are refused", bound,
+                  true, 1, 2 * (row.per_port + 1) * 2 * row.c);
+  }
   Envelope bound;
-  bound.client_bound = 19;
-  capacity_case("19 client-bound 1518-byte services in SRAM 1 are accepted (494)", bound, false, 1, 494);
-  bound.client_bound = 20;
-  capacity_case("20 client-bound 1518-byte services in SRAM 1 are refused (520)", bound, true, 1, 520);
-  bound.client_bound = 1;
+  bound.client_bound[0] = 1;
   bound.frame = 600;
   std::istringstream in(envelope_text(bound));
   psx::host::Provisioning prov = psx::host::parse(in);
@@ -254,11 +334,11 @@ void capacity_tests() {
         return static_cast<int>(access.data);
     return -1;
   };
-  Envelope local = one_port(19, 1518);
-  transit.client_fed[0] = 18;
+  Envelope local = one_port(18, 1518);
+  transit.client_fed[0] = 16;
   transit.line_to_line = 2;
   int none = reserve_written(local), two = reserve_written(transit);
-  check(none == 0 && two == 52, "L2L_RESERVE written as 0 without line-to-line services and 52 with two",
+  check(none == 0 && two == 58, "L2L_RESERVE written as 0 without line-to-line services and 58 with two",
         "written " + std::to_string(none) + " and " + std::to_string(two));
 }
 
@@ -633,6 +713,186 @@ void drift_tests() {
        ", far-end frames " + std::to_string(result.far_end_frames[0]));
 }
 
+// LINE-TO-LINE STEP SLOT
+// Entry counts per slot with one departure per slot, so the last entry of a
+// slot leaves backlog + entries - 1 slots late.
+std::vector<int> slot_counts(int rate, int phase) {
+  std::vector<int> counts(psx::kSlotsPerMf);
+  for (int t = 0; t < psx::kSlotsPerMf; ++t)
+    if ((phase + static_cast<long>(rate) * t) % psx::kUnitsPerLine + rate >= psx::kUnitsPerLine) counts[t] = 1;
+  return counts;
+}
+
+struct StepWorst {
+  int steady = 0, step = 0, offset = -1, slot = -1;
+};
+
+StepWorst step_replay(const std::vector<int>& local, const std::vector<int>& moving) {
+  const int slots = psx::kSlotsPerMf;
+  StepWorst worst;
+  std::vector<std::vector<int>> backlog(slots, std::vector<int>(slots));
+  for (int k = 0; k < slots; ++k) {
+    int queued = 0;
+    for (int mf = 0; mf < 3; ++mf)
+      for (int t = 0; t < slots; ++t) {
+        int entries = local[t] + moving[(t + k) % slots];
+        if (entries) worst.steady = std::max(worst.steady, queued + entries - 1);
+        queued = std::max(0, queued + entries - 1);
+        if (mf == 2) backlog[k][t] = queued;
+      }
+  }
+  for (int k = 0; k < slots; ++k) {
+    int next = (k + 1) % slots;
+    for (int s = 0; s < slots; ++s) {
+      int queued = backlog[k][(s + slots - 1) % slots];
+      int entries = local[s] + moving[(s + k) % slots] + moving[(s + k + 1) % slots];
+      int late = entries ? queued + entries - 1 : 0;
+      queued = std::max(0, queued + entries - 1);
+      for (int t = s + 1; t < s + 2 * slots && queued != backlog[next][(t + slots - 1) % slots]; ++t) {
+        int here = local[t % slots] + moving[(t + next) % slots];
+        if (here) late = std::max(late, queued + here - 1);
+        queued = std::max(0, queued + here - 1);
+      }
+      if (late > worst.step) worst = StepWorst{worst.steady, late, k, s};
+    }
+  }
+  return worst;
+}
+
+void step_case_test() {
+  expect_host("model_tests_step_refused.prov", true, "line-to-line step merging two slots is refused at five",
+              planted("swap") ? "worst lateness 4 over all" : "worst lateness 5 over all");
+
+  HostVerdict verdict = host_check(case_path("model_tests_step_refused.prov"));
+  std::vector<int> local(psx::kSlotsPerMf), moving(psx::kSlotsPerMf);
+  for (int s = 0; s < psx::kServices; ++s) {
+    const psx::ServiceConfig& service = verdict.prov.config.services[0][s];
+    if (!service.rate) continue;
+    std::vector<int> counts = slot_counts(service.rate, service.phase);
+    std::vector<int>& into = service.line_to_line ? moving : local;
+    for (int t = 0; t < psx::kSlotsPerMf; ++t) into[t] += counts[t];
+  }
+  StepWorst worst = step_replay(local, moving);
+  check(verdict.parsed && worst.steady == 4 && worst.step == 5,
+        "step case: every static offset at four, a step at five, by an independent replay",
+        "static " + std::to_string(worst.steady) + ", step " + std::to_string(worst.step) + " from offset " +
+            std::to_string(worst.offset) + " at slot " + std::to_string(worst.slot));
+}
+
+// SWAP SEQUENCE
+// The example of the port reserve: 576, 288, 144 and 72 units tile every
+// slot but those divisible by 16, and sixty-four 1-unit services fill those
+// up to slot 1008, three of them in slot 0, so the calendar sits at two and
+// its 8 idle slots are 1024 to 1136. Each change moves a 1-unit service from
+// before its swap block onto an occupied slot after it.
+struct SwapMove {
+  int service, phase, block;
+};
+
+std::vector<psx::host::CalendarService> sequence_calendar() {
+  std::vector<psx::host::CalendarService> services = {{0, 576, 0}, {1, 288, 288}, {2, 144, 432}, {3, 72, 504}};
+  std::vector<int> slots = {0, 0, 0};
+  for (int j = 1; j <= 61; ++j) slots.push_back(16 * j);
+  for (size_t i = 0; i < slots.size(); ++i)
+    services.push_back({10 + static_cast<int>(i), 1, psx::kUnitsPerLine - 1 - slots[i]});
+  return services;
+}
+
+int own_sequence(std::vector<psx::host::CalendarService> services, const std::vector<SwapMove>& moves) {
+  std::sort(services.begin(), services.end(),
+            [](const psx::host::CalendarService& a, const psx::host::CalendarService& b) { return a.service < b.service; });
+  std::deque<int> fifo;
+  int worst = 0;
+  const int end = (2 + 4) * psx::kSlotsPerMf;
+  for (int t = 0; t < end; ++t) {
+    for (const SwapMove& move : moves)
+      if (t == 2 * psx::kSlotsPerMf + 48 * move.block)
+        for (auto& entry : services)
+          if (entry.service == move.service) entry.phase = move.phase;
+    for (const auto& entry : services)
+      if ((entry.phase + static_cast<long>(entry.rate) * t) % psx::kUnitsPerLine + entry.rate >= psx::kUnitsPerLine)
+        fifo.push_back(t);
+    if (fifo.empty()) continue;
+    worst = std::max(worst, t - fifo.front());
+    fifo.pop_front();
+  }
+  return worst;
+}
+
+void swap_sequence_test() {
+  std::vector<psx::host::CalendarService> services = sequence_calendar();
+  // slot 16 to 64 at block 1, 400 to 448 at block 9, 800 to 832 at block 17
+  std::vector<SwapMove> moves = {{13, 1087, 1}, {37, 703, 9}, {62, 319, 17}};
+  if (planted("swap")) moves.pop_back();
+  int units = 0;
+  for (const auto& entry : services) units += entry.rate;
+  int steady = psx::host::steady_lateness(services).worst;
+  check(units == 1144 && steady == 2 && own_sequence(services, {}) == 2, "swap sequence calendar: 1144 units at two",
+        std::to_string(units) + " units, library " + std::to_string(steady));
+
+  std::string alone;
+  bool each_three = true;
+  for (const SwapMove& move : moves) {
+    psx::host::SwapStep step{move.service, 1, move.phase, move.block, 2 * psx::kSlotsPerMf + 48 * move.block};
+    int library = psx::host::swap_sequence_lateness(services, {step}).worst;
+    int own = own_sequence(services, {move});
+    each_three = each_three && library == 3 && own == 3;
+    alone += std::to_string(library) + "/" + std::to_string(own) + " ";
+  }
+  check(each_three, "swap sequence: each change alone swaps at three", "library/own " + alone);
+
+  std::vector<psx::host::SwapStep> steps;
+  for (const SwapMove& move : moves)
+    steps.push_back({move.service, 1, move.phase, move.block, 2 * psx::kSlotsPerMf + 48 * move.block});
+  int library = psx::host::swap_sequence_lateness(services, steps).worst;
+  int own = own_sequence(services, moves);
+  check(library == 5 && own == 5, "swap sequence: three changes at blocks 1, 9 and 17 carry the backlog to five",
+        "library " + std::to_string(library) + ", own " + std::to_string(own));
+
+  // the same effect within the envelope, through a provisioning file
+  const std::string file = "model_tests_swap_sequence_refused.prov";
+  expect_host(file, true, "swap sequence of two changes is refused at five",
+              planted("swap") ? "swap worst 4 at" : "swap worst 5");
+  std::ifstream in(case_path(file));
+  std::vector<std::string> lines;
+  for (std::string line; std::getline(in, line);) lines.push_back(line);
+  std::vector<SwapMove> sequence;
+  for (int number : {1, 2}) {
+    std::string text, skip = "number=" + std::to_string(3 - number) + " ";
+    for (const std::string& line : lines)
+      if (line.find(skip) == std::string::npos) text += line + "\n";
+    std::istringstream single(text);
+    psx::host::Provisioning prov = psx::host::parse(single);
+    std::string findings;
+    bool refused = !prov.errors.empty();
+    auto add = [&](const std::vector<psx::host::Finding>& more) {
+      for (const auto& finding : more) {
+        refused = refused || finding.refused;
+        findings += std::string(finding.refused ? "REFUSED " : "ok ") + finding.text + "; ";
+      }
+    };
+    if (prov.errors.empty()) {
+      add(psx::host::place_all(prov));
+      add(psx::host::check_capacity(prov));
+      add(psx::host::check_calendars(prov));
+      for (psx::host::Change& change : prov.changes) add(psx::host::check_change(prov, change));
+    }
+    check(!refused && prov.changes.size() == 1, "swap sequence: change " + std::to_string(number) + " alone is accepted",
+          findings);
+    if (prov.changes.size() == 1)
+      sequence.push_back({prov.changes[0].service, prov.changes[0].phase, prov.changes[0].swap_block});
+  }
+  std::vector<psx::host::CalendarService> calendar;
+  HostVerdict verdict = host_check(case_path(file));
+  for (int id = 0; id < psx::kServices; ++id)
+    if (verdict.prov.config.services[0][id].rate)
+      calendar.push_back({id, verdict.prov.config.services[0][id].rate, verdict.prov.config.services[0][id].phase});
+  int first = own_sequence(calendar, {sequence.at(0)}), second = own_sequence(calendar, {sequence.at(1)}),
+      both = own_sequence(calendar, sequence);
+  check(first == 4 && second == 4 && both == 5, "swap sequence file: replay of the bench gives 4, 4 and 5 together",
+        std::to_string(first) + " " + std::to_string(second) + " " + std::to_string(both));
+}
+
 // RELAY
 void relay_tests() {
   expect_host("model_tests_relay_inside.prov", false, "relayed increase that fills the line to 1144 is accepted");
@@ -879,10 +1139,13 @@ void trace_tests() {
 void review() {
   std::printf("# DESIGN REVIEW CASES\n");
   envelope_tests();
+  limit_tests();
   capacity_tests();
   partial_fill_test();
   reserve_test();
   swap_case_tests();
+  swap_sequence_test();
+  step_case_test();
   drift_tests();
   relay_tests();
   rule_tests();
