@@ -166,7 +166,9 @@ such slots.
 
 The average need is 3 + 1 = 4 units, and the default reserve is 8 units.
 The reserve fixes only how many idle slots a multiframe has, not where they
-fall, so it does not bound the distance between them. With services at 576,
+fall, so it does not bound the distance between them. The calendar below
+ignores the capacity envelope, which would refuse 68 services, and only shows
+the timing. With services at 576,
 288, 144 and 72 units and sixty-four 1-unit services (1144 units), all 8
 idle slots can fall in slots 1039 to 1151. Three changes that move a
 1-unit service from before its swap block to after it, swapping at blocks
