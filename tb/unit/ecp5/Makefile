@@ -5,6 +5,7 @@ SOURCES = $(wildcard ../../ecp5/*.v) ecp5_tb.sv
 all: verilator icarus
 
 verilator: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module ecp5_tb \
 	  -Mdir $(BUILD)/verilator -o ecp5_tb $(SOURCES)
 	$(BUILD)/verilator/ecp5_tb

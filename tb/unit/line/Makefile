@@ -18,6 +18,7 @@ lint:
 build: $(BUILD)/Vtb_line
 
 $(BUILD)/Vtb_line: $(RTL) tb_line.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_line -Mdir $(BUILD) -CFLAGS -O2 $(RTL) tb_line.sv > $(BUILD).log 2>&1 || \
 	  (tail -30 $(BUILD).log; exit 1)

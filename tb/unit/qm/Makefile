@@ -9,6 +9,7 @@ ARGS    ?=
 all: run
 
 $(BUILD)/Vpsx_qm: $(RTL) tb_qm.cpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 8 -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal --top-module psx_qm -Mdir $(BUILD) -CFLAGS "-O2 -std=c++17" \
 	  $(RTL) tb_qm.cpp -o Vpsx_qm

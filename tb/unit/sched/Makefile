@@ -11,6 +11,7 @@ lint:
 	verilator --lint-only -Wall $(RTL) --top-module psx_sched
 
 $(BUILD)/obj/Vpsx_sched: $(RTL) tb_sched.cpp sched_model.h
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -O2 -Wall --x-assign unique --x-initial unique --top-module psx_sched \
 	  -CFLAGS "-O2 -std=c++17" --Mdir $(BUILD)/obj $(RTL) $(abspath tb_sched.cpp)
 
