@@ -109,7 +109,8 @@ Findings on the plan
      - Four RGMII receive clocks enter through general routing.
      - minor
      - The RGMII receive budget includes that path.
-     - routed figures *planned* (no routed run yet)
+     - run 02 routes the RGMII receive logic (92 to 109 MHz against 125,
+       not met); the I/O budget with the clock insertion delay is *planned*
 
 Second set of cases
 -------------------
