@@ -41,8 +41,14 @@ USB                      105.19          60      pass
 No hold violation was reported. The worst routed delay of any clock crossing
 is 8.62 ns, from the core clock to an asynchronous reset input, and every
 crossing between two clocks is below 7 ns. The 250 MHz edge clocks drive only
-I/O cells and are not timed by nextpnr. Seeds 2 to 4 with the heap placer
-were started after seed 1 finished and are not part of this record.
+I/O cells and are not timed by nextpnr.
+
+Seeds 2 to 4 with the heap placer did not route. Their overuse fell to about
+2,400 to 4,200 wires by iteration 30 to 46 and then grew again to 5,200 to
+7,600, and we stopped them after about 50 minutes. Router1 on static seed 3
+still had 232,000 arcs to route after 45 minutes and was stopped too. One
+routed run in eight shows that the design sits at the edge of what this
+device routes at this fill.
 
 Cause
 -----
@@ -94,7 +100,7 @@ Files
 - ``utilisation.txt``: nextpnr's utilisation, seed 1.
 - ``placer-fmax.txt``: the placer's fmax estimate per clock, seeds 1 to 3.
 - ``router.txt``: overused wires per router2 iteration, static seeds 1 to 3
-  and heap seed 1.
+  and heap seeds 1 to 4.
 - ``routed-timing.txt``: routed fmax, clock crossings and hold, heap seed 1.
 - ``critical-paths.txt``: logic and routing delay of each clock's critical
   path, heap seed 1.
