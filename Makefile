@@ -48,7 +48,8 @@ pnr: synth
 	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(BUILD)
 
 seeds: synth
-	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(BUILD) & done; wait
+	pids=""; for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(BUILD) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # PROTOCOL MODELS (outside CI, needs rumur)
 model:
