@@ -16,11 +16,15 @@ module ft232h_fifo (
   import "DPI-C" function int  tb_usb_from_device_space(input longint now_ps);
   import "DPI-C" function void tb_usb_from_device(input int value);
   import "DPI-C" function void tb_usb_send_immediate();
+  import "DPI-C" function int  tb_usb_clock_on(input longint now_ps);
 
   // CLOCK
   // 60 MHz from the chip, 16.667 ns
   logic clock_on = 1'b1;
   tb_clock #(.NOMINAL_PS(16666.667), .START_PS(500.0)) clock (.enable(clock_on), .clk(usb_clk));
+
+  // The clock can be stopped from the harness, checked once a microsecond
+  always #1_000_000 clock_on = tb_usb_clock_on(longint'($time)) != 0;
 
   // DATA BUS
   // The chip drives the bus only while OE# is low.

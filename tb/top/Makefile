@@ -35,7 +35,8 @@ VERILATOR_FLAGS := --cc --exe --build --timing $(VOPT) -j $(JOBS) --top-module t
   -CFLAGS "$(CXXOPT) -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/model/hostlib -I$(ROOT)/tb/top" \
   -o Vtb_top
 
-.PHONY: all ci full pull standin bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov sram1 l2l cases plant shell clean
+.PHONY: all ci full pull standin bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov \
+  soft_core soft_line_rx usb_pull sram1 l2l cases plant shell clean
 all: ci
 
 $(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(MONITOR) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
@@ -64,7 +65,7 @@ pull: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=pull +prov=$(PROV) +seed=$(SEED)
 
 # DIRECTED CASES
-bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov: $(BUILD)/top/Vtb_top
+bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov soft_core soft_line_rx usb_pull: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=ci +case=$@ +prov=$(PROV) +seed=$(SEED)
 
 sram1: $(BUILD)/top/Vtb_top
@@ -73,7 +74,8 @@ sram1: $(BUILD)/top/Vtb_top
 l2l: $(BUILD)/top/Vtb_top
 	$(BUILD)/top/Vtb_top +profile=ci +case=l2l +prov=$(ROOT)/tests/cases/top_l2l.prov +seed=$(SEED)
 
-cases: bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov sram1 l2l plant
+cases: bitflip line_pull rgmii_pull soft_gtx soft_line_tx soft_rgmii rgmii_reset_prov soft_core soft_line_rx \
+  usb_pull sram1 l2l plant
 
 # PLANTED MISMATCHES
 # Each run must fail on a mismatch report of the model or of the line stream

@@ -29,12 +29,14 @@ struct Request {
   uint32_t expect = 0;     // checked reads
   bool check_value = false;
   bool print = false;      // diagnostic reads
+  uint8_t status = 0;      // expected answer status, 1 for a refused access
+  bool chained = false;    // sent in the same burst as the request before it
+  bool replay_end = false; // marks the end of a provisioning replay
   std::string note;
 };
 
 static std::deque<Request> script;
-static bool waiting = false;
-static Request current;
+static std::deque<Request> in_flight;  // sent, answers awaited in order
 static uint64_t sent_at = 0;
 static std::vector<uint8_t> answer;
 static uint64_t requests_done = 0;
@@ -46,6 +48,8 @@ static bool provisioned = false;
 static bool writes_done = false;
 static bool started = false;
 static bool failed_hard = false;
+static int replays = 0;                // provisioning replays after a subsystem reset
+static std::vector<uint64_t> replay_ends;
 
 // Stand-in echo check
 static std::vector<uint8_t> echo_sent;
@@ -73,23 +77,30 @@ static void queue_write(uint16_t address, uint32_t data, const std::string& note
   script.push_back(request);
 }
 
-bool host_start() {
-  if (pin_standin()) return true;
+// Register writes and polls of the provisioning file, then the waits for
+// the scheduler loads and the deframers' block lock
+static std::vector<Request> provisioning_script() {
+  std::vector<Request> out;
 
-  // Find the bridge, then the shell identification
-  Request nop;
-  nop.note = "no operation";
-  script.push_back(nop);
-  queue_read(0xF000, kIdentification, true, "identification");
-  queue_write(0xF002, 0x5A5AC3C3u, "scratch");
-  queue_read(0xF002, 0x5A5AC3C3u, true, "scratch");
-  queue_read(0xF003, 0x3, false, "PLL lock");
-
-  if (options.shell_only) return true;
+  // The queue manager and the clients clear their tables after rst_n and
+  // ignore table writes until done, 4096 cycles for the VLAN tables
+  Request ready;
+  ready.op = kOpRead;
+  ready.poll = true;
+  ready.address = 0x1000;
+  ready.mask = 0x3;
+  ready.expect = 0x3;
+  ready.note = "queue manager tables cleared";
+  if (options.plant != "no_init_wait") out.push_back(ready);
+  for (int client = 0; client < psx::kClients; ++client) {
+    ready.address = static_cast<uint16_t>(0x6000 | (client << 8));
+    ready.mask = 0x1;
+    ready.expect = 0;
+    ready.note = "client " + std::to_string(client) + " tables cleared";
+    if (options.plant != "no_init_wait") out.push_back(ready);
+  }
 
   psx::host::Provisioning& prov = provisioning_of();
-  for (const psx::host::Finding& issue : psx::host::place_all(prov))
-    if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());
   for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(prov)) {
     // Both ports' polls of LOAD_PENDING move to the end, so that the two ports
     // load in the same multiframe
@@ -108,7 +119,9 @@ bool host_start() {
     }
     request.address = access.address;
     request.note = access.note;
-    script.push_back(request);
+    if (options.plant == "no_xc_replay" && replays > 0 && access.note.rfind("cross-connect", 0) == 0)
+      continue;
+    out.push_back(request);
   }
 
   // Pending loads apply only at the next slot 0, up to one multiframe later,
@@ -121,7 +134,7 @@ bool host_start() {
     request.mask = 1;
     request.expect = 0;
     request.note = "scheduler load applied";
-    script.push_back(request);
+    out.push_back(request);
   }
 
   // The deframers need three good blocks after the lanes lock
@@ -133,8 +146,29 @@ bool host_start() {
     request.mask = 1;
     request.expect = 1;
     request.note = "block lock";
-    script.push_back(request);
+    out.push_back(request);
   }
+  return out;
+}
+
+bool host_start() {
+  if (pin_standin()) return true;
+
+  // Find the bridge, then the shell identification
+  Request nop;
+  nop.note = "no operation";
+  script.push_back(nop);
+  queue_read(0xF000, kIdentification, true, "identification");
+  queue_write(0xF002, 0x5A5AC3C3u, "scratch");
+  queue_read(0xF002, 0x5A5AC3C3u, true, "scratch");
+  queue_read(0xF003, 0x3, false, "PLL lock");
+
+  if (options.shell_only) return true;
+
+  psx::host::Provisioning& prov = provisioning_of();
+  for (const psx::host::Finding& issue : psx::host::place_all(prov))
+    if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());
+  for (const Request& request : provisioning_script()) script.push_back(request);
   return true;
 }
 
@@ -162,8 +196,9 @@ void host_poll(uint64_t now) {
   }
   if (failed_hard || now < options.host_start_ps) return;
   started = true;
-  if (waiting) {
+  if (!in_flight.empty()) {
     if (now - sent_at > kAnswerLimitPs) {
+      const Request& current = in_flight.front();
       check(false, "host: no answer to opcode %d at 0x%04X within 200 us (%s)", current.op,
             current.address, current.note.c_str());
       failed_hard = true;
@@ -175,19 +210,26 @@ void host_poll(uint64_t now) {
     provisioned = true;
     return;
   }
-  current = script.front();
-  script.pop_front();
-  if (urgent) --urgent;
-  if (current.note == "scheduler load applied" && !writes_done) {
-    writes_done = true;
-    std::printf("%.3f us: provisioning writes done\n", now / 1e6);
-  }
-  if (current.address == kSoftReset && current.op == kOpWrite)
-    std::printf("%.3f us: soft reset register written with 0x%04X\n", now / 1e6, current.data);
+
+  // One request, or a chained group sent in one burst
+  std::vector<uint8_t> bytes;
+  do {
+    Request current = script.front();
+    script.pop_front();
+    if (urgent) --urgent;
+    if (current.note == "scheduler load applied" && !writes_done) {
+      writes_done = true;
+      std::printf("%.3f us: provisioning writes done\n", now / 1e6);
+    }
+    if (current.address == kSoftReset && current.op == kOpWrite)
+      std::printf("%.3f us: soft reset register written with 0x%04X\n", now / 1e6, current.data);
+    std::vector<uint8_t> encoded = encode(current);
+    bytes.insert(bytes.end(), encoded.begin(), encoded.end());
+    in_flight.push_back(current);
+  } while (!script.empty() && script.front().chained);
   answer.clear();
-  waiting = true;
   sent_at = now;
-  host_send(encode(current));
+  host_send(bytes);
 }
 
 void host_byte_in(uint8_t value) {
@@ -195,31 +237,47 @@ void host_byte_in(uint8_t value) {
     echo_received.push_back(value);
     return;
   }
-  if (!waiting) {
+  if (in_flight.empty()) {
     check(false, "host: byte 0x%02X with no request outstanding", value);
     return;
   }
   if (answer.empty() && value != kResponseSync) return;
   answer.push_back(value);
+  Request current = in_flight.front();
   if (answer.size() < answer_length(current.op)) return;
 
-  waiting = false;
+  in_flight.pop_front();
+  std::vector<uint8_t> done = answer;
+  answer.clear();
   ++requests_done;
   if (now_ps - sent_at > slowest_ps) {
     slowest_ps = now_ps - sent_at;
     slowest_note = current.note + " at " + std::to_string(sent_at / 1000000) + " us";
   }
-  bool shape = answer[1] == current.op;
-  check(shape, "host: answer opcode %d to opcode %d", answer[1], current.op);
-  uint8_t status = answer[2];
+  bool shape = done[1] == current.op;
+  check(shape, "host: answer opcode %d to opcode %d", done[1], current.op);
+  uint8_t status = done[2];
   if (current.op == kOpNop) {
     check(status == 0, "host: no operation answered %d", status);
+    if (current.replay_end) {
+      replay_ends.push_back(now_ps);
+      std::printf("%.3f us: provisioning replayed\n", now_ps / 1e6);
+    }
     return;
   }
-  check(status == 0, "host: status %d for %s 0x%04X (%s)", status,
-        current.op == kOpWrite ? "write" : "read", current.address, current.note.c_str());
+  check(status == current.status, "host: status %d for %s 0x%04X (%s), expected %d", status,
+        current.op == kOpWrite ? "write" : "read", current.address, current.note.c_str(),
+        current.status);
   if (current.op != kOpRead) return;
-  uint32_t data = (answer[3] << 24) | (answer[4] << 16) | (answer[5] << 8) | answer[6];
+  uint32_t data = (done[3] << 24) | (done[4] << 16) | (done[5] << 8) | done[6];
+  if (current.status != 0) {
+    // A refused access reads the bus error word
+    check(data == 0xBAD0BAD0u, "host: %s read 0x%08X after status %d", current.note.c_str(), data,
+          status);
+    std::printf("%.3f us: %s answered status %d, 0x%08X\n", now_ps / 1e6, current.note.c_str(),
+                status, data);
+    return;
+  }
   if (current.poll) {
     if ((data & current.mask) != current.expect) {
       // Poll again until the unit is idle
@@ -233,11 +291,14 @@ void host_byte_in(uint8_t value) {
     std::printf("register 0x%04X %-24s %u (0x%08X)\n", current.address, current.note.c_str(), data, data);
     return;
   }
-  if (current.check_value)
+  if (current.check_value) {
     check(data == current.expect, "host: %s read 0x%08X, expected 0x%08X", current.note.c_str(), data,
           current.expect);
-  else
+    if (current.chained)
+      std::printf("%.3f us: %s read 0x%08X\n", now_ps / 1e6, current.note.c_str(), data);
+  } else {
     check((data & current.expect) == current.expect, "host: %s read 0x%08X", current.note.c_str(), data);
+  }
 }
 
 // A soft reset bit set or cleared, with a read queued straight behind the
@@ -248,7 +309,8 @@ void host_soft_reset(int bit, bool set) {
   Request write;
   write.op = kOpWrite;
   write.address = kSoftReset;
-  write.data = set ? (1u << bit) : 0u;
+  int written = options.plant == "wrong_port" && bit == 12 ? 13 : bit;
+  write.data = set ? (1u << written) : 0u;
   write.note = "soft reset";
   Request read;
   read.op = kOpRead;
@@ -256,10 +318,77 @@ void host_soft_reset(int bit, bool set) {
   read.expect = kIdentification;
   read.check_value = true;
   read.note = "identification after a reset";
+  std::vector<Request> group = {write, read};
+
+  // SUBSYSTEM RESET
+  // While the subsystem is held, the bridge refuses its accesses and flags
+  // them in the shell error register. On release, a subsystem read goes in
+  // the same burst as the clear, so it reaches the register bus as early as
+  // the bridge can carry it, and the tables are written again.
+  if (bit == 0 && set) {
+    read.address = 0x0000;
+    read.status = options.plant == "accept_in_reset" ? 0 : 1;
+    read.note = "subsystem read while in reset";
+    Request errors;
+    errors.op = kOpRead;
+    errors.address = 0xF005;
+    errors.expect = 0x2;
+    errors.note = "access in reset flag";
+    Request clear = write;
+    clear.address = 0xF005;
+    clear.data = 0x2;
+    clear.note = "error flags cleared";
+    group = {write, read, errors, clear};
+  } else if (bit == 0) {
+    read.address = 0x0000;
+    read.chained = options.plant != "late_read";
+    read.note = "subsystem identification after its reset";
+    group = {write, read};
+  }
+
   // Behind earlier soft reset requests, so that a clear never overtakes its set
-  script.insert(script.begin() + urgent, {write, read});
-  urgent += 2;
+  script.insert(script.begin() + urgent, group.begin(), group.end());
+  urgent += group.size();
+
+  if (bit == 0 && !set && !options.shell_only) {
+    ++replays;
+    std::vector<Request> replay = provisioning_script();
+    Request end;
+    end.note = "provisioning replayed";
+    end.replay_end = true;
+    replay.push_back(end);
+    script.insert(script.begin() + urgent, replay.begin(), replay.end());
+  }
 }
+
+// The chip lost its clock, which flushes its buffers. Requests in flight
+// are sent again after a no-operation that finds the bridge, and a
+// subsystem read goes in the same burst.
+void host_usb_restart() {
+  if (pin_standin()) return;
+  std::printf("%.3f us: USB clock back, %zu requests in flight sent again\n", now_ps / 1e6,
+              in_flight.size());
+  std::vector<Request> group;
+  Request nop;
+  nop.note = "no operation after the USB clock returned";
+  group.push_back(nop);
+  Request read;
+  read.op = kOpRead;
+  read.address = options.shell_only ? 0xF000 : 0x0000;
+  read.expect = kIdentification;
+  read.check_value = true;
+  read.chained = true;
+  read.note = "identification after the USB reset";
+  group.push_back(read);
+  for (Request& request : in_flight) request.chained = false;
+  group.insert(group.end(), in_flight.begin(), in_flight.end());
+  in_flight.clear();
+  answer.clear();
+  script.insert(script.begin() + urgent, group.begin(), group.end());
+  urgent += group.size();
+}
+
+std::vector<uint64_t> host_replay_ends() { return replay_ends; }
 
 // Unit status and counters read at the end of the traffic
 void host_diagnostics() {
@@ -318,7 +447,8 @@ void host_finish() {
           echo_received.size(), intact, echo_sent.size());
     return;
   }
-  check(started && provisioned && script.empty() && !waiting, "host: %zu requests left undone, %llu done", script.size() + (waiting ? 1 : 0),
+  check(started && provisioned && script.empty() && in_flight.empty(), "host: %zu requests left undone, %llu done",
+        script.size() + in_flight.size(),
         static_cast<unsigned long long>(requests_done));
   std::printf("host: %llu requests, %llu poll repeats, slowest answer %.1f us (%s)\n",
               static_cast<unsigned long long>(requests_done),

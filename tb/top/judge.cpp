@@ -78,6 +78,13 @@ struct Judge {
   uint32_t load_rate[psx::kLines] = {0, 0};
   int policer_qid[psx::kClients] = {};
 
+  // Cross-connect entries written since the model opened, by line and tag
+  bool xc_written[psx::kLines][psx::kServices] = {};
+  uint32_t table_select = 0;
+  uint64_t before_entry[psx::kLines] = {0, 0};  // containers ahead of their entry
+  uint64_t release_cycle = 0;
+  bool access_seen = true;   // first register access after the release
+
   // Planted mismatch
   uint64_t planted = 0;
   uint64_t plant_countdown = 20;
@@ -90,6 +97,11 @@ struct Judge {
 Judge judge;
 
 constexpr uint64_t kAbsSlots = 65536ull * psx::kSlotsPerMf;
+
+// A subsystem read sent in one burst with the clear of its reset reaches
+// the bus 11 cycles after the release, which is the bridge's carry time
+// behind the clear. Two more cycles allow for the phase of the USB clock.
+constexpr int kFirstAccessCycles = 13;
 
 void post(uint64_t cycle, int rank, std::function<void(psx::Model&)> apply) {
   if (!judge.model) return;
@@ -147,7 +159,15 @@ void open_model() {
     judge.line[p].started = false;
     judge.line[p].deq_fed.clear();
     judge.line[p].ltx_fed.clear();
+
+    // The framer starts a new stream, so the block start is found again
+    judge.line[p].words.clear();
+    judge.line[p].aligned = false;
+    judge.line[p].decoder.reset();
+    for (bool& written : judge.xc_written[p]) written = false;
   }
+  judge.release_cycle = judge.cycle;
+  judge.access_seen = false;
 }
 
 void beat_in(Capture& capture, int first, const svBitVecVal* data, uint64_t cycle) {
@@ -291,13 +311,19 @@ void judge_finish() {
     check(tap.overhead_errors == 0, "line %d: %llu blocks with an overhead CRC or BIP-8 error", p,
           static_cast<unsigned long long>(tap.overhead_errors));
   }
+  for (int p = 0; p < psx::kLines; ++p)
+    if (judge.before_entry[p])
+      std::printf("line %d receive: %llu containers arrived before their cross-connect entry was "
+                  "written and are not given to the model\n",
+                  p, static_cast<unsigned long long>(judge.before_entry[p]));
   std::printf("model: %llu transactions, %llu predictions, %llu mismatches, %llu restarts\n",
               static_cast<unsigned long long>(judge.fed),
               static_cast<unsigned long long>(judge.totals.checks),
               static_cast<unsigned long long>(judge.totals.mismatches),
               static_cast<unsigned long long>(judge.restarts));
-  if (!options.plant.empty())
-    check(judge.planted > 0, "no %s mismatch could be planted", options.plant.c_str());
+  const std::string& plant = options.plant;
+  if (plant == "decision" || plant == "container" || plant == "line" || plant == "frame")
+    check(judge.planted > 0, "no %s mismatch could be planted", plant.c_str());
 }
 
 }  // namespace tb
@@ -311,15 +337,38 @@ using tb::post;
 
 extern "C" void tb_mon_cycle(long long cycle, int rst_n) {
   judge.cycle = static_cast<uint64_t>(cycle);
+  bool keep = tb::options.plant == "no_restart" && judge.model;
   if (!rst_n && !judge.in_reset) {
     judge.in_reset = true;
     ++judge.restarts;
-    tb::close_model("subsystem reset asserted");
+    std::printf("%.3f us: subsystem reset asserted at cycle %llu\n", tb::now_ps / 1e6,
+                static_cast<unsigned long long>(judge.cycle));
+    if (!keep) tb::close_model("subsystem reset asserted");
   } else if (rst_n && judge.in_reset) {
     judge.in_reset = false;
-    tb::open_model();
+    if (judge.restarts)
+      std::printf("%.3f us: subsystem reset released at cycle %llu, %s\n", tb::now_ps / 1e6,
+                  static_cast<unsigned long long>(judge.cycle),
+                  keep ? "model kept (planted)" : "new model");
+    if (!keep) tb::open_model();
   }
   tb::release(judge.cycle);
+}
+
+// The bridge issues no access to a subsystem in reset or in the cycle after
+// its release. The first access after a restart is reported with its
+// distance from the release.
+extern "C" void tb_mon_reg_access(long long cycle, int write, int address) {
+  if (judge.access_seen) return;
+  judge.access_seen = true;
+  uint64_t after = static_cast<uint64_t>(cycle) - judge.release_cycle;
+  if (judge.restarts == 0) return;
+  std::printf("%.3f us: first register access after the release, %s 0x%04X in cycle %llu after it\n",
+              tb::now_ps / 1e6, write ? "write" : "read", address, static_cast<unsigned long long>(after));
+  tb::check(after >= 1, "register access 0x%04X in the first cycle after the subsystem reset", address);
+  tb::check(after <= tb::kFirstAccessCycles,
+            "first register access %llu cycles after the subsystem reset, more than %d",
+            static_cast<unsigned long long>(after), tb::kFirstAccessCycles);
 }
 
 extern "C" void tb_mon_cli_rx(long long cycle, int client, int first, int last, int keep,
@@ -440,6 +489,17 @@ extern "C" void tb_mon_lrx(long long cycle, int line, int first, const svBitVecV
   if (!capture.open || capture.beats < 4) return;
   capture.open = false;
   psx::Container container = capture.container;
+
+  // The model takes the cross-connect table as provisioned. After a
+  // subsystem reset the deframer can lock before the host has written the
+  // entry again, and the RTL drops such a container as it has no entry, so
+  // the model does not see it.
+  int tag = psx::header_unpack(psx::container_header(container)).tag;
+  if (judge.model && tb::provisioning_of().config.xconnect[line][tag].valid &&
+      !judge.xc_written[line][tag]) {
+    ++judge.before_entry[line];
+    return;
+  }
   uint64_t at = capture.first_cycle;
   post(at, tb::kLrx, [=](psx::Model& model) { model.lrx_container(at, line, container); });
 }
@@ -479,6 +539,13 @@ extern "C" void tb_mon_reg_write(long long cycle, int address, int data) {
   uint32_t value = static_cast<uint32_t>(data);
   int block = (address >> 12) & 0xF;
   int offset = address & 0xFFF;
+
+  // CROSS-CONNECT TABLE
+  if (block == 0x1 && offset == 0x020) judge.table_select = value;
+  if (block == 0x1 && offset == 0x021 && (judge.table_select >> 12) == 2) {
+    int index = static_cast<int>(judge.table_select & 0x1FF);
+    judge.xc_written[index / psx::kServices][index % psx::kServices] = true;
+  }
 
   // SCHEDULER LOADS
   if (block == 0x2 || block == 0x3) {

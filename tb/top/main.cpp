@@ -52,6 +52,8 @@ static void set_profile(const std::string& profile) {
     options.soft_resets.push_back({1, 30000000ull, 40000000ull});
     options.soft_resets.push_back({2 + 3, 60000000ull, 70000000ull});
     options.soft_resets.push_back({11, 180000000ull, 190000000ull});
+    // USB clock stopped for 5 us, past the 1.28 us loss threshold
+    options.usb_outages.push_back({0, 200000000ull, 205000000ull});
   } else if (profile == "full") {
     // Line rate, minimum and maximum frames, both lines full, 10 ms
     options.traffic_ps = 10000000000ull;
@@ -78,6 +80,7 @@ static void set_profile(const std::string& profile) {
     options.wall_limit_s = 86400.0;
     options.outages.clear();
     options.soft_resets.clear();
+    options.usb_outages.clear();
     options.outages.push_back({8, 1000000000ull, 2000000000ull});
   }
 }
@@ -94,14 +97,15 @@ int main(int argc, char** argv) {
   if (const char* value = plusarg(argc, argv, "prov")) options.provisioning = value;
   if (const char* value = plusarg(argc, argv, "seed")) options.seed = std::strtoul(value, nullptr, 0);
   if (const char* value = plusarg(argc, argv, "plant")) options.plant = value;
-  if (const char* value = plusarg(argc, argv, "traffic_us"))
-    options.traffic_ps = std::strtoull(value, nullptr, 0) * 1000000ull;
   if (const char* value = plusarg(argc, argv, "wall_s")) options.wall_limit_s = std::atof(value);
   if (const char* value = plusarg(argc, argv, "jitter_ps")) options.far_jitter_ps = std::atoi(value);
   if (flag(argc, argv, "no_skew")) std::memset(options.far_skew_ps, 0, sizeof options.far_skew_ps);
 
   // Directed cases, each with only its own resets
-  if (!options.test_case.empty()) options.soft_resets.clear();
+  if (!options.test_case.empty()) {
+    options.soft_resets.clear();
+    options.usb_outages.clear();
+  }
   if (options.test_case == "bitflip") {
     options.line_bit_flips = 3;
   } else if (options.test_case == "sram1") {
@@ -138,6 +142,23 @@ int main(int argc, char** argv) {
     // which runs from about 140 to 230 us in CI
     options.outages.clear();
     options.soft_resets.push_back({2 + 3, 200000000ull, 210000000ull, true});
+  } else if (options.test_case == "soft_core") {
+    // The host writes the tables again after the release, and the loads
+    // apply at the next slot 0, up to one multiframe (480 us) later
+    options.traffic_ps = 1000000000ull;
+    options.outages.clear();
+    options.soft_resets.push_back({0, 100000000ull, 110000000ull});
+  } else if (options.test_case == "soft_line_rx") {
+    // West, then east once the west lanes have retrained (about 1.4 ms)
+    options.traffic_ps = 3300000000ull;
+    options.outages.clear();
+    options.soft_resets.push_back({12, 100000000ull, 110000000ull});
+    options.soft_resets.push_back({13, 1700000000ull, 1710000000ull});
+  } else if (options.test_case == "usb_pull") {
+    // Planted, the stop is shorter than the 1.28 us loss threshold
+    uint64_t stop_ps = options.plant == "usb_short" ? 1000000ull : 5000000ull;
+    options.outages.clear();
+    options.usb_outages.push_back({0, 100000000ull, 100000000ull + stop_ps});
   } else if (options.test_case == "rgmii_pull") {
     options.outages.push_back({2, 100000000ull, 140000000ull});
   } else if (options.test_case == "line_pull") {
@@ -148,6 +169,11 @@ int main(int argc, char** argv) {
     std::printf("unknown case %s\n0 passed, 1 failed\n", options.test_case.c_str());
     return 1;
   }
+  if (const char* value = plusarg(argc, argv, "traffic_us"))
+    options.traffic_ps = std::strtoull(value, nullptr, 0) * 1000000ull;
+
+  // The pin stand-in loops the FIFO pins back and has no USB domain to reset
+  if (options.standin && !options.shell_only) options.usb_outages.clear();
   if (!options.standin && options.provisioning.empty()) {
     std::printf("no provisioning file (+prov=)\n0 passed, 1 failed\n");
     return 1;

@@ -20,6 +20,7 @@ namespace tb {
 
 Options options;
 static int status_led = 0;
+static std::vector<std::pair<uint64_t, int>> led_history;  // status pins by time
 static bool locked = false;
 
 // CHECK COUNTS
@@ -321,6 +322,46 @@ extern "C" void tb_phy_rx_byte(int port, int value) {
   phys[port].received.push_back(static_cast<uint8_t>(value));
 }
 
+// Paths that a soft reset of one domain can cut, by soft reset bit
+static bool reset_touches(int bit, int source, const Expect& expect) {
+  if (bit == 0) return true;
+  if (bit == 1) return expect.kind == Expect::Client;
+  if (bit >= 2 && bit <= 9) return source == bit - 2;
+  if (bit == 10 || bit == 11) return expect.kind == Expect::Line && expect.port == bit - 10;
+  if (bit == 12 || bit == 13) return source == kFarSource + bit - 12;
+  return true;
+}
+
+// A line-bound queue that filled while its scheduler was not loaded holds
+// its limit, which takes limit * 1152 / rate slots of 409.6 ns to leave
+static uint64_t queue_drain_ps(const Expect& expect) {
+  if (expect.kind != Expect::Line) return 0;
+  const psx::ServiceConfig& service = provisioning_of().config.services[expect.port][expect.tag];
+  if (service.rate == 0) return 0;
+  return static_cast<uint64_t>(service.limit) * psx::kUnitsPerLine * 409600ull / service.rate;
+}
+
+// Planted losses: a frame on a path that the soft reset does not touch, sent
+// inside its window (lost_untouched), or a client frame sent 100 us after
+// the provisioning was replayed (lost_late)
+static bool plant_loss(int source, const Expect& expect) {
+  static bool planted = false;
+  if (planted || expect.delivered || options.soft_resets.empty()) return false;
+  const Outage& reset = options.soft_resets.front();
+  bool pick = false;
+  if (options.plant == "lost_untouched")
+    pick = expect.sent_ps >= reset.from_ps && expect.sent_ps < reset.to_ps &&
+           !reset_touches(reset.source, source, expect);
+  std::vector<uint64_t> ends = host_replay_ends();
+  if (options.plant == "lost_late" && !ends.empty())
+    pick = source < kFarSource && expect.sent_ps >= ends.back() + 100000000ull;
+  if (!pick) return false;
+  planted = true;
+  std::printf("%.3f us: planted the loss of a frame from source %d sent at %.3f us\n", now_ps / 1e6,
+              source, expect.sent_ps / 1e6);
+  return true;
+}
+
 static void deliver(int kind, int port, int tag, const std::vector<uint8_t>& frame, bool fcs_ok) {
   int source = 0;
   uint32_t serial = 0;
@@ -343,6 +384,7 @@ static void deliver(int kind, int port, int tag, const std::vector<uint8_t>& fra
     return;
   }
   Expect& expect = found->second;
+  if (plant_loss(source, expect)) return;
 
   // A frame cut by an outage or reset can arrive with a bad FCS, as a line
   // error would leave it. The receiving client drops it, so it counts as lost.
@@ -620,6 +662,7 @@ extern "C" void tb_far_rx_bit(int port, int lane_index, int value, long long now
 
 namespace tb {
 static std::deque<uint8_t> usb_to_device;
+static std::vector<std::pair<uint64_t, bool>> usb_resets;  // USB domain reset edges
 static std::vector<uint8_t> usb_from_device;
 }  // namespace tb
 
@@ -636,6 +679,27 @@ extern "C" int tb_usb_from_device_space(long long now) {
 }
 extern "C" void tb_usb_from_device(int value) { host_byte_in(static_cast<uint8_t>(value)); }
 extern "C" void tb_usb_send_immediate() {}
+
+// The chip's buffers are lost with its clock
+extern "C" int tb_usb_clock_on(long long now) {
+  static bool was_on = true;
+  tb::now_ps = static_cast<uint64_t>(now);
+  bool on = options.traffic_start_ps == UINT64_MAX || options.usb_clock_on(tb::now_ps);
+  if (on != was_on) {
+    std::printf("%.3f us: USB clock %s\n", tb::now_ps / 1e6, on ? "restarted" : "stopped");
+    usb_to_device.clear();
+    if (on) host_usb_restart();
+  }
+  was_on = on;
+  return on ? 1 : 0;
+}
+
+extern "C" void tb_usb_reset(int level, long long now) {
+  tb::now_ps = static_cast<uint64_t>(now);
+  if (tb::now_ps < options.traffic_start_ps) return;
+  std::printf("%.3f us: USB domain reset %s\n", tb::now_ps / 1e6, level ? "released" : "asserted");
+  tb::usb_resets.emplace_back(tb::now_ps, level != 0);
+}
 
 namespace tb {
 void host_send(const std::vector<uint8_t>& bytes) {
@@ -702,6 +766,23 @@ bool start() {
 void final_checks() { failure_prints = 0; }
 
 void finish(uint64_t end_ps) {
+  // Each stopped USB clock must reset the USB domain, which must come back
+  for (const Outage& outage : options.usb_outages) {
+    uint64_t fell = UINT64_MAX, rose = UINT64_MAX;
+    for (const auto& [at, level] : usb_resets) {
+      if (!level && at >= outage.from_ps && at < outage.to_ps && fell == UINT64_MAX) fell = at;
+      if (level && fell != UINT64_MAX && at >= outage.to_ps && rose == UINT64_MAX) rose = at;
+    }
+    check(fell != UINT64_MAX, "USB clock stopped at %.1f us for %.1f us without a USB domain reset",
+          outage.from_ps / 1e6, (outage.to_ps - outage.from_ps) / 1e6);
+    check(rose != UINT64_MAX, "USB domain still in reset after the clock returned at %.1f us",
+          outage.to_ps / 1e6);
+    if (fell != UINT64_MAX && rose != UINT64_MAX)
+      std::printf("USB clock stopped at %.3f us: domain reset %.3f us later, released %.3f us after "
+                  "the clock returned\n",
+                  outage.from_ps / 1e6, (fell - outage.from_ps) / 1e6, (rose - outage.to_ps) / 1e6);
+  }
+
   uint64_t sent = 0, delivered = 0, lost = 0, excused = 0;
   int lost_prints = 0;
 
@@ -761,6 +842,47 @@ void finish(uint64_t end_ps) {
                 reset.source, resumed.size(), slowest / 1e6);
   }
 
+  // A line receive reset drops the lock pin of its own port only, and the
+  // lanes must train again
+  for (const Outage& reset : options.soft_resets) {
+    if (reset.source != 12 && reset.source != 13) continue;
+    int port = reset.source - 12;
+    uint64_t fell = UINT64_MAX, back = UINT64_MAX, other_fell = UINT64_MAX;
+    for (const auto& [at, led] : led_history) {
+      bool own = (led >> (1 + port)) & 1;
+      bool other = (led >> (2 - port)) & 1;
+      if (at < reset.from_ps) continue;
+      if (!own && fell == UINT64_MAX && at <= reset.to_ps) fell = at;
+      if (own && fell != UINT64_MAX && at >= reset.to_ps && back == UINT64_MAX) back = at;
+      if (!other && other_fell == UINT64_MAX && (back == UINT64_MAX || at <= back)) other_fell = at;
+    }
+    check(fell != UINT64_MAX, "line %d: lock pin stayed up through soft reset bit %d", port, reset.source);
+    check(back != UINT64_MAX && back - reset.to_ps <= options.recovery_ps,
+          "line %d: lanes not locked again within 10 ms of soft reset bit %d", port, reset.source);
+    check(other_fell == UINT64_MAX, "line %d: lock pin fell at %.3f us during the reset of line %d",
+          1 - port, other_fell / 1e6, port);
+    if (back != UINT64_MAX)
+      std::printf("line %d: lanes locked again %.1f us after soft reset bit %d ended\n", port,
+                  (back - reset.to_ps) / 1e6, reset.source);
+  }
+
+  // A subsystem reset clears the tables, so its window lasts until the host
+  // has written them again, the loads have applied and a full queue has
+  // had time to leave
+  std::vector<uint64_t> replay_ends = host_replay_ends();
+  std::vector<uint64_t> window_end(options.soft_resets.size(), 0);
+  size_t replay = 0;
+  for (size_t i = 0; i < options.soft_resets.size(); ++i) {
+    if (options.soft_resets[i].source != 0) continue;
+    bool replayed = replay < replay_ends.size();
+    check(replayed, "soft reset bit 0 at %.1f us: provisioning never replayed",
+          options.soft_resets[i].from_ps / 1e6);
+    window_end[i] = replayed ? replay_ends[replay++] : UINT64_MAX;
+    if (replayed)
+      std::printf("soft reset bit 0: provisioning replayed %.1f us after the reset ended\n",
+                  (window_end[i] - options.soft_resets[i].to_ps) / 1e6);
+  }
+
   // A frame may be lost only inside the window of a pull or reset that
   // touched its path and before that path resumed from it
   for (auto& item : expected) {
@@ -777,9 +899,13 @@ void finish(uint64_t end_ps) {
           expect.sent_ps < outage_resumed[i])
         excused = true;
     for (size_t i = 0; i < options.soft_resets.size(); ++i) {
-      if (!inside(options.soft_resets[i])) continue;
+      if (!inside(options.soft_resets[i]) || !reset_touches(options.soft_resets[i].source, source, expect))
+        continue;
       auto found = reset_resumed[i].find(path_of(item.first, expect));
-      if (found == reset_resumed[i].end() || expect.sent_ps < found->second) excused = true;
+      bool replaying = window_end[i] && (expect.sent_ps < window_end[i] ||
+                                         expect.sent_ps - window_end[i] < queue_drain_ps(expect));
+      if (found == reset_resumed[i].end() || expect.sent_ps < found->second || replaying)
+        excused = true;
     }
     expect.may_lose = excused;
   }
@@ -867,6 +993,10 @@ bool poll_lock(uint64_t now) {
     outage.from_ps += options.traffic_start_ps;
     outage.to_ps += options.traffic_start_ps;
   }
+  for (Outage& outage : options.usb_outages) {
+    outage.from_ps += options.traffic_start_ps;
+    outage.to_ps += options.traffic_start_ps;
+  }
   for (Outage& reset : options.soft_resets) {
     if (reset.absolute) continue;
     reset.from_ps += options.traffic_start_ps;
@@ -890,6 +1020,7 @@ extern "C" int tb_phy_clock_on(int port, long long now) {
 extern "C" double tb_phy_ppm(int port) { return tb::options.phy_ppm[port]; }
 
 extern "C" void tb_status(int led, long long now) {
+  tb::led_history.emplace_back(static_cast<uint64_t>(now), led);
   tb::status_led = led;
   tb::now_ps = static_cast<uint64_t>(now);
 }

@@ -61,6 +61,7 @@ struct Options {
   std::vector<Outage> soft_resets;
   std::vector<Outage> usb_stalls;
   bool usb_random_stalls = false;      // TXE# high one clock in eight
+  std::vector<Outage> usb_outages;     // FT232H clock stopped
 
   bool in_outage(int source, uint64_t now) const {
     for (const Outage& o : outages)
@@ -79,6 +80,11 @@ struct Options {
     return false;
   }
   bool lossy_any() const { return !outages.empty() || !soft_resets.empty(); }
+  bool usb_clock_on(uint64_t now) const {
+    for (const Outage& o : usb_outages)
+      if (now >= o.from_ps && now < o.to_ps) return false;
+    return true;
+  }
   bool usb_stall(uint64_t now) const {
     if (usb_random_stalls && ((now / 16667) * 2654435761u >> 29) == 0) return true;
     for (const Outage& o : usb_stalls)
@@ -109,6 +115,8 @@ bool host_start();
 bool host_done();
 void host_diagnostics();
 void host_soft_reset(int bit, bool set);
+void host_usb_restart();
+std::vector<uint64_t> host_replay_ends();
 void host_poll(uint64_t now);
 void host_byte_in(uint8_t value);
 void host_finish();

@@ -95,6 +95,8 @@ module subsys_monitor (
                                              input int last, input int keep, input int data);
   import "DPI-C" function void tb_mon_reg_write(input longint cycle, input int address,
                                                 input int data);
+  import "DPI-C" function void tb_mon_reg_access(input longint cycle, input int write,
+                                                 input int address);
 
   longint     cycle = 0;
   logic [7:0] cli_rst_seen = '0;
@@ -139,6 +141,7 @@ module subsys_monitor (
     end
 
     // HOST
+    if (reg_req) tb_mon_reg_access(cycle, int'(reg_we), int'(reg_addr));
     if (reg_req && reg_we) tb_mon_reg_write(cycle, int'(reg_addr), int'(reg_wdata));
   end
 

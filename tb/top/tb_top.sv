@@ -80,6 +80,12 @@ module tb_top;
     .dq(sdram_dq)
   );
 
+  // USB RESET PROBE
+`ifdef TB_RESET_PROBES
+  import "DPI-C" function void tb_usb_reset(input int level, input longint now_ps);
+  always @(dut.rst_usb_n) tb_usb_reset(int'(dut.rst_usb_n), longint'($time));
+`endif
+
   // STATUS PINS
   import "DPI-C" function void tb_status(input int led, input longint now_ps);
   always @(led) begin
