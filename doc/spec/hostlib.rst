@@ -214,6 +214,8 @@ Line                      Meaning
 
 The writes follow the register maps of the unit sections, in this order:
 
+#. a poll of the queue manager's ``STATUS`` until bits 1:0 read 3, and of
+   ``INIT_BUSY`` of every client's ingress unit until it reads 0;
 #. the queue manager: ``POOL0_SIZE``, ``L2L_RESERVE``, ``POOL1_SIZE``, then
    through ``TBL_SEL`` and ``TBL_DATA`` the limit and watermark of every
    SRAM 0 queue, and the limit and largest frame of every SRAM 1 queue with
@@ -224,11 +226,18 @@ The writes follow the register maps of the unit sections, in this order:
    each after a poll for ``POL_BUSY`` clear;
 #. every service of each port: ``TX_TABLE_ADDR`` and ``TX_TABLE_DATA`` of the
    framer, so the snapshot carries it, then ``LOAD_SERVICE``, ``LOAD_RATE``
-   and ``LOAD_GO`` of the scheduler, and after the last service of the port
-   one poll for ``LOAD_PENDING`` clear;
+   and ``LOAD_GO`` of the scheduler, after the last service of the port
+   one poll for ``LOAD_PENDING`` clear, and then the line-to-line
+   cross-connect entries of the other port whose ``out`` is a service of
+   this port;
 #. every change: ``CHG_ID``, ``CHG_RATE``, ``CHG_SWAP``, ``CHG_ACC``, and for
    a relay ``RELAY_MATCH``, then ``CHG_COMMIT`` (bit 0 to commit, bit 1 to
    arm).
+
+The queue manager and the client ports ignore table writes while they clear
+their tables after ``rst_n`` (4,096 cycles for the VLAN tables), so the
+first polls are needed after a subsystem reset, when the host writes the
+tables again at once.
 
 The scheduler keeps a pending entry per service, so the loads of a port are
 written back to back and all apply at the next slot 0. The final poll must
@@ -236,3 +245,12 @@ not be left out. It returns after that slot 0, at most one multiframe later,
 and traffic must not start before it does. A service whose load is still
 pending is not scheduled, so its queue fills and further containers are
 dropped at the queue limit.
+
+A line-to-line entry is written only after the loads of its outgoing port
+have applied, because a far end that already sends would otherwise fill the
+queue to its limit before the service is scheduled. ``l2l_step`` is pulsed
+only when an admission takes ``used`` from the watermark to one above it,
+so a queue held above its watermark gets no phase step and never drains
+back. Until its entry is written, a received container is dropped and
+counted in ``NO_XC``. The same order applies when a line-to-line service is
+added to a running port.

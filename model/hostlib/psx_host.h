@@ -126,6 +126,7 @@ struct RegisterAccess {
   uint32_t data = 0;   // write data, or the value polled for
   uint32_t mask = 0;   // poll mask
   std::string note;
+  int after_loads = -1;  // line-to-line entry: the line whose LOAD_PENDING poll it follows
 };
 
 std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov);

@@ -14,6 +14,8 @@ constexpr uint16_t kBlockLine = 0x4000;       // 0x5000 east
 constexpr uint16_t kBlockClient = 0x6000;
 
 // QUEUE MANAGER
+constexpr uint16_t kQueueStatus = 0x000;
+constexpr uint32_t kQueueReady = 0x3;  // line and client side cleared
 constexpr uint16_t kPool0Size = 0x001;
 constexpr uint16_t kL2lReserve = 0x002;
 constexpr uint16_t kPool1Size = 0x003;
@@ -30,6 +32,7 @@ constexpr uint16_t kClientVlanAddr = 0x02;
 constexpr uint16_t kClientVlanData = 0x03;
 constexpr uint16_t kClientPolAddr = 0x04;
 constexpr uint16_t kClientPolRate = 0x05;
+constexpr uint32_t kInitBusy = 1u << 0;
 constexpr uint32_t kPolBusy = 1u << 1;
 
 // SCHEDULER
@@ -75,10 +78,25 @@ std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov) {
   std::vector<RegisterAccess> out;
   const Config& config = prov.config;
 
+  // TABLE CLEARS
+  // The queue manager and the client ports ignore table writes until they
+  // have cleared their tables after rst_n, so nothing is written before both
+  // are done.
+  out.push_back(poll(kBlockQueue | kQueueStatus, kQueueReady, kQueueReady, "queue manager tables cleared"));
+  for (int client = 0; client < kClients; ++client)
+    out.push_back(poll(client_register(client, kClientStatus), kInitBusy, 0,
+                       "client " + std::to_string(client) + " tables cleared"));
+
   // QUEUE MANAGER
   auto table = [&](uint32_t number, int index, uint32_t data, const std::string& note) {
     out.push_back(write(kBlockQueue | kTableSelect, (number << 12) | static_cast<uint32_t>(index)));
     out.push_back(write(kBlockQueue | kTableData, data, note));
+  };
+  auto cross_connect = [&](int line, int tag) {
+    const CrossConnect& entry = config.xconnect[line][tag];
+    table(kTableCrossConnect, line * kServices + tag,
+          entry.tag | (static_cast<uint32_t>(entry.client) << 8) | (entry.to_line ? 1u << 11 : 0) | (1u << 12),
+          "cross-connect " + std::to_string(line) + "/" + std::to_string(tag));
   };
   out.push_back(write(kBlockQueue | kPool0Size, kSramContainers));
   out.push_back(write(kBlockQueue | kL2lReserve, config.l2l_reserve, "line-to-line reserve"));
@@ -95,15 +113,11 @@ std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov) {
   for (int line = 0; line < kLines; ++line) {
     for (int tag = 0; tag < kServices; ++tag) {
       const CrossConnect& entry = config.xconnect[line][tag];
-      if (!entry.valid) continue;
-      int index = line * kServices + tag;
-      if (!entry.to_line)
-        table(kTableClientQueue, index, entry.limit | (static_cast<uint32_t>(entry.largest) << 10),
-              "SRAM 1 queue " + std::to_string(line) + "/" + std::to_string(tag));
-      table(kTableCrossConnect, index,
-            entry.tag | (static_cast<uint32_t>(entry.client) << 8) |
-                (entry.to_line ? 1u << 11 : 0) | (1u << 12),
-            "cross-connect " + std::to_string(line) + "/" + std::to_string(tag));
+      if (!entry.valid || entry.to_line) continue;
+      table(kTableClientQueue, line * kServices + tag,
+            entry.limit | (static_cast<uint32_t>(entry.largest) << 10),
+            "SRAM 1 queue " + std::to_string(line) + "/" + std::to_string(tag));
+      cross_connect(line, tag);
     }
   }
 
@@ -156,6 +170,20 @@ std::vector<RegisterAccess> provisioning_writes(const Provisioning& prov) {
     // Every load applies at the next slot 0, so one poll after the last
     // LOAD_GO keeps traffic from starting before the port is loaded.
     if (loaded) out.push_back(poll(scheduler_register(line, kSchedStatus), kLoadPending, 0, "loads applied"));
+
+    // The line-to-line entries toward this port go in only now. A queue that
+    // fills before its service is scheduled stays above its watermark, gets no
+    // further phase step and never drains.
+    for (int receive = 0; receive < kLines; ++receive) {
+      if (receive == line) continue;
+      for (int tag = 0; tag < kServices; ++tag) {
+        const CrossConnect& entry = config.xconnect[receive][tag];
+        if (!entry.valid || !entry.to_line) continue;
+        size_t first = out.size();
+        cross_connect(receive, tag);
+        for (size_t i = first; i < out.size(); ++i) out[i].after_loads = line;
+      }
+    }
   }
   return out;
 }

@@ -972,6 +972,84 @@ void change_run_tests() {
   note("rate changes: " + text);
 }
 
+// LINE-TO-LINE ENTRY ORDER
+// An entry that sends a tag into a line-bound queue must follow a
+// LOAD_PENDING poll of the outgoing port that comes after the LOAD_GO of that
+// queue's service, with no later LOAD_GO of it in between.
+struct LineEntryOrder {
+  int entries = 0;
+  std::string problem;
+};
+
+LineEntryOrder line_entry_order(const std::vector<std::string>& text) {
+  LineEntryOrder order;
+  uint32_t select = 0;
+  std::set<int> staged[psx::kLines], applied[psx::kLines];
+  int load_service[psx::kLines] = {};
+  for (size_t i = 0; i < text.size(); ++i) {
+    const std::string& line = text[i];
+    if (line.size() < 15) continue;
+    uint32_t address = std::stoul(line.substr(2, 4), nullptr, 16);
+    uint32_t value = std::stoul(line.substr(7, 8), nullptr, 16);
+    int block = address >> 12;
+    int port = block == 2 || block == 3 ? block - 2 : -1;
+    if (line[0] == 'P') {
+      uint32_t expect = line.size() >= 20 ? std::stoul(line.substr(16, 8), nullptr, 16) : 1;
+      if (port >= 0 && (address & 0xFFF) == 0 && value == 1 && expect == 0) {
+        applied[port].insert(staged[port].begin(), staged[port].end());
+        staged[port].clear();
+      }
+      continue;
+    }
+    if (port >= 0 && (address & 0xFFF) == 0x004) load_service[port] = value & 0xFF;
+    if (port >= 0 && (address & 0xFFF) == 0x006) {
+      staged[port].insert(load_service[port]);
+      applied[port].erase(load_service[port]);
+    }
+    if (address == 0x1020) select = value;
+    if (address == 0x1021 && (select >> 12) == 2 && (value >> 11 & 1) && (value >> 12 & 1)) {
+      ++order.entries;
+      int receive = static_cast<int>(select & 0x1FF) / psx::kServices;
+      int outgoing = 1 - receive;
+      int service = value & 0xFF;
+      if (!applied[outgoing].count(service))
+        order.problem += "line " + std::to_string(i) + " writes entry " + std::to_string(receive) + "/" +
+                         std::to_string(select & 0xFF) + " before the load of " + std::to_string(outgoing) + "/" +
+                         std::to_string(service) + " has applied; ";
+    }
+  }
+  return order;
+}
+
+// Planted: each line-to-line entry moved to just ahead of the LOAD_PENDING
+// poll of its outgoing port, after the port's loads
+std::vector<std::string> entries_before_load_poll(const std::vector<std::string>& text) {
+  std::vector<std::string> rest, out;
+  std::vector<std::string> moved[psx::kLines];
+  for (size_t i = 0; i < text.size(); ++i) {
+    bool entry = i + 1 < text.size() && text[i].compare(0, 7, "W 1020 ") == 0 && text[i].size() >= 15 &&
+                 (std::stoul(text[i].substr(7, 8), nullptr, 16) >> 12) == 2 &&
+                 text[i + 1].compare(0, 7, "W 1021 ") == 0 &&
+                 (std::stoul(text[i + 1].substr(7, 8), nullptr, 16) >> 11 & 1);
+    if (entry) {
+      int receive = static_cast<int>(std::stoul(text[i].substr(7, 8), nullptr, 16) & 0x1FF) / psx::kServices;
+      moved[1 - receive].push_back(text[i]);
+      moved[1 - receive].push_back(text[++i]);
+    } else {
+      rest.push_back(text[i]);
+    }
+  }
+  for (const std::string& line : rest) {
+    for (int port = 0; port < psx::kLines; ++port)
+      if (line == std::string("P ") + char('2' + port) + "000 00000001 00000000") {
+        out.insert(out.end(), moved[port].begin(), moved[port].end());
+        moved[port].clear();
+      }
+    out.push_back(line);
+  }
+  return out;
+}
+
 // REGISTER WRITES
 // Queue manager, client, policer, service and change writes in the order of
 // the host library section. The queue manager's lines are checked apart, so
@@ -985,11 +1063,18 @@ void write_tests() {
   }
   auto split = [](std::istream& in, std::vector<std::string>& ordered, std::vector<std::string>& queue) {
     std::string line;
-    bool others = false;
+    bool others = false, written = false;
     while (std::getline(in, line)) {
       line = line.substr(0, line.find('#'));
       while (!line.empty() && line.back() == ' ') line.pop_back();
       if (line.empty()) continue;
+
+      // the polls for the table clears come ahead of every write
+      written = written || line[0] == 'W';
+      if (!written) {
+        ordered.push_back(line);
+        continue;
+      }
       bool queue_line = line.compare(2, 1, "1") == 0;
       if (queue_line && others) line += " after other writes";
       others = others || !queue_line;
@@ -1011,7 +1096,7 @@ void write_tests() {
          got_queue[queue_first] == want_queue[queue_first])
     ++queue_first;
   check(!want_queue.empty() && got_queue == want_queue,
-        "queue manager writes first: sizes, reserve, queues, cross-connect",
+        "queue manager writes first after the clear polls: sizes, reserve, queues, client-bound cross-connect",
         queue_first < got_queue.size() ? "line " + std::to_string(queue_first) + " is " + got_queue[queue_first]
                                        : std::to_string(got_queue.size()) + " lines");
 
@@ -1047,6 +1132,40 @@ void write_tests() {
   check(full.parsed && !full.refused && ports == 2 && problem.empty(),
         "one LOAD_PENDING poll per port after its last LOAD_GO (model_tests_trace_full.prov)",
         problem.empty() ? std::to_string(ports) + " ports loaded" : problem);
+
+  // line-to-line entries only once the loads of their outgoing port applied,
+  // also in the top-level case that is outside the envelope on purpose
+  std::string marks;
+  int marked = 0;
+  for (const char* name : {"model_tests_writes.prov", "model_tests_l2l_shared.prov", "top_ci.prov", "top_l2l.prov"}) {
+    HostVerdict verdict = host_check(case_path(name));
+    std::vector<psx::host::RegisterAccess> writes = psx::host::provisioning_writes(verdict.prov);
+
+    // the testbench host moves exactly the marked accesses behind both polls
+    for (size_t i = 0; i < writes.size(); ++i) {
+      bool entry = i + 1 < writes.size() && writes[i].address == 0x1020 && (writes[i].data >> 12) == 2 &&
+                   writes[i + 1].address == 0x1021 && (writes[i + 1].data >> 11 & 1);
+      int outgoing = entry ? 1 - static_cast<int>(writes[i].data & 0x1FF) / psx::kServices : -1;
+      for (size_t k = i; k <= i + (entry ? 1 : 0); ++k) {
+        marked += writes[k].after_loads >= 0;
+        if (writes[k].after_loads != outgoing)
+          marks += std::string(name) + " access " + std::to_string(k) + " marked " +
+                   std::to_string(writes[k].after_loads) + "; ";
+      }
+      if (entry) ++i;
+    }
+
+    std::vector<std::string> text;
+    std::istringstream in(psx::host::format_accesses(writes));
+    for (std::string line; std::getline(in, line);) text.push_back(line.substr(0, line.find("  #")));
+    if (planted("l2l_order")) text = entries_before_load_poll(text);
+    LineEntryOrder order = line_entry_order(text);
+    check(verdict.parsed && order.entries > 0 && order.problem.empty(),
+          std::string("line-to-line cross-connect entries after the LOAD_PENDING poll of their port (") + name + ")",
+          order.problem.empty() ? std::to_string(order.entries) + " entries" : order.problem);
+  }
+  check(marked > 0 && marks.empty(), "exactly the line-to-line entries carry the port whose loads they follow",
+        marks.empty() ? std::to_string(marked) + " accesses marked" : marks.substr(0, 200));
 }
 
 // TRACE

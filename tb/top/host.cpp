@@ -81,32 +81,18 @@ static void queue_write(uint16_t address, uint32_t data, const std::string& note
 // the scheduler loads and the deframers' block lock
 static std::vector<Request> provisioning_script() {
   std::vector<Request> out;
-
-  // The queue manager and the clients clear their tables after rst_n and
-  // ignore table writes until done, 4096 cycles for the VLAN tables
-  Request ready;
-  ready.op = kOpRead;
-  ready.poll = true;
-  ready.address = 0x1000;
-  ready.mask = 0x3;
-  ready.expect = 0x3;
-  ready.note = "queue manager tables cleared";
-  if (options.plant != "no_init_wait") out.push_back(ready);
-  for (int client = 0; client < psx::kClients; ++client) {
-    ready.address = static_cast<uint16_t>(0x6000 | (client << 8));
-    ready.mask = 0x1;
-    ready.expect = 0;
-    ready.note = "client " + std::to_string(client) + " tables cleared";
-    if (options.plant != "no_init_wait") out.push_back(ready);
-  }
-
+  std::vector<Request> line_entries;
   psx::host::Provisioning& prov = provisioning_of();
   for (const psx::host::RegisterAccess& access : psx::host::provisioning_writes(prov)) {
+    bool polled = access.kind == psx::host::RegisterAccess::Poll;
+    bool load_wait = polled && (access.address == 0x2000 || access.address == 0x3000);
+    bool clear_wait = polled && (access.address == 0x1000 ||
+                                   ((access.address & 0xF0FF) == 0x6000 && access.mask == 0x1));
+
     // Both ports' polls of LOAD_PENDING move to the end, so that the two ports
-    // load in the same multiframe
-    bool load_wait = access.kind == psx::host::RegisterAccess::Poll &&
-                     (access.address == 0x2000 || access.address == 0x3000);
+    // load in the same multiframe, and the line-to-line entries follow them
     if (load_wait) continue;
+    if (clear_wait && options.plant == "no_init_wait") continue;
     Request request;
     if (access.kind == psx::host::RegisterAccess::Write) {
       request.op = kOpWrite;
@@ -121,7 +107,10 @@ static std::vector<Request> provisioning_script() {
     request.note = access.note;
     if (options.plant == "no_xc_replay" && replays > 0 && access.note.rfind("cross-connect", 0) == 0)
       continue;
-    out.push_back(request);
+    if (access.after_loads >= 0)
+      line_entries.push_back(request);
+    else
+      out.push_back(request);
   }
 
   // Pending loads apply only at the next slot 0, up to one multiframe later,
@@ -136,6 +125,7 @@ static std::vector<Request> provisioning_script() {
     request.note = "scheduler load applied";
     out.push_back(request);
   }
+  out.insert(out.end(), line_entries.begin(), line_entries.end());
 
   // The deframers need three good blocks after the lanes lock
   for (uint16_t status : {uint16_t(0x4000), uint16_t(0x5000)}) {
