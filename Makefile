@@ -14,7 +14,7 @@ ECP5_LIB     = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF          = constraints/proto_top.lpf
 DEVICE       = --85k --package CABGA756 --speed 8
 
-.PHONY: test lint boundary synth pack pins model pnr seeds print-design-files
+.PHONY: test lint boundary synth pack pins model pnr seeds bit print-design-files
 
 # CI: every check that fits in about twenty minutes, run in parallel
 test:
@@ -50,6 +50,10 @@ pnr: synth
 seeds: synth
 	pids=""; for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(BUILD) & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+# BITSTREAM of a routed seed
+bit:
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/proto_top.config $(BUILD)/pnr/seed$(SEED)/proto_top.bit
 
 # PROTOCOL MODELS (outside CI, needs rumur)
 model:

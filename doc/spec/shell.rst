@@ -329,3 +329,76 @@ clock off its PCLK pin, an LVDS lane off an A pin, a ball outside the
 package, a pin in the wrong bank, a 3.3 V standard in a 2.5 V bank, two ports
 on one ball, a missing LOCATE, a reference off its PLL input and a lane in
 the other port's bank). The overflow check has no planted fault.
+
+Floorplan
+~~~~~~~~~
+
+The shell logic that runs on a pin clock must sit next to its bank, because
+at 80% fill the heap placer otherwise pulls it towards the subsystem. In
+run 02 the RGMII receive logic sat 35 to 45 rows below its pins and its frame
+FIFO block RAMs 40 rows further down. ``flow/floorplan.py`` runs inside
+nextpnr before placement (``--pre-place``, passed by ``flow/pnr.sh``). It
+selects the cells of each shell unit on a pin clock and checks a region for
+each unit against the device. On request it fixes the client FIFO block RAMs
+next to their pins (``FLOORPLAN_ANCHORS=1``) and constrains the selected
+cells to their regions (``FLOORPLAN_REGIONS=1``), for example
+``FLOORPLAN_ANCHORS=1 make pnr SEED=1``.
+
+The device grid is 127 x 96 tiles. Logic tiles hold 8 LUTs, 8 flip-flops and
+one distributed RAM write port. Block RAMs sit in rows 22, 46, 70 and 82 (52
+sites each) and multipliers in rows 10, 34 and 58. The bonded pins of banks
+0 and 1 are in row 0 (columns 4 to 65 and 69 to 121), bank 7 is column 0 and
+bank 2 column 126 (rows 11 to 44 each), and bank 3 is column 126 (rows 47 to
+92). Row 22 is the block RAM row nearest the top banks. The script reads the
+sites from the device and the pin positions from the LPF locations, so only
+the rectangles are written in it.
+
+=============  ============  ============  ====================  ============================
+Region         Columns       Rows          Clocks                Placed next to
+=============  ============  ============  ====================  ============================
+client3        11 to 25      1 to 23       RXC 3, gtx            pins 13 to 24, six RAM sites
+client2        26 to 38      1 to 23       RXC 2, gtx            pins 24 to 36, six RAM sites
+client1        39 to 52      1 to 23       RXC 1, gtx            pins 38 to 49, six RAM sites
+client0        53 to 67      1 to 23       RXC 0, gtx            pins 49 to 65, six RAM sites
+client4        68 to 81      1 to 23       RXC 4, gtx            pins 69 to 85, six RAM sites
+client5        82 to 95      1 to 23       RXC 5, gtx            pins 85 to 96, six RAM sites
+client6        96 to 108     1 to 23       RXC 6, gtx            pins 98 to 110, six RAM sites
+client7        109 to 121    1 to 23       RXC 7, gtx            pins 110 to 121, six RAM sites
+line_west_tx   1 to 10       1 to 23       line TX SCLK W        transmit pins, rows 11 to 26
+line_west_rx   1 to 22       24 to 47      line RX SCLK W        receive pins, rows 29 to 44
+line_east_tx   122 to 125    1 to 23       line TX SCLK E        transmit pins, rows 11 to 26
+line_east_rx   104 to 125    24 to 47      line RX SCLK E        receive pins, rows 29 to 44
+usb            112 to 125    48 to 63      USB                   FIFO pins, rows 47 to 62
+=============  ============  ============  ====================  ============================
+
+Each client region spans its own receive and transmit pins and reaches down
+to row 22, where it holds exactly six block RAM sites for its four FIFO RAMs.
+The regions do not overlap. The east transmit region is a strip of three
+logic columns, which holds its 175 LUTs and 218 flip-flops at 36% and 45%.
+
+A cell is selected by the prefix of its name (``g_client[n].u_mac.``,
+``u_resets.g_rgmii[n].``, ``g_line[n].u_port.``, ``u_host.``, ``usb_`` and
+``u_resets.u_usb``) and by its clock. A flip-flop or a RAM is taken when its
+clock is one of the region's clocks, a block RAM when either port is. A LUT
+is taken when every flip-flop or RAM it feeds, through up to eight LUT
+levels, is on the region's clocks, so the core side of every speed bridge
+stays free. Carry cells named by the packer are matched by the nets they
+drive. Carry chains and distributed RAMs are placed as clusters, so every
+member goes where most of its cluster goes.
+
+The script stops the run with an error when a prefix matches no cell, a
+region has no cell on its clocks, the selected LUTs, flip-flops, RAMs or
+block RAMs fill more than 70% of their sites in the region, two regions
+overlap, a region leaves the device, or the centre of a unit's pins lies more
+than 3 tiles from its region. It writes ``floorplan.txt`` and
+``floorplan.json`` to the run folder. After routing,
+``flow/floorplan_check.py`` reports how far the selected cells landed from
+their regions. It fails the run when a fixed block RAM has moved, or when a
+cell lies outside its region while the regions are applied. The script is
+tested without nextpnr by ``tb/unit/floorplan`` on a model of the device
+and netlist (``make -C tb/unit/floorplan test``).
+
+Both options are off by default. The heap placer of nextpnr 0.11.1 stops
+with "Unable to find legal placement" when the regions are applied, and the
+anchors raise gtx and the RGMII receive clocks but cost the core clock 8% to
+27% and did not route (run 03).

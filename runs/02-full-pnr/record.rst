@@ -61,7 +61,7 @@ buses between them and the queue manager are spread over most of the device.
 We expect that this is where the overuse sits, but router2 does not report
 where its overused wires are, so it is not confirmed.
 
-The placer's estimates (``placer-fmax.txt``) also show that the shell loses
+The static placer's estimates (``placer-fmax.txt``) also show that the shell loses
 the timing it has alone. With the subsystem stubbed, every shell clock met
 its target on three of four seeds. In the full device the west line receive
 clock drops to 72 to 82 MHz, the west transmit clock to 95 to 103 MHz, gtx
@@ -98,7 +98,9 @@ Files
 
 - ``synthesis.txt``: cell counts from Yosys.
 - ``utilisation.txt``: nextpnr's utilisation, seed 1.
-- ``placer-fmax.txt``: the placer's fmax estimate per clock, seeds 1 to 3.
+- ``placer-fmax.txt``: the static placer's fmax estimate per clock, seeds 1
+  to 3. The heap placer's estimates are lower for the core clock (38 to 44
+  MHz on seeds 1 to 4, run 03).
 - ``router.txt``: overused wires per router2 iteration, static seeds 1 to 3
   and heap seeds 1 to 4.
 - ``routed-timing.txt``: routed fmax, clock crossings and hold, heap seed 1.
