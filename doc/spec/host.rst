@@ -151,9 +151,18 @@ Bits 14 to 31 are stored but drive nothing.
 MAC counters i = 0 to 7 are rx_frames, rx_fcs_error, rx_runt, rx_oversize,
 rx_overflow, tx_frames, tx_short_gap and tx_abort. They are 32-bit, wrap, and
 clear on the host reset. They sit in a 64-entry memory swept once every 64
-core cycles, so a read waits at most 128 cycles and a tally must move by fewer
-than 64 events per sweep (1.28 µs). The fastest event stream, back-to-back
-runts, gives at most one event per 32 ns, 40 per sweep.
+core cycles, so a tally must move by fewer than 64 events per sweep
+(1.28 µs). The fastest event stream, back-to-back runts, gives at most one
+event per 32 ns, 40 per sweep.
+
+The sweep is a five-stage pipeline, because the tallies come from every
+client port across the device. It reads an entry and picks the counter of
+each port, then picks the port, then takes the tally difference, then adds
+it to the count, and writes the entry back in the fifth cycle. The next read
+of that entry is 64 cycles later, so no bypass is needed. A counter read is
+answered from the write-back stage when it reaches the counter, 2 to 65
+cycles after the request. The first sweep after reset clears the memory and
+ends 68 cycles after reset, before the crossing starts its first access.
 
 Each line status bit is synchronized alone, so a multi-bit field must be held
 still by the line shell for at least four core cycles.
@@ -184,6 +193,8 @@ core reset and a USB reset during a slow access and a USB reset inside a
 request, each followed by an access right after the reset. All 170 checks
 pass.
 
-The bridge synthesizes to 1393 LUTs, 67 carry cells, 44 distributed RAM
-cells and 1183 flip-flops, of which 532 are status synchronizers. Placed
-alone, it reaches 151 MHz on ``usb_clk`` and 101 MHz on the core clock.
+The bridge synthesizes to 1415 LUTs, 67 carry cells, 44 distributed RAM
+cells and 1381 flip-flops, of which 532 are status synchronizers. Placed
+alone, it reaches 161 MHz on ``usb_clk`` and 204 MHz on the core clock. The
+counter sweep pipeline added 22 LUTs and 198 flip-flops, and took the core
+clock of the bridge alone from 101 MHz to 204 MHz.

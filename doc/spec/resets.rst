@@ -7,6 +7,17 @@ are the board reset, the lock of the PLL that drives the domain, the start-up
 order of the line edge clocks, the clock-loss detectors of the RGMII receive,
 line receive and USB clocks, and the soft reset bits of the shell registers.
 
+Every ``rst_sync`` carries a keep attribute. Without it synthesis merges
+synchronizers that share a clock and a source, so one flop reset the gtx
+side of all eight transmit FIFOs and its reset net crossed the top of the
+device (93 MHz on gtx in the full device). The synthesized netlist holds one
+chain per instance. ``make merges`` in ``tb/unit/shellline`` synthesizes the
+shell and fails if any flop holds registers of two units (two client ports,
+say), and its script ``check_merge.py`` also reads the netlist of the whole
+design. Before the attribute it found 12 such flops in the shell and 16 in
+the whole design, all in the reset and active-flag synchronizers of the
+client ports. Now it finds none in either.
+
 A speed bridge is reset on both sides whenever either side's domain is in
 reset. Each side stays not ready until it has seen the other side leave
 reset, so no bridge takes or offers a word in the first cycle after its reset

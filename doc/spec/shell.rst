@@ -269,8 +269,8 @@ Resources and timing
 =================================  =======  ======  =========  ==========
 Unit (``synth_ecp5 -nowidelut``)   LUT4     FF      DPR16X4    Block RAM
 =================================  =======  ======  =========  ==========
-line_port, one port                1,593    1,564   41         0
-line_rx_lane, one lane             214      141     0          0
+line_port, one port                1,557    1,604   41         0
+line_rx_lane, one lane             207      149     0          0
 line_tx                            184      246     20         0
 rst_ctrl, 10 clock monitors        346      305     0          0
 =================================  =======  ======  =========  ==========
@@ -294,6 +294,42 @@ the receive SCLK. The FAW compare is registered, and the lane's status copy
 of its delay tap is a separate register, because the host's status reader
 had pulled the tap counter across the device (123.1 MHz on seed 2 before the
 fix).
+
+In the full device the tap counter was still placed 53 columns from its
+lane, and its clock enable came from the state decode through seven LUT
+levels. The counter now takes its step and clear from two flops set one
+cycle ahead, so its enable is one LUT from a flop. The counter and its
+status copy therefore follow the delay moves one and two SCLK cycles late,
+which only the status word shows. The training timer's compares are also
+made a cycle early on the registered timer and qualified by a flop that
+says the timer stepped, which takes the 13-bit compares off the state
+paths without changing any state transition.
+
+The boundary stub drives constants into the shell, so synthesis removes the
+MAC FIFOs and the line data paths. For timing we also place the shell
+against a loopback stand-in (``psx_subsys_loop.sv``), which sends client
+frames and line words back out and keeps every FIFO (``make timing``, heap
+placer, seed 1). These figures are for the shell before and after the
+counter pipeline, the registered receive FIFO write port, the kept reset
+synchronizers and the lane changes above:
+
+================  ==============  ==============
+Clock             Before (MHz)    After (MHz)
+================  ==============  ==============
+core              84.0            121.8
+gtx               149.2           165.4
+RGMII RXC 0 to 7  127.4 to 144.8  182.8 to 213.6
+RX SCLK W, E      141.5, 152.6    147.5, 165.7
+TX SCLK W, E      214.2, 231.5    245.5, 240.2
+USB               142.6           158.1
+================  ==============  ==============
+
+Before the changes the core path ran from the sweep's slot counter through
+the tally multiplexer into the counter memory (35 cells), and the RXC paths
+ended at the receive block RAM's write port or the published commit. After
+them the worst core and gtx paths start at a block RAM output, and the worst
+RXC path is the FIFO write pointer update inside the MAC (six or seven
+cells).
 
 Unit test
 ~~~~~~~~~

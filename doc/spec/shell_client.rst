@@ -105,6 +105,14 @@ commit, and a patch overwrites the first uncommitted word.
 word streams such as the line words. Width conversion is done outside the
 FIFO, by the MAC's byte packing.
 
+The receive FIFO sets ``WRITE_REG``, which registers the memory write port,
+because the block RAM can be placed far from the MAC and its write address
+would otherwise end a long path from the frame checks. A word then reaches
+the memory one write clock after it is taken. The commit is published one
+write clock later too, in the same clock as the last word it covers, so the
+core side sees a received frame one RXC clock later than through a FIFO
+without the option, and never before its words are written.
+
 =================  =====  ======================================================
 Port               Dir    Meaning
 =================  =====  ======================================================
@@ -123,9 +131,9 @@ rd_data            out    word
 rd_level           out    words readable, seen from the read side, one clock late
 =================  =====  ======================================================
 
-Parameters are ``WIDTH`` and ``DEPTH`` (a power of two). A 16-word FIFO of
-80-bit words uses 20 distributed RAM cells, 42 LUTs, 14 carry cells and
-152 flip-flops.
+Parameters are ``WIDTH``, ``DEPTH`` (a power of two) and ``WRITE_REG``
+(default off). A 16-word FIFO of 80-bit words uses 20 distributed RAM cells,
+42 LUTs, 14 carry cells and 152 flip-flops.
 
 Reset protocol
 ~~~~~~~~~~~~~~
@@ -163,11 +171,13 @@ Counters
 ~~~~~~~~
 
 Each MAC event increments a 6-bit tally in its own domain (receive or gtx).
-The tally crosses to the core clock in Gray code, and the 32-bit counters are
-kept in the host bridge. Tallies are reset only by ``count_arst_n``, never by
-a domain reset, so the tally and its reader always agree. Tally order in
-``mac_tally`` is rx_frames, rx_fcs_error, rx_runt, rx_oversize, rx_overflow,
-tx_frames, tx_short_gap, tx_abort.
+A receive event is registered and reaches its tally one RXC clock after the
+frame's commit or discard, so a receive domain reset in that clock loses the
+event. The tally crosses to the core clock in Gray code, and the 32-bit
+counters are kept in the host bridge. Tallies are reset only by
+``count_arst_n``, never by a domain reset, so the tally and its reader always
+agree. Tally order in ``mac_tally`` is rx_frames, rx_fcs_error, rx_runt,
+rx_oversize, rx_overflow, tx_frames, tx_short_gap, tx_abort.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -205,14 +215,18 @@ tb_mac       loopback through the DDR cells of 40 frames of 64 to 1522 bytes,   
 tb_ifg       3000 frames of 64 bytes and 1000 of 1518 bytes from a source       16
              100 ppm fast, starting just under the watermark, no frame lost,
              gap never below 11
-tb_bridge    traffic both ways between clocks, the design review case, each     29
-             side reset alone in mid traffic and with a stopped clock, a
-             reset that ends while the other clock is stopped
+tb_bridge    traffic both ways between clocks, a write clock much slower than   30
+             three read clocks, the design review case, each side reset
+             alone in mid traffic and with a stopped clock, a reset that ends
+             while the other clock is stopped, run once without and once with
+             ``WRITE_REG``
 ===========  =================================================================  ======
 
 With 1518-byte frames, 143 of 1000 gaps were short and the backlog never
 exceeded two frames. With 64-byte frames, 14 of 3000 gaps were short.
 
-One adapter synthesizes to 585 LUTs, 95 carry cells, 710 flip-flops and 4
-block RAMs. Placed alone with the port 0 pins, it reaches 179 MHz on RXC,
-197 MHz on gtx and 134 MHz on the core clock.
+One adapter synthesizes to 559 LUTs, 95 carry cells, 766 flip-flops and 4
+block RAMs. Placed alone with the port 0 pins, it reaches 225 MHz on RXC,
+189 MHz on gtx and 142 MHz on the core clock. The registered write port and
+frame checks cost 56 flip-flops and saved 26 LUTs, and raised RXC from
+179 MHz.

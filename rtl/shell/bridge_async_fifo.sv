@@ -2,6 +2,7 @@
 module bridge_async_fifo #(
   parameter int WIDTH = 80,
   parameter int DEPTH = 16,                // power of two
+  parameter bit WRITE_REG = 1'b0,          // register the memory write port
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   // WRITE SIDE
@@ -24,8 +25,9 @@ module bridge_async_fifo #(
 );
 
   bridge_frame_fifo #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
+    .WIDTH     (WIDTH),
+    .DEPTH     (DEPTH),
+    .WRITE_REG (WRITE_REG)
   ) u_fifo (
     .wr_clk        (wr_clk),
     .wr_rst_n      (wr_rst_n),

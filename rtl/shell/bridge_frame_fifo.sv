@@ -2,6 +2,7 @@
 module bridge_frame_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 1024,              // power of two
+  parameter bit WRITE_REG = 1'b0,          // register the memory write port
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   // WRITE SIDE
@@ -52,9 +53,30 @@ module bridge_frame_fifo #(
   logic                 mem_we, mem_re;
   logic [ADDR_BITS-1:0] mem_waddr, mem_raddr;
   logic [WIDTH-1:0]     mem_wdata;
+  logic                 store_we;
+  logic [ADDR_BITS-1:0] store_addr;
+  logic [WIDTH-1:0]     store_data;
+
+  // With WRITE_REG the write reaches the memory one clock late, so that the
+  // path into a far block RAM starts at a flop. The published commit is
+  // delayed by the same clock below.
+  if (WRITE_REG) begin : g_write_reg
+    always_ff @(posedge wr_clk or negedge wr_reset_n)
+      if (!wr_reset_n) store_we <= 1'b0;
+      else             store_we <= mem_we;
+
+    always_ff @(posedge wr_clk) begin
+      store_addr <= mem_waddr;
+      store_data <= mem_wdata;
+    end
+  end else begin : g_write_direct
+    assign store_we   = mem_we;
+    assign store_addr = mem_waddr;
+    assign store_data = mem_wdata;
+  end
 
   always_ff @(posedge wr_clk)
-    if (mem_we) mem[mem_waddr] <= mem_wdata;
+    if (store_we) mem[store_addr] <= store_data;
 
   always_ff @(posedge rd_clk)
     if (mem_re) rd_data <= mem[mem_raddr];
@@ -99,6 +121,10 @@ module bridge_frame_fifo #(
     else if (wr_commit) start_next  = wr_ptr_next;
   end
 
+  logic [PTR_BITS-1:0] publish;
+
+  assign publish = WRITE_REG ? start_ptr : start_next;
+
   always_ff @(posedge wr_clk or negedge wr_reset_n)
     if (!wr_reset_n) begin
       wr_ptr     <= '0;
@@ -107,7 +133,7 @@ module bridge_frame_fifo #(
     end else begin
       wr_ptr     <= wr_ptr_next;
       start_ptr  <= start_next;
-      start_gray <= start_next ^ (start_next >> 1);
+      start_gray <= publish ^ (publish >> 1);
     end
 
   // READ POINTERS

@@ -64,43 +64,99 @@ module host_shell_regs #(
   // The 32-bit MAC counters sit in one memory. A sweep visits one counter
   // per cycle and adds what its tally has moved since the last visit, so a
   // tally must move by less than 2^TALLY_BITS in one sweep of SLOTS cycles.
+  // A slot is read in the first stage and written back in the fifth, and
+  // the next read of the same slot is a whole sweep later.
   localparam int SLOTS     = CLIENTS * COUNTERS;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int PICK_BITS = $clog2(COUNTERS);
   localparam int ENTRY     = TALLY_BITS + 32;      // last tally seen, count
 
   logic [ENTRY-1:0]      counter_mem [SLOTS];
-  logic [ENTRY-1:0]      entry;
-  logic [SLOT_BITS-1:0]  read_slot, write_slot;
-  logic                  write_valid, clearing;
+  logic [SLOT_BITS-1:0]  read_slot;
   logic [TALLY_BITS-1:0] tally_word [SLOTS];
-  logic [TALLY_BITS-1:0] tally_now, tally_delta;
-  logic [31:0]           count_next;
+
+  if (SLOTS != 2**SLOT_BITS || COUNTERS != 2**PICK_BITS) begin : g_check
+    $error("CLIENTS and COUNTERS must be powers of two");
+  end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_tally
     assign tally_word[i] = mac_tally[TALLY_BITS*i +: TALLY_BITS];
   end
 
-  assign tally_now   = tally_word[write_slot];
-  assign tally_delta = tally_now - entry[ENTRY-1 -: TALLY_BITS];
-  assign count_next  = entry[31:0] + 32'(tally_delta);
+  // Read the entry, pick the counter in each port
+  logic [ENTRY-1:0]      entry;
+  logic [SLOT_BITS-1:0]  pick_slot;
+  logic                  pick_valid;
+  logic [TALLY_BITS-1:0] port_tally [CLIENTS];
 
   always_ff @(posedge clk) begin
     entry <= counter_mem[read_slot];
-    if (write_valid)
-      counter_mem[write_slot] <= clearing ? '0 : {tally_now, count_next};
+    for (int c = 0; c < CLIENTS; c++)
+      port_tally[c] <= tally_word[COUNTERS*c + int'(read_slot[PICK_BITS-1:0])];
   end
+
+  // Pick the port
+  logic [ENTRY-1:0]      select_entry;
+  logic [SLOT_BITS-1:0]  select_slot;
+  logic                  select_valid;
+  logic [TALLY_BITS-1:0] tally_now;
+
+  always_ff @(posedge clk) begin
+    select_entry <= entry;
+    tally_now    <= port_tally[pick_slot[SLOT_BITS-1:PICK_BITS]];
+  end
+
+  // Tally difference
+  logic [31:0]           delta_count;
+  logic [TALLY_BITS-1:0] delta_tally, tally_delta;
+  logic [SLOT_BITS-1:0]  delta_slot;
+  logic                  delta_valid;
+
+  always_ff @(posedge clk) begin
+    delta_count <= select_entry[31:0];
+    delta_tally <= tally_now;
+    tally_delta <= tally_now - select_entry[ENTRY-1 -: TALLY_BITS];
+  end
+
+  // New count
+  logic [31:0]           count_next;
+  logic [TALLY_BITS-1:0] write_tally;
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic                  write_valid, clearing;
+
+  always_ff @(posedge clk) begin
+    count_next  <= delta_count + 32'(tally_delta);
+    write_tally <= delta_tally;
+  end
+
+  // Write back
+  always_ff @(posedge clk)
+    if (write_valid)
+      counter_mem[write_slot] <= clearing ? '0 : {write_tally, count_next};
 
   // The first sweep after reset clears the memory
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_slot   <= '0;
-      write_slot  <= '0;
-      write_valid <= 1'b0;
-      clearing    <= 1'b1;
+      read_slot    <= '0;
+      pick_slot    <= '0;
+      select_slot  <= '0;
+      delta_slot   <= '0;
+      write_slot   <= '0;
+      pick_valid   <= 1'b0;
+      select_valid <= 1'b0;
+      delta_valid  <= 1'b0;
+      write_valid  <= 1'b0;
+      clearing     <= 1'b1;
     end else begin
-      read_slot   <= read_slot + 1'b1;
-      write_slot  <= read_slot;
-      write_valid <= 1'b1;
+      read_slot    <= read_slot + 1'b1;
+      pick_slot    <= read_slot;
+      select_slot  <= pick_slot;
+      delta_slot   <= select_slot;
+      write_slot   <= delta_slot;
+      pick_valid   <= 1'b1;
+      select_valid <= pick_valid;
+      delta_valid  <= select_valid;
+      write_valid  <= delta_valid;
       if (write_valid && write_slot == SLOT_BITS'(SLOTS - 1)) clearing <= 1'b0;
     end
 
@@ -128,7 +184,7 @@ module host_shell_regs #(
     end
 
   // READ
-  // A counter read waits for the sweep to pass its slot, at most two sweeps
+  // A counter read waits for the write-back stage to pass its slot
   logic                 counter_wait;
   logic [SLOT_BITS-1:0] counter_slot;
   logic                 is_counter;

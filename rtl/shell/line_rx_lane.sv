@@ -71,7 +71,6 @@ module line_rx_lane #(
   logic [5:0]  run_length, best_length;
   logic [1:0]  run_offset;
   logic [6:0]  target_tap;
-  logic [6:0]  tap_count;
 
   // Run lengths change only in S_NEXT, at least 16 cycles apart, so their
   // compare and the target tap are registered to keep them off the state path
@@ -86,10 +85,40 @@ module line_rx_lane #(
       target_tap     <= 7'(int'(best_start) * TAP_STEP + (int'(best_length) - 1) * TAP_STEP / 2);
     end
 
+  // Timer compares are made one cycle early on the registered timer and
+  // hold only if the timer then stepped, so no 13-bit compare sits on the
+  // state paths. A reload sets the timer to 0 or 1, below every compared
+  // value, so the result is exactly the compare of the current timer.
+  logic stepped;                       // timer is its last value plus one
+  logic near_load, near_settle, near_block, near_seek, near_hunt;
+  logic at_load, at_settle, at_block, at_seek, at_hunt;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      near_load   <= 1'b0;
+      near_settle <= 1'b0;
+      near_block  <= 1'b0;
+      near_seek   <= 1'b0;
+      near_hunt   <= 1'b0;
+    end else begin
+      near_load   <= timer == TIMER_BITS'(3 - 1);
+      near_settle <= timer == TIMER_BITS'(15 - 1);
+      near_block  <= timer == TIMER_BITS'(BLOCK_CYCLES - 1);
+      near_seek   <= timer == TIMER_BITS'(BLOCK_CYCLES + 8 - 1);
+      near_hunt   <= timer == TIMER_BITS'(2 * BLOCK_CYCLES - 1);
+    end
+
+  assign at_load   = stepped && near_load;
+  assign at_settle = stepped && near_settle;
+  assign at_block  = stepped && near_block;
+  assign at_seek   = stepped && near_seek;
+  assign at_hunt   = stepped && near_hunt;
+
   always_ff @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
       state       <= S_LOAD;
       timer       <= '0;
+      stepped     <= 1'b0;
       point       <= '0;
       moves_left  <= '0;
       move_phase  <= 1'b0;
@@ -102,29 +131,31 @@ module line_rx_lane #(
       run_offset  <= '0;
       best_start  <= '0;
       best_length <= '0;
-      tap_count   <= '0;
     end else if (retrain && state == S_LOCKED) begin
       state <= S_LOAD;
       timer <= '0;
+      stepped <= 1'b0;
     end else begin
       timer <= timer + 1'b1;
+      stepped <= 1'b1;
       case (state)
         // Delay to tap 0, sweep from the first point
         S_LOAD: begin
           point       <= '0;
           run_length  <= '0;
           best_length <= '0;
-          tap_count   <= '0;
-          if (timer == 3) begin
+          if (at_load) begin
             state <= S_SETTLE;
             timer <= '0;
+            stepped <= 1'b0;
           end
         end
 
         S_SETTLE:
-          if (timer == 15) begin
+          if (at_settle) begin
             state <= S_SEEK;
             timer <= '0;
+            stepped <= 1'b0;
           end
 
         S_SEEK:
@@ -132,13 +163,14 @@ module line_rx_lane #(
             seek_offset <= hit_offset;
             state       <= S_CONFIRM;
             timer       <= TIMER_BITS'(1);
-          end else if (timer == TIMER_BITS'(BLOCK_CYCLES + 8)) begin
+            stepped     <= 1'b0;
+          end else if (at_seek) begin
             point_pass <= 1'b0;
             state      <= S_NEXT;
           end
 
         S_CONFIRM:
-          if (timer == TIMER_BITS'(BLOCK_CYCLES)) begin
+          if (at_block) begin
             point_pass <= hit[seek_offset];
             state      <= S_NEXT;
           end
@@ -164,6 +196,7 @@ module line_rx_lane #(
           if (point == 5'(POINTS - 1)) begin
             state <= S_CHOOSE;
             timer <= '0;
+            stepped <= 1'b0;
           end else begin
             moves_left <= 7'(TAP_STEP);
             move_phase <= 1'b0;
@@ -175,12 +208,12 @@ module line_rx_lane #(
         S_MOVE: begin
           move_phase <= ~move_phase;
           if (move_phase) begin
-            tap_count  <= tap_count + 1'b1;
             moves_left <= moves_left - 1'b1;
             if (moves_left == 7'd1) begin
               point <= point + 1'b1;
               state <= S_SETTLE;
               timer <= '0;
+              stepped <= 1'b0;
             end
           end
         end
@@ -191,30 +224,32 @@ module line_rx_lane #(
           if (best_length == 0) begin
             state <= S_LOAD;
             timer <= '0;
+            stepped <= 1'b0;
           end else if (timer[1:0] == 2'd3) begin
-            tap_count  <= '0;
             moves_left <= target_tap;
             move_phase <= 1'b0;
             state      <= (target_tap == 0) ? S_PLACE_SETTLE : S_PLACE;
             timer      <= '0;
+            stepped    <= 1'b0;
           end
 
         S_PLACE: begin
           move_phase <= ~move_phase;
           if (move_phase) begin
-            tap_count  <= tap_count + 1'b1;
             moves_left <= moves_left - 1'b1;
             if (moves_left == 7'd1) begin
               state <= S_PLACE_SETTLE;
               timer <= '0;
+              stepped <= 1'b0;
             end
           end
         end
 
         S_PLACE_SETTLE:
-          if (timer == 15) begin
+          if (at_settle) begin
             state <= S_HUNT;
             timer <= '0;
+            stepped <= 1'b0;
           end
 
         S_HUNT:
@@ -223,20 +258,24 @@ module line_rx_lane #(
             misses      <= '0;
             state       <= S_LOCKED;
             timer       <= TIMER_BITS'(1);
-          end else if (timer == TIMER_BITS'(2 * BLOCK_CYCLES)) begin
+            stepped     <= 1'b0;
+          end else if (at_hunt) begin
             state <= S_LOAD;
             timer <= '0;
+            stepped <= 1'b0;
           end
 
         // Flywheel: the FAW is expected every BLOCK_CYCLES at the same offset
         S_LOCKED:
-          if (timer == TIMER_BITS'(BLOCK_CYCLES)) begin
+          if (at_block) begin
             timer <= TIMER_BITS'(1);
+            stepped <= 1'b0;
             if (hit[lock_offset]) begin
               misses <= '0;
             end else if (misses == 3'(MISS_LIMIT - 1)) begin
               state <= S_LOAD;
               timer <= '0;
+              stepped <= 1'b0;
             end else begin
               misses <= misses + 1'b1;
             end
@@ -245,6 +284,7 @@ module line_rx_lane #(
         default: begin
           state <= S_LOAD;
           timer <= '0;
+          stepped <= 1'b0;
         end
       endcase
     end
@@ -260,11 +300,26 @@ module line_rx_lane #(
       delay_move  <= (state == S_MOVE || state == S_PLACE) && !move_phase;
     end
 
-  // The status copy of the tap is registered apart, so that its far reader
-  // does not pull the counter away from the lane
+  // TAP COUNT
+  // The counter follows the delay moves one cycle late, from a step and a
+  // clear decided in the cycle before. Its far status reader then pulls on
+  // flops with no logic in front of them.
+  logic       tap_step, tap_clear;
+  logic [6:0] tap_count;
+
   always_ff @(posedge sclk or negedge rst_n)
-    if (!rst_n) tap <= '0;
-    else        tap <= tap_count;
+    if (!rst_n) begin
+      tap_step  <= 1'b0;
+      tap_clear <= 1'b0;
+      tap_count <= '0;
+      tap       <= '0;
+    end else begin
+      tap_step  <= (state == S_MOVE || state == S_PLACE) && move_phase;
+      tap_clear <= state == S_LOAD || (state == S_CHOOSE && best_length != 0 && timer[1:0] == 2'd3);
+      if (tap_clear)     tap_count <= '0;
+      else if (tap_step) tap_count <= tap_count + 1'b1;
+      tap <= tap_count;
+    end
 
   // ALIGNED OUTPUT
   logic [1:0] out_offset;
@@ -279,7 +334,7 @@ module line_rx_lane #(
     end else begin
       nibble <= history_last[6'(out_offset) + 6'd28 +: 4];
       marker <= (state == S_HUNT && hit_any) ||
-                (state == S_LOCKED && timer == TIMER_BITS'(BLOCK_CYCLES));
+                (state == S_LOCKED && at_block);
       locked <= (state == S_HUNT && hit_any) || state == S_LOCKED;
     end
 

@@ -104,8 +104,9 @@ module mac_client_adapter #(
   logic [31:0] head_data;
 
   bridge_frame_fifo #(
-    .WIDTH (32),
-    .DEPTH (FIFO_WORDS)
+    .WIDTH     (32),
+    .DEPTH     (FIFO_WORDS),
+    .WRITE_REG (1'b1)
   ) u_rx_fifo (
     .wr_clk        (rx_clk),
     .wr_rst_n      (rx_arst_n),

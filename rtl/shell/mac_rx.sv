@@ -51,17 +51,30 @@ module mac_rx (
 
   logic [7:0]  data_q;
   logic        dv_q, err_q;
+  logic        sfd_q;            // data_q is the SFD
   logic        preamble_clean;   // only 0x55 since RX_DV rose
 
   // DECISION
   // An SFD counts only after a clean preamble, to avoid locking onto a frame
   // that was already running when the port left reset.
-  logic start, crc_good, length_good;
+  logic start;
 
-  assign start       = state == HUNT && dv_q && !err_q && data_q == SFD && preamble_clean;
+  assign start = state == HUNT && dv_q && !err_q && sfd_q && preamble_clean;
 
-  assign crc_good    = crc == RESIDUE;
-  assign length_good = length >= 11'(MIN_LEN) && !too_long;
+  // The CRC and length are final in FLUSH, so their checks are registered
+  // there and the commit in CLOSE starts from flops
+  logic crc_good, length_good, runt;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      crc_good    <= 1'b0;
+      length_good <= 1'b0;
+      runt        <= 1'b0;
+    end else if (state == FLUSH) begin
+      crc_good    <= crc == RESIDUE;
+      length_good <= length >= 11'(MIN_LEN) && !too_long;
+      runt        <= length < 11'(MIN_LEN);
+    end
 
   // FRAME STATE
   // A word is written every fourth byte, the open word at the end of the
@@ -96,11 +109,13 @@ module mac_rx (
       dv_q       <= 1'b0;
       err_q      <= 1'b0;
       data_q     <= '0;
+      sfd_q      <= 1'b0;
       preamble_clean <= 1'b0;
     end else begin
       dv_q   <= rx_dv;
       err_q  <= rx_err;
       data_q <= rx_data;
+      sfd_q  <= rx_data == SFD;
 
       if (!dv_q)                  preamble_clean <= 1'b1;
       else if (data_q != PREAMBLE) preamble_clean <= 1'b0;
@@ -167,12 +182,20 @@ module mac_rx (
   end
 
   // EVENTS
-  always_comb begin
-    ev_good     = good_frame;
-    ev_overflow = state == CLOSE && overflow;
-    ev_long     = state == CLOSE && !overflow && too_long;
-    ev_runt     = state == CLOSE && !overflow && !too_long && length < 11'(MIN_LEN);
-    ev_fcs      = state == CLOSE && !overflow && length_good && (error_seen || !crc_good);
-  end
+  // One clock after CLOSE, which only delays the tallies
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ev_good     <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_long     <= 1'b0;
+      ev_runt     <= 1'b0;
+      ev_fcs      <= 1'b0;
+    end else begin
+      ev_good     <= good_frame;
+      ev_overflow <= state == CLOSE && overflow;
+      ev_long     <= state == CLOSE && !overflow && too_long;
+      ev_runt     <= state == CLOSE && !overflow && !too_long && runt;
+      ev_fcs      <= state == CLOSE && !overflow && length_good && (error_seen || !crc_good);
+    end
 
 endmodule

@@ -9,6 +9,9 @@ module rst_sync #(
 
   logic [STAGES-1:0] chain;
 
+  // Kept apart, because synthesis would otherwise merge the synchronizers
+  // of every unit that shares a clock and a reset into one far-off flop
+  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n)
     if (!rst_in_n) chain <= '0;
     else           chain <= {chain[STAGES-2:0], 1'b1};

@@ -13,11 +13,11 @@ USB  := $(SYNC) $(SHELL_RTL)/usb_byte_fifo.sv $(SHELL_RTL)/usb_fifo_if.sv $(SHEL
 
 VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
-.PHONY: all lint test synth tb_mac tb_ifg tb_bridge tb_usb
+.PHONY: all lint test synth tb_mac tb_ifg tb_bridge tb_bridge_reg tb_usb
 
 all: lint test
 
-test: tb_bridge tb_mac tb_usb tb_ifg
+test: tb_bridge tb_bridge_reg tb_mac tb_usb tb_ifg
 
 lint:
 	for top in mac_client_adapter usb_host_bridge bridge_async_fifo; do \
@@ -30,6 +30,12 @@ tb_bridge:
 	mkdir -p $(BUILD)
 	$(VERILATE) --top-module $@ -Mdir $(BUILD)/$@ $@.sv $(FIFO) $(SHELL_RTL)/bridge_async_fifo.sv
 	$(BUILD)/$@/V$@
+
+tb_bridge_reg:
+	mkdir -p $(BUILD)
+	$(VERILATE) -GWRITE_REG=1 --top-module tb_bridge -Mdir $(BUILD)/$@ tb_bridge.sv $(FIFO) \
+	  $(SHELL_RTL)/bridge_async_fifo.sv
+	$(BUILD)/$@/Vtb_bridge
 
 tb_mac tb_ifg:
 	mkdir -p $(BUILD)

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 // Asynchronous FIFO traffic and one-sided resets of either side.
-module tb_bridge;
+module tb_bridge #(
+  parameter bit WRITE_REG = 1'b0
+);
 
   int passed = 0;
   int failed = 0;
@@ -38,8 +40,9 @@ module tb_bridge;
   logic [4:0]  wr_level, rd_level;
 
   bridge_async_fifo #(
-    .WIDTH (32),
-    .DEPTH (16)
+    .WIDTH     (32),
+    .DEPTH     (16),
+    .WRITE_REG (WRITE_REG)
   ) dut (
     .wr_clk    (wr_clk),
     .wr_rst_n  (wr_rst_n),
@@ -142,6 +145,15 @@ module tb_bridge;
     rd_half = 8.333;
     settle(2000);
     check(gaps == 0 && replays == 0, "slow to fast traffic in order");
+
+    // A write clock much slower than three read clocks shows a commit that
+    // is published before its word reaches the memory
+    wr_half = 30.0;
+    rd_half = 4.0;
+    settle(6000);
+    check(gaps == 0 && replays == 0, "very slow writer, no word read before it is written");
+    wr_half = 10.0;
+    rd_half = 8.333;
 
     // DESIGN REVIEW CASE
     // Both pointers at 21 of a 16-word FIFO, then the write clock stops and

@@ -8,11 +8,12 @@ PKG   := $(ROOT)/rtl/subsys/psx_pkg.sv
 CELLS := $(addprefix $(ROOT)/tb/ecp5/, ECLKSYNCB.v CLKDIVF.v ODDRX2F.v IDDRX2F.v DELAYF.v)
 ALL_RTL   := $(filter-out %/rst_ctrl_pkg.sv,$(wildcard $(ROOT)/rtl/shell/*.sv))
 TOP_CELLS := $(wildcard $(ROOT)/tb/ecp5/*.v)
+ECP5_LIB  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LINE_FAULTS := plant_flip plant_swap plant_no_return plant_tx_reset plant_keep_clock plant_stall \
   plant_leak plant_offcentre
 RESET_FAULTS := plant_wrong_bit plant_no_stop
 
-.PHONY: all test lint pins line resets faults clean
+.PHONY: all test lint pins line resets faults merges timing clean
 
 all: lint pins line resets
 
@@ -49,6 +50,29 @@ resets: $(BUILD)/resets/tb_rst_ctrl
 
 line: $(BUILD)/line/tb_line_port
 	$(BUILD)/line/tb_line_port > $(BUILD)/line.log; status=$$?; cat $(BUILD)/line.log; exit $$status
+
+# No flop may be shared by two units after synthesis (outside CI, about five
+# minutes). The stub leaves only the shell's own logic.
+merges:
+	mkdir -p $(BUILD)/merges
+	yosys -q -l $(BUILD)/merges/synth.log -p "read_slang -D SYNTHESIS $(PKG) \
+	  $(ROOT)/rtl/shell/rst_ctrl_pkg.sv $(ALL_RTL) psx_subsys_stub.sv -v $(ECP5_LIB) --top proto_top; \
+	  synth_ecp5 -nowidelut -top proto_top -json $(BUILD)/merges/proto_top.json"
+	python3 check_merge.py $(BUILD)/merges/proto_top.json --rtl $(ROOT)/rtl/shell
+
+# Shell timing against the loopback stand-in, which keeps every FIFO and
+# data path of the shell (outside CI, about fifteen minutes)
+SEED ?= 1
+
+timing:
+	mkdir -p $(BUILD)/timing
+	yosys -q -l $(BUILD)/timing/synth.log -p "read_slang -D SYNTHESIS $(PKG) \
+	  $(ROOT)/rtl/shell/rst_ctrl_pkg.sv $(ALL_RTL) psx_subsys_loop.sv -v $(ECP5_LIB) --top proto_top; \
+	  synth_ecp5 -nowidelut -top proto_top -json $(BUILD)/timing/proto_top.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/timing/proto_top.json \
+	  --lpf $(ROOT)/constraints/proto_top.lpf --placer heap --seed $(SEED) \
+	  --log $(BUILD)/timing/pnr_seed$(SEED).log -q
+	grep "Max frequency" $(BUILD)/timing/pnr_seed$(SEED).log | tail -n 15
 
 # every planted fault must make its check fail
 faults: $(BUILD)/line/tb_line_port $(BUILD)/resets/tb_rst_ctrl
