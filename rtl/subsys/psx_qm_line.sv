@@ -507,8 +507,23 @@ module psx_qm_line
   logic [8:0] cap_qid;
   logic [8:0] cap_addr;
   logic       cap_abort;
-  logic [255:0] mux_beat;
   logic       mux_valid;
+
+  // Beats are gathered in two registered stages, first per group of four
+  // clients and for the lines, then into the write register. The 256-bit
+  // buses of ten sources then no longer meet in one place, which the router
+  // could not resolve at full fill.
+  logic [1:0][1:0]   group_sel;
+  logic              line_sel;
+  logic [1:0][255:0] gather_group;
+  logic [255:0]      gather_line;
+  logic              gather_en;
+  logic [10:0]       gather_addr;
+  logic [1:0]        gather_from;
+  logic              gather_post;
+  logic              gather_abort;
+  logic [8:0]        gather_qid;
+  logic [8:0]        gather_slot;
 
   logic         wr_en_q;
   logic [10:0]  wr_addr_q;
@@ -519,7 +534,6 @@ module psx_qm_line
   logic [8:0]   post_addr;
 
   always_comb begin
-    mux_beat  = cap_source[3] ? l2l_beat[cap_source[0]] : seg_ctn_data[cap_source[2:0]];
     mux_valid = cap_source[3] ? 1'b1 : seg_ctn_valid[cap_source[2:0]] && cli_rst_n[cap_source[2:0]];
   end
 
@@ -542,6 +556,13 @@ module psx_qm_line
       cap_qid       <= '0;
       cap_addr      <= '0;
       cap_abort     <= 1'b0;
+      gather_en     <= 1'b0;
+      gather_addr   <= '0;
+      gather_from   <= '0;
+      gather_post   <= 1'b0;
+      gather_abort  <= 1'b0;
+      gather_qid    <= '0;
+      gather_slot   <= '0;
       wr_en_q       <= 1'b0;
       wr_addr_q     <= '0;
       wr_data_q     <= '0;
@@ -587,22 +608,53 @@ module psx_qm_line
         if (!mux_valid) cap_abort <= 1'b1;
       end
 
-      wr_en_q   <= cap_active && mux_valid && !cap_abort;
-      wr_addr_q <= {cap_addr, cap_beat};
-      wr_data_q <= mux_beat;
-
-      post_pending <= 1'b0;
+      // gather stage
+      gather_en   <= cap_active && mux_valid && !cap_abort;
+      gather_addr <= {cap_addr, cap_beat};
+      gather_from <= cap_source[3] ? 2'd2 : {1'b0, cap_source[2]};
+      gather_post <= 1'b0;
       if (cap_active && cap_beat == 2'd3) begin
-        post_pending <= 1'b1;
-        post_abort   <= cap_abort || !mux_valid;
-        post_qid     <= cap_qid;
-        post_addr    <= cap_addr;
+        gather_post  <= 1'b1;
+        gather_abort <= cap_abort || !mux_valid;
+        gather_qid   <= cap_qid;
+        gather_slot  <= cap_addr;
         if (cap_abort || !mux_valid) ev_seg_abort <= 1'b1;
+      end
+
+      // write stage
+      wr_en_q   <= gather_en;
+      wr_addr_q <= gather_addr;
+      wr_data_q <= gather_from[1] ? gather_line : gather_group[gather_from[0]];
+
+      post_pending <= gather_post;
+      if (gather_post) begin
+        post_abort <= gather_abort;
+        post_qid   <= gather_qid;
+        post_addr  <= gather_slot;
       end
 
       wr_inflight <= wr_inflight + 2'(grant) - 2'(post_pending);
     end
   end
+
+  // Each group keeps its own copy of the source select, so that the copies
+  // are not merged and each group can be placed near its sources.
+  for (genvar g = 0; g < 2; g++) begin : g_gather
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)        group_sel[g] <= '0;
+      else if (cap_load) group_sel[g] <= gnt_source[1:0];
+
+    always_ff @(posedge clk)
+      gather_group[g] <= seg_ctn_data[{g[0], group_sel[g]}];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        line_sel <= 1'b0;
+    else if (cap_load) line_sel <= gnt_source[0];
+
+  always_ff @(posedge clk)
+    gather_line <= l2l_beat[line_sel];
 
   // Beats of an aborted container were never all written, so it goes back to the free list.
   logic abort_free_pending;
