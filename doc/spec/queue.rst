@@ -102,9 +102,11 @@ Cycle  Write path of one container (grant decided in cycle g)
 =====  =====================================================================
 g      free index popped, grant registered
 g+1    grant seen by the source
-g+2    beat 0 at the source output, selected into the write register
-g+3    beat 0 written, beat 1 selected
-g+6    beat 3 written, enqueue request posted
+g+2    beat 0 at the source output, taken into its group register (clients
+       0 to 3, clients 4 to 7, or the lines)
+g+3    beat 0 selected into the write register, beat 1 taken
+g+4    beat 0 written
+g+7    beat 3 written, enqueue request posted
 =====  =====================================================================
 
 **List engine.** Dequeues go ahead of enqueues, and the two ports alternate.
