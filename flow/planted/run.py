@@ -49,9 +49,14 @@ def main():
         lines = target.read_text().splitlines(keepends=True)
         index = int(line) - 1
         if index >= len(lines) or lines[index].strip() != before:
-            print("planted %s: line %s of %s is gone, the row must be redrawn" % (ident, line, file))
-            missed += 1
-            continue
+            # A line that only moved is found again by its text, if it is unique.
+            matches = [i for i, text in enumerate(lines) if text.strip() == before]
+            if len(matches) != 1:
+                print("planted %s: line %s of %s is gone, the row must be redrawn" % (ident, line, file))
+                missed += 1
+                continue
+            print("planted %s: line %s of %s has moved to line %d" % (ident, line, file, matches[0] + 1))
+            index = matches[0]
         indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
         lines[index] = indent + after + "\n"
         target.write_text("".join(lines))
