@@ -36,14 +36,16 @@ Findings on the plan
      - First-container reservation of a largest frame, whole-frame drop
        through eof, purge on flush and on the reassembly timer.
      - ``tb/unit/qm`` test ``partial_fill``; ``tb/model`` review group;
-       top-level case *planned*
+       top-level case ``sram1`` (68 frames refused by SRAM 1, both ports
+       delivering)
    * - 3
      - A segmenter takes the last 13 entries and the next line-to-line
        container, which cannot be held off, is dropped.
      - blocks req. 1
      - A line-to-line reserve in SRAM 0 that segmenters cannot take.
      - ``tb/unit/qm`` test ``l2l_reserve``; ``tb/model`` review group;
-       top-level case *planned*
+       top-level case ``l2l`` (no line-to-line loss while segmenters are
+       refused)
    * - 4
      - At a rate swap the old and new calendars both put service A in the due
        FIFO, so X4 leaves 5 slots late, and on a full line the extra entry
@@ -86,7 +88,11 @@ Findings on the plan
      - Either side's reset clears both pointers, and each side stays
        not-ready until it has seen the other leave reset.
      - ``tb/unit/shellhost`` ``tb_bridge`` (the case itself, and each side
-       reset in mid-traffic with an access in the first cycle after it)
+       reset in mid-traffic with an access in the first cycle after it);
+       top-level cases ``soft_gtx``, ``soft_rgmii``, ``rgmii_pull``,
+       ``soft_line_tx``, ``line_pull``, ``soft_line_rx``, ``usb_pull`` and
+       ``soft_core``, one clock domain each, with a register access right
+       behind each release
    * - 9
      - The PHYs (99 pins) and the SDRAM (57) cannot all sit on the top and
        bottom (141 pins).
@@ -130,7 +136,7 @@ Second set of cases
      - blocks req. 1
      - Containers carry the client's FCS and the egress MAC sends it
        unchanged.
-     - ``tb/unit/shellhost`` ``tb_mac``; top-level bit-flip case *planned*
+     - ``tb/unit/shellhost`` ``tb_mac``; top-level case ``bitflip``
    * - S2
      - Per-service limits of one largest frame refuse a conforming
        back-to-back stream in both SRAMs.
