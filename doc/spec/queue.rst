@@ -14,17 +14,10 @@ engine owns the per-queue counters and configuration. The list engine owns
 the queue table and the link table. Each engine runs one operation at a time,
 reading its table in the first cycle and writing it back in a later cycle, and
 the next operation reads only after that write. There is therefore no
-read-modify-write overlap. The only stalls are the ones listed below. An
-admission operation takes three cycles (read, register the word, execute and
-write back), because the table's output and the counter arithmetic do not fit
-in one cycle at 50 MHz.
-
-The client-bound admission table is the one exception to the write order. Its
-write is registered and reaches the block RAM in the cycle after execute,
-because the path from the counter arithmetic to the table's input did not
-close at 67 MHz out of context. A following operation can read in that cycle,
-so it takes the registered word in place of the table's output when the
-queues match. Operations and their answers keep the cycles given here.
+read-modify-write overlap and no bypass. The only stalls are the ones listed
+below. An admission operation takes three cycles (read, register the word,
+execute and write back), because the table's output and the counter
+arithmetic do not fit in one cycle at 50 MHz.
 
 Ports
 ~~~~~

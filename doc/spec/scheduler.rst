@@ -88,8 +88,7 @@ Cycle    Action
 =======  ======================================================================
 0        request, swap and phase step sampled
 1 to 16  sweep of group ``g = cycle - 1``, services ``16*g`` to ``16*g + 15``
-2 to 17  due FIFO write and state write-back of the group swept in the
-         previous cycle
+2 to 17  due FIFO write of the group swept in the previous cycle
 18       decision taken from the head of the due FIFO
 19       ``deq_valid`` high
 20       ``late_valid`` high, lateness counters updated at the end of the cycle
@@ -100,10 +99,9 @@ A request occupies cycles 0 to 18, so requests may be exactly the contract's
 gets no sweep and no decision, its swap is lost, and it sets
 ``SLOT_OVERRUN``. The decision of slot ``t`` includes the crossings swept in
 slot ``t``. The queue manager then has 19 cycles from ``deq_valid`` to the
-last beat at the framer (38 cycles after ``slot_req``). The FIFO write and
-the state write-back trail the sweep by one cycle, which leaves the sweep
-one table read and one add per cycle. A group is read again only in the
-next request, so the late write-back is never seen by the sweep.
+last beat at the framer (38 cycles after ``slot_req``). The FIFO write
+trails the sweep by one cycle to keep the sweep to one table read, one add
+and one table write per cycle.
 
 An ``enq_valid`` pulse in cycle ``e`` is counted by the sweep of group ``g``
 when ``e <= g - 1``, with ``e`` numbered from the same ``slot_req``. A pulse
@@ -297,12 +295,9 @@ Rate changes in service go through the swap.
 
 Table reads go through ``SVC_INDEX``. A read of ``SVC_STATE`` waits for the
 first cycle, starting with the cycle of ``cfg_req``, in which the sweep is
-idle or reads the indexed group and no state write-back of the indexed group
-is pending. It returns the table contents and load pending bit of that cycle
-before its write. The only write-back that can hold a read back is that of
-group 15 in cycle 17, or that of the previous address during the table clear,
-and either one delays the read by one cycle. A read is acked in the next
-cycle, at most 16 cycles after ``cfg_req``. ``SVC_INDEX`` must not change in the cycle
+idle or reads the indexed group, and returns the table contents and load
+pending bit of that cycle before its write. It is acked in the next cycle, at
+most 16 cycles after ``cfg_req``. ``SVC_INDEX`` must not change in the cycle
 before a table read. The host cannot read ``enq`` and ``claim``, because a
 second 16-way read selection would cost about 270 LUTs.
 
@@ -404,17 +399,6 @@ an entry comes from two table reads, so it selects last in front of the
 credit adder. The table clear after reset uses the swap path with zero
 values, so no bank needs a zero multiplexer of its own.
 
-Each bank addresses its three tables from its own copy of the group counter.
-A single counter drove about 290 RAM address inputs across the unit and cost
-3.9 ns of routing out of context. The copies count for themselves instead of
-copying one register, so synthesis cannot merge them back. The grown
-``claim`` is computed beside the credit adder and selected by the record
-bit, which keeps the second carry chain off the end of the sweep path.
-Every bank registers its state write-back and writes it in the next cycle,
-because in the full subsystem the state RAMs of one bank are spread over
-many RAM-capable slices and the route to their write ports was the longest
-part of the path.
-
 Size and timing
 ~~~~~~~~~~~~~~~
 
@@ -425,30 +409,26 @@ We size the unit alone with ``synth_ecp5 -nowidelut`` and time it with
 ==========================  ==========
 Resource                    psx_sched
 ==========================  ==========
-LUT4                        2,775
+LUT4                        2,586
 CCU2C (two LUT4 each)       314
 TRELLIS_DPR16X4             324
-TRELLIS_FF                  1,113
+TRELLIS_FF                  436
 DP16KD                      1
-nextpnr TRELLIS_COMB        5,613
-fmax, heap and router2      71.0 MHz (seed 1)
+nextpnr TRELLIS_COMB        5,424
+fmax, default seed          72.1 MHz
+fmax, seeds 1, 2 and 3      73.5, 75.0 and 72.0 MHz
 ==========================  ==========
-
-The fmax is from ``--placer heap --router router2``. With those options the
-unit reached 62.7 MHz before the group counters were split per bank and the
-state write-back was registered. The 677 extra flip-flops are the write-back
-registers.
 
 The swept tables are 17,408 bits of distributed RAM (272 of the 16x4 cells
 at full packing, 288 as built), of which the load entries take 6,144 bits.
 The copy of the applied bits, the due FIFO and the counters take the other
-36 cells. The logic is 3,403 LUT4 with each CCU2C counted as two, above the
+36 cells. The logic is 3,214 LUT4 with each CCU2C counted as two, above the
 budget of 3,000 LUTs per scheduler even before the distributed RAM cells are
 counted. Most of the growth over the single load register is the second
 multiplexer level per bank that chooses between the state, the swap and the
 load entry in front of the credit adder (about 350 LUT4). The longest path
-runs from a bank's group counter through a table read, the credit add and the
-crossing test to the record and refusal flags that all 16 banks share.
+runs from the group address through a table read, the credit add and the
+crossing test to the claim write.
 
 Verification
 ~~~~~~~~~~~~

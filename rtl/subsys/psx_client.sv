@@ -258,11 +258,9 @@ module psx_client
   // One data bus for all lanes, since padding and the two header words are
   // written in cycles of their own. The header goes into lanes 0 and 1 of
   // beat 0, which carry no payload.
-  // The row does not wait for accept, because every write in F_IDLE goes to
-  // beat 0. accept depends on cli_rx_ready, and the row fans out to all lanes.
   always_comb begin
     lane_wr_en  = '0;
-    lane_wr_row = {tail, (fstate == F_PAD) ? pad_beat : (fstate == F_IDLE) ? 2'd0 : beat};
+    lane_wr_row = {tail, (fstate == F_PAD) ? pad_beat : beat};
     lane_data   = word_masked;
     if (fstate == F_HEAD) begin
       lane_wr_en[0] = 1'b1;
@@ -276,6 +274,7 @@ module psx_client
       for (int l = 0; l < 8; l++) lane_wr_en[l] = 3'(l) >= pad_lane;
     end else if (accept) begin
       lane_wr_en[2] = cli_rx_first && !len_bad;
+      lane_wr_row   = {tail, 2'd0};
     end else if (write_word) begin
       lane_wr_en[lane] = 1'b1;
     end

@@ -196,16 +196,11 @@ module psx_qm_client
   logic [8:0]  adm_wr_addr;
   logic [35:0] adm_wr_data;
 
-  logic        adm_wr_q;       // write of the last execute, one cycle late
-  logic [8:0]  adm_wr_q_addr;
-  logic [35:0] adm_wr_q_data;
-  logic        adm_fwd;        // the table was written in the read cycle
-
   psx_sram_1r1w #(.WIDTH(36), .DEPTH(SRAM_CONTAINERS)) u_adm (
     .clk     (clk),
-    .wr_en   (adm_wr_q),
-    .wr_addr (adm_wr_q_addr),
-    .wr_data (adm_wr_q_data),
+    .wr_en   (adm_wr_en),
+    .wr_addr (adm_wr_addr),
+    .wr_data (adm_wr_data),
     .rd_en   (adm_rd_en),
     .rd_addr (adm_rd_addr),
     .rd_data (adm_rd_data)
@@ -389,25 +384,6 @@ module psx_qm_client
     end
   end
 
-  // The table write is registered to take the block RAM's input off the counter
-  // arithmetic. It lands in the cycle after execute, which is the read cycle of a
-  // following operation, so that read takes the written word instead.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      adm_wr_q      <= 1'b0;
-      adm_wr_q_addr <= '0;
-      adm_wr_q_data <= '0;
-      adm_fwd       <= 1'b0;
-    end else begin
-      adm_wr_q <= adm_wr_en;
-      if (adm_wr_en) begin
-        adm_wr_q_addr <= adm_wr_addr;
-        adm_wr_q_data <= adm_wr_data;
-      end
-      adm_fwd  <= adm_wr_q;
-    end
-  end
-
   // A sweep purge waits in A_POST while the write path posts in the same cycle. A purge
   // found by a container goes back to its deframer buffer, which posts it in order.
   assign op_push_purge = adm_state == A_POST && !op_push_enq && op_level < 3'd4;
@@ -481,7 +457,7 @@ module psx_qm_client
 
       if (adm_state == A_LOAD) begin
         adm_state <= A_EXEC;
-        adm_word  <= adm_fwd && adm_qid == adm_wr_q_addr ? adm_wr_q_data : adm_rd_data;
+        adm_word  <= adm_rd_data;
       end
 
       if (adm_state == A_EXEC) begin
@@ -1001,17 +977,13 @@ module psx_qm_client
         if (hold_count[c] != 0) hold_count[c] <= hold_count[c] - 1'b1;
       if (read_state == R_BEATS && br_out_valid && br_out_beat == 2'd3)
         hold_count[read_client] <= 2'd3;
-      // ready_push comes late from the queue table's output, so it selects last
       for (int c = 0; c < CLIENTS; c++) begin
-        logic       push_c, pop_c;
-        logic [9:0] count_push, count_hold;
-        push_c     = ready_push && ready_client == 3'(c);
-        pop_c      = ready_rd_en && read_client == 3'(c);
-        count_push = pop_c ? ready_count[c] : ready_count[c] + 10'd1;
-        count_hold = pop_c ? ready_count[c] - 10'd1 : ready_count[c];
+        logic push_c, pop_c;
+        push_c = ready_push && ready_client == 3'(c);
+        pop_c  = ready_rd_en && read_client == 3'(c);
         if (push_c) ready_wr_ptr[c] <= ready_wr_ptr[c] + 1'b1;
         if (pop_c)  ready_rd_ptr[c] <= ready_rd_ptr[c] + 1'b1;
-        ready_count[c] <= push_c ? count_push : count_hold;
+        ready_count[c] <= ready_count[c] + 10'(push_c) - 10'(pop_c);
       end
 
       unique case (read_state)

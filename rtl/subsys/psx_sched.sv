@@ -251,22 +251,6 @@ module psx_sched (
     logic [3:0]  acc_high;
     logic        crossed;
     logic        enq_write;
-    logic [3:0]  bank_group;
-    logic [3:0]  bank_write_group;
-    logic        claim_grows;
-    logic        state_write_on;
-    logic [3:0]  state_write_group;
-    logic [STATE_BITS-1:0] state_write;
-
-    // Every bank counts its own copy of table_group, so synthesis cannot merge
-    // the copies and each one is placed next to the tables it addresses.
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) bank_group <= '0;
-      else if (accept && init_done) bank_group <= '0;
-      else if (sweeping && seq_cycle != 5'd16) bank_group <= bank_group + 4'd1;
-      else bank_group <= svc_index[7:4];
-
-    assign bank_write_group = clearing ? init_count[3:0] : bank_group;
 
     assign {applied_in, l2l_in, rate_in, acc_in, claim_in} = state_rd[b];
     assign {request_in, entry_l2l, entry_rate, entry_phase} = load_rd[b];
@@ -297,31 +281,14 @@ module psx_sched (
 
     assign candidate[b] = sweeping && crossed && enq_rd[b] != claim_in;
     assign record[b]    = candidate[b] && !due_full;
-
-    // the claim is chosen by this bank's own crossing, not by the shared record bits
-    assign claim_grows = sweeping && enq_rd[b] != claim_in && !due_full;
-    assign claim_kept  = crossed && claim_grows ? claim_in + 10'd1 : clearing ? '0 : claim_in;
-
-    // The state write-back is registered and lands a cycle after the sweep of its
-    // group, which takes the RAM write port off the end of the credit path. The
-    // group is read again only in the next slot.
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        state_write_on    <= 1'b0;
-        state_write_group <= '0;
-        state_write       <= '0;
-      end else begin
-        state_write_on    <= sweeping || clearing;
-        state_write_group <= bank_write_group;
-        state_write       <= {applied_next[b], l2l_eff, rate_eff, acc_high, sum[6:0], claim_kept};
-      end
+    assign claim_kept   = clearing ? '0 : claim_in;
 
     psx_regfile_1r1w #(.WIDTH(STATE_BITS), .DEPTH(16)) u_state (
       .clk     (clk),
-      .wr_en   (state_write_on),
-      .wr_addr (state_write_group),
-      .wr_data (state_write),
-      .rd_addr (bank_group),
+      .wr_en   (sweeping || clearing),
+      .wr_addr (write_group),
+      .wr_data ({applied_next[b], l2l_eff, rate_eff, acc_high, sum[6:0], claim_kept + 10'(record[b])}),
+      .rd_addr (table_group),
       .rd_data (state_rd[b])
     );
 
@@ -330,7 +297,7 @@ module psx_sched (
       .wr_en   (clearing || (load_write && load_service[3:0] == 4'(b))),
       .wr_addr (load_addr),
       .wr_data (load_entry),
-      .rd_addr (bank_group),
+      .rd_addr (table_group),
       .rd_data (load_rd[b])
     );
 
@@ -342,7 +309,7 @@ module psx_sched (
       .wr_en   (enq_write),
       .wr_addr (clearing ? init_count[3:0] : enq_service_q[7:4]),
       .wr_data (clearing ? '0 : enq_next),
-      .rd_addr (bank_group),
+      .rd_addr (table_group),
       .rd_data (enq_rd[b])
     );
   end
@@ -549,8 +516,6 @@ module psx_sched (
     end
 
   // REGISTER ACCESS
-  logic        write_back_on;           // a state write-back is pending in this cycle
-  logic [3:0]  write_back_group;
   logic        table_req_now;
   logic        hist_req_now;
   logic        table_wait;
@@ -566,8 +531,7 @@ module psx_sched (
   assign table_req_now   = cfg_req && !cfg_we && cfg_addr == ADDR_SVC_STATE;
   assign hist_req_now    = cfg_req && !cfg_we
                            && cfg_addr >= ADDR_LATE_HIST && cfg_addr < ADDR_LATE_HIST + 12'd6;
-  assign table_done      = (table_req_now || table_wait) && table_group == svc_index[7:4]
-                           && !(write_back_on && write_back_group == svc_index[7:4]);
+  assign table_done      = (table_req_now || table_wait) && table_group == svc_index[7:4];
   assign table_state     = state_rd[svc_index[3:0]][32:10];
   assign table_word      = {table_state[22], waiting[svc_index[3:0]], 3'd0, table_state[10:0], 5'd0,
                             table_state[21:11]};
@@ -590,8 +554,6 @@ module psx_sched (
     if (!rst_n) begin
       cfg_ack       <= 1'b0;
       cfg_rdata     <= '0;
-      write_back_on    <= 1'b0;
-      write_back_group <= '0;
       table_wait    <= 1'b0;
       hist_wait     <= 1'b0;
       hist_wait_bin <= '0;
@@ -610,9 +572,6 @@ module psx_sched (
     end else begin
       cfg_ack     <= 1'b0;
       clear_stats <= 1'b0;
-
-      write_back_on    <= sweeping || clearing;
-      write_back_group <= write_group;
 
       // sticky status, a new event wins over a clear
       if (cfg_req && cfg_we && cfg_addr == ADDR_STATUS) begin

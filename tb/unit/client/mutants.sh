@@ -53,5 +53,4 @@ run count_step   psx_client.sv         "s/len_left - 11'd120/len_left - 11'd119/
 run header_low   psx_client.sv         "s/lane_wr_en\[1\] = 1'b1;/lane_wr_en[1] = 1'b0;/"             psx_client
 run gain_cap     psx_client_policer.sv "s/(gain\[26:15\] != '0 || reaches_depth/(reaches_depth/"   psx_client
 run tx_hold      psx_reasm.sv          "s/(!cli_tx_valid || cli_tx_ready)/1'b1/"                   psx_reasm
-run first_row    psx_client.sv         "s/(fstate == F_IDLE) ? 2'd0 : beat/(fstate == F_IDLE) ? 2'd1 : beat/" psx_client
 exit $status

@@ -23,10 +23,8 @@ MUTANTS = [
     ("load_at_slot_1", "&& slot_num == 11'd0", "&& slot_num == 11'd1"),
     ("no_enqueue_forwarding", "bypass_valid && bypass_service == enq_service_q ?", "1'b0 ?"),
     ("breach_not_cleared", "breach & ~cfg_wdata[1]", "breach"),
-    ("table_read_any_group", "(table_req_now || table_wait) && table_group == svc_index[7:4]\n",
-     "(table_req_now || table_wait)\n"),
-    ("tables_not_cleared", "state_write_on    <= sweeping || clearing;", "state_write_on    <= sweeping;"),
-    ("state_read_before_write_back", "&& !(write_back_on && write_back_group == svc_index[7:4]);", ";"),
+    ("table_read_any_group", "&& table_group == svc_index[7:4];", ";"),
+    ("tables_not_cleared", ".wr_en   (sweeping || clearing),", ".wr_en   (sweeping),"),
     ("overrun_not_flagged", "if (slot_req && !accept) slot_overrun <= 1'b1;", ""),
     ("breach_above_5", "if (late_valid && late_slots > 11'd4) breach", "if (late_valid && late_slots > 11'd5) breach"),
     ("step_in_request_cycle_lost", "if (accept && init_done) step_pending <= l2l_step;",
@@ -50,8 +48,6 @@ MUTANTS = [
     ("swap_blocks_group_loads", "assign load_wins = load_hit[b] && !hit[b];", "assign load_wins = load_hit[b] && !(|hit);"),
     ("swap_consumes_load", "(applied_in ^ load_hit[b]);", "(applied_in ^ (load_hit[b] || (hit[b] && waiting[b])));"),
     ("rewrite_refused", "ADDR_LOAD_GO: if (!load_write) load_refused", "ADDR_LOAD_GO: if (!load_write || load_pending) load_refused"),
-    ("bank_group_not_restarted", "else if (accept && init_done) bank_group <= '0;", ""),
-    ("claim_not_grown", "crossed && claim_grows ? claim_in + 10'd1 :", "crossed && claim_grows ? claim_in :"),
 ]
 
 

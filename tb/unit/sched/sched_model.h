@@ -104,7 +104,6 @@ class SchedModel {
     sweep_on = swap_on = step_on = load_on = step_pending = false;
     enq_prev = false;
     table_wait = false;
-    write_back_group = -1;
     out.clear();
     late_at.clear();
     stats_clear_pending = false;
@@ -142,8 +141,7 @@ class SchedModel {
       o.cfg_rdata = read_reg(in.cfg_addr);
     }
     if (table_req || table_wait) {
-      // the state write-back of the group swept or cleared last cycle lands in this one
-      bool port_free = (!sweeping || group == (svc_index >> 4)) && write_back_group != (svc_index >> 4);
+      bool port_free = !sweeping || group == (svc_index >> 4);
       if (port_free) {
         int s = svc_index;
         uint32_t word = (uint32_t(l2l[s]) << 31) | (uint32_t(pend[s]) << 30) | (uint32_t(acc[s]) << 16) |
@@ -240,7 +238,6 @@ class SchedModel {
       seq++;
 
     stats_clear_pending = clear_stats;
-    write_back_group = sweeping ? group : !init_done ? (256 - init_left) & 15 : -1;
     if (init_left > 0) init_left--;
   }
 
@@ -268,7 +265,6 @@ class SchedModel {
   bool enq_prev;
   int enq_prev_service;
   bool table_wait;
-  int write_back_group = -1;
   bool stats_clear_pending = false;
   int lost_prev = 0;
   std::map<long, int> late_at;

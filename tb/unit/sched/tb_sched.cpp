@@ -1038,16 +1038,6 @@ static void test_registers(uint32_t seed) {
     tb.rd(0x009);
   }
 
-  // reads of the last group around its state write-back, one cycle after its sweep
-  tb.provision(250, 37, 5);
-  tb.wait_swaps();
-  tb.wr(0x008, 250);
-  for (int offset = 14; offset < 20; offset++) {
-    while (tb.until_slot != 1) tb.tick();
-    tb.run(offset);
-    tb.rd(0x009);
-  }
-
   // unmapped addresses and write-only registers read as zero
   expect("registers: unmapped and write-only addresses read zero",
          tb.rd(0x001) == 0 && tb.rd(0x006) == 0 && tb.rd(0x0FF) == 0 && tb.rd(0x018) == 0, "nonzero");
