@@ -1,7 +1,7 @@
 # Packet service cross-connect prototype
 
 BUILD   ?= build
-SEED    ?= 1
+SEED    ?= 3
 SEEDS   ?= 1 2 3 4
 STAGE    = STAGE_DIR=$(BUILD)/stages flow/stage
 
