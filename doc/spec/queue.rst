@@ -71,12 +71,17 @@ admission 1            512        36     flush generation, stamp, remaining,
 ready frames           8 x 512    9      queue of every complete frame, per client
 cross-connect          512        13     valid, to line, client port, new tag
 deframer buffer        2 x 8      256    two containers per deframer
+counts                 2 x 16     32     event counters, a copy for host reads
 segmenter bank         8 x 512    32     lanes of the segmenters' containers
 reassembler bank       8 x 512    32     lanes of the reassemblers' containers
 =====================  =========  =====  ============================================
 
-The deframer buffers are ``psx_regfile_1r1w`` instances and all other tables
-are ``psx_sram_1r1w`` instances. The two banks sit beside the queue manager
+The west deframer buffer and the counts are ``psx_regfile_1r1w`` instances,
+and all other tables, the east deframer buffer among them, are
+``psx_sram_1r1w`` instances. The east buffer takes eight block RAMs in their
+512 x 36 shape and uses rows 0 to 7, because synthesis maps a table of eight
+rows to distributed RAM. The budget has room for the eight block RAMs of one
+buffer and not for sixteen. The two banks sit beside the queue manager
 in ``psx_cbuf_in`` and ``psx_cbuf_out`` and are described below. The small request queues between the engines
 (four entries each) also sit on ``psx_regfile_1r1w``. After reset the queue,
 admission and cross-connect tables are written with their defaults in 512
@@ -120,9 +125,11 @@ Cycle  Write path of one container (grant decided in cycle g)
 g      free index popped, grant registered
 g+1    grant seen by the source
 g+1    segmenter bank read of beat 0
-g+2    beat 0 from the bank or the deframer buffer into its gather register,
-       words past ``seg_ctn_last`` set to zero
-g+3    beat 0 selected into the write register, beat 1 taken
+g+2    beat 0 from the bank or a deframer buffer into the gather register
+       of its source, the other two cleared, words past ``seg_ctn_last``
+       set to zero
+g+3    OR of the three gather registers into the write register, beat 1
+       taken
 g+4    beat 0 written
 g+7    beat 3 written, enqueue request posted
 =====  =====================================================================
@@ -161,8 +168,12 @@ Client-bound side
 
 **Deframer buffer.** Each deframer has two container buffers, filled in
 order. The lookup and admission of one buffer can run while the other is
-written. The header of each buffer is also held in a register, so the
-rewritten header replaces beat 0 on the way out. After beat 3 the
+written. The header fields from the tag to the kind are also held in
+registers, and the seal stores only the new tag and check sequence beside
+them, because the other fields pass unchanged and the reserved bits go out
+as zero. The rewritten header replaces the top 64 bits of beat 0 on the way
+out. In the east buffer the block RAM's output register stands in for the
+beat register, so the header is put in behind it. After beat 3 the
 cross-connect table is read at ``{port, rx tag}``.
 An invalid entry drops the container. A valid entry rewrites the tag and seals
 the header again (``header_seal``). Line-to-line containers then ask the
@@ -230,6 +241,9 @@ the free list takes one push per cycle.
 
 **Readout.** A client is picked in round robin among those with
 ``rsm_space`` high and either a frame in progress or a complete frame waiting.
+Each client's ready frames are a ring of 512 with a 10-bit write and read
+pointer, and a frame is waiting when the two differ. A client never has more
+than 512 frames waiting, because each holds a container of SRAM 1.
 Its frame's containers are dequeued one at a time, and the frame ends on the
 eof bit of beat 0. ``rsm_space`` is registered on entry, and after each
 container the client is not picked again for three cycles, so the reassembler
@@ -375,6 +389,28 @@ out-of-context run does not time. In the subsystem it runs from a
 segmenter's output register through three LUT levels to the bank's
 register, and that path is not shown in a routed full design yet.
 
+The full design did not route with 85 % of the device's LUT sites in use, so
+we took sites out of the unit without changing its behaviour at the ports.
+Each row below adds one change to the row above, timed with the project's
+synthesis options and ``nextpnr-ecp5 --freq 50 --placer static --router
+router2``, seed 1.
+
+=================================  ============  =====  ======
+Design                             TRELLIS_COMB  FF     DP16KD
+=================================  ============  =====  ======
+before                             8,396         5,502  70
+east deframer buffer in block RAM  7,652         5,227  78
+gather register per source         7,321         5,482  78
+ready frames counted by pointers   7,025         5,418  78
+counts in distributed RAM          6,183         5,098  78
+=================================  ============  =====  ======
+
+The last row reaches 63.9, 77.2, 80.5, 77.6 and 79.5 MHz on seeds 1 to 5,
+against 71.3, 81.4 and 71.8 MHz before on seeds 1 to 3. Seed 1 misses
+67 MHz on a path that the changes leave alone, from the client-bound queue
+table's output through the purge decision to the table's write data, with
+10.1 ns of its 15.6 ns in routing.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -480,7 +516,14 @@ Switch                 Counterexample                            Test
 Registers
 ~~~~~~~~~
 
-Block 0x1. Counters saturate and are cleared by a write. Tables are reached
+Block 0x1. Counters saturate and are cleared by a write. The counts sit in a
+16 x 32 distributed RAM that is swept one counter a cycle, 12 cycles a
+round. Each counter has a 4-bit tally of the events since its last visit,
+which never exceeds 12, and a visit writes back the count plus the tally,
+held at ``2^32 - 1``. A read adds the tally to the count from a second copy
+of the RAM, so it returns what a plain counter would hold in that cycle and
+never delays the sweep. A clear zeroes the tally and voids the stored count
+until the next visit. Tables are reached
 through ``TBL_SEL`` and ``TBL_DATA``. A write to ``TBL_SEL`` reads the entry
 into ``TBL_DATA``, and a write to ``TBL_DATA`` writes the selected entry.
 Every access is acked within 16 cycles.

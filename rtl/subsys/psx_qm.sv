@@ -165,8 +165,10 @@ module psx_qm
   logic [LINES-1:0]       lrx_busy;
   logic [LINES-1:0]       ev_no_xc, ev_overflow;
 
+  // Only the east buffer keeps its beats in block RAM, because the memory
+  // budget has room for its eight block RAMs and not for sixteen.
   for (genvar p = 0; p < LINES; p++) begin : g_lrx
-    psx_qm_lrx #(.PORT(1'(p))) u_lrx (
+    psx_qm_lrx #(.PORT(1'(p)), .BLOCK_RAM(p == 1)) u_lrx (
       .clk          (clk),
       .rst_n        (rst_n),
       .lrx_valid    (lrx_valid[p]),
@@ -316,23 +318,72 @@ module psx_qm
   );
 
   // COUNTERS
-  logic [COUNTERS-1:0]       events;
-  logic [COUNTERS-1:0][31:0] counts;
-  logic [COUNTERS-1:0]       count_clear;
+  // The counts sit in a small memory that is swept one counter a cycle. Events
+  // since a counter's last visit gather in its own tally, which never holds more
+  // than 12 because the sweep never stops. The host reads a second copy of the
+  // memory, so a read never delays the sweep.
+  localparam int TALLY_BITS = 4;
+
+  logic [COUNTERS-1:0]                 events;
+  logic [COUNTERS-1:0]                 count_clear;
+  logic [COUNTERS-1:0][TALLY_BITS-1:0] tally;
+  logic [COUNTERS-1:0]                 stale;          // stored count void after reset or clear
+  logic [3:0]                          sweep_index;
+  logic [3:0]                          read_index;
+  logic [31:0]                         sweep_stored, read_stored;
+  logic [31:0]                         sweep_count, read_count;
 
   assign events = {|ev_overflow, ev_deq_overrun, ev_seg_abort, ev_deq_empty,
                    ev_purge_timer, ev_purge_flush, ev_overlong, ev_dropped,
                    ev_refused, |ev_no_xc, ev_l2l_drop, ev_seg_refused};
 
+  // counts hold at all ones
+  function automatic logic [31:0] count_total(input logic [31:0] stored, input logic cleared,
+                                              input logic [TALLY_BITS-1:0] recent);
+    logic [32:0] sum;
+    sum = {1'b0, cleared ? 32'd0 : stored} + 33'(recent);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  assign read_index  = cfg_addr[3:0];
+  assign sweep_count = count_total(sweep_stored, stale[sweep_index], tally[sweep_index]);
+  assign read_count  = count_total(read_stored, stale[read_index], tally[read_index]);
+
+  psx_regfile_1r1w #(.WIDTH(32), .DEPTH(16)) u_counts (
+    .clk     (clk),
+    .wr_en   (1'b1),
+    .wr_addr (sweep_index),
+    .wr_data (sweep_count),
+    .rd_addr (sweep_index),
+    .rd_data (sweep_stored)
+  );
+
+  psx_regfile_1r1w #(.WIDTH(32), .DEPTH(16)) u_counts_host (
+    .clk     (clk),
+    .wr_en   (1'b1),
+    .wr_addr (sweep_index),
+    .wr_data (sweep_count),
+    .rd_addr (read_index),
+    .rd_data (read_stored)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counts <= '0;
+      tally       <= '0;
+      stale       <= '1;
+      sweep_index <= '0;
     end else begin
+      sweep_index <= sweep_index == 4'(COUNTERS - 1) ? 4'd0 : sweep_index + 4'd1;
       for (int i = 0; i < COUNTERS; i++) begin
-        if (count_clear[i])
-          counts[i] <= '0;
-        else if (events[i] && counts[i] != 32'hFFFF_FFFF)
-          counts[i] <= counts[i] + 1'b1;
+        if (count_clear[i]) begin
+          tally[i] <= '0;
+          stale[i] <= 1'b1;
+        end else if (sweep_index == 4'(i)) begin
+          tally[i] <= TALLY_BITS'(events[i]);
+          stale[i] <= 1'b0;
+        end else begin
+          tally[i] <= tally[i] + TALLY_BITS'(events[i]);
+        end
       end
     end
   end
@@ -431,7 +482,7 @@ module psx_qm
               R_TBL_DATA:    cfg_rdata <= tbl_data;
               default:
                 if (cfg_addr[11:4] == R_COUNT_BASE[11:4] && cfg_addr[3:0] < 4'(COUNTERS))
-                  cfg_rdata <= counts[cfg_addr[3:0]];
+                  cfg_rdata <= read_count;
             endcase
           end
         end

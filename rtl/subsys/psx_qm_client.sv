@@ -939,18 +939,31 @@ module psx_qm_client
       ready_add_qid    <= list_qid;
     end
 
-  logic [CLIENTS-1:0][9:0] ready_count;
-  logic [CLIENTS-1:0][8:0] ready_wr_ptr;
-  logic [CLIENTS-1:0][8:0] ready_rd_ptr;
+  // The pointers carry a wrap bit, so a client has frames waiting when they differ.
+  // One incrementer per side serves every client, because a cycle adds and
+  // removes at most one frame each.
+  logic [CLIENTS-1:0][9:0] ready_wr_ptr;
+  logic [CLIENTS-1:0][9:0] ready_rd_ptr;
+  logic [CLIENTS-1:0]      ready_waiting;
+  logic [9:0]  ready_wr_at, ready_rd_at;
+  logic [9:0]  ready_wr_next, ready_rd_next;
   logic        ready_rd_en;
   logic [11:0] ready_rd_addr;
   logic [8:0]  ready_rd_data;
   logic [2:0]  pick_client;
 
+  assign ready_wr_at   = ready_wr_ptr[ready_add_client];
+  assign ready_wr_next = ready_wr_at + 10'd1;
+  assign ready_rd_next = ready_rd_at + 10'd1;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_waiting
+    assign ready_waiting[c] = ready_wr_ptr[c] != ready_rd_ptr[c];
+  end
+
   psx_sram_1r1w #(.WIDTH(9), .DEPTH(CLIENTS * SRAM_CONTAINERS)) u_ready (
     .clk     (clk),
     .wr_en   (ready_add),
-    .wr_addr ({ready_add_client, ready_wr_ptr[ready_add_client]}),
+    .wr_addr ({ready_add_client, ready_wr_at[8:0]}),
     .wr_data (ready_add_qid),
     .rd_en   (ready_rd_en),
     .rd_addr (ready_rd_addr),
@@ -985,7 +998,7 @@ module psx_qm_client
     c           = '0;
     for (int k = CLIENTS - 1; k >= 0; k--) begin
       c = read_turn + 3'(k);
-      if (space_q[c] && hold_count[c] == 0 && (active[c] || ready_count[c] != 0)) begin
+      if (space_q[c] && hold_count[c] == 0 && (active[c] || ready_waiting[c])) begin
         pick_valid  = 1'b1;
         pick_client = c;
       end
@@ -995,7 +1008,8 @@ module psx_qm_client
   // the pick is registered before the ready frames are read, to keep the
   // round robin out of the counter paths
   assign ready_rd_en   = read_state == R_PICK && !active[read_client];
-  assign ready_rd_addr = {read_client, ready_rd_ptr[read_client]};
+  assign ready_rd_at   = ready_rd_ptr[read_client];
+  assign ready_rd_addr = {read_client, ready_rd_at[8:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1008,7 +1022,6 @@ module psx_qm_client
       space_q      <= '0;
       deq_req      <= 1'b0;
       deq_qid      <= '0;
-      ready_count  <= '0;
       ready_wr_ptr <= '0;
       ready_rd_ptr <= '0;
       rsm_valid       <= '0;
@@ -1025,12 +1038,8 @@ module psx_qm_client
       if (read_state == R_BEATS && br_out_valid && br_out_beat == 2'd3)
         hold_count[read_client] <= 2'd3;
       for (int c = 0; c < CLIENTS; c++) begin
-        logic push_c, pop_c;
-        push_c = ready_add && ready_add_client == 3'(c);
-        pop_c  = ready_rd_en && read_client == 3'(c);
-        if (push_c) ready_wr_ptr[c] <= ready_wr_ptr[c] + 1'b1;
-        if (pop_c)  ready_rd_ptr[c] <= ready_rd_ptr[c] + 1'b1;
-        ready_count[c] <= ready_count[c] + 10'(push_c) - 10'(pop_c);
+        if (ready_add && ready_add_client == 3'(c)) ready_wr_ptr[c] <= ready_wr_next;
+        if (ready_rd_en && read_client == 3'(c))    ready_rd_ptr[c] <= ready_rd_next;
       end
 
       unique case (read_state)

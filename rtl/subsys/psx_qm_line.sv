@@ -519,13 +519,14 @@ module psx_qm_line
   logic       mux_valid;
 
   // Beats are gathered in two registered stages, from the segmenter bank or
-  // a deframer buffer, then into the write register.
+  // a deframer buffer, then into the write register. Each source has its own
+  // gather register, cleared when it is not the source, so the write register
+  // takes their OR and no wide multiplexer is needed.
   logic              line_sel;
   logic [255:0]      gather_bank;
-  logic [255:0]      gather_line;
+  logic [LINES-1:0][255:0] gather_line;
   logic              gather_en;
   logic [10:0]       gather_addr;
-  logic              gather_from;
   logic              gather_post;
   logic              gather_abort;
   logic [8:0]        gather_qid;
@@ -574,7 +575,6 @@ module psx_qm_line
       cap_abort     <= 1'b0;
       gather_en     <= 1'b0;
       gather_addr   <= '0;
-      gather_from   <= '0;
       gather_post   <= 1'b0;
       gather_abort  <= 1'b0;
       gather_qid    <= '0;
@@ -631,7 +631,6 @@ module psx_qm_line
       // gather stage
       gather_en   <= cap_active && mux_valid && !cap_abort;
       gather_addr <= {cap_addr, cap_beat};
-      gather_from <= cap_source[3];
       gather_post <= 1'b0;
       if (cap_active && cap_beat == 2'd3) begin
         gather_post  <= 1'b1;
@@ -644,7 +643,7 @@ module psx_qm_line
       // write stage
       wr_en_q   <= gather_en;
       wr_addr_q <= gather_addr;
-      wr_data_q <= gather_from ? gather_line : gather_bank;
+      wr_data_q <= gather_line[0] | gather_line[1] | gather_bank;
 
       post_pending <= gather_post;
       if (gather_post) begin
@@ -660,7 +659,7 @@ module psx_qm_line
   // Words past the container's last one are stale in the bank and go out as zero.
   always_ff @(posedge clk)
     for (int l = 0; l < 8; l++)
-      gather_bank[255 - 32*l -: 32] <= ({cap_beat, 3'(l)} <= cap_last) ?
+      gather_bank[255 - 32*l -: 32] <= (!cap_source[3] && {cap_beat, 3'(l)} <= cap_last) ?
                                        seg_buf_rd_data[255 - 32*l -: 32] : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -668,7 +667,8 @@ module psx_qm_line
     else if (cap_load) line_sel <= gnt_source[0];
 
   always_ff @(posedge clk)
-    gather_line <= l2l_beat[line_sel];
+    for (int p = 0; p < LINES; p++)
+      gather_line[p] <= cap_source[3] && line_sel == 1'(p) ? l2l_beat[p] : '0;
 
   // Beats of an aborted container were never all written, so it goes back to the free list.
   logic abort_free_pending;

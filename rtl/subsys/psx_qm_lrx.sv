@@ -2,7 +2,8 @@
 module psx_qm_lrx
   import psx_pkg::*;
 #(
-  parameter logic PORT = 1'b0
+  parameter logic PORT      = 1'b0,
+  parameter bit   BLOCK_RAM = 1'b0    // beats in block RAM, not in a register file
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,12 +70,16 @@ module psx_qm_lrx
   end
 
   // ENTRIES
-  // Beats sit in a small RAM, and the header of each entry in a register so it can be rewritten.
-  logic [1:0][63:0] header;
+  // Beats sit in a small RAM. The header fields of each entry are kept in
+  // registers, and the rewrite stores only the new tag and check sequence,
+  // because the other fields pass unchanged and the reserved bits go out as zero.
+  logic [1:0][34:0] header;         // tag down to kind, as received
+  logic [1:0][7:0]  new_tag;
+  logic [1:0][15:0] new_hcs;
+  logic [1:0][63:0] sealed;
   logic             buf_wr_en;
   logic [2:0]       buf_wr_addr;
   logic [2:0]       buf_rd_addr;
-  logic [255:0]     buf_rd_data;
   logic [1:0]       stream_beat;
   logic [1:0]       used;
   logic [1:0]       full;
@@ -91,17 +96,59 @@ module psx_qm_lrx
   logic             streaming;
 
   header_t a_header;
-  header_t a_rewritten;
-  assign a_header = header_t'(header[a_ptr]);
+  logic [15:0]      a_hcs;          // check sequence after the tag rewrite
+  assign a_header = header_t'({header[a_ptr], 29'd0});
 
-  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(8)) u_buf (
-    .clk     (clk),
-    .wr_en   (buf_wr_en),
-    .wr_addr (buf_wr_addr),
-    .wr_data (in_data),
-    .rd_addr (buf_rd_addr),
-    .rd_data (buf_rd_data)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_sealed
+    assign sealed[e] = {new_tag[e], header[e][26:0], 13'd0, new_hcs[e]};
+  end
+
+  if (BLOCK_RAM) begin : g_block
+    // The block RAM's output register stands in for the beat register. The
+    // entry being read is full, so no beat is written to it. The memory is
+    // declared 512 deep, the block RAM's shape, because synthesis would turn
+    // eight rows into distributed RAM.
+    logic         buf_rd_en;
+    logic         out_first;
+    logic [255:0] ram_data;
+
+    assign buf_rd_en = l2l_wr_grant || c_wr_grant || streaming;
+
+    psx_sram_1r1w #(.WIDTH(256), .DEPTH(512), .NO_COLLISION(1)) u_buf (
+      .clk     (clk),
+      .wr_en   (buf_wr_en),
+      .wr_addr ({6'd0, buf_wr_addr}),
+      .wr_data (in_data),
+      .rd_en   (buf_rd_en),
+      .rd_addr ({6'd0, buf_rd_addr}),
+      .rd_data (ram_data)
+    );
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) out_first <= 1'b0;
+      else        out_first <= (l2l_wr_grant || c_wr_grant) && !streaming;
+
+    assign beat_out = {out_first ? sealed[w_ptr] : ram_data[255:192], ram_data[191:0]};
+  end else begin : g_regs
+    logic [255:0] buf_rd_data;
+
+    psx_regfile_1r1w #(.WIDTH(256), .DEPTH(8)) u_buf (
+      .clk     (clk),
+      .wr_en   (buf_wr_en),
+      .wr_addr (buf_wr_addr),
+      .wr_data (in_data),
+      .rd_addr (buf_rd_addr),
+      .rd_data (buf_rd_data)
+    );
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        beat_out <= '0;
+      else if ((l2l_wr_grant || c_wr_grant) && !streaming)
+        beat_out <= {sealed[w_ptr], buf_rd_data[191:0]};
+      else if (streaming)
+        beat_out <= buf_rd_data;
+  end
 
   assign buf_wr_en   = in_valid && (in_first ? !used[in_ptr] : (!discard && used[in_ptr] && !full[in_ptr]));
   assign buf_wr_addr = {in_ptr, in_first ? 2'd0 : fill[in_ptr]};
@@ -109,9 +156,10 @@ module psx_qm_lrx
 
   always_comb begin
     header_t h;
-    h           = a_header;
-    h.tag       = xc_held[7:0];
-    a_rewritten = header_seal(h);
+    h     = a_header;
+    h.tag = xc_held[7:0];
+    h     = header_seal(h);
+    a_hcs = h.hcs;
   end
 
   assign xc_req  = a_state == A_LOOK;
@@ -144,6 +192,8 @@ module psx_qm_lrx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header      <= '0;
+      new_tag     <= '0;
+      new_hcs     <= '0;
       stream_beat <= '0;
       used        <= '0;
       full        <= '0;
@@ -161,7 +211,6 @@ module psx_qm_lrx
       a_state     <= A_WAIT;
       xc_held     <= '0;
       streaming   <= 1'b0;
-      beat_out    <= '0;
       ev_no_xc    <= 1'b0;
       ev_overflow <= 1'b0;
     end else begin
@@ -180,7 +229,7 @@ module psx_qm_lrx
             used[in_ptr]        <= 1'b1;
             full[in_ptr]        <= 1'b0;
             decided[in_ptr]     <= 1'b0;
-            header[in_ptr]      <= in_data[255:192];
+            header[in_ptr]      <= in_data[255:221];
             fill[in_ptr]        <= 2'd1;
           end
         end else if (!discard && used[in_ptr] && !full[in_ptr]) begin
@@ -215,7 +264,8 @@ module psx_qm_lrx
             a_ptr          <= !a_ptr;
             a_state        <= A_WAIT;
           end else begin
-            header[a_ptr]            <= a_rewritten;
+            new_tag[a_ptr]           <= xc_held[7:0];
+            new_hcs[a_ptr]           <= a_hcs;
             client[a_ptr]            <= xc_held[10:8];
             if (xc_held[11]) begin
               qid[a_ptr] <= {!PORT, xc_held[7:0]};
@@ -253,9 +303,7 @@ module psx_qm_lrx
       if ((l2l_wr_grant || c_wr_grant) && !streaming) begin
         streaming   <= 1'b1;
         stream_beat <= 2'd1;
-        beat_out    <= {header[w_ptr], buf_rd_data[191:0]};
       end else if (streaming) begin
-        beat_out    <= buf_rd_data;
         stream_beat <= stream_beat + 1'b1;
         if (stream_beat == 2'd3) begin
           streaming      <= 1'b0;
