@@ -8,8 +8,9 @@ containers that the queue manager sends for each slot, and the deframer takes
 the shell's block-aligned words apart again. Both run on ``clk``. Every
 field of the block starts on a 16-bit boundary (848 = 53 × 16,
 1024 = 64 × 16, 80 = 5 × 16), so both directions keep slot data as 16-bit
-units in sixteen banks of LUT RAM, unit ``i`` of every 256-bit beat in bank
-``i``, and move whole units between beats and words.
+units in sixteen banks, unit ``i`` of every 256-bit beat in bank ``i``, and
+move whole units between beats and words. The banks are LUT RAM, except four
+receive banks in block RAM.
 
 Ports
 ~~~~~
@@ -125,16 +126,26 @@ once and holds ``lrx_flush`` high while reset lasts.
 
 In lock every word from 2 on is descrambled. Words 2 to 4 hold the fields,
 and the OH, message and snapshot CRCs are checked bit-serially once word 4
-has arrived. BIP-8 is computed over the received scrambled words 2 to 624 and
-compared with the field of the next block. The errored bits (0 to 8 per
-block) add to ``BIP_ERRORS``. The first block after lock is gained is not
-compared. Each descrambled slot word is rotated by its first bank mod 5 and
-written into five consecutive banks of a four-container receive buffer laid
-out like the transmit buffer. The header of a container is taken from banks 0
-to 3 as its first row is written and is judged in the next cycle. A kept
-container is read out one row per beat. A container with a bad hcs, or with
-type 2 or 3, is dropped and counted in ``HDR_DROPS``. Idle containers are
-dropped and counted in ``IDLE_DROPS``. Good data containers go out on
+has arrived, by one CRC register in turn. The OH and message sweeps run on
+over their own CRC fields and must end at zero, which happens exactly when
+the field equals the CRC of the bits before it. The snapshot CRC field is
+compared. The sweep reads only the top word of the capture, and the capture
+turns by one word after every 80 bits and once more at the end, so the
+fields are back in place for the checks that follow. BIP-8 is computed over
+the received scrambled words 2 to 624 and compared with the field of the
+next block. The errored bits (0 to 8 per block) add to ``BIP_ERRORS``. The
+first block after lock is gained is not compared. Each descrambled slot word
+is rotated by its first bank mod 5 and written into five consecutive banks
+of a four-container receive buffer laid out like the transmit buffer. Banks
+4 to 7 never wrap, so they are always written at the same row, and they are
+held two to a block RAM with a byte enable per bank. The block RAMs are read
+one cycle ahead, at the row of the next beat. A container is read only once
+it is complete and the writer has moved on to another container, so a read
+never meets a write of its row. The header of a container is taken from
+banks 0 to 3 as its first row is written and is judged in the next cycle. A
+kept container is read out one row per beat. A container with a bad hcs, or
+with type 2 or 3, is dropped and counted in ``HDR_DROPS``. Idle containers
+are dropped and counted in ``IDLE_DROPS``. Good data containers go out on
 ``lrx_*`` as four beats on consecutive cycles. A container that is cut by
 lock loss is dropped without a count. A container already going out on
 ``lrx_*`` is finished first, so the flush pulse can come up to three cycles
@@ -540,6 +551,8 @@ deframer               1,488   51     64       1,974      984    1     —
 ``psx_line``           7,538   369    280      9,956      4,268  8     89.3 MHz
 framer, relay rules    2,142   146    72       2,866      1,041  3     —
 deframer, relay rules  1,498   51     64       1,984      1,005  1     —
+deframer, before cut   1,528   50     64       2,012      1,017  1     —
+deframer, cut          1,447   48     48       1,831      985    3     —
 ``psx_line``, relay    8,282   494    280      10,950     4,654  8     91.6 MHz
 =====================  ======  =====  =======  =========  =====  ====  =========
 
@@ -581,6 +594,27 @@ only 58.9 MHz. Registering the distances moved the worst path back into
 the deframer's slot buffer and cost 91 LUT sites per framer. Before that,
 signs and equalities in place of constant comparisons, a 12-bit time-out
 and one shared select of the swap block had saved 83 per framer.
+
+The complete design filled 85% of the LUT sites and did not route, so we cut
+the deframer from 2,012 to 1,831 LUT sites (181, or 9%, per port) with the
+same behaviour at its ports, cycle for cycle. The row "before cut" is the
+deframer measured again just before the cut, with the current tools and
+``-cmp2softlogic``. The changes, each measured on top of the one before:
+
+* one CRC register for the three checks, a sweep that selects among the 80
+  bits of the top word in place of 216, and constant compares as plain
+  logic on the word index and the write unit, from 1,528 + 2 × 50 + 6 × 64 =
+  2,012 to 1,456 + 2 × 48 + 6 × 64 = 1,936 sites;
+* banks 4 to 7 of the slot buffer in two block RAMs, 16 fewer LUT RAMs, to
+  1,447 + 2 × 48 + 6 × 48 = 1,831 sites for two more block RAMs per port.
+
+Two banks can share a block RAM only when they are always written at the
+same row, which rules out a pair of a bank from 0 to 3 with one from 12 to
+15. Each further pair would save 48 sites for one more block RAM. Out of
+context the deframer alone reaches 85.1 and 84.5 MHz (seeds 1 and 2) after
+the cut, against 80.0 and 76.1 MHz before. A comparator shared by the two
+FAW words and a shift register for the word under the CRC sweep were also
+tried. They cost 5 and 39 more LUT4, so we dropped them.
 
 The eight block RAMs hold the two rate tables and the two word buffers (two
 block RAMs each) of each port. Before the relay rules the worst path (11.2
