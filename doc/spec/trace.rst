@@ -529,6 +529,16 @@ payload    64 words
 readout    16 words
 =========  =========
 
+The planner keeps the SDRAM address of each stream's next burst. A burst
+that reaches the page end on the region's last page, page
+``(base + words) / 512 - 1``, ends the ring, and the next one starts at the
+base. The pointers follow the WRITEs. The WRITEs of a stream take the words
+of its ring in order from the arm on, so each WRITE in stage s1 loads its
+stream's pointer with its address less the region base, plus one, or with
+0 after the last word of the region. One incrementer and one comparison
+serve the three pointers. The tallies stop at 0xFFFFFFFF, which is seen as
+the carry out of their increment.
+
 Rows stay open after a burst. Two bursts are held, the current one and the
 next. The current burst issues one column command per cycle. When the next
 burst lies in another bank, its PRECHARGE and ACTIVE go out between those
@@ -778,9 +788,13 @@ payload    0.2625     238 words   511 words    1          60 words
 =========  =========  ==========  ===========  =========  ==========
 
 The decision buffer would fit in LUT RAM, but the shell is short of LUT RAM
-sites and not of block RAM, so it takes one block RAM like the others. The
-store uses four block RAMs in all, the prefetch buffer sits in LUT RAM, and
-the subsystem side uses one more.
+sites and not of block RAM, so it takes one block RAM like the others. For
+the same reason the readout prefetch buffer is 512 words deep, which maps it
+to one block RAM in place of 16 LUT RAM cells and their read multiplexer.
+Its write side refuses a word at 31 words held, as a buffer of 32 words
+does, so it never holds more than 31 and the controller reads the low six
+bits of its level. The store uses five block RAMs in all, and the
+subsystem side uses one more.
 
 Results
 ~~~~~~~
@@ -848,43 +862,49 @@ and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756
 =================  ===========  ====================================================
 Resource           Count        Where most of it goes
 =================  ===========  ====================================================
-LUT4               2,332        controller decision and planner, register read
+LUT4               2,163        controller decision and planner, register read
                                 multiplexer, buffer pointers
-CCU2C              526          the six 32-bit tallies, ring and plan pointers,
-                                buffer levels
-TRELLIS_DPR16X4    16           prefetch buffer
-TRELLIS_FF         2,389        pipeline and offer registers, tallies, the held
+CCU2C              482          the six 32-bit tallies, plan addresses, the pointer
+                                incrementer, buffer levels
+TRELLIS_FF         2,333        pipeline and offer registers, tallies, the held
                                 buffer heads (128)
-DP16KD             4            stream buffers
-LUT sites          3,480        LUT4 + 2 x CCU2C + 6 x DPR16X4
-TRELLIS_COMB       3,802        packed by nextpnr, of 83,640 in the device
+DP16KD             5            stream buffers (4), prefetch buffer (1)
+LUT sites          3,127        LUT4 + 2 x CCU2C
+TRELLIS_COMB       3,433        packed by nextpnr, of 83,640 in the device
 =================  ===========  ====================================================
 
 ==========  =========  =========
 Seed        gtx (MHz)  clk (MHz)
 ==========  =========  =========
-1           166.78     176.71
-2           166.75     175.04
-3           166.72     175.10
-4           170.50     190.19
-5           165.37     178.35
+1           168.04     154.92
+2           168.15     155.79
+3           179.50     156.25
+4           166.67     153.37
+5           187.02     150.01
 ==========  =========  =========
 
+The prefetch buffer, the plan pointers and the stream pointers were
+reorganized to save LUT sites, as described above. Before that the store
+took 3,480 LUT sites (2,332 LUT4, 526 CCU2C and 16 DPR16X4, which count 6
+sites each) and 3,802 TRELLIS_COMB, and ``gtx`` reached 165.37 to 170.50 MHz
+on the same seeds. The worst ``clk`` path now starts at the prefetch block
+RAM output (4.10 ns) and ends in the READ_DATA answer register, which leaves
+``clk`` far above its 67 MHz.
+
 The requirements estimate 3,500 LUTs for the trace capture and its
-controller together. The store alone takes 3,480 LUT sites, and the taps in
+controller together. The store alone takes 3,127 LUT sites, and the taps in
 the subsystem take 3,242 more.
 
 What is not done or weak:
 
-- ``gtx`` misses its 167 MHz on seeds 1, 2, 3 and 5 (165.37 to
-  166.78 MHz) and meets it on seed 4. On every seed the worst path is a
-  header buffer block RAM output into its first register, 4.26 ns of clock
-  to output and about 1.74 ns of route, with no logic in between. Three
-  changes (two offer stages, registered pop selects, a registered decision
-  decode) moved the worst path from the controller's logic to this one.
-  Yosys does not map the block RAM's output
-  register, and using it would need the DP16KD cell in the shell and a
-  model of it for the testbenches.
+- ``gtx`` misses its 167 MHz on seed 4 (166.67 MHz) and meets it on the
+  other four. On seed 4 the worst path is a header buffer block RAM output
+  into its first register, 4.26 ns of clock to output and about 1.74 ns of
+  route, with no logic in between. Three changes (two offer stages,
+  registered pop selects, a registered decision decode) moved the worst
+  path from the controller's logic to this one. Yosys does not map the
+  block RAM's output register, and using it would need the DP16KD cell in
+  the shell and a model of it for the testbenches.
 - Every ECP5 and board figure of the I/O budget is assumed, and the read
   setup margin of 0.4 ns rests on them.
 - The top-level testbench connects the memory with the nominal delays only,

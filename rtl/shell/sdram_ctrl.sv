@@ -95,6 +95,11 @@ module sdram_ctrl #(
     endcase
   endfunction
 
+  // Last page of a region
+  function automatic logic [14:0] last_page(input int p);
+    return 15'((int'(region_base(p)) + int'(region_size(p))) / 512 - 1);
+  endfunction
+
   function automatic logic [11:0] burst_cap(input int p);
     case (p)
       0:       return 12'd64;
@@ -247,7 +252,7 @@ module sdram_ctrl #(
   logic             read_urgent;
 
   logic [2:0][11:0]     planned;
-  logic [2:0][23:0]     plan_offset, plan_address;
+  logic [2:0][23:0]     plan_address;
   logic [23:0]          read_address;
   logic [READ_BITS-1:0] read_planned, read_pushed, read_pushed_last;
   logic [READ_BITS-1:0] read_held;
@@ -276,7 +281,7 @@ module sdram_ctrl #(
         words_a[p]     <= stream_committed[p] - planned[p];
         page_left_a[p] <= 10'd512 - 10'(plan_address[p][8:0]);
         address_a[p]   <= plan_address[p];
-        last_page_a[p] <= plan_offset[p][23:9] == 15'((region_size(p) >> 9) - 24'd1);
+        last_page_a[p] <= plan_address[p][23:9] == last_page(p);
       end
       ready_a[READOUT]     <= read_active && init_done;
       words_a[READOUT]     <= 12'(PREFETCH_DEPTH - 2) - 12'(read_held);
@@ -337,7 +342,6 @@ module sdram_ctrl #(
       plan         <= '0;
       next_port    <= '0;
       planned      <= '0;
-      plan_offset  <= '0;
       plan_address <= {region_base(2), region_base(1), region_base(0)};
       read_address <= '0;
       read_planned <= '0;
@@ -362,19 +366,11 @@ module sdram_ctrl #(
       for (int p = 0; p < STREAMS; p++) begin
         if (pick_valid && offer_valid[pick_port] && int'(pick_port) == p) begin
           planned[p] <= planned[p] + 12'(offer_length[p]);
-          if (offer_wraps[p]) begin
-            plan_offset[p]  <= '0;
-            plan_address[p] <= region_base(p);
-          end else begin
-            plan_offset[p]  <= plan_offset[p] + 24'(offer_length[p]);
-            plan_address[p] <= plan_address[p] + 24'(offer_length[p]);
-          end
+          if (offer_wraps[p]) plan_address[p] <= region_base(p);
+          else                plan_address[p] <= plan_address[p] + 24'(offer_length[p]);
         end
         if (!stream_active[p]) planned[p] <= '0;
-        if (apply_arm) begin
-          plan_offset[p]  <= '0;
-          plan_address[p] <= region_base(p);
-        end
+        if (apply_arm) plan_address[p] <= region_base(p);
       end
 
       if (!read_active) begin
@@ -699,8 +695,27 @@ module sdram_ctrl #(
     end
 
   // POINTERS AND COUNTERS
+  // The tallies stop at all ones, seen as the carry out of their increment
   logic [2:0][23:0] write_offset;
   logic [2:0]       wrapped;
+  logic [32:0]      armed_next, busy_next, words_next;
+
+  // The WRITEs of a stream take the words of its ring in order from the
+  // arm on, so the offset of the WRITE in s1 is its address less the region
+  // base. Every base is a multiple of 2^20, so only bits 23:20 are
+  // subtracted. One incrementer serves the three pointers.
+  logic [23:0] write_address, write_next;
+  logic [3:0]  write_high;                 // address bits 23:20 less the base
+  logic        write_last;                 // the last word of the region
+
+  assign write_address = {s1_burst.row, s1_burst.bank ^ {s1_burst.row[11], s1_burst.row[9]}, s1_burst.col};
+  assign write_high    = write_address[23:20] - region_base(int'(write_port))[23:20];
+  assign write_last    = write_address == region_base(int'(write_port)) + region_size(int'(write_port)) - 24'd1;
+  assign write_next    = write_last ? '0 : {write_high, write_address[19:0]} + 24'd1;
+
+  assign armed_next = 33'(armed_cycles) + 33'd1;
+  assign busy_next  = 33'(busy_cycles) + 33'd1;
+  assign words_next = 33'(write_words) + 33'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -714,20 +729,16 @@ module sdram_ctrl #(
       armed_cycles <= '0;
     end else begin
       if (armed) begin
-        if (armed_cycles != '1) armed_cycles <= armed_cycles + 32'd1;
-        if (dr_kind != CMD_NOP && busy_cycles != '1) busy_cycles <= busy_cycles + 32'd1;
-        if (write_valid && write_words != '1) write_words <= write_words + 32'd1;
+        if (!armed_next[32]) armed_cycles <= armed_next[31:0];
+        if (dr_kind != CMD_NOP && !busy_next[32]) busy_cycles <= busy_next[31:0];
+        if (write_valid && !words_next[32]) write_words <= words_next[31:0];
       end
 
       if (dr_kind == CMD_WRITE)
         for (int p = 0; p < STREAMS; p++)
           if (write_port == 2'(p)) begin
-            if (write_offset[p] == region_size(p) - 24'd1) begin
-              write_offset[p] <= '0;
-              wrapped[p]      <= 1'b1;
-            end else begin
-              write_offset[p] <= write_offset[p] + 24'd1;
-            end
+            write_offset[p] <= write_next;
+            if (write_last) wrapped[p] <= 1'b1;
           end
 
       if (arm) arm_pending <= 1'b1;
@@ -776,7 +787,7 @@ module sdram_ctrl #(
   assign read_word = dq_in;
 
   logic unused;
-  assign unused = ^{s1_burst.valid, s1_burst.port, s1_burst.write, s1_burst.bank, s1_burst.left};
+  assign unused = ^{s1_burst.valid, s1_burst.port, s1_burst.write, s1_burst.left};
 
   // IDLE
   // Held for 16 cycles, so that a word on its way through the buffer

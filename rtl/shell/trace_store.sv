@@ -41,6 +41,8 @@ module trace_store #(
 
   localparam int PREFETCH_DEPTH = 32;
   localparam int LEVEL_BITS     = $clog2(PREFETCH_DEPTH) + 1;
+  localparam int PREFETCH_ROOM  = 512;
+  localparam int PREFETCH_BITS  = $clog2(PREFETCH_ROOM);
 
   // STREAM BUFFERS
   logic [2:0]       stream_empty;
@@ -109,22 +111,32 @@ module trace_store #(
   // clears both sides together
   logic                  prefetch_restart, prefetch_active, prefetch_valid, prefetch_pop;
   logic [31:0]           prefetch_word, read_word;
-  logic                  read_active, read_push;
+  logic                  read_active, read_push, prefetch_push;
   logic [LEVEL_BITS-1:0] read_level;
+  logic [PREFETCH_BITS:0] prefetch_level;
   logic [23:0]           read_start;
+
+  // The buffer is made 512 deep so that it takes one block RAM and no LUT
+  // RAM. A push is refused at 31 words, as the 32-word buffer refused it, so
+  // the level never passes 31 and its low bits are the whole level.
+  assign prefetch_push = read_push && prefetch_level < (PREFETCH_BITS + 1)'(PREFETCH_DEPTH - 1);
+  assign read_level    = prefetch_level[LEVEL_BITS-1:0];
+
+  logic unused;
+  assign unused = ^prefetch_level[PREFETCH_BITS:LEVEL_BITS];
 
   bridge_async_fifo #(
     .WIDTH     (32),
-    .DEPTH     (PREFETCH_DEPTH),
+    .DEPTH     (PREFETCH_ROOM),
     .WRITE_REG (1'b1)
   ) u_prefetch (
     .wr_clk    (clk_gtx),
     .wr_rst_n  (rst_gtx_n),
     .wr_active (read_active),
-    .wr_valid  (read_push),
+    .wr_valid  (prefetch_push),
     .wr_ready  (),
     .wr_data   (read_word),
-    .wr_level  (read_level),
+    .wr_level  (prefetch_level),
     .rd_clk    (clk_core),
     .rd_rst_n  (rst_shell_n && !prefetch_restart),
     .rd_active (prefetch_active),
