@@ -123,12 +123,15 @@ equals ``min(D, x + u + v)`` for non-negative gains. The product ``n*e`` (11
 by 16 bits, 27-bit result) comes from one multiplier. Any gain of 2^15 or
 more fills the bucket, so the sum is formed from the low 15 bits of the
 product, and a non-zero upper part sets ``b = D`` directly. The depth is
-formed from ``B`` when the entry is read, and ``D - b`` in the multiplier's
-cycle, so the last step compares the gain with that room while it adds.
+formed from ``B`` when the entry is read, and the last step compares the
+16-bit sum ``b + n*e`` with ``D``. Depths and frame costs are multiples of
+128, so this compare and the payment use only the bits above bit 6.
 The bucket never exceeds its own depth, because only a rate write changes
-``B`` and it also sets ``b = D``. An update takes
-six cycles from its start to its write. A swap first updates the entry with
-the old rate at the counter value of its tick and then loads the new rate. A
+``B`` and it also sets ``b = D``. The policer clears its table with the
+index of the VLAN table clearing, which starts from the same reset. An
+update takes six cycles from its start to its write. A swap first updates
+the entry with the old rate at the counter value of its tick and then loads
+the new rate. A
 background sweep updates one entry every 64 cycles, and a sweep step waits at
 most for one frame decision, so every entry is updated within about 40,000
 cycles. Wrapping ``e`` takes
@@ -274,7 +277,9 @@ Reassembly
 Containers are checked in arrival order against a per-reassembler frame
 state (idle, open or skipping) and a per-queue table of 512 entries, each a
 valid bit and the expected next sequence number. The table is cleared in 512
-cycles after ``rst_n``, during which ``rsm_space`` is low. A container with
+cycles after ``rst_n``, during which ``rsm_space`` is low. Clearing writes a
+zero valid bit and leaves the number undefined, because a number is compared
+only when its valid bit is set. A container with
 header ``h`` and queue ``qid`` is handled as follows.
 
 1. A container that is not of type data, has a len of 0 or above 120, or is
@@ -297,7 +302,9 @@ The idle and skipping states behave alike. Every dropped container counts in
 joined it do not. Every container that is not malformed writes
 ``{1, h.seq + 1}`` into the table entry of its ``qid``. A gap between frames
 therefore does not discard the frame that follows it, while any gap inside a
-frame does.
+frame does. While a frame is open, the entry of its queue holds the frame's
+next number, so the check compares ``h.seq`` with the entry once for both
+the gap and the extension.
 
 The egress unit is reset only by ``rst_n``, since ``cli_rst_n`` concerns the
 receive side of the client.
@@ -402,22 +409,20 @@ egress, 64-byte frames       24.3                    33.6
 egress, 1518-byte frames     412.0                   615.2
 ===========================  ======================  ========
 
-Each unit alone, synthesized with ``synth_ecp5 -nowidelut`` and placed out of
-context for the 85k device at speed grade 8:
+Each unit alone, synthesized with ``synth_ecp5 -nowidelut -cmp2softlogic``
+and placed out of context for the 85k device at speed grade 8, with the
+lower fmax of seeds 1 and 2:
 
 ==========  =====  =====  =======  ====  ======  =====  ==========
 Unit        LUT4   CCU2C  DPR16X4  FF    DP16KD  MULT   fmax (MHz)
 ==========  =====  =====  =======  ====  ======  =====  ==========
-psx_client  1,122  94     12       952   5       1      104.8
-psx_reasm   533    66     8        568   2       0      110.6
+psx_client  1,007  96     22       798   5       1      93.3
+psx_reasm   332    53     17       268   2       0      92.1
 ==========  =====  =====  =======  ====  ======  =====  ==========
 
 Before the shared banks the units had 991 and 524 LUT4, 75 and 72 DPR16X4
 and 994 and 401 flip-flops, at 96.4 and 113.2 MHz. The banks are counted with
-the queue manager. The per-service burst of the policer was measured on the
-unit before the shared banks, where it added 70 LUT sites (1,629 to 1,699);
-the two changes were not synthesized together as one unit, so the row above
-is without it.
+the queue manager.
 
 The ingress block RAMs are three for the VLAN table and two for the 63-bit
 policer entries. The egress unit has one for the ring and one for the
@@ -426,15 +431,57 @@ sequence table. The multiplier is the policer's product, one
 
 We count the logic of a port in LUT sites as LUT4 + 2 × CCU2C + 6 × DPR16X4,
 because a carry cell fills two sites and a 16 × 4 distributed RAM takes four
-RAM LUTs and two write-port sites. A port comes to 1,382 sites for the
-ingress unit and 713 for the egress unit, 2,095 in all, against 2,691 with
-the container buffers in the units.
+RAM LUTs and two write-port sites. A port comes to 1,331 sites for the
+ingress unit and 540 for the egress unit, 1,871 in all. After packing,
+TRELLIS_COMB plus two sites for each TRELLIS_RAMW gives 1,433 and 612.
 
 The container buffers were the largest single item, 64 DPR16X4 or 384 sites
 in each unit, because every beat of the 256-bit side reads or writes all 64
 cells at once. They now sit in the two shared banks. What stays in the units
-is a queue of four words in each, held in flip-flops, and the ingress
-unit's container record widened by the last word (one more DPR16X4).
+is a queue of four words in each and the ingress unit's container record,
+all in distributed RAM.
+
+Packed sizes before and after the last reduction, with the ports unchanged
+cycle for cycle. The sites are the same on both seeds.
+
+==========  ============  ============  =============  =============
+Unit        Sites before  Sites after   MHz before     MHz after
+==========  ============  ============  =============  =============
+psx_client  1,533         1,433         92.4, 102.1    93.3, 100.5
+psx_reasm   774           612           109.3, 108.5   92.1, 94.8
+==========  ============  ============  =============  =============
+
+The changes were these.
+
+- The word queue of the ingress unit (40 bits) and the word FIFO of the
+  egress unit (33 bits) are 4-entry distributed RAMs with an asynchronous
+  read instead of flip-flops and a four-way multiplexer. An entry is read
+  only while the count shows it written, so it needs no reset. The egress
+  FIFO marks the first header word with one bit instead of carrying the
+  word's index, because the reader looks for nothing else.
+- The egress ring and sequence table set the wrapper's ``NO_COLLISION``
+  parameter, which drops the read-during-write logic. Ring reads stay below
+  the commit pointer and writes at or above it, and a full ring takes no
+  write. The sequence table is not read while it is cleared or in the
+  cycle of a check, which is the only other cycle that writes it. The
+  policer table sets the parameter too, but synthesis had already found its
+  reads and writes apart, so that saves nothing.
+- The egress check shares one sequence compare between the gap and the
+  extension and keeps no copy of the frame's next number. It holds the
+  index of a container's last word, ``(len - 1) / 4``, instead of the word
+  count, and the request limit of an accepted container is that index plus
+  two.
+- The policer compares ``b + n*e`` with ``D`` rather than forming ``D - b``
+  first, uses only the upper bits of depths and costs, and picks the
+  counter value per line port before it picks the port. Its own clearing
+  index has gone.
+- A counter read returns the bank's write data without a separate gate for
+  the clearing round, since that data is zero while the bank is cleared.
+
+The egress unit lost about 15 MHz out of context, because its longest path
+now runs from the sequence table's read port through the shared compare to
+the event counts. Both units stay well above the 67 MHz that a unit must
+reach alone.
 
 Narrow counters with a load or a hold, and comparisons against constants,
 are written as plain logic, because a carry chain costs more sites there.

@@ -265,7 +265,7 @@ module psx_client
     logic [31:0] data;
   } queued_t;
 
-  queued_t [3:0] word_queue;
+  queued_t       queue_out;
   logic    [1:0] queue_head;
   logic    [1:0] queue_tail;
   logic    [2:0] queue_count;
@@ -275,8 +275,7 @@ module psx_client
   logic          seal_issued;
 
   assign word_room   = queue_count != 3'd4;
-  assign queue_issue = queue_count != 3'd0 && word_queue[queue_head].lane == seg_word_lane &&
-                       cli_rst_n;
+  assign queue_issue = queue_count != 3'd0 && queue_out.lane == seg_word_lane && cli_rst_n;
 
   always_comb begin
     queue_in   = {1'b0, lane, tail, beat, word_masked};
@@ -296,9 +295,19 @@ module psx_client
     end
   end
 
+  // Entries are read only while the count shows them written, so the
+  // memory needs no reset.
+  psx_regfile_1r1w #(.WIDTH($bits(queued_t)), .DEPTH(4)) word_queue (
+    .clk     (clk),
+    .wr_en   (queue_push && cli_rst_n),
+    .wr_addr (queue_tail),
+    .wr_data (queue_in),
+    .rd_addr (queue_head),
+    .rd_data (queue_out)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word_queue     <= '0;
       queue_head     <= '0;
       queue_tail     <= '0;
       queue_count    <= '0;
@@ -308,10 +317,10 @@ module psx_client
       seal_issued    <= 1'b0;
     end else begin
       seg_word_valid <= queue_issue;
-      seal_issued    <= queue_issue && word_queue[queue_head].seal;
+      seal_issued    <= queue_issue && queue_out.seal;
       if (queue_issue) begin
-        seg_word_row  <= word_queue[queue_head].row;
-        seg_word_data <= word_queue[queue_head].data;
+        seg_word_row  <= queue_out.row;
+        seg_word_data <= queue_out.data;
       end
 
       if (!cli_rst_n) begin
@@ -320,10 +329,7 @@ module psx_client
         queue_count <= '0;
         seal_issued <= 1'b0;
       end else begin
-        if (queue_push) begin
-          word_queue[queue_tail] <= queue_in;
-          queue_tail <= queue_tail + 2'd1;
-        end
+        if (queue_push) queue_tail <= queue_tail + 2'd1;
         if (queue_issue) queue_head <= queue_head + 2'd1;
         queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_issue};
       end
@@ -536,6 +542,7 @@ module psx_client
   psx_client_policer policer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clear_index      (vlan_init_index[8:0]),
     .slot_tick        (slot_tick),
     .pol_swap_valid   (pol_swap_valid),
     .pol_swap_service (pol_swap_service),

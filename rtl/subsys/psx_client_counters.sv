@@ -52,10 +52,11 @@ module psx_client_counters #(
   );
 
   // Read data is zero outside a read, so the unit can OR it onto its bus.
-  // A read includes the events still pending, and the bank holds no
-  // defined value until its first round has passed.
+  // A read includes the events still pending. The bank holds no defined
+  // value until its first round has passed, and the write data is zero
+  // until then.
   always_ff @(posedge clk)
-    read_data <= (read_req && !clearing) ? mem_wr_data : 32'd0;
+    read_data <= read_req ? mem_wr_data : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -5,6 +5,7 @@ module psx_client_policer
   input  logic             clk,
   input  logic             rst_n,
 
+  input  logic [8:0]       clear_index,     // index of the VLAN table clearing
   input  logic [1:0]       slot_tick,
   input  logic [1:0]       pol_swap_valid,
   input  logic [1:0][7:0]  pol_swap_service,
@@ -149,6 +150,24 @@ module psx_client_policer
   assign swap_taken[1] = start_op && next_op == OP_SWAP1;
   assign quiet         = state == S_IDLE && !start_op && !frame_open;
 
+  // OPERANDS
+  // The counter value is picked per line port first and then by the port of
+  // the chosen entry, which is the same as picking it per request.
+  logic [8:0]       next_qid;
+  logic [1:0][15:0] port_time;
+
+  always_comb begin
+    if (police_pending)       next_qid = police_qid;
+    else if (swap_pending[0]) next_qid = {1'b0, swap_service[0]};
+    else if (swap_pending[1]) next_qid = {1'b1, swap_service[1]};
+    else if (host_pending)    next_qid = host_index;
+    else                      next_qid = sweep_index;
+    for (int p = 0; p < 2; p++)
+      if (police_pending)       port_time[p] = frame_time[p];
+      else if (swap_pending[p]) port_time[p] = swap_time[p];
+      else                      port_time[p] = slot_count[p];
+  end
+
   // ENGINE
   // 1152 units a container
   function automatic logic [14:0] depth_of(input logic [4:0] burst);
@@ -159,18 +178,16 @@ module psx_client_policer
   logic [8:0]  op_qid;
   logic [15:0] op_time;
   logic [10:0] op_rate;
-  logic [8:0]  init_index;
 
   logic [10:0] entry_rate;
   logic [4:0]  entry_burst;
   logic [14:0] entry_depth;
-  logic [14:0] entry_room;        // depth less the stored bucket
   logic [15:0] entry_seq;
   logic [15:0] elapsed;
   logic [26:0] gain;
-  logic [14:0] bucket_sum;        // the read port holds its entry until the next op
+  logic [15:0] gain_total;        // the read port holds its entry until the next op
   logic [14:0] bucket_now;
-  logic [14:0] frame_cost;
+  logic [7:0]  frame_cost;        // in units of 128
   logic [15:0] bucket_paid;
   logic [10:0] rate_capped;
   logic [4:0]  burst_given;
@@ -188,15 +205,16 @@ module psx_client_policer
   assign rate_capped = above(op_rate, RATE_MAX) ? RATE_MAX : op_rate;
   assign burst_given = (host_new_burst == '0 || above(11'(host_new_burst), 11'(BURST_MAX)))
                        ? BURST_MAX : host_new_burst;
-  assign frame_cost  = {1'b0, frame_count, 10'd0} + {4'd0, frame_count, 7'd0};
-  assign bucket_sum  = ram_rd_data[46:32] + gain[14:0];
-  assign bucket_paid = {1'b0, bucket_now} - {1'b0, frame_cost};
+  // Depths and costs are multiples of 128, so only the bits above 6 take
+  // part in the subtraction and the compare.
+  assign frame_cost  = {1'b0, frame_count, 3'd0} + {4'd0, frame_count};
+  assign gain_total  = {1'b0, ram_rd_data[46:32]} + {1'b0, gain[14:0]};
+  assign bucket_paid = {{1'b0, bucket_now[14:7]} - {1'b0, frame_cost}, bucket_now[6:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state         <= S_INIT;
       init_busy     <= 1'b1;
-      init_index    <= '0;
       op            <= OP_SWEEP;
       op_qid        <= '0;
       op_time       <= '0;
@@ -204,7 +222,6 @@ module psx_client_policer
       entry_rate    <= '0;
       entry_burst   <= '0;
       entry_depth   <= '0;
-      entry_room    <= '0;
       entry_seq     <= '0;
       elapsed       <= '0;
       gain          <= '0;
@@ -240,9 +257,10 @@ module psx_client_policer
       sweep_timer <= 6'(plus_one(12'(sweep_timer)));
 
       case (state)
+        // The VLAN table is cleared from the same reset, so its index runs
+        // through this table's 512 entries in the same cycles.
         S_INIT: begin
-          init_index <= init_index + 9'd1;
-          if (init_index == 9'd511) begin
+          if (clear_index == 9'd511) begin
             init_busy <= 1'b0;
             state     <= S_IDLE;
           end
@@ -253,22 +271,8 @@ module psx_client_policer
         S_IDLE: if (start_op) begin
           op    <= next_op;
           state <= S_READ;
-          if (police_pending) begin
-            op_qid  <= police_qid;
-            op_time <= frame_time[police_qid[8]];
-          end else if (swap_pending[0]) begin
-            op_qid  <= {1'b0, swap_service[0]};
-            op_time <= swap_time[0];
-          end else if (swap_pending[1]) begin
-            op_qid  <= {1'b1, swap_service[1]};
-            op_time <= swap_time[1];
-          end else if (host_pending) begin
-            op_qid  <= host_index;
-            op_time <= slot_count[host_index[8]];
-          end else begin
-            op_qid  <= sweep_index;
-            op_time <= slot_count[sweep_index[8]];
-          end
+          op_qid  <= next_qid;
+          op_time <= port_time[next_qid[8]];
           if (swap_pending[0])      op_rate <= swap_rate[0];
           else if (swap_pending[1]) op_rate <= swap_rate[1];
           else                      op_rate <= host_new_rate;
@@ -292,14 +296,13 @@ module psx_client_policer
 
         // gain of the elapsed slots, on a multiplier cell
         S_MUL: begin
-          gain       <= entry_rate * elapsed;
-          entry_room <= entry_depth - ram_rd_data[46:32];
-          state      <= S_SUM;
+          gain  <= entry_rate * elapsed;
+          state <= S_SUM;
         end
 
-        // the bucket never exceeds its own depth, so the room is never negative
         S_SUM: begin
-          bucket_now <= (gain[26:15] != '0 || gain[14:0] >= entry_room) ? entry_depth : bucket_sum;
+          bucket_now <= (gain[26:15] != '0 || gain_total[15:7] >= {1'b0, entry_depth[14:7]})
+                        ? entry_depth : gain_total[14:0];
           state      <= S_WRITE;
         end
 
@@ -353,10 +356,12 @@ module psx_client_policer
     ram_wr_data = {write_burst, write_rate, write_bucket, op_time, write_seq};
   end
 
-  psx_sram_1r1w #(.WIDTH(63), .DEPTH(512)) table_ram (
+  // The table is read only in S_READ and written only in other states, so
+  // the block RAM needs no read-during-write logic.
+  psx_sram_1r1w #(.WIDTH(63), .DEPTH(512), .NO_COLLISION(1)) table_ram (
     .clk     (clk),
     .wr_en   (ram_wr_en),
-    .wr_addr ((state == S_INIT) ? init_index : op_qid),
+    .wr_addr ((state == S_INIT) ? clear_index : op_qid),
     .wr_data (ram_wr_data),
     .rd_en   (state == S_READ),
     .rd_addr (op_qid),

@@ -97,22 +97,31 @@ module psx_reasm
   logic       request_issue;
   logic       limit_set;         // the check sets the container's last word
   logic [4:0] limit_word;
-  logic [1:0][5:0] request_pipe; // valid and word of requests in flight
+  logic [1:0][1:0] request_pipe; // valid and header start of requests in flight
   logic       word_arrive;
   logic [2:0] credits_used;
   logic       word_pop;
 
   // FIFO of arrived words
-  logic [3:0][36:0] word_fifo;
   logic [1:0]       fifo_head;
   logic [1:0]       fifo_tail;
   logic [2:0]       fifo_count;
   logic             fifo_valid;
-  logic [4:0]       fifo_word;
+  logic             fifo_start;     // first header word
   logic [31:0]      fifo_data;
 
   assign fifo_valid = fifo_count != 3'd0;
-  assign {fifo_word, fifo_data} = word_fifo[fifo_head];
+
+  // Entries are read only while the count shows them written, so the
+  // memory needs no reset.
+  psx_regfile_1r1w #(.WIDTH(33), .DEPTH(4)) word_fifo (
+    .clk     (clk),
+    .wr_en   (word_arrive),
+    .wr_addr (fifo_tail),
+    .wr_data ({request_pipe[1][0], rsm_rd_data}),
+    .rd_addr (fifo_head),
+    .rd_data ({fifo_start, fifo_data})
+  );
 
   // The next container starts in the cycle its predecessor's last word is
   // asked for, so that its header can take the very next lane.
@@ -120,11 +129,11 @@ module psx_reasm
   assign request_end   = request_issue && last_known && request_word == {1'b0, request_last};
   assign request_start = (!request_active || request_done || request_end) && ready_count != 3'd0;
   assign credits_used  = fifo_count - {2'd0, word_pop} + {2'd0, rsm_rd_en} +
-                         {2'd0, request_pipe[0][5]} + {2'd0, request_pipe[1][5]};
+                         {2'd0, request_pipe[0][1]} + {2'd0, request_pipe[1][1]};
   assign request_issue = request_active && !request_done && !request_word[5] &&
                          request_word[2:0] == rsm_word_lane &&
                          credits_used < 3'd4;
-  assign word_arrive   = request_pipe[1][5];
+  assign word_arrive   = request_pipe[1][1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -138,7 +147,7 @@ module psx_reasm
       request_pipe   <= '0;
     end else begin
       rsm_rd_en    <= request_issue;
-      request_pipe <= {request_pipe[0], rsm_rd_en, 5'(request_word - 6'd1)};
+      request_pipe <= {request_pipe[0], rsm_rd_en, request_word[4:0] == 5'd1};
       if (request_issue) begin
         rsm_rd_row   <= {request_slot, request_word[4:3]};
         request_word <= request_word + 6'd1;
@@ -162,15 +171,11 @@ module psx_reasm
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word_fifo  <= '0;
       fifo_head  <= '0;
       fifo_tail  <= '0;
       fifo_count <= '0;
     end else begin
-      if (word_arrive) begin
-        word_fifo[fifo_tail] <= {request_pipe[1][4:0], rsm_rd_data};
-        fifo_tail <= fifo_tail + 2'd1;
-      end
+      if (word_arrive) fifo_tail <= fifo_tail + 2'd1;
       if (word_pop) fifo_head <= fifo_head + 2'd1;
       fifo_count <= fifo_count + {2'd0, word_arrive} - {2'd0, word_pop};
     end
@@ -182,7 +187,7 @@ module psx_reasm
   logic        seq_rd_en;
   logic [16:0] seq_rd_data;
 
-  psx_sram_1r1w #(.WIDTH(17), .DEPTH(512)) seq_table (
+  psx_sram_1r1w #(.WIDTH(17), .DEPTH(512), .NO_COLLISION(1)) seq_table (
     .clk     (clk),
     .wr_en   (seq_wr_en),
     .wr_addr (seq_wr_addr),
@@ -204,7 +209,9 @@ module psx_reasm
 
   assign ring_full = wr_ptr[8:0] == rd_ptr[8:0] && wr_ptr[9] != rd_ptr[9];
 
-  psx_sram_1r1w #(.WIDTH(36), .DEPTH(512)) ring (
+  // Reads stay below the commit pointer and writes at or above it, and a
+  // full ring takes no write, so the two ports never meet on an address.
+  psx_sram_1r1w #(.WIDTH(36), .DEPTH(512), .NO_COLLISION(1)) ring (
     .clk     (clk),
     .wr_en   (ring_wr_en),
     .wr_addr (wr_ptr[8:0]),
@@ -220,13 +227,14 @@ module psx_reasm
   logic        malformed;
   logic        frame_open;
   logic [8:0]  frame_qid;
-  logic [15:0] frame_next;
+  logic        seq_match;
   logic [3:0]  frame_count;
   logic        in_sequence;
   logic        gap;
   logic        broken;
   logic        commit;
-  logic [4:0]  word_count;
+  logic [4:0]  word_last;        // index of the container's last word
+  logic [4:0]  arrived_last;
   logic [4:0]  word_index;
   logic [31:0] header_high;
   header_t     arrived;          // header as its second word is taken
@@ -251,15 +259,20 @@ module psx_reasm
 
   assign malformed   = arrived.kind != TYPE_DATA || arrived.len == 7'd0 || len_over ||
                        (!arrived.eof && arrived.len != 7'd120);
-  assign in_sequence = frame_open && qid == frame_qid && arrived.seq == frame_next &&
-                       frame_count < 4'd13;
-  assign gap         = seq_rd_data[16] && seq_rd_data[15:0] != arrived.seq;
+  // While a frame is open, the table entry of its queue holds its next
+  // number, so one compare serves both the gap count and the extension.
+  assign seq_match   = seq_rd_data[15:0] == arrived.seq;
+  assign in_sequence = frame_open && qid == frame_qid && seq_match && frame_count < 4'd13;
+  assign gap         = seq_rd_data[16] && !seq_match;
   assign broken      = frame_open && (malformed || arrived.sof || !in_sequence);
   assign accepted    = !malformed && (arrived.sof || in_sequence);
-  assign last_copy   = pstate == P_COPY && word_pop && word_index == word_count - 5'd1;
+  assign last_copy   = pstate == P_COPY && word_pop && word_index == word_last;
   assign finish      = (check && !accepted) || last_copy;
 
-  assign seq_rd_en = pstate == P_IDLE || pstate == P_HEAD;
+  // The check only uses an entry read in an earlier cycle, so the read is
+  // left out while the table is cleared and in the check's own cycle. The
+  // table then never reads the address it writes.
+  assign seq_rd_en = (pstate == P_IDLE && !init_busy) || (pstate == P_HEAD && !check);
 
   // Words left over from the previous container are dropped while idle.
   always_comb begin
@@ -272,13 +285,16 @@ module psx_reasm
     endcase
   end
 
-  assign limit_set  = check;
-  assign limit_word = accepted ? 5'((arrived.len + 7'd7) >> 2) : 5'd1;
+  assign limit_set    = check;
+  assign arrived_last = 5'((arrived.len - 7'd1) >> 2);
+  assign limit_word   = accepted ? arrived_last + 5'd2 : 5'd1;
 
+  // Clearing needs only the valid bit, since a number is never compared
+  // without it.
   always_comb begin
     seq_wr_en   = init_busy || (check && !malformed);
     seq_wr_addr = init_busy ? init_index : qid;
-    seq_wr_data = init_busy ? 17'd0 : {1'b1, arrived.seq + 16'd1};
+    seq_wr_data = {!init_busy, arrived.seq + 16'd1};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -290,10 +306,9 @@ module psx_reasm
       header      <= '0;
       frame_open  <= 1'b0;
       frame_qid   <= '0;
-      frame_next  <= '0;
       frame_count <= '0;
       commit      <= 1'b0;
-      word_count  <= '0;
+      word_last   <= '1;
       word_index  <= '0;
       header_high <= '0;
       wr_ptr      <= '0;
@@ -305,7 +320,7 @@ module psx_reasm
       end
 
       case (pstate)
-        P_IDLE: if (word_pop && fifo_word == 5'd0) begin
+        P_IDLE: if (word_pop && fifo_start) begin
           header_high <= fifo_data;
           pstate      <= P_HEAD;
         end
@@ -313,7 +328,7 @@ module psx_reasm
         P_HEAD: if (check) begin
           header     <= arrived;
           commit     <= 1'b0;
-          word_count <= 5'((arrived.len + 7'd3) >> 2);
+          word_last  <= arrived_last;
           word_index <= '0;
           if (broken) begin
             wr_ptr     <= commit_ptr;
@@ -322,13 +337,11 @@ module psx_reasm
           if (!malformed && arrived.sof) begin
             frame_open  <= !arrived.eof;
             frame_qid   <= qid;
-            frame_next  <= arrived.seq + 16'd1;
             frame_count <= 4'd1;
             commit      <= arrived.eof;
             pstate      <= P_COPY;
           end else if (!malformed && in_sequence) begin
             frame_open  <= !arrived.eof;
-            frame_next  <= arrived.seq + 16'd1;
             frame_count <= frame_count + 4'd1;
             commit      <= arrived.eof;
             pstate      <= P_COPY;
@@ -359,7 +372,7 @@ module psx_reasm
   logic [1:0]  header_keep;
 
   assign copy_word   = fifo_data;
-  assign copy_last   = commit && word_index == word_count - 5'd1;
+  assign copy_last   = commit && word_index == word_last;
   assign header_keep = 2'(header.len - 7'd1);
 
   always_comb begin
