@@ -312,16 +312,19 @@ straight from the table output in the commit cycle. The table is 512 words
 of a seen flag and the next expected seq, in one ``psx_sram_1r1w`` (one
 block RAM). A lookup writes the entry back in the cycle after its read.
 Entries of the same port are at least 12 cycles apart, so no read meets a
-pending write of its own entry.
+pending write of its own entry, and the table is built without collision
+logic.
 
 Each stream serializes the records of a cycle in a merge unit. Every
 source (TX, RX passed on and RX dropped per port for headers, one per port
 for decisions) holds one record in a register, and each committed cycle
-puts one entry of a source mask, a timestamp flag and the low time into a
-16-entry queue in LUT RAM. The output takes a timestamp first and then the
-sources in order, one word per cycle, and the decision stream takes two
-cycles for a timestamp. The high time bits of a timestamp come from the
-commit stage's clock, one span lower if the low bits have wrapped. One
+puts one entry of a source mask, a timestamp flag and the low 17 time bits
+into a 16-entry queue in LUT RAM. The output takes a timestamp first and
+then the sources in order, one word per cycle, and the decision stream takes
+two cycles for a timestamp. The high time bits of a timestamp come from the
+commit stage's clock, one span lower if bit 16 of the entry differs from the
+clock's bit 16. A record leaves far less than a span after its time, so that
+bit tells the two spans apart without a compare of the low bits. One
 holding register per source is enough because the sources of one port are
 at least 12 cycles apart (a container is 12.8 line words and the shell
 delivers at most one word per cycle, and requests are at least 19 cycles
@@ -330,31 +333,46 @@ enter, so a record leaves at most 11 cycles after its time, before its
 source can fire again. A source that fires again before its record has left
 sets ``lost``.
 
-The payload buffer keeps four records as 16 rows of 256 bits in LUT RAM, one
-row per beat, because a beat brings eight words in one cycle and a block RAM
-port takes one or two. The header half of row 0 is never read. A descriptor
-queue of 16 entries (26 bits, in LUT RAM) holds the leading word of every
-payload or overflow record, in order. The output takes 31 cycles for a
-payload record and one for an overflow record. The bucket lets at most four
-payload records wait: with containers every 12 cycles and ticks every 19,
-which is the fastest either can come, a search over every phase found at
-most four payload records and eight descriptors waiting.
+The payload buffer keeps four records as 16 rows, one row per beat. A beat
+brings eight words in one cycle and a block RAM write port takes at most 36
+bits, so words 2 to 7 of every row stay in LUT RAM (16 x 192 bits, 48
+DPR16X4 instead of 64) and words 0 and 1 go to two block RAMs (64 bits).
+Those of beat 0 hold the header and are never read, because the leading word
+is built from the descriptor, so only beats 1 to 3 write the block RAM. Its
+read is registered, so the output reads each of a row's words 0 and 1 in the
+cycle before it sends that word. A row written in the cycle of that read is
+taken from a register holding the last words written, which is what the LUT
+RAM would give. The output word is selected by a chain of five two-word
+stages, one LUT4 per stage and bit, steered by a one-hot copy of the word
+count. A descriptor queue of 16 entries (26 bits, in LUT RAM) holds the
+leading word of every payload or overflow record, in order. The output takes
+31 cycles for a payload record and one for an overflow record. The bucket
+lets at most four payload records wait: with containers every 12 cycles and
+ticks every 19, which is the fastest either can come, a search over every
+phase found at most four payload records and eight descriptors waiting.
 
-The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --placer heap --freq 67 --seed 1``.
+The tap beat is selected from the four 256-bit taps with two LUT4 per bit
+instead of three. The first level passes ``tap_port`` when the tap is at line
+RX and the port's TX bit otherwise, and the second level takes the RX bit of
+the port it was given. The second level is steered by its own register, an
+inverted copy of the RX select, because synthesis folds the two levels back
+into three LUT4 when both see one register.
+
+The unit was synthesized alone with ``synth_ecp5 -nowidelut -cmp2softlogic``
+and placed and routed out of context with ``nextpnr-ecp5 --85k --package
+CABGA756 --speed 8 --out-of-context --placer heap --freq 67 --seed 1``.
 
 =================  ======  ===================================================
 Resource           Count   Where most of it goes
 =================  ======  ===================================================
-LUT4               2,376   4-way select of the 256-bit tap beat (about 770),
-                           register read-back, merge outputs
-CCU2C              187     the 48-bit clock, four 32-bit counters, the depth
-TRELLIS_DPR16X4    82      payload rows (64), group and descriptor queues
-TRELLIS_FF         1,337   header holding registers (264), counters, queues
-DP16KD             1       last-seq table
-TRELLIS_COMB       3,344   packed by nextpnr, of 83,640 in the device
-fmax               81.5    MHz, limited by the table output through the gap
+LUT4               2,080   select of the 256-bit tap beat (512), register
+                           read-back, merge outputs
+CCU2C              160     the 48-bit clock, four 32-bit counters, the depth
+TRELLIS_DPR16X4    66      payload rows (48), group and descriptor queues
+TRELLIS_FF         1,364   header holding registers (264), counters, queues
+DP16KD             3       last-seq table, payload words 0 and 1 (2)
+TRELLIS_COMB       2,878   packed by nextpnr, of 83,640 in the device
+fmax               92.2    MHz, limited by the table output through the gap
                            compare into the trigger
 =================  ======  ===================================================
 
@@ -893,7 +911,7 @@ RAM output (4.10 ns) and ends in the READ_DATA answer register, which leaves
 
 The requirements estimate 3,500 LUTs for the trace capture and its
 controller together. The store alone takes 3,127 LUT sites, and the taps in
-the subsystem take 3,242 more.
+the subsystem take 2,796 more.
 
 What is not done or weak:
 

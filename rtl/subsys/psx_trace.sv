@@ -78,6 +78,7 @@ module psx_trace
   logic [31:0] post_cycles;
   logic [7:0]  tap_tag;
   logic        tap_port, tap_rx, tap_on;
+  logic        tap_tx;                    // inverted copy of tap_rx
 
   // HOST COMMANDS
   // Start and stop act on the commit stage two cycles late, so that they
@@ -117,10 +118,11 @@ module psx_trace
       if (commit_time[15:0] == 16'hFFFF) span_before <= commit_time[47:16];
     end
 
-  // full time of a record that left the commit stage less than a span ago
-  function automatic logic [47:0] full_time(input logic [15:0] low, input logic [47:0] now,
+  // full time of a record that left the commit stage less than a span ago,
+  // from its low time and the parity of its span
+  function automatic logic [47:0] full_time(input logic [16:0] low, input logic [31:0] span,
                                             input logic [31:0] previous);
-    return {low > now[15:0] ? previous : now[47:16], low};
+    return {low[16] != span[0] ? previous : span, low[15:0]};
   endfunction
 
   // SLOT REQUESTS
@@ -159,7 +161,7 @@ module psx_trace
         if (deq_valid[p]) dec_ptr <= dec_ptr + 3'd1;
         if (ltx_first[p]) tx_ptr <= tx_ptr + 3'd1;
 
-        request_lost[p] <= (accept && wr_ptr - tx_ptr == 3'd4) || (deq_valid[p] && dec_ptr == wr_ptr) ||
+        request_lost[p] <= (accept && wr_ptr == {!tx_ptr[2], tx_ptr[1:0]}) || (deq_valid[p] && dec_ptr == wr_ptr) ||
                            (ltx_first[p] && tx_ptr == dec_ptr);
       end
   end
@@ -189,7 +191,7 @@ module psx_trace
         if (lrx_tap_kept[p]) wr_ptr <= wr_ptr + 3'd1;
         if (lrx_flush[p]) rd_ptr <= wr_ptr;
         else if (lrx_first[p]) rd_ptr <= rd_ptr + 3'd1;
-        rx_slot_lost[p] <= (lrx_tap_kept[p] && wr_ptr - rd_ptr == 3'd4) || (lrx_first[p] && wr_ptr == rd_ptr);
+        rx_slot_lost[p] <= (lrx_tap_kept[p] && wr_ptr == {!rd_ptr[2], rd_ptr[1:0]}) || (lrx_first[p] && wr_ptr == rd_ptr);
       end
   end
 
@@ -266,7 +268,7 @@ module psx_trace
   assign data_seq = data_port ? hdr_held[4][24:9] : hdr_held[1][24:9];
   assign gap_now  = data_valid && seq_entry[16] && seq_entry[15:0] != data_seq;
 
-  psx_sram_1r1w #(.WIDTH(17), .DEPTH(512)) u_last_seq (
+  psx_sram_1r1w #(.WIDTH(17), .DEPTH(512), .NO_COLLISION(1)) u_last_seq (
     .clk     (clk),
     .wr_en   (sweeping || data_valid),
     .wr_addr (sweeping ? sweep_addr : {data_port, data_tag}),
@@ -392,7 +394,7 @@ module psx_trace
   logic                   hdr_valid, hdr_stamp, hdr_empty, hdr_overrun;
   logic [2:0]             hdr_source;
   logic [HDR_WIDTH-1:0]   hdr_data;
-  logic [15:0]            hdr_time;
+  logic [16:0]            hdr_time;
 
   psx_trace_merge #(.SOURCES(HDR_SOURCES), .WIDTH(HDR_WIDTH)) u_hdr (
     .clk, .rst_n,
@@ -402,7 +404,7 @@ module psx_trace
     .push       (hdr_push),
     .push_mask  (hdr_s2),
     .push_stamp (stamp_due[0]),
-    .push_time  (commit_time[15:0]),
+    .push_time  (commit_time[16:0]),
     .out_ready  (1'b1),
     .out_valid  (hdr_valid),
     .out_stamp  (hdr_stamp),
@@ -420,10 +422,10 @@ module psx_trace
     end else begin
       trace_hdr_valid <= hdr_valid;
       if (hdr_stamp)
-        trace_hdr_data <= {1'b1, 15'd0, full_time(hdr_time, commit_time, span_before)};
+        trace_hdr_data <= {1'b1, 15'd0, full_time(hdr_time, commit_time[47:16], span_before)};
       else
         trace_hdr_data <= {1'b0, hdr_source != 3'd0 && hdr_source != 3'd3, hdr_source >= 3'd3,
-                           hdr_data[43:33], hdr_time, hdr_data[32:0],
+                           hdr_data[43:33], hdr_time[15:0], hdr_data[32:0],
                            hdr_source != 3'd2 && hdr_source != 3'd5};
     end
 
@@ -432,11 +434,11 @@ module psx_trace
   logic                 dec_valid, dec_stamp, dec_empty, dec_overrun, dec_half, dec_take;
   logic                 dec_source;
   logic [DEC_WIDTH-1:0] dec_data;
-  logic [15:0]          dec_time;
+  logic [16:0]          dec_time;
   logic [47:0]          dec_full;
 
   assign dec_take = dec_valid && (!dec_stamp || dec_half);
-  assign dec_full = full_time(dec_time, commit_time, span_before);
+  assign dec_full = full_time(dec_time, commit_time[47:16], span_before);
 
   psx_trace_merge #(.SOURCES(LINES), .WIDTH(DEC_WIDTH)) u_dec (
     .clk, .rst_n,
@@ -446,7 +448,7 @@ module psx_trace
     .push       (dec_push),
     .push_mask  (dec_s2),
     .push_stamp (stamp_due[1]),
-    .push_time  (commit_time[15:0]),
+    .push_time  (commit_time[16:0]),
     .out_ready  (dec_take),
     .out_valid  (dec_valid),
     .out_stamp  (dec_stamp),
@@ -468,7 +470,7 @@ module psx_trace
         trace_dec_data <= dec_half ? dec_full[31:0] : {1'b1, 15'd0, dec_full[47:32]};
         dec_half       <= !dec_half;
       end else begin
-        trace_dec_data <= {1'b0, dec_source, dec_data, dec_time};
+        trace_dec_data <= {1'b0, dec_source, dec_data, dec_time[15:0]};
       end
     end
 
@@ -477,7 +479,7 @@ module psx_trace
 
   psx_trace_payload u_payload (
     .clk, .rst_n,
-    .tap_on, .tap_port, .tap_rx, .tap_tag,
+    .tap_on, .tap_port, .tap_rx, .tap_tx, .tap_tag,
     .refill  (start_now),
     .slot_req,
     .ltx_valid, .ltx_first, .ltx_idle, .ltx_data,
@@ -519,6 +521,7 @@ module psx_trace
       tap_port     <= 1'b0;
       tap_rx       <= 1'b0;
       tap_on       <= 1'b0;
+      tap_tx       <= 1'b1;
     end else begin
       cfg_ack <= cfg_req;
       if (cfg_req && cfg_we)
@@ -527,7 +530,10 @@ module psx_trace
           A_TRIG_SERVICE: trig_service <= cfg_wdata[8:0];
           A_TRIG_TAG:     trig_tag     <= cfg_wdata[8:0];
           A_POST_CYCLES:  post_cycles  <= cfg_wdata;
-          A_TAP_SELECT:   {tap_on, tap_rx, tap_port, tap_tag} <= {cfg_wdata[16], cfg_wdata[9:0]};
+          A_TAP_SELECT: begin
+            {tap_on, tap_rx, tap_port, tap_tag} <= {cfg_wdata[16], cfg_wdata[9:0]};
+            tap_tx <= !cfg_wdata[9];
+          end
           default: ;
         endcase
 

@@ -14,7 +14,7 @@ module psx_trace_merge #(
   input  logic                          push,        // group of one record time
   input  logic [SOURCES-1:0]            push_mask,
   input  logic                          push_stamp,
-  input  logic [15:0]                   push_time,
+  input  logic [16:0]                   push_time,   // low time and span parity
 
   // RECORDS OUT
   input  logic                          out_ready,
@@ -22,12 +22,12 @@ module psx_trace_merge #(
   output logic                          out_stamp,
   output logic [SOURCE_BITS-1:0]        out_source,
   output logic [WIDTH-1:0]              out_data,
-  output logic [15:0]                   out_time,
+  output logic [16:0]                   out_time,
   output logic                          empty,
   output logic                          overrun
 );
 
-  localparam int GROUP_BITS = SOURCES + 17;
+  localparam int GROUP_BITS = SOURCES + 18;
 
   // HELD RECORDS
   // A source holds one record from its load until it leaves. Sources are
@@ -62,10 +62,10 @@ module psx_trace_merge #(
   // without a gap cycle.
   logic                   current_busy, current_stamp;
   logic [SOURCES-1:0]     current_mask;
-  logic [15:0]            current_time;
+  logic [16:0]            current_time;
   logic                   pick_valid, pick_stamp, advance;
   logic [SOURCES-1:0]     pick_mask, lowest, left_mask;
-  logic [15:0]            pick_time;
+  logic [16:0]            pick_time;
   logic [SOURCE_BITS-1:0] pick_source;
 
   always_comb begin
@@ -76,7 +76,7 @@ module psx_trace_merge #(
     end else begin
       pick_stamp = head[GROUP_BITS-1];
       pick_mask  = head[SOURCES-1:0];
-      pick_time  = head[SOURCES +: 16];
+      pick_time  = head[SOURCES +: 17];
     end
     pick_valid = current_busy || !queue_empty;
 

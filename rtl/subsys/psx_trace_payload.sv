@@ -9,6 +9,7 @@ module psx_trace_payload
   input  logic                    tap_on,
   input  logic                    tap_port,
   input  logic                    tap_rx,
+  input  logic                    tap_tx,      // inverted copy of tap_rx
   input  logic [7:0]              tap_tag,
   input  logic                    refill,
 
@@ -40,11 +41,19 @@ module psx_trace_payload
 
   // SELECTED CONTAINER
   logic         tap_valid, tap_first, tap_tick, candidate;
-  logic [255:0] tap_beat;
+  logic [255:0] tx_or_port, tap_beat;
 
   assign tap_valid = tap_rx ? lrx_valid[tap_port] : ltx_valid[tap_port];
   assign tap_first = tap_rx ? lrx_first[tap_port] : ltx_first[tap_port] && !ltx_idle[tap_port];
-  assign tap_beat  = tap_rx ? lrx_data[tap_port] : ltx_data[tap_port];
+
+  // The beat select takes two LUT4 per bit. The first level passes tap_port
+  // when the tap is at line RX, and the second takes its RX word by that bit.
+  // The second level is steered by the separate tap_tx register, because
+  // synthesis folds both levels into three LUT4 per bit when they share one.
+  for (genvar i = 0; i < 256; i++) begin : g_beat
+    assign tx_or_port[i] = tap_rx ? tap_port : tap_port ? ltx_data[1][i] : ltx_data[0][i];
+    assign tap_beat[i]   = tap_tx ? tx_or_port[i] : tx_or_port[i] ? lrx_data[1][i] : lrx_data[0][i];
+  end
   assign tap_tick  = slot_req[tap_port];
   assign candidate = tap_on && tap_first && tap_beat[255:248] == tap_tag;
 
@@ -62,27 +71,60 @@ module psx_trace_payload
     else tokens <= charge ? bounded - RECORD_COST : bounded;
 
   // RECORD SLOTS
-  // Four records of four beats, beat b of slot s in row 4s + b. The header
-  // half of row 0 is never read, because the leading word is built from the
-  // descriptor.
+  // Four records of four beats, beat b of slot s in row 4s + b. Words 2 to 7
+  // of every row are in LUT RAM. Words 0 and 1 of beats 1 to 3 are in block
+  // RAM, which is read a cycle ahead. Those of beat 0 hold the header and are
+  // not kept, because the leading word is built from the descriptor.
   logic [2:0]   slot_wr, slot_rd;
   logic [1:0]   beat_slot, beat_next;
-  logic         beat_on;
+  logic         beat_on, beat_we;
   logic         row_we;
-  logic [3:0]   row_wr, row_rd;
-  logic [255:0] row_data;
+  logic [3:0]   row_wr, row_rd, top_wr, top_rd;
+  logic         top_we, top_next, top_hit;
+  logic [191:0] row_data;
+  logic [63:0]  top_data;
 
-  assign row_we = charge || (beat_on && tap_valid);
-  assign row_wr = charge ? {slot_wr[1:0], 2'd0} : {beat_slot, beat_next};
+  assign beat_we = beat_on && tap_valid;
+  assign row_we  = charge || beat_we;
+  assign row_wr  = charge ? {slot_wr[1:0], 2'd0} : {beat_slot, beat_next};
+  assign top_we  = beat_we && !charge;
+  assign top_wr  = {beat_slot, beat_next};
 
-  psx_regfile_1r1w #(.WIDTH(256), .DEPTH(16)) u_rows (
+  psx_regfile_1r1w #(.WIDTH(192), .DEPTH(16)) u_rows (
     .clk     (clk),
     .wr_en   (row_we),
     .wr_addr (row_wr),
-    .wr_data (tap_beat),
+    .wr_data (tap_beat[191:0]),
     .rd_addr (row_rd),
     .rd_data (row_data)
   );
+
+  // 512 words deep so that synthesis maps it to block RAM
+  psx_sram_1r1w #(.WIDTH(64), .DEPTH(512), .NO_COLLISION(1)) u_row_top (
+    .clk     (clk),
+    .wr_en   (top_we),
+    .wr_addr ({5'd0, top_wr}),
+    .wr_data (tap_beat[255:192]),
+    .rd_en   (top_next && !top_hit),
+    .rd_addr ({5'd0, top_rd}),
+    .rd_data (top_data)
+  );
+
+  // A row written in the cycle of its read is taken from a copy of the
+  // written words instead, as the LUT RAM would give it.
+  logic        top_from_ram, top_from_copy;
+  logic [63:0] top_copy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      top_from_ram  <= 1'b0;
+      top_from_copy <= 1'b0;
+      top_copy      <= '0;
+    end else begin
+      top_from_ram  <= top_next && !top_hit;
+      top_from_copy <= top_next && top_hit;
+      if (top_we) top_copy <= tap_beat[255:192];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -122,11 +164,45 @@ module psx_trace_payload
 
   // OUTPUT
   // word 0 leads each record, container words 2 to 31 follow
-  logic [4:0] word;
-  logic       take;
+  logic [4:0]       word;
+  logic [3:0]       word_pair;          // one-hot word[2:1]
+  logic [4:0]       stage_on;
+  logic [4:0][31:0] word_chain;
+  logic             take;
 
   assign take   = word == '0 && !desc_empty;
   assign row_rd = {slot_rd[1:0], word[4:3]};
+
+  // The top words are read a cycle ahead, at words 7 and 0 of every row.
+  // The slot does not change before word 31.
+  assign top_next = word != '0 && (word[2:0] == 3'd7 || word[2:0] == 3'd0);
+  assign top_rd   = {slot_rd[1:0], word[4:3] + 2'(word[2:0] == 3'd7)};
+  assign top_hit  = top_we && top_wr == top_rd;
+
+  // Word select as a chain of two-word stages, one LUT4 per stage and bit.
+  // A stage that is not selected passes on word[0], which the selected
+  // stage uses to pick one of its two words.
+  assign stage_on = {word_pair[3:1], top_from_copy, top_from_ram};
+
+  for (genvar k = 0; k < 5; k++) begin : g_word
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      logic previous, even, odd;
+      if (k == 0) begin : g_ram
+        assign previous = word[0];
+        assign even     = top_data[32 + i];
+        assign odd      = top_data[i];
+      end else if (k == 1) begin : g_copy
+        assign previous = word_chain[0][i];
+        assign even     = top_copy[32 + i];
+        assign odd      = top_copy[i];
+      end else begin : g_row
+        assign previous = word_chain[k - 1][i];
+        assign even     = row_data[288 - 64 * k + i];
+        assign odd      = row_data[256 - 64 * k + i];
+      end
+      assign word_chain[k][i] = !stage_on[k] ? previous : previous ? odd : even;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -139,6 +215,7 @@ module psx_trace_payload
       overflow_s1 <= 1'b0;
       overflow_s2 <= 1'b0;
       word        <= '0;
+      word_pair   <= 4'b0001;
       pay_valid   <= 1'b0;
       pay_data    <= '0;
       overrun     <= 1'b0;
@@ -153,17 +230,21 @@ module psx_trace_payload
       pay_valid <= 1'b0;
       if (word != '0) begin
         pay_valid <= 1'b1;
-        pay_data  <= row_data[255 - 32 * word[2:0] -: 32];
+        pay_data  <= word_chain[4];
         word      <= word + 5'd1;
+        if (word[0]) word_pair <= {word_pair[2:0], word_pair[3]};
         if (word == 5'd31) slot_rd <= slot_rd + 3'd1;
       end else if (take) begin
         pay_valid <= 1'b1;
         pay_data  <= {1'b0, desc_head[25], desc_head[24:0], 5'd0};
         desc_rd   <= desc_rd + 5'd1;
-        if (!desc_head[25]) word <= 5'd2;
+        if (!desc_head[25]) begin
+          word      <= 5'd2;
+          word_pair <= 4'b0010;
+        end
       end
 
-      if ((charge && slot_wr - slot_rd == 3'd4) || (candidate && desc_wr - desc_rd == 5'd16))
+      if ((charge && slot_wr == {!slot_rd[2], slot_rd[1:0]}) || (candidate && desc_wr == {!desc_rd[4], desc_rd[3:0]}))
         overrun <= 1'b1;
     end
 
