@@ -185,7 +185,10 @@ point the lane waits 16 cycles, looks for its 32-bit FAW at any of the four
 bit offsets for at most one block (2,508 cycles) and then checks the FAW at
 the same offset exactly one block later. A point passes when both are seen.
 The eye is the longest run of passing points with the same bit offset, and
-the lane reloads the delay and moves it to the centre of that run. A point
+the lane reloads the delay and moves it to the centre of that run. The sweep
+and the placement count their moves on the lane's tap counter, and a run is
+kept as its length and its centre tap, which starts at the run's first point
+and gains 2 taps (half a step) with every further point. A point
 near an edge fails because edge jitter scrambles the FAW's transitions. A
 point costs at most 5,034 SCLK cycles (40.3 µs), so a sweep takes at most
 1.29 ms. A sweep with no passing point starts again.
@@ -204,6 +207,15 @@ measurement that runs past 8 cycles is repeated at the next block, because
 the first marker seen can belong to a late lane whose partners passed just
 before, and four failures in a row make every lane retrain. Markers that
 then arrive apart also make the lanes retrain.
+
+The delay lines are rings of 16 entries in distributed RAM, two DPR16X4 per
+lane, written every cycle. Each lane's read pointer steps with the write
+pointer, and the delay is their distance less one. The deskewer records for
+every lane the write slot that follows its marker, and once every lane has
+one it loads these slots into the read pointers, which gives the last lane
+no delay and every other lane the cycles by which it was early. The rings
+have no reset, and their old contents are overwritten within 16 cycles of
+a reset, long before the lanes are first aligned.
 
 **Words.** Four sets of 20 bits form a word, with block bit ``20k + 5j + l``
 taken from bit ``j`` of lane ``l`` in set ``k``. Words pass to the core only
@@ -274,13 +286,14 @@ Resources and timing
 =================================  =======  ======  =========  ==========
 Unit (``synth_ecp5 -nowidelut``)   LUT4     FF      DPR16X4    Block RAM
 =================================  =======  ======  =========  ==========
-line_port, one port                1,557    1,604   41         0
-line_rx_lane, one lane             207      149     0          0
-line_tx                            184      246     20         0
+line_port, one port                1,235    1,294   51         0
+line_rx_lane, one lane             194      136     0          0
+line_tx                            100      247     20         0
 rst_ctrl, 10 clock monitors        346      305     0          0
 =================================  =======  ======  =========  ==========
 
-The line ports hold their FIFOs in distributed RAM and use no block RAM.
+The line ports hold their FIFOs and deskew rings in distributed RAM and use
+no block RAM.
 The whole shell with the subsystem stub was placed and routed on seeds 1 to
 4. Every clock of the line ports met its target on every seed:
 
@@ -336,6 +349,69 @@ them the worst core and gtx paths start at a block RAM output, and the worst
 RXC path is the FIFO write pointer update inside the MAC (six or seven
 cells).
 
+LUT reduction
+~~~~~~~~~~~~~
+
+The complete design did not route at 85% of the LUT sites, so the line port
+was made smaller without changing anything seen at its ports, cycle by
+cycle:
+
+* the deskew delay lines (a 40-flop shift register and a 5-bit 8:1
+  multiplexer per lane) became 16-entry rings in distributed RAM, read
+  through registered pointers that replace the per-lane delay and its
+  subtraction;
+* the word head shifts every cycle and the push register loads every cycle,
+  because the bridge takes it only with a push, which removes their
+  multiplexers and the wide enable from the marker decode;
+* the transmit gearbox zeroes a missing word at the lane bits (20 gates)
+  instead of at the word register (80 gates);
+* the lane counts sweep points and placement moves on its tap counter, keeps
+  each eye run as its centre tap instead of its first point, and so loses
+  the point counter, the move counter and the centre arithmetic;
+* the timer compares test only the set bits of each value, because every
+  state leaves at its value, and the run compare is an equality, because a
+  run is never longer than the best one.
+
+We count LUT sites as LUT4 + 2 × CCU2C + 6 × DPR16X4 and take
+``TRELLIS_COMB`` from nextpnr. The port was synthesized with
+``synth_ecp5 -nowidelut -cmp2softlogic`` and placed alone with a 167 MHz
+target (static placer, router2), its line pins locked to the west bank and
+its other ports on free pins, because the DELAYF and DDR cells need pads.
+
+=======================  ==========  ==========
+One line port            Before      After
+=======================  ==========  ==========
+LUT4                     1,560       1,239
+CCU2C                    178         128
+DPR16X4                  41          51
+LUT sites                2,162       1,801
+TRELLIS_COMB             2,356       1,935
+TRELLIS_FF               1,604       1,294
+=======================  ==========  ==========
+
+The clock floors are a third above the constraints, 167 MHz for both SCLKs
+and 67 MHz for the core. Each cell gives the figure before and after the
+change:
+
+====  ==============  ==============  ==============
+Seed  RX SCLK (MHz)   TX SCLK (MHz)   core (MHz)
+====  ==============  ==============  ==============
+1     132.8, 171.9    210.1, 191.4    205.8, 166.9
+2     129.6, 180.8    186.4, 151.9    216.9, 217.2
+3     109.6, 152.4    151.0, 178.8    192.1, 199.4
+4     129.4, 140.6    190.5, 163.2    199.2, 207.2
+====  ==============  ==============  ==============
+
+Before the change the receive SCLK path ran from a lane's marker through
+the delay-line multiplexer and the marker decode into the enable of the 81
+push flops, and no seed met the floor. That path is gone. On seeds 3 and 4
+the receive SCLK is now limited by the domain reset, which reaches the lane
+history flops through an inverter and 4.4 to 6.3 ns of routing. Every TX
+SCLK figure below the floor (seed 3 before, seeds 2 and 4 after) comes from
+the read side of the transmit bridge (pointer, Gray synchronizer, fetch),
+which the change does not touch, so placement alone moves it. The
+whole-shell timing tables above predate this change.
+
 Unit test
 ~~~~~~~~~
 
@@ -370,6 +446,27 @@ clock off its PCLK pin, an LVDS lane off an A pin, a ball outside the
 package, a pin in the wrong bank, a 3.3 V standard in a 2.5 V bank, two ports
 on one ball, a missing LOCATE, a reference off its PLL input and a lane in
 the other port's bank). The overflow check has no planted fault.
+
+``make equiv`` (outside CI, because it reads the git history) runs two
+equivalence benches against the line RTL of commit 956d737, renamed with a
+``_ref`` suffix. One drives five full-size and five short-block lane pairs
+from a random far end with eye edges, bit slips, lost and false FAWs,
+retrain requests and resets, and compares every lane output in every cycle.
+The other runs two whole ports side by side through the loopback above with
+a flipped bit, a noisy lane, clock pulls, soft resets of each side and
+transmit underruns, and compares the core outputs, the lane taps and the
+transmit pins.
+
+================================================  =============================
+Equivalence bench                                 Result
+================================================  =============================
+10 lane pairs, 50 M cycles, every event kind      equal in every cycle
+two ports, 12 ms, 6 locks, 33,126 words           equal in every cycle
+================================================  =============================
+
+Each bench was seen to fail on a planted fault in the new RTL: placement
+ending one move late for the lanes, and a missing word sent unzeroed for
+the port.
 
 Floorplan
 ~~~~~~~~~

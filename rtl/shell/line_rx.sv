@@ -79,47 +79,66 @@ module line_rx #(
   end
 
   // DESKEW
-  // Every lane stream runs through its own delay line. The lane whose FAW
-  // arrives last gets no delay, and every other lane is delayed by the
-  // cycles between its FAW and the last one.
+  // Every lane stream runs through its own delay line, a ring in distributed
+  // RAM. The lane whose FAW arrives last gets no delay, and every other lane
+  // is delayed by the cycles between its FAW and the last one. Each read
+  // pointer steps with the write pointer and is loaded, once every lane has
+  // its FAW, with the write slot that followed that FAW. The rings have no
+  // reset, and their old contents are overwritten long before the lanes are
+  // first aligned.
   localparam int SKEW_BITS = $clog2(SKEW_CYCLES);
+  localparam int RING_BITS = SKEW_BITS + 1;
 
-  logic [LANES-1:0][SKEW_CYCLES-1:0][4:0] delay_line;
-  logic [LANES-1:0][SKEW_BITS-1:0]        arrival, lane_delay;
+  logic [RING_BITS-1:0]                   ring_write, ring_next;
+  logic [LANES-1:0][RING_BITS-1:0]        arrival, ring_read;
   logic [LANES-1:0]                       arrived;
   logic [SKEW_BITS:0]                     span;
   logic [1:0]                             failures;
+  logic                                   measured;
   logic [LANES-1:0][3:0]                  aligned_nibble;
   logic [LANES-1:0]                       aligned_marker;
 
-  always_ff @(posedge sclk or negedge sclk_rst_n)
-    if (!sclk_rst_n) delay_line <= '0;
-    else
-      for (int l = 0; l < LANES; l++)
-        delay_line[l] <= {delay_line[l][SKEW_CYCLES-2:0], {lane_marker[l], lane_nibble[l]}};
+  assign ring_next = ring_write + 1'b1;
 
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      {aligned_marker[l], aligned_nibble[l]} = delay_line[l][lane_delay[l]];
+  // Read pointers start one slot behind, which is no delay
+  always_ff @(posedge sclk or negedge sclk_rst_n)
+    if (!sclk_rst_n) begin
+      ring_write <= '0;
+      ring_read  <= '1;
+    end else begin
+      ring_write <= ring_next;
+      for (int l = 0; l < LANES; l++)
+        ring_read[l] <= measured ? arrival[l] : ring_read[l] + 1'b1;
+    end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_ring
+    logic [4:0] ring [2 ** RING_BITS];
+
+    always_ff @(posedge sclk)
+      ring[ring_write] <= {lane_marker[l], lane_nibble[l]};
+
+    assign {aligned_marker[l], aligned_nibble[l]} = ring[ring_read[l]];
+  end
 
   typedef enum logic [1:0] {D_WAIT, D_MEASURE, D_ALIGNED} deskew_t;
   deskew_t deskew;
 
+  assign measured = deskew == D_MEASURE && &lane_locked && &arrived;
+
   always_ff @(posedge sclk or negedge sclk_rst_n)
     if (!sclk_rst_n) begin
-      deskew     <= D_WAIT;
-      arrival    <= '0;
-      arrived    <= '0;
-      span       <= '0;
-      lane_delay <= '0;
-      failures   <= '0;
-      retrain    <= 1'b0;
+      deskew   <= D_WAIT;
+      arrival  <= '0;
+      arrived  <= '0;
+      span     <= '0;
+      failures <= '0;
+      retrain  <= 1'b0;
     end else begin
       retrain <= 1'b0;
       case (deskew)
         D_WAIT:
           if (&lane_locked && |lane_marker) begin
-            for (int l = 0; l < LANES; l++) arrival[l] <= '0;
+            for (int l = 0; l < LANES; l++) arrival[l] <= ring_next;
             arrived <= lane_marker;
             span    <= (SKEW_BITS + 1)'(1);
             deskew  <= D_MEASURE;
@@ -130,9 +149,7 @@ module line_rx #(
             deskew <= D_WAIT;
           end else if (&arrived) begin
             failures <= '0;
-            for (int l = 0; l < LANES; l++)
-              lane_delay[l] <= SKEW_BITS'(span - 1'b1) - arrival[l];
-            deskew <= D_ALIGNED;
+            deskew   <= D_ALIGNED;
           end else if (span == (SKEW_BITS + 1)'(SKEW_CYCLES)) begin
             // The first marker seen may be a late lane whose partners passed
             // just before, so only repeated failures retrain the lanes
@@ -141,7 +158,7 @@ module line_rx #(
             deskew   <= D_WAIT;
           end else begin
             for (int l = 0; l < LANES; l++)
-              if (lane_marker[l] && !arrived[l]) arrival[l] <= SKEW_BITS'(span);
+              if (lane_marker[l] && !arrived[l]) arrival[l] <= ring_next;
             arrived <= arrived | lane_marker;
             span    <= span + 1'b1;
           end
@@ -160,7 +177,9 @@ module line_rx #(
     end
 
   // WORD ASSEMBLY
-  // Block bit 20k + 5j + l of a word is bit j of lane l in set k.
+  // Block bit 20k + 5j + l of a word is bit j of lane l in set k. The head
+  // shifts in every cycle, because a word is pushed only three aligned sets
+  // after its block start or the word before it.
   logic [19:0] set_bits;
   logic [1:0]  set_count;
   logic [59:0] word_head;
@@ -174,13 +193,22 @@ module line_rx #(
       for (int l = 0; l < LANES; l++)
         set_bits[19 - (5 * j + l)] = aligned_nibble[l][3 - j];
 
+  // The bridge takes push_data only with push, so it loads every cycle and
+  // its 81 flops need no enable from the marker decode
+  always_ff @(posedge sclk or negedge sclk_rst_n)
+    if (!sclk_rst_n) begin
+      word_head <= '0;
+      push_data <= '0;
+    end else begin
+      word_head <= {word_head[39:0], set_bits};
+      push_data <= {word_sob, word_head, set_bits};
+    end
+
   always_ff @(posedge sclk or negedge sclk_rst_n)
     if (!sclk_rst_n) begin
       set_count <= '0;
-      word_head <= '0;
       word_sob  <= 1'b0;
       push      <= 1'b0;
-      push_data <= '0;
     end else begin
       push <= 1'b0;
       if (!aligned) begin
@@ -190,14 +218,11 @@ module line_rx #(
         if (&aligned_marker) begin
           set_count <= 2'd1;
           word_sob  <= 1'b1;
-          word_head <= {40'h0, set_bits};
         end else begin
           set_count <= set_count + 2'd1;
-          word_head <= {word_head[39:0], set_bits};
           if (set_count == 2'd3) begin
-            push      <= push_started;
-            push_data <= {word_sob, word_head, set_bits};
-            word_sob  <= 1'b0;
+            push     <= push_started;
+            word_sob <= 1'b0;
           end
         end
       end

@@ -51,6 +51,20 @@ module line_rx_lane #(
     hit_any = |hit;
   end
 
+  // TAP COUNT
+  // The counter follows the delay moves one cycle late, from a step and a
+  // clear decided in the cycle before. Its far status reader then pulls on
+  // flops with no logic in front of them. The sweep and the placement count
+  // their moves on it, so every sweep point starts on a multiple of the step.
+  localparam int STEP_BITS = $clog2(TAP_STEP);
+
+  if (TAP_STEP < 4 || TAP_STEP != 2 ** STEP_BITS) begin : g_step_check
+    $error("TAP_STEP must be a power of two, at least 4");
+  end
+
+  logic       tap_step, tap_clear;
+  logic [6:0] tap_count;
+
   // TRAINING STATE
   typedef enum logic [3:0] {
     S_LOAD, S_SETTLE, S_SEEK, S_CONFIRM, S_NEXT, S_MOVE, S_CHOOSE,
@@ -59,36 +73,48 @@ module line_rx_lane #(
 
   state_t state;
   logic [TIMER_BITS-1:0] timer;
-  logic [4:0]  point;
-  logic [6:0]  moves_left;
   logic        move_phase;
   logic [1:0]  seek_offset, lock_offset;
   logic        point_pass;
   logic [2:0]  misses;
 
-  // Eye runs: consecutive passing points with the same bit offset
-  logic [4:0]  run_start, best_start;
+  // Eye runs: consecutive passing points with the same bit offset, each
+  // kept as its length and its centre tap
   logic [5:0]  run_length, best_length;
+  logic [6:0]  run_centre, best_centre;
   logic [1:0]  run_offset;
-  logic [6:0]  target_tap;
 
   // Run lengths change only in S_NEXT, at least 16 cycles apart, so their
-  // compare and the target tap are registered to keep them off the state path
+  // compare is registered to keep it off the state path. A run never gets
+  // longer than the best one, so equal lengths mean the run leads.
   logic run_beats_best;
 
   always_ff @(posedge sclk or negedge rst_n)
-    if (!rst_n) begin
-      run_beats_best <= 1'b0;
-      target_tap     <= '0;
-    end else begin
-      run_beats_best <= run_length >= best_length;
-      target_tap     <= 7'(int'(best_start) * TAP_STEP + (int'(best_length) - 1) * TAP_STEP / 2);
-    end
+    if (!rst_n) run_beats_best <= 1'b0;
+    else        run_beats_best <= run_length == best_length;
+
+  // Placement ends in the move that reaches the centre. The compare is made
+  // a cycle early, when the count is two moves short, so that it stays off
+  // the state path. In the first move the count still holds the last sweep
+  // point, which is above every centre. A step of at least 4 keeps every
+  // centre even, so no placement has to end in its first move.
+  logic place_end;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) place_end <= 1'b0;
+    else        place_end <= tap_count + 7'd2 == best_centre;
 
   // Timer compares are made one cycle early on the registered timer and
   // hold only if the timer then stepped, so no 13-bit compare sits on the
   // state paths. A reload sets the timer to 0 or 1, below every compared
   // value, so the result is exactly the compare of the current timer.
+  // Every state that tests a value leaves at that value, so the timer is
+  // never above it there and only the set bits of the value are tested.
+  function automatic logic reached(input logic [TIMER_BITS-1:0] count,
+                                   input logic [TIMER_BITS-1:0] value);
+    return (count & value) == value;
+  endfunction
+
   logic stepped;                       // timer is its last value plus one
   logic near_load, near_settle, near_block, near_seek, near_hunt;
   logic at_load, at_settle, at_block, at_seek, at_hunt;
@@ -101,11 +127,11 @@ module line_rx_lane #(
       near_seek   <= 1'b0;
       near_hunt   <= 1'b0;
     end else begin
-      near_load   <= timer == TIMER_BITS'(3 - 1);
-      near_settle <= timer == TIMER_BITS'(15 - 1);
-      near_block  <= timer == TIMER_BITS'(BLOCK_CYCLES - 1);
-      near_seek   <= timer == TIMER_BITS'(BLOCK_CYCLES + 8 - 1);
-      near_hunt   <= timer == TIMER_BITS'(2 * BLOCK_CYCLES - 1);
+      near_load   <= reached(timer, TIMER_BITS'(3 - 1));
+      near_settle <= reached(timer, TIMER_BITS'(15 - 1));
+      near_block  <= reached(timer, TIMER_BITS'(BLOCK_CYCLES - 1));
+      near_seek   <= reached(timer, TIMER_BITS'(BLOCK_CYCLES + 8 - 1));
+      near_hunt   <= reached(timer, TIMER_BITS'(2 * BLOCK_CYCLES - 1));
     end
 
   assign at_load   = stepped && near_load;
@@ -119,18 +145,16 @@ module line_rx_lane #(
       state       <= S_LOAD;
       timer       <= '0;
       stepped     <= 1'b0;
-      point       <= '0;
-      moves_left  <= '0;
       move_phase  <= 1'b0;
       seek_offset <= '0;
       lock_offset <= '0;
       point_pass  <= 1'b0;
       misses      <= '0;
-      run_start   <= '0;
       run_length  <= '0;
+      run_centre  <= '0;
       run_offset  <= '0;
-      best_start  <= '0;
       best_length <= '0;
+      best_centre <= '0;
     end else if (retrain && state == S_LOCKED) begin
       state <= S_LOAD;
       timer <= '0;
@@ -141,7 +165,6 @@ module line_rx_lane #(
       case (state)
         // Delay to tap 0, sweep from the first point
         S_LOAD: begin
-          point       <= '0;
           run_length  <= '0;
           best_length <= '0;
           if (at_load) begin
@@ -178,43 +201,40 @@ module line_rx_lane #(
         S_NEXT: begin
           if (point_pass && run_length != 0 && seek_offset == run_offset) begin
             run_length <= run_length + 1'b1;
+            run_centre <= run_centre + 7'(TAP_STEP / 2);
             if (run_beats_best) begin
-              best_start  <= run_start;
               best_length <= run_length + 1'b1;
+              best_centre <= run_centre + 7'(TAP_STEP / 2);
             end
           end else if (point_pass) begin
-            run_start  <= point;
             run_length <= 6'd1;
+            run_centre <= tap_count;
             run_offset <= seek_offset;
             if (best_length == 0) begin
-              best_start  <= point;
               best_length <= 6'd1;
+              best_centre <= tap_count;
             end
           end else begin
             run_length <= '0;
           end
-          if (point == 5'(POINTS - 1)) begin
+          if (tap_count == 7'((POINTS - 1) * TAP_STEP)) begin
             state <= S_CHOOSE;
             timer <= '0;
             stepped <= 1'b0;
           end else begin
-            moves_left <= 7'(TAP_STEP);
             move_phase <= 1'b0;
             state      <= S_MOVE;
           end
         end
 
-        // One tap per two cycles: MOVE high, then low
+        // One tap per two cycles: MOVE high, then low. The tap count is one
+        // move behind in the second cycle of a move.
         S_MOVE: begin
           move_phase <= ~move_phase;
-          if (move_phase) begin
-            moves_left <= moves_left - 1'b1;
-            if (moves_left == 7'd1) begin
-              point <= point + 1'b1;
-              state <= S_SETTLE;
-              timer <= '0;
-              stepped <= 1'b0;
-            end
+          if (move_phase && tap_count[STEP_BITS-1:0] == STEP_BITS'(TAP_STEP - 1)) begin
+            state <= S_SETTLE;
+            timer <= '0;
+            stepped <= 1'b0;
           end
         end
 
@@ -226,22 +246,18 @@ module line_rx_lane #(
             timer <= '0;
             stepped <= 1'b0;
           end else if (timer[1:0] == 2'd3) begin
-            moves_left <= target_tap;
             move_phase <= 1'b0;
-            state      <= (target_tap == 0) ? S_PLACE_SETTLE : S_PLACE;
+            state      <= (best_centre == 0) ? S_PLACE_SETTLE : S_PLACE;
             timer      <= '0;
             stepped    <= 1'b0;
           end
 
         S_PLACE: begin
           move_phase <= ~move_phase;
-          if (move_phase) begin
-            moves_left <= moves_left - 1'b1;
-            if (moves_left == 7'd1) begin
-              state <= S_PLACE_SETTLE;
-              timer <= '0;
-              stepped <= 1'b0;
-            end
+          if (move_phase && place_end) begin
+            state <= S_PLACE_SETTLE;
+            timer <= '0;
+            stepped <= 1'b0;
           end
         end
 
@@ -300,13 +316,7 @@ module line_rx_lane #(
       delay_move  <= (state == S_MOVE || state == S_PLACE) && !move_phase;
     end
 
-  // TAP COUNT
-  // The counter follows the delay moves one cycle late, from a step and a
-  // clear decided in the cycle before. Its far status reader then pulls on
-  // flops with no logic in front of them.
-  logic       tap_step, tap_clear;
-  logic [6:0] tap_count;
-
+  // TAP COUNT UPDATE
   always_ff @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
       tap_step  <= 1'b0;

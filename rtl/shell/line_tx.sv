@@ -53,19 +53,22 @@ module line_tx (
 
   assign fifo_ready = phase == 2'd3;
 
-  // Underrun counts only once the first word has been sent
-  logic started;
+  // A word missing at its turn goes out as zeros. Underrun counts only once
+  // the first word has been sent.
+  logic word_valid, started;
 
   always_ff @(posedge sclk or negedge sclk_rst_n)
     if (!sclk_rst_n) begin
-      phase    <= '0;
-      word     <= '0;
-      started  <= 1'b0;
-      underrun <= 1'b0;
+      phase      <= '0;
+      word       <= '0;
+      word_valid <= 1'b0;
+      started    <= 1'b0;
+      underrun   <= 1'b0;
     end else begin
       phase <= phase + 2'd1;
       if (phase == 2'd3) begin
-        word <= fifo_valid ? fifo_word : '0;
+        word       <= fifo_word;
+        word_valid <= fifo_valid;
         if (fifo_valid)   started  <= 1'b1;
         else if (started) underrun <= 1'b1;
       end
@@ -80,7 +83,7 @@ module line_tx (
         if (phase == 2'(k))
           for (int l = 0; l < LANES; l++)
             for (int j = 0; j < 4; j++)
-              lane_bits[l][j] <= word[79 - (20 * k + 5 * j + l)];
+              lane_bits[l][j] <= word_valid && word[79 - (20 * k + 5 * j + l)];
 
   // OUTPUT CELLS
   for (genvar l = 0; l < LANES; l++) begin : g_lane

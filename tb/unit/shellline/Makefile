@@ -13,7 +13,7 @@ LINE_FAULTS := plant_flip plant_swap plant_no_return plant_tx_reset plant_keep_c
   plant_leak plant_offcentre
 RESET_FAULTS := plant_wrong_bit plant_no_stop
 
-.PHONY: all test lint pins line resets faults merges timing clean
+.PHONY: all test lint pins line resets faults merges timing equiv lane_equiv port_equiv clean
 
 all: lint pins line resets
 
@@ -74,6 +74,40 @@ timing:
 	  --log $(BUILD)/timing/pnr_seed$(SEED).log -q
 	grep "Max frequency" $(BUILD)/timing/pnr_seed$(SEED).log | tail -n 15
 
+# Cycle-exact comparison of the line port with the RTL of a reference commit,
+# renamed with a _ref suffix (outside CI, needs the git history)
+REF       ?= 956d737
+REF_DIR   := $(BUILD)/equiv/ref
+REF_UNITS := line_rx_lane line_rx line_tx line_port
+
+$(REF_DIR)/$(REF).stamp:
+	mkdir -p $(REF_DIR)
+	for unit in $(REF_UNITS); do \
+	  git -C $(ROOT) show $(REF):rtl/shell/$$unit.sv > $(REF_DIR)/$$unit.sv || exit 1; \
+	  sed -i -E 's/\b(line_port|line_rx|line_tx|line_rx_lane)\b/\1_ref/g' $(REF_DIR)/$$unit.sv; \
+	done
+	rm -f $(REF_DIR)/*.stamp
+	touch $@
+
+$(BUILD)/equiv/lane/tb_lane_equiv: tb_lane_equiv.sv $(SHELL_RTL) $(REF_DIR)/$(REF).stamp
+	verilator --binary -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_lane_equiv -Mdir $(BUILD)/equiv/lane -o tb_lane_equiv \
+	  $(PKG) $(ROOT)/rtl/shell/line_rx_lane.sv $(REF_DIR)/line_rx_lane.sv tb_lane_equiv.sv
+
+lane_equiv: $(BUILD)/equiv/lane/tb_lane_equiv
+	$< $(PLANT) > $(BUILD)/equiv/lane.log; status=$$?; cat $(BUILD)/equiv/lane.log; exit $$status
+
+$(BUILD)/equiv/port/tb_port_equiv: tb_port_equiv.sv tb_line_port.sv $(SHELL_RTL) $(CELLS) $(REF_DIR)/$(REF).stamp
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_port_equiv -Mdir $(BUILD)/equiv/port -o tb_port_equiv \
+	  $(PKG) $(SHELL_RTL) $(addprefix $(REF_DIR)/, $(addsuffix .sv, $(REF_UNITS))) $(CELLS) \
+	  tb_line_port.sv tb_port_equiv.sv
+
+port_equiv: $(BUILD)/equiv/port/tb_port_equiv
+	$< $(PLANT) > $(BUILD)/equiv/port.log; status=$$?; cat $(BUILD)/equiv/port.log; exit $$status
+
+equiv: lane_equiv port_equiv
+
 # every planted fault must make its check fail
 faults: $(BUILD)/line/tb_line_port $(BUILD)/resets/tb_rst_ctrl
 	@for f in $(LINE_FAULTS); do \
@@ -84,4 +118,4 @@ faults: $(BUILD)/line/tb_line_port $(BUILD)/resets/tb_rst_ctrl
 	    echo "$$f not caught"; exit 1; else echo "$$f caught: `grep -m1 FAIL $(BUILD)/fault_$$f.log`"; fi; done
 
 clean:
-	rm -rf $(BUILD)/line $(BUILD)/resets
+	rm -rf $(BUILD)/line $(BUILD)/resets $(BUILD)/equiv
