@@ -181,19 +181,28 @@ Bits 14 to 31 are stored but drive nothing.
 
 MAC counters i = 0 to 7 are rx_frames, rx_fcs_error, rx_runt, rx_oversize,
 rx_overflow, tx_frames, tx_short_gap and tx_abort. They are 32-bit, wrap, and
-clear on the host reset. They sit in a 64-entry memory swept once every 64
-core cycles, so a tally must move by fewer than 64 events per sweep
+clear on the host reset. They sit in one block RAM of 64 words, swept once
+every 64 core cycles, so a tally must move by fewer than 64 events per sweep
 (1.28 µs). The fastest event stream, back-to-back runts, gives at most one
 event per 32 ns, 40 per sweep.
 
 The sweep is a five-stage pipeline, because the tallies come from every
-client port across the device. It reads an entry and picks the counter of
+client port across the device. It reads a count and picks the counter of
 each port, then picks the port, then takes the tally difference, then adds
-it to the count, and writes the entry back in the fifth cycle. The next read
-of that entry is 64 cycles later, so no bypass is needed. A counter read is
-answered from the write-back stage when it reaches the counter, 2 to 65
-cycles after the request. The first sweep after reset clears the memory and
-ends 68 cycles after reset, before the crossing starts its first access.
+it to the count, and writes the count back in the fifth cycle. The write
+trails the read by four slots and the next read of that word is 64 cycles
+later, so the block RAM needs no bypass and never reads and writes one
+address in the same cycle. A counter read is answered from the write-back
+stage when it reaches the counter, 2 to 65 cycles after the request. The
+first sweep after reset clears the memory and ends 68 cycles after reset,
+before the crossing starts its first access.
+
+No copy of the last tally is stored. A visit adds the tally's move modulo
+64 to the count, so afterwards the low six bits of the count equal the
+tally, and the next difference is taken against those bits. After the clear
+the count is zero, so the first visit adds the whole tally. A word is
+therefore 32 bits, not 38, and the 64 words fit one DP16KD (512 by 36),
+where the 64 by 38 entries took 40 DPR16X4 cells and a read multiplexer.
 
 Each line status bit is synchronized alone, so a multi-bit field must be held
 still by the line shell for at least four core cycles.
@@ -273,3 +282,29 @@ difference of one seed. Both clocks keep more than three times their target.
 Of the flip-flops, 532 are status synchronizers. The counter sweep pipeline
 added 22 LUTs and 198 flip-flops, and took the core clock of the bridge alone
 from 101 MHz to 204 MHz.
+
+Two later changes take LUTs out of the bridge without changing what its
+ports show. The counters keep no tally copy and sit in a block RAM, as
+described above, and the error register holds only its two flags. A burst
+counts the words after the current one, loaded with N, so the load needs no
+incrementer and the idle value is all ones. We placed the bridge out of
+context with the project's options (``synth_ecp5 -nowidelut
+-cmp2softlogic``, ``--freq 80``) on seeds 1 and 2, with the same figures of
+cells on both:
+
+=================  ===========  ============  ============
+Figure             Before       Counters      Burst count
+=================  ===========  ============  ============
+LUT sites          1,958        1,544         1,540
+distributed RAM    44           4             4
+block RAM          0            1             1
+flip-flops         1,399        1,313         1,313
+usb_clk, seed 1    127.6 MHz    141.8 MHz     148.0 MHz
+usb_clk, seed 2    125.5 MHz    133.7 MHz     150.5 MHz
+core, seed 1       120.1 MHz    162.8 MHz     161.3 MHz
+core, seed 2       166.5 MHz    169.5 MHz     184.4 MHz
+=================  ===========  ============  ============
+
+The 86 flip-flops saved are the 30 error bits that never set, the 18 bits
+of tally copies in the pipeline and the 38-bit read register, whose 32
+remaining bits are now the block RAM's output register.

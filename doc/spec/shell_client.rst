@@ -231,6 +231,21 @@ block RAMs. Placed alone with the port 0 pins, it reaches 225 MHz on RXC,
 frame checks cost 56 flip-flops and saved 26 LUTs, and raised RXC from
 179 MHz.
 
+Four changes take LUTs out of the adapter without changing what its ports
+show. The MAC keeps each byte of the open word in its own lane, so the last
+word of a frame only has the lanes past its last byte cleared instead of
+being shifted into place. The length for the header patch goes out on the
+FIFO's write data, which carries no word in CLOSE, so the FIFO's patch
+multiplexer is gone. The core side loads its word count with the whole
+words of the length and ends the frame one word later when the length has
+low bits, which needs no rounding adder. The frame checks restart in HUNT
+on the flops' synchronous set and clear and take no reset of their own.
+With the project's options (``synth_ecp5 -nowidelut -cmp2softlogic``) one
+adapter went from 563 to 530 LUTs and from 83 to 77 carry cells, with the
+same 766 flip-flops and 4 block RAMs. The MAC placed alone out of context
+went from 200 to 175 LUT sites, and RXC from 252.3 to 261.9 MHz on seed 1
+and from 243.3 to 270.6 MHz on seed 2.
+
 PHY management
 ~~~~~~~~~~~~~~
 

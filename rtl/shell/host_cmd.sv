@@ -42,7 +42,7 @@ module host_cmd #(
   logic [7:0]  opcode;
   logic [47:0] args;
   logic [2:0]  args_left;
-  logic [16:0] words_left;
+  logic [16:0] words_after;           // burst words after this one, all ones when idle
   logic [7:0]  status;
   logic [55:0] out_bytes;             // sent from the top byte
   logic [2:0]  out_left;
@@ -66,7 +66,7 @@ module host_cmd #(
       opcode     <= '0;
       args       <= '0;
       args_left  <= '0;
-      words_left <= '0;
+      words_after <= '1;
       status     <= '0;
       out_bytes  <= '0;
       out_left   <= '0;
@@ -156,7 +156,7 @@ module host_cmd #(
               // The burst walks its own address and count in args
               acc_addr   <= arg_addr;
               acc_wdata  <= '0;
-              if (words_left == '0) words_left <= {1'b0, arg_count} + 17'd1;
+              if (words_after == '1) words_after <= {1'b0, arg_count};
             end
           endcase
           state <= WAIT;
@@ -179,10 +179,10 @@ module host_cmd #(
                 out_bytes  <= {acc_rdata, 24'h0};
                 out_left   <= 3'd4;
                 if (acc_error) status <= ST_BUS_ERROR;
-                words_left <= words_left - 17'd1;
+                words_after <= words_after - 17'd1;
                 if (opcode == OP_BURST) args[31:16] <= arg_addr + 16'd1;
                 after_send <= ACCESS;
-                if (words_left == 17'd1) after_send <= STATUS;
+                if (words_after == '0) after_send <= STATUS;
               end
             endcase
             state <= SEND;

@@ -70,7 +70,7 @@ module host_shell_regs #(
   end
 
   // COUNTER SWEEP
-  // The 32-bit MAC counters sit in one memory. A sweep visits one counter
+  // The 32-bit MAC counters sit in one block RAM. A sweep visits one counter
   // per cycle and adds what its tally has moved since the last visit, so a
   // tally must move by less than 2^TALLY_BITS in one sweep of SLOTS cycles.
   // A slot is read in the first stage and written back in the fifth, and
@@ -78,9 +78,7 @@ module host_shell_regs #(
   localparam int SLOTS     = CLIENTS * COUNTERS;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int PICK_BITS = $clog2(COUNTERS);
-  localparam int ENTRY     = TALLY_BITS + 32;      // last tally seen, count
 
-  logic [ENTRY-1:0]      counter_mem [SLOTS];
   logic [SLOT_BITS-1:0]  read_slot;
   logic [TALLY_BITS-1:0] tally_word [SLOTS];
 
@@ -92,20 +90,18 @@ module host_shell_regs #(
     assign tally_word[i] = mac_tally[TALLY_BITS*i +: TALLY_BITS];
   end
 
-  // Read the entry, pick the counter in each port
-  logic [ENTRY-1:0]      entry;
+  // Read the count, pick the counter in each port
+  logic [31:0]           entry;
   logic [SLOT_BITS-1:0]  pick_slot;
   logic                  pick_valid;
   logic [TALLY_BITS-1:0] port_tally [CLIENTS];
 
-  always_ff @(posedge clk) begin
-    entry <= counter_mem[read_slot];
+  always_ff @(posedge clk)
     for (int c = 0; c < CLIENTS; c++)
       port_tally[c] <= tally_word[COUNTERS*c + int'(read_slot[PICK_BITS-1:0])];
-  end
 
   // Pick the port
-  logic [ENTRY-1:0]      select_entry;
+  logic [31:0]           select_entry;
   logic [SLOT_BITS-1:0]  select_slot;
   logic                  select_valid;
   logic [TALLY_BITS-1:0] tally_now;
@@ -116,32 +112,42 @@ module host_shell_regs #(
   end
 
   // Tally difference
+  // A visit adds the tally's move modulo 2^TALLY_BITS, so the low bits of a
+  // count equal the tally of its last visit and no copy of the tally is
+  // stored. A cleared count stands for a tally of zero.
   logic [31:0]           delta_count;
-  logic [TALLY_BITS-1:0] delta_tally, tally_delta;
+  logic [TALLY_BITS-1:0] tally_delta;
   logic [SLOT_BITS-1:0]  delta_slot;
   logic                  delta_valid;
 
   always_ff @(posedge clk) begin
-    delta_count <= select_entry[31:0];
-    delta_tally <= tally_now;
-    tally_delta <= tally_now - select_entry[ENTRY-1 -: TALLY_BITS];
+    delta_count <= select_entry;
+    tally_delta <= tally_now - select_entry[TALLY_BITS-1:0];
   end
 
   // New count
   logic [31:0]           count_next;
-  logic [TALLY_BITS-1:0] write_tally;
   logic [SLOT_BITS-1:0]  write_slot;
   logic                  write_valid, clearing;
 
-  always_ff @(posedge clk) begin
-    count_next  <= delta_count + 32'(tally_delta);
-    write_tally <= delta_tally;
-  end
+  always_ff @(posedge clk)
+    count_next <= delta_count + 32'(tally_delta);
 
   // Write back
+  // The write slot trails the read slot by four, so the two ports never
+  // meet and the block RAM needs no read-during-write logic.
+  (* ram_style = "block", no_rw_check *) logic [31:0] counter_mem [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (write_valid) counter_mem[write_slot] <= clearing ? '0 : count_next;
+    entry <= counter_mem[read_slot];
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (write_valid)
-      counter_mem[write_slot] <= clearing ? '0 : {write_tally, count_next};
+    if (write_valid && write_slot == read_slot)
+      $fatal(1, "%m: counter slot %0d read and written in one cycle", read_slot);
+`endif
 
   // The first sweep after reset clears the memory
   always_ff @(posedge clk or negedge rst_n)
@@ -170,7 +176,8 @@ module host_shell_regs #(
     end
 
   // WRITABLE REGISTERS
-  logic [31:0] scratch, errors;
+  logic [31:0] scratch;
+  logic [1:0]  errors;                     // only two flags exist
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -182,7 +189,7 @@ module host_shell_regs #(
         case (shell_addr)
           12'h002: scratch    <= shell_wdata;
           12'h004: soft_reset <= shell_wdata;
-          12'h005: errors     <= errors & ~shell_wdata;   // write one to clear
+          12'h005: errors     <= errors & ~shell_wdata[1:0];  // write one to clear
           default: ;
         endcase
       end
@@ -250,7 +257,7 @@ module host_shell_regs #(
             12'h002: shell_rdata <= scratch;
             12'h003: shell_rdata <= 32'({rx_clock_ok_sync, pll_lock_sync});
             12'h004: shell_rdata <= soft_reset;
-            12'h005: shell_rdata <= errors;
+            12'h005: shell_rdata <= 32'(errors);
             12'h006: shell_rdata <= 32'(pulse_left);
             12'h01?: shell_rdata <= status_word[shell_addr[3:0]];
             default: ;

@@ -73,7 +73,7 @@ module mac_client_adapter #(
 
   // RECEIVE MAC
   logic        rx_fifo_active, rx_fifo_ready, rx_fifo_valid;
-  logic [31:0] rx_fifo_data, rx_patch_data;
+  logic [31:0] rx_fifo_data;
   logic        rx_commit, rx_discard, rx_patch;
   logic [4:0]  rx_events;
 
@@ -90,7 +90,6 @@ module mac_client_adapter #(
     .fifo_commit     (rx_commit),
     .fifo_discard    (rx_discard),
     .fifo_patch      (rx_patch),
-    .fifo_patch_data (rx_patch_data),
     .ev_good         (rx_events[0]),
     .ev_fcs          (rx_events[1]),
     .ev_runt         (rx_events[2]),
@@ -117,7 +116,7 @@ module mac_client_adapter #(
     .wr_commit     (rx_commit),
     .wr_discard    (rx_discard),
     .wr_patch      (rx_patch),
-    .wr_patch_data (rx_patch_data),
+    .wr_patch_data (rx_fifo_data),
     .wr_level      (rx_fill),
     .rd_clk        (clk),
     .rd_rst_n      (core_arst_n),
@@ -132,19 +131,22 @@ module mac_client_adapter #(
 
   // RECEIVE FRAMING ON THE CORE CLOCK
   // Each frame starts with a header word that holds its length, which is
-  // taken here and never shown on cli_rx.
-  logic        in_frame;
-  logic [8:0]  words_left;
+  // taken here and never shown on cli_rx. The count starts at the whole
+  // words of the length and a partial last word moves the end by one, so
+  // the length needs no rounding adder.
+  logic        in_frame, partial_last;
+  logic [8:0]  whole_left;
 
   assign cli_rx_valid = in_frame && head_valid;
   assign cli_rx_data  = head_data;
-  assign cli_rx_last  = words_left == 9'd1;
+  assign partial_last = cli_rx_len[1:0] != 2'd0;
+  assign cli_rx_last  = whole_left == {8'd0, !partial_last};
   assign head_ready   = in_frame ? cli_rx_ready : 1'b1;
 
   always_ff @(posedge clk or negedge core_rst_n)
     if (!core_rst_n) begin
       in_frame     <= 1'b0;
-      words_left   <= '0;
+      whole_left   <= '0;
       cli_rx_first <= 1'b0;
       cli_rx_keep  <= '0;
       cli_rx_len   <= '0;
@@ -157,11 +159,11 @@ module mac_client_adapter #(
         cli_rx_first <= 1'b1;
         cli_rx_len   <= head_data[10:0];
         cli_rx_keep  <= head_data[1:0] - 2'd1;
-        words_left   <= 9'((head_data[10:0] + 11'd3) >> 2);
+        whole_left   <= head_data[10:2];
       end
     end else if (cli_rx_valid && cli_rx_ready) begin
       cli_rx_first <= 1'b0;
-      words_left   <= words_left - 9'd1;
+      whole_left   <= whole_left - 9'd1;
       if (cli_rx_last) in_frame <= 1'b0;
     end
 

@@ -15,8 +15,7 @@ module mac_rx (
   output logic [31:0] fifo_data,
   output logic        fifo_commit,
   output logic        fifo_discard,
-  output logic        fifo_patch,
-  output logic [31:0] fifo_patch_data,
+  output logic        fifo_patch,        // fifo_data holds the header
 
   // EVENTS
   output logic        ev_good,
@@ -45,7 +44,7 @@ module mac_rx (
 
   logic [31:0] crc;
   logic [10:0] length;             // saturates at 2047
-  logic [23:0] partial;            // bytes of the open word
+  logic [23:0] partial;            // bytes of the open word, by lane
   logic [1:0]  lane;               // bytes in the open word
   logic        error_seen, overflow, too_long;
 
@@ -82,30 +81,25 @@ module mac_rx (
   logic write_word;
   logic [31:0] word;
 
+  // Each byte of the open word stays in its own lane, so the word at the
+  // end of a frame only needs the lanes past the last byte cleared.
   always_comb begin
     write_word = 1'b0;
     word       = {partial, data_q};
     if (state == FRAME && dv_q && lane == 2'd3 && !too_long) write_word = 1'b1;
     if (state == FLUSH && lane != 2'd0) begin
       write_word = 1'b1;
-      case (lane)
-        2'd1:    word = {partial[7:0],  24'h0};
-        2'd2:    word = {partial[15:0], 16'h0};
-        default: word = {partial,        8'h0};
-      endcase
+      word[7:0]  = 8'h0;
+      if (lane != 2'd3) word[15:8]  = 8'h0;
+      if (lane == 2'd1) word[23:16] = 8'h0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state      <= HUNT;
-      crc        <= '1;
-      length     <= '0;
       partial    <= '0;
-      lane       <= '0;
-      error_seen <= 1'b0;
       overflow   <= 1'b0;
-      too_long   <= 1'b0;
       dv_q       <= 1'b0;
       err_q      <= 1'b0;
       data_q     <= '0;
@@ -122,23 +116,13 @@ module mac_rx (
 
       case (state)
         HUNT: begin
-          crc        <= '1;
-          length     <= '0;
-          lane       <= '0;
-          error_seen <= 1'b0;
-          too_long   <= 1'b0;
           overflow   <= !(fifo_active && fifo_ready);
           if (start) state <= FRAME;
         end
 
         FRAME: begin
           if (dv_q) begin
-            crc     <= crc32_byte(crc, data_q);
-            partial <= {partial[15:0], data_q};
-            lane    <= lane + 2'd1;
-            if (length != '1) length <= length + 11'd1;
-            if (length == 11'(MAX_LEN)) too_long <= 1'b1;
-            if (err_q) error_seen <= 1'b1;
+            if (lane != 2'd3) partial[23 - 8*lane -: 8] <= data_q;
             if (write_word && !(fifo_active && fifo_ready)) overflow <= 1'b1;
           end else begin
             state <= FLUSH;
@@ -154,6 +138,25 @@ module mac_rx (
       endcase
     end
 
+  // FRAME CHECKS
+  // These restart in HUNT, which every frame passes through after reset, so
+  // they take no reset of their own and the restart can use the flops'
+  // synchronous set and clear.
+  always_ff @(posedge clk)
+    if (state == HUNT) begin
+      crc        <= '1;
+      length     <= '0;
+      lane       <= '0;
+      error_seen <= 1'b0;
+      too_long   <= 1'b0;
+    end else if (state == FRAME && dv_q) begin
+      crc  <= crc32_byte(crc, data_q);
+      lane <= lane + 2'd1;
+      if (length != '1) length <= length + 11'd1;
+      if (length == 11'(MAX_LEN)) too_long <= 1'b1;
+      if (err_q) error_seen <= 1'b1;
+    end
+
   // FIFO WRITES
   // The first word of a frame is a header slot, written as zero when the SFD
   // arrives and patched with the length once the frame is known to be good.
@@ -162,12 +165,11 @@ module mac_rx (
   assign good_frame = state == CLOSE && !overflow && !error_seen && crc_good && length_good;
 
   always_comb begin
-    fifo_valid      = 1'b0;
-    fifo_data       = word;
-    fifo_commit     = 1'b0;
-    fifo_discard    = 1'b0;
-    fifo_patch      = 1'b0;
-    fifo_patch_data = {21'h0, length};
+    fifo_valid   = 1'b0;
+    fifo_data    = word;
+    fifo_commit  = 1'b0;
+    fifo_discard = 1'b0;
+    fifo_patch   = 1'b0;
 
     if (start) begin
       fifo_valid = 1'b1;
@@ -175,6 +177,7 @@ module mac_rx (
     end
     if (write_word && !overflow) fifo_valid = 1'b1;
     if (state == CLOSE) begin
+      fifo_data    = {21'h0, length};
       fifo_patch   = good_frame;
       fifo_commit  = good_frame;
       fifo_discard = !good_frame;
