@@ -60,14 +60,14 @@ The framer asks the scheduler for a decision with ``slot_req`` for every
 slot, ahead of time. It keeps up to four containers buffered or requested,
 and it issues a request when fewer than four are held and at least 19
 cycles have passed since the last one. A container is released once its
-last unit has gone into a finished word. Finished words wait in a buffer of
-52 words (72 bits in block RAM, the low byte in LUT RAM), and words are made
-whenever that buffer has room. In steady state the buffer is full, so a
-request goes out about 90 words (the buffer and three containers) before the
-first word that needs its answer, far more than the 38 cycles the answer may
-take. An idle answer becomes an idle container. The framer raises
-``line_tx_valid`` only after the word buffer holds 52 words and four
-containers are buffered, and from then on it holds it high.
+last unit has gone into a finished word. Finished words wait in a block RAM
+buffer of 52 words, and words are made whenever that buffer has room. In
+steady state the buffer is full, so a request goes out about 90 words (the
+buffer and three containers) before the first word that needs its answer,
+far more than the 38 cycles the answer may take. An idle answer becomes an
+idle container. The framer raises ``line_tx_valid`` only after the word
+buffer holds 52 words and four containers are buffered, and from then on it
+holds it high.
 
 At the line rate ``line_tx_ready`` is high in 62.5% of the cycles. A shell
 bridge that fills after reset gives a continuous ready instead, which drains
@@ -554,6 +554,8 @@ deframer, relay rules  1,498   51     64       1,984      1,005  1     —
 deframer, before cut   1,528   50     64       2,012      1,017  1     —
 deframer, cut          1,447   48     48       1,831      985    3     —
 ``psx_line``, relay    8,282   494    280      10,950     4,654  8     91.6 MHz
+``psx_line``, before   8,318   464    280      10,926     4,668  8     80.4 MHz
+``psx_line``, trimmed  8,064   388    264      10,424     4,346  10    75.8 MHz
 =====================  ======  =====  =======  =========  =====  ====  =========
 
 The first version shifted 320-bit queues by five unit offsets in both
@@ -578,7 +580,7 @@ plan's budget. What is left was measured by removing one part at a time:
 the word rotation is about 280 LUT4 in each direction, the bit-serial CRC
 selection about 150 in the framer and 195 in the deframer, the framer's
 change and relay logic about 260, the header check about 100 and the receive
-table writes about 115. The LUT RAM (1,680 sites) is at its floor, because
+table writes about 115. The LUT RAM (1,584 sites) is at its floor, because
 sixteen banks of 16-bit units need 64 LUT RAMs per buffer at any depth up to
 16 rows. A shared word select for the CRC sweep, tried in both directions,
 saved nothing and was dropped.
@@ -616,11 +618,46 @@ the cut, against 80.0 and 76.1 MHz before. A comparator shared by the two
 FAW words and a shift register for the word under the CRC sweep were also
 tried. They cost 5 and 39 more LUT4, so we dropped them.
 
-The eight block RAMs hold the two rate tables and the two word buffers (two
-block RAMs each) of each port. Before the relay rules the worst path (11.2
-ns) ran from the framer's unit pointer through the word gather and the
-scrambler into the keystream window. With them it runs from the deframer's
-write unit into a bank of its slot buffer (10.9 ns).
+Each port holds seven block RAMs: its two rate tables (one each), its word
+buffer (three, because an 80-bit word is wider than two 36-bit block RAM
+ports) and banks 4 to 7 of the slot buffer (two). Before the relay rules
+the worst path (11.2 ns) ran from the framer's unit pointer through the
+word gather and the scrambler into the keystream window. With them it runs
+from the deframer's write unit into a bank of its slot buffer (10.9 ns).
+
+The last two rows of the table come from a later pass that took LUT sites
+out of the framer and the port's registers without changing the cycle
+behaviour at any port. They were measured with ``--placer static --router
+router2``, so their fmax is not comparable with the rows above. On its own,
+``psx_line_port`` went from 5,684 to 5,281 packed LUT sites (TRELLIS_COMB,
+7.1%) and from 75.4 and 78.2 MHz to 78.3 and 81.1 MHz on seeds 1 and 2.
+With seed 2, ``psx_line`` reaches 77.1 MHz before and 78.5 MHz after, so
+the lower fmax of the default seed lies within the spread of seeds. The
+pass made these changes:
+
+* the word buffer keeps all 80 bits in block RAM, which removes the 64 × 8
+  LUT RAM of the low byte (eight DPR16X4) at the cost of a third block RAM;
+* the word buffer's block RAM drops its read-during-write logic, because a
+  row is written only while fewer than 52 words wait and read only while
+  one waits, so a read never meets the write of its own row;
+* the CRC sweep selects from the fields in sweep order, which saves the
+  index subtraction, and bits that no CRC covers (the message CRC among
+  them) are left out of the select;
+* the lead check subtracts the blocks once and compares the difference
+  with two constants;
+* a table gives the residue mod 5 of the first bank;
+* the pending counts of single events step without a carry chain, and only
+  the BIP count keeps its adder;
+* the register decode compares the low six address bits and tests the
+  upper six once;
+* the framer's last change number and its flag, always equal to the
+  message's, and the port's table-busy flags, always equal to the table
+  requests, were removed.
+
+Two changes that should have saved LUTs came out larger after mapping and
+were dropped: the held, complete and word counts narrowed to their bounds
+(51 more LUT4) and the accumulator's modulo step as a 4-bit subtraction of
+9 × 128 (28 more LUT sites).
 
 Registers
 ~~~~~~~~~

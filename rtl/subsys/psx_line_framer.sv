@@ -138,6 +138,8 @@ module psx_line_framer
   logic [15:0]  crc_oh, crc_msg, crc_snap;
   logic         oh_ready;
   logic         prep_start;
+  logic [CRC_SWEEP-1:0] sweep_order;
+  logic         sweep_bit;
 
   // message of the last commit, sent in every block
   logic         msg_valid;
@@ -219,6 +221,18 @@ module psx_line_framer
       end
     end
 
+  // Bits in sweep order, so the index needs no subtraction. Bits that no CRC
+  // covers are left out of the select, the message CRC among them.
+  always_comb
+    for (int i = 0; i < CRC_SWEEP; i++)
+      if (i < OH_CRC_BITS || (i >= MSG_CRC_FIRST && i < MSG_CRC_FIRST + MSG_CRC_BITS) ||
+          i >= SNAP_CRC_FIRST)
+        sweep_order[i] = fields[231 - i];
+      else
+        sweep_order[i] = 1'b0;
+
+  assign sweep_bit = sweep_order[crc_index];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       prep_state <= PREP_SWAP;
@@ -265,9 +279,9 @@ module psx_line_framer
           prep_state    <= PREP_CRC;
         end
         PREP_CRC: begin
-          if (sweep_oh)   crc_oh   <= crc16_step(crc_oh, fields[231 - crc_index]);
-          if (sweep_msg)  crc_msg  <= crc16_step(crc_msg, fields[231 - crc_index]);
-          if (sweep_snap) crc_snap <= crc16_step(crc_snap, fields[231 - crc_index]);
+          if (sweep_oh)   crc_oh   <= crc16_step(crc_oh, sweep_bit);
+          if (sweep_msg)  crc_msg  <= crc16_step(crc_msg, sweep_bit);
+          if (sweep_snap) crc_snap <= crc16_step(crc_snap, sweep_bit);
           if (crc_index == 8'(OH_CRC_BITS - 1))                  sweep_oh   <= 1'b0;
           if (crc_index == 8'(MSG_CRC_FIRST - 1))                sweep_msg  <= 1'b1;
           if (crc_index == 8'(MSG_CRC_FIRST + MSG_CRC_BITS - 1)) sweep_msg  <= 1'b0;
@@ -291,19 +305,23 @@ module psx_line_framer
   position_t          lead_from;
   logic signed [15:0] ahead_mf;
   logic               lead_ok, range_ok, number_ok;
-  logic               has_last;
-  logic [7:0]         last_num;
   logic               op_busy;
   logic               host_pending, host_arm, host_disarm;
 
   assign lead_from = prep_pos;
 
+  // one block subtraction, compared with the lead in this and the next multiframe
+  localparam logic signed [6:0] LEAD_NEXT_MF = 7'(BLOCKS_PER_MF - MIN_LEAD);
+  localparam logic signed [6:0] LEAD_SAME_MF = 7'(-MIN_LEAD);
+
   function automatic logic lead_fits(input logic signed [15:0] d, input logic [4:0] swap_blk,
                                      input logic [4:0] from_blk);
+    logic signed [6:0] behind;
+    behind = 7'(from_blk) - 7'(swap_blk);
     if (d < 0 || d > $signed(MAX_AHEAD)) return 1'b0;
     if (d >= 2) return 1'b1;
-    if (d == 1) return 6'(swap_blk) + 6'd24 >= 6'(from_blk) + 6'(MIN_LEAD);
-    return 6'(swap_blk) >= 6'(from_blk) + 6'(MIN_LEAD);
+    if (d == 1) return behind <= LEAD_NEXT_MF;
+    return behind <= LEAD_SAME_MF;
   endfunction
 
   // one lead check, for the relay decision when it is taken, else the host
@@ -320,7 +338,7 @@ module psx_line_framer
   assign lead_ok   = lead_fits(ahead_mf, lead_swap.blk, lead_from.blk);
   assign range_ok  = chg_rate <= RATE_MAX && chg_phase <= ACC_MAX && chg_acc <= ACC_MAX &&
                      chg_swap.blk <= 5'(BLOCKS_PER_MF - 1);
-  assign number_ok = !has_last || chg_num != last_num;
+  assign number_ok = !msg_valid || chg_num != msg_num;   // the message is the last change
   assign op_busy   = change_state != CHANGE_IDLE;
 
   // RELAY ORDER
@@ -408,8 +426,6 @@ module psx_line_framer
       relay_late      <= '0;
       relay_seen      <= 1'b0;
       acc_start       <= 1'b0;
-      has_last        <= 1'b0;
-      last_num        <= '0;
       msg_valid       <= 1'b0;
       wait_left       <= '0;
       {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <= '0;
@@ -444,8 +460,6 @@ module psx_line_framer
         if (armed_ok || !expect_down || incoming_passed) begin
           change_state <= CHANGE_PENDING;
           msg_valid    <= 1'b1;
-          has_last     <= 1'b1;
-          last_num     <= pend_num;
           {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <=
             {pend_num, pend_tag, pend_rate, pend_phase, relay_at};
           pend_swap    <= relay_at;
@@ -483,8 +497,6 @@ module psx_line_framer
             msg_valid    <= 1'b1;
             {msg_num, msg_tag, msg_rate, msg_phase, msg_swap} <=
               {chg_num, chg_tag, chg_rate, chg_phase, chg_swap};
-            has_last     <= 1'b1;
-            last_num     <= chg_num;
           end
         end
       end
@@ -587,8 +599,16 @@ module psx_line_framer
   logic        fifo_space;
 
   assign first_bank    = unit_ptr[3:0];
-  assign first_residue = 3'(first_bank % 4'd5);
   assign crossing      = unit_ptr[5:0] >= 6'd60;
+
+  always_comb
+    case (first_bank)
+      4'd0, 4'd5, 4'd10, 4'd15: first_residue = 3'd0;
+      4'd1, 4'd6, 4'd11:        first_residue = 3'd1;
+      4'd2, 4'd7, 4'd12:        first_residue = 3'd2;
+      4'd3, 4'd8, 4'd13:        first_residue = 3'd3;
+      default:                  first_residue = 3'd4;
+    endcase
 
   // a bank before the first one holds a unit of the next row
   for (genvar b = 0; b < BANKS; b++) begin : g_row
@@ -640,7 +660,7 @@ module psx_line_framer
       unit  = by_position[79 - 16 * j -: 16];
       if (place[3] ? idle_next : idle_here)
         unit = place[2] ? IDLE_HEADER[63 - 16 * place[1:0] -: 16] : '0;
-      if (word_index == 10'd10 && j < 3) unit = '0;
+      if (!past_word10 && j < 3) unit = '0;
       data_word[79 - 16 * j -: 16] = unit;
     end
   end
@@ -724,47 +744,45 @@ module psx_line_framer
     end
 
   // WORD BUFFER
-  // Finished words wait in block RAM, 72 bits wide, with the low byte in a
-  // small table. Together with the four containers this holds about as much
-  // as eight containers, which a filling shell bridge drains at start.
+  // Finished words wait in block RAM. Together with the four containers this
+  // holds about as much as eight containers, which a filling shell bridge
+  // drains at start.
   localparam int WORDS = 52;
 
   logic [5:0]  word_head, word_tail;
   logic [6:0]  word_count;
   logic        send, started;
+  logic        word_sent;          // a word was read since reset
   logic [7:0]  low_byte;
 
   assign fifo_space = word_count < 7'(WORDS);
   assign send       = started && word_count != '0 && (!line_tx_valid || line_tx_ready);
 
-  psx_sram_1r1w #(.WIDTH(72), .DEPTH(64)) u_words (
+  // A row is written only while fewer than 52 words wait and read only while
+  // one waits, so the head never meets the tail and no collision logic is
+  // needed.
+  psx_sram_1r1w #(.WIDTH(80), .DEPTH(64), .NO_COLLISION(1)) u_words (
     .clk     (clk),
     .wr_en   (produce),
     .wr_addr (word_tail),
-    .wr_data (scrambled_word[79:8]),
+    .wr_data (scrambled_word),
     .rd_en   (send),
     .rd_addr (word_head),
-    .rd_data (line_tx_word[79:8])
+    .rd_data ({line_tx_word[79:8], low_byte})
   );
 
-  psx_regfile_1r1w #(.WIDTH(8), .DEPTH(64)) u_word_low (
-    .clk     (clk),
-    .wr_en   (produce),
-    .wr_addr (word_tail),
-    .wr_data (scrambled_word[7:0]),
-    .rd_addr (word_head),
-    .rd_data (low_byte)
-  );
+  // low byte reads as zero from reset to the first word
+  assign line_tx_word[7:0] = word_sent ? low_byte : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word_head         <= '0;
-      word_tail         <= '0;
-      word_count        <= '0;
-      started           <= 1'b0;
-      line_tx_valid     <= 1'b0;
-      line_tx_word[7:0] <= '0;
-      underrun          <= 1'b0;
+      word_head     <= '0;
+      word_tail     <= '0;
+      word_count    <= '0;
+      started       <= 1'b0;
+      line_tx_valid <= 1'b0;
+      word_sent     <= 1'b0;
+      underrun      <= 1'b0;
     end else begin
       underrun   <= 1'b0;
       word_count <= word_count + 7'(produce) - 7'(send);
@@ -772,9 +790,9 @@ module psx_line_framer
       if (word_count == 7'(WORDS) && complete == 4'(BUFFERED)) started <= 1'b1;
       if (line_tx_ready) line_tx_valid <= 1'b0;
       if (send) begin
-        word_head         <= word_head + 6'd1;
-        line_tx_valid     <= 1'b1;
-        line_tx_word[7:0] <= low_byte;
+        word_head     <= word_head + 6'd1;
+        line_tx_valid <= 1'b1;
+        word_sent     <= 1'b1;
       end else if (started && line_tx_valid && line_tx_ready) begin
         underrun <= 1'b1;
       end

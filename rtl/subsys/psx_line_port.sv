@@ -187,6 +187,7 @@ module psx_line_port
   logic [3:0]  counter_select, counter_addr;
   logic [15:0] counter_value, counter_next, counter_shown;
   logic [16:0] counter_sum;
+  logic [3:0]  counter_reasons;
   logic        counter_we;
 
   always_comb begin
@@ -204,6 +205,17 @@ module psx_line_port
     increment[C_UNDERRUN]  = 4'(underrun);
   end
 
+  function automatic logic [4:0] count_up(input logic [4:0] count);
+    logic [4:0] next;
+    logic       carry;
+    carry = 1'b1;
+    for (int b = 0; b < 5; b++) begin
+      next[b] = count[b] ^ carry;
+      carry   = carry & count[b];
+    end
+    return next;
+  endfunction
+
   // any access to a counter takes the table, a write clears the counter
   assign counter_access = cfg_req && cfg_addr >= A_CHG_REFUSED && cfg_addr <= A_TX_UNDERRUN;
   assign counter_write  = counter_access && cfg_we;
@@ -215,6 +227,8 @@ module psx_line_port
   assign counter_addr = counter_access && counters_ready ? counter_select : service;
   assign counter_we   = counter_write || counter_pass || !counters_ready;
   assign counter_shown = counters_ready ? counter_value : 16'd0;
+  assign counter_reasons = cfg_addr[4:0] == A_CHG_REFUSED[4:0] ? refused_reasons :
+                           cfg_addr[4:0] == A_RELAY_LATE[4:0]  ? late_reasons : 4'd0;
 
   psx_regfile_1r1w #(.WIDTH(16), .DEPTH(16)) u_counters (
     .clk     (clk),
@@ -236,10 +250,20 @@ module psx_line_port
       service <= service == 4'(COUNTERS - 1) ? 4'd0 : service + 4'd1;
       if (service == 4'(COUNTERS - 1)) counters_ready <= 1'b1;
 
+      // Single events step a count without a carry chain, which is
+      // smaller than an adder for five bits.
       for (int i = 0; i < COUNTERS; i++) begin
+        logic       taken;
         logic [5:0] total;
-        total = (counter_pass && service == 4'(i) ? 6'd0 : 6'(pending[i])) + 6'(increment[i]);
-        pending[i] <= total > 6'(PENDING_MAX) ? 5'(PENDING_MAX) : total[4:0];
+        taken = counter_pass && service == 4'(i);
+        if (i == C_BIP) begin
+          total = (taken ? 6'd0 : 6'(pending[i])) + 6'(increment[i]);
+          pending[i] <= total > 6'(PENDING_MAX) ? 5'(PENDING_MAX) : total[4:0];
+        end else if (taken) begin
+          pending[i] <= 5'(increment[i][0]);
+        end else if (increment[i][0] && pending[i] != 5'(PENDING_MAX)) begin
+          pending[i] <= count_up(pending[i]);
+        end
       end
 
       if (counter_write && counter_select == 4'(C_REFUSED)) refused_reasons <= '0;
@@ -249,8 +273,10 @@ module psx_line_port
     end
 
   // HOST ACCESS
-  logic tx_table_busy, rx_table_busy;
   logic commit_busy, commit_settle;
+  logic cfg_low;
+
+  assign cfg_low = cfg_addr[11:6] == '0;   // every register lies below 0x040
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -268,8 +294,6 @@ module psx_line_port
       tx_table_req  <= 1'b0;
       tx_table_we   <= 1'b0;
       rx_table_req  <= 1'b0;
-      tx_table_busy <= 1'b0;
-      rx_table_busy <= 1'b0;
       commit_busy   <= 1'b0;
       commit_settle <= 1'b0;
     end else begin
@@ -288,14 +312,12 @@ module psx_line_port
         cfg_ack       <= 1'b1;
       end
 
-      if (tx_table_busy && tx_table_ack) begin
-        tx_table_busy <= 1'b0;
+      if (tx_table_req && tx_table_ack) begin
         tx_table_req  <= 1'b0;
         cfg_ack       <= 1'b1;
         cfg_rdata     <= {5'd0, tx_table_rdata[21:11], 5'd0, tx_table_rdata[10:0]};
       end
-      if (rx_table_busy && rx_table_ack) begin
-        rx_table_busy <= 1'b0;
+      if (rx_table_req && rx_table_ack) begin
         rx_table_req  <= 1'b0;
         cfg_ack       <= 1'b1;
         cfg_rdata     <= {5'd0, rx_table_rdata[21:11], 5'd0, rx_table_rdata[10:0]};
@@ -304,8 +326,8 @@ module psx_line_port
       if (cfg_req) begin
         cfg_rdata <= '0;
         cfg_ack   <= 1'b1;
-        if (cfg_we) begin
-          case (cfg_addr)
+        if (cfg_we && cfg_low) begin
+          case (12'(cfg_addr[5:0]))
             A_CHG_ID:        {chg_tag, chg_num} <= cfg_wdata[15:0];
             A_CHG_RATE:      {chg_phase, chg_rate} <= {cfg_wdata[26:16], cfg_wdata[10:0]};
             A_CHG_SWAP:      chg_swap <= {cfg_wdata[15:0], cfg_wdata[20:16]};
@@ -329,13 +351,12 @@ module psx_line_port
               table_wdata   <= {cfg_wdata[26:16], cfg_wdata[10:0]};
               tx_table_req  <= 1'b1;
               tx_table_we   <= 1'b1;
-              tx_table_busy <= 1'b1;
               cfg_ack       <= 1'b0;
             end
             default: ;
           endcase
-        end else begin
-          case (cfg_addr)
+        end else if (cfg_low) begin
+          case (12'(cfg_addr[5:0]))
             A_STATUS: cfg_rdata <= {22'd0, position_known, pend_valid, 2'd0,
                                     2'(change_state), 1'b0, !line_rx_rst_n, far_rdi, rx_locked};
             A_CHG_ID:          cfg_rdata <= {16'd0, chg_tag, chg_num};
@@ -343,17 +364,9 @@ module psx_line_port
             A_CHG_SWAP:        cfg_rdata <= {11'd0, chg_swap.blk, chg_swap.mf};
             A_CHG_ACC:         cfg_rdata <= {21'd0, chg_acc};
             A_RELAY_MATCH:     cfg_rdata <= {match_down, 4'd0, match_rate, match_tag, match_num};
-            A_CHG_REFUSED:     cfg_rdata <= {12'd0, refused_reasons, counter_shown};
-            A_RELAY_UNMATCHED: cfg_rdata <= {16'd0, counter_shown};
-            A_RELAY_LATE:      cfg_rdata <= {12'd0, late_reasons, counter_shown};
-            A_BIP_ERRORS:      cfg_rdata <= {16'd0, counter_shown};
-            A_OH_CRC_ERRORS:   cfg_rdata <= {16'd0, counter_shown};
-            A_MSG_CRC_ERRORS:  cfg_rdata <= {16'd0, counter_shown};
-            A_SNAP_CRC_ERRORS: cfg_rdata <= {16'd0, counter_shown};
-            A_LOCK_LOSSES:     cfg_rdata <= {16'd0, counter_shown};
-            A_HDR_DROPS:       cfg_rdata <= {16'd0, counter_shown};
-            A_IDLE_DROPS:      cfg_rdata <= {16'd0, counter_shown};
-            A_TX_UNDERRUN:     cfg_rdata <= {16'd0, counter_shown};
+            A_CHG_REFUSED, A_RELAY_UNMATCHED, A_RELAY_LATE, A_BIP_ERRORS, A_OH_CRC_ERRORS,
+            A_MSG_CRC_ERRORS, A_SNAP_CRC_ERRORS, A_LOCK_LOSSES, A_HDR_DROPS, A_IDLE_DROPS,
+            A_TX_UNDERRUN:     cfg_rdata <= {12'd0, counter_reasons, counter_shown};
             A_RX_POSITION:     cfg_rdata <= {11'd0, rx_position.blk, rx_position.mf};
             A_RX_LAST_CHANGE:  cfg_rdata <= {16'd0, pend_tag, last_num};
             A_TX_POSITION:     cfg_rdata <= {11'd0, prep_position.blk, prep_position.mf};
@@ -364,12 +377,10 @@ module psx_line_port
             A_TX_TABLE_DATA: begin
               tx_table_req  <= 1'b1;
               tx_table_we   <= 1'b0;
-              tx_table_busy <= 1'b1;
               cfg_ack       <= 1'b0;
             end
             A_RX_TABLE_DATA: begin
               rx_table_req  <= 1'b1;
-              rx_table_busy <= 1'b1;
               cfg_ack       <= 1'b0;
             end
             default: ;
