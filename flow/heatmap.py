@@ -23,12 +23,21 @@ def group_name(net):
     return re.sub(r"_(TRELLIS|LUT4|CCU2C|PFUMX|L6MUX|DPR16X4|MULT18X18D|DP16KD)_.*$", "_*", net)
 
 
+# Subsystem nets go to their unit, the rest to their top-level instance.
+# Names made up by synthesis from a port name stay in the port's group.
+def unit_name(net):
+    parts = net.split(".")
+    depth = 2 if parts[0] == "u_subsys" and len(parts) > 1 else 1
+    return group_name(re.sub(r"\[\d+\]", "[]", ".".join(parts[:depth])))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sum the router2 heat maps written under PREFIX (the value of --router2-heatmap) by net group and by device region.")
     parser.add_argument("prefix")
     parser.add_argument("--from", dest="first", type=int, default=1)
     parser.add_argument("--to", dest="last", type=int, default=None)
     parser.add_argument("--top", type=int, default=20)
+    parser.add_argument("--by-unit", action="store_true", help="group nets by unit instead of by bus")
     args = parser.parse_args()
 
     nets = iterations(args.prefix, "net")
@@ -49,7 +58,7 @@ def main():
                 name, _, value = line.strip().rpartition(",")
                 if not name or not value.isdigit():
                     sys.exit(f"heatmap: unparsed line {line_number} of {nets[i]}")
-                groups[group_name(name)] += int(value)
+                groups[unit_name(name) if args.by_unit else group_name(name)] += int(value)
                 total += int(value)
     print(f"iterations {chosen[0]} to {chosen[-1]}, {total} overused wire-iterations")
     print(f"{'share':>6}  {'count':>7}  net group")

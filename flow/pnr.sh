@@ -17,7 +17,7 @@ FLOORPLAN_OUT="$out" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$build/synth/proto_top.json" \
   --lpf constraints/proto_top.lpf \
   --pre-place "$floorplan" \
-  --placer "${PLACER:-heap}" --router router2 --seed "$seed" \
+  --placer "${PLACER:-heap}" ${PLACER_OPTIONS:-} --router router2 --seed "$seed" \
   --router2-heatmap "$out/heat" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/proto_top.config" \
