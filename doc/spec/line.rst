@@ -598,29 +598,17 @@ signs and equalities in place of constant comparisons, a 12-bit time-out
 and one shared select of the swap block had saved 83 per framer.
 
 The complete design filled 85% of the LUT sites and did not route, so we cut
-the deframer from 2,012 to 1,831 LUT sites (181, or 9%, per port) with the
-same behaviour at its ports, cycle for cycle. The row "before cut" is the
-deframer measured again just before the cut, with the current tools and
-``-cmp2softlogic``. The changes, each measured on top of the one before:
+the deframer from 2,012 to 1,831 LUT sites per port with the same behaviour
+at its ports (row "deframer, cut"; "before cut" is the deframer measured
+again just before, with ``-cmp2softlogic``). One CRC register served the
+three checks in turn, and banks 4 to 7 of the slot buffer, which never wrap,
+shared two block RAMs per port. The cut was taken back, because the complete
+design routed only once its block RAM use came down from 207 to 195
+(``runs/08-full-pnr``), and the deframer is again the one of "before cut".
 
-* one CRC register for the three checks, a sweep that selects among the 80
-  bits of the top word in place of 216, and constant compares as plain
-  logic on the word index and the write unit, from 1,528 + 2 × 50 + 6 × 64 =
-  2,012 to 1,456 + 2 × 48 + 6 × 64 = 1,936 sites;
-* banks 4 to 7 of the slot buffer in two block RAMs, 16 fewer LUT RAMs, to
-  1,447 + 2 × 48 + 6 × 48 = 1,831 sites for two more block RAMs per port.
-
-Two banks can share a block RAM only when they are always written at the
-same row, which rules out a pair of a bank from 0 to 3 with one from 12 to
-15. Each further pair would save 48 sites for one more block RAM. Out of
-context the deframer alone reaches 85.1 and 84.5 MHz (seeds 1 and 2) after
-the cut, against 80.0 and 76.1 MHz before. A comparator shared by the two
-FAW words and a shift register for the word under the CRC sweep were also
-tried. They cost 5 and 39 more LUT4, so we dropped them.
-
-Each port holds seven block RAMs: its two rate tables (one each), its word
+Each port holds five block RAMs: its two rate tables (one each) and its word
 buffer (three, because an 80-bit word is wider than two 36-bit block RAM
-ports) and banks 4 to 7 of the slot buffer (two). Before the relay rules
+ports). Before the relay rules
 the worst path (11.2 ns) ran from the framer's unit pointer through the
 word gather and the scrambler into the keystream window. With them it runs
 from the deframer's write unit into a bank of its slot buffer (10.9 ns).

@@ -76,14 +76,16 @@ segmenter bank         8 x 512    32     lanes of the segmenters' containers
 reassembler bank       8 x 512    32     lanes of the reassemblers' containers
 =====================  =========  =====  ============================================
 
-The west deframer buffer and the counts are ``psx_regfile_1r1w`` instances,
-and all other tables, the east deframer buffer among them, are
-``psx_sram_1r1w`` instances. The east buffer takes eight block RAMs in their
-512 x 36 shape and uses rows 0 to 7, because synthesis maps a table of eight
-rows to distributed RAM. The budget has room for the eight block RAMs of one
-buffer and not for sixteen. The two banks sit beside the queue manager
-in ``psx_cbuf_in`` and ``psx_cbuf_out`` and are described below. The small request queues between the engines
-(four entries each) also sit on ``psx_regfile_1r1w``. After reset the queue,
+The deframer buffers and the counts are ``psx_regfile_1r1w`` instances, and
+all other tables are ``psx_sram_1r1w`` instances. ``psx_qm_lrx`` can also
+hold its beats in eight block RAMs in their 512 x 36 shape, using rows 0 to
+7 because synthesis maps a table of eight rows to distributed RAM
+(``BLOCK_RAM``). The design leaves that form off, because the complete
+design routed only once its block RAM use came down from 207 to 195
+(``runs/08-full-pnr``), and the form has not been tested since. The two
+banks sit beside the queue manager in ``psx_cbuf_in`` and ``psx_cbuf_out``
+and are described below. The small request queues between the engines (four
+entries each) also sit on ``psx_regfile_1r1w``. After reset the queue,
 admission and cross-connect tables are written with their defaults in 512
 cycles, during which the unit grants nothing and status bits 1:0 read zero.
 The free lists need no fill because indices are handed out from a counter
@@ -172,8 +174,8 @@ written. The header fields from the tag to the kind are also held in
 registers, and the seal stores only the new tag and check sequence beside
 them, because the other fields pass unchanged and the reserved bits go out
 as zero. The rewritten header replaces the top 64 bits of beat 0 on the way
-out. In the east buffer the block RAM's output register stands in for the
-beat register, so the header is put in behind it. After beat 3 the
+out. In the block RAM form the block RAM's output register stands in for
+the beat register, so the header is put in behind it. After beat 3 the
 cross-connect table is read at ``{port, rx tag}``.
 An invalid entry drops the container. A valid entry rewrites the tag and seals
 the header again (``header_seal``). Line-to-line containers then ask the
@@ -409,7 +411,8 @@ The last row reaches 63.9, 77.2, 80.5, 77.6 and 79.5 MHz on seeds 1 to 5,
 against 71.3, 81.4 and 71.8 MHz before on seeds 1 to 3. Seed 1 misses
 67 MHz on a path that the changes leave alone, from the client-bound queue
 table's output through the purge decision to the table's write data, with
-10.1 ns of its 15.6 ns in routing.
+10.1 ns of its 15.6 ns in routing. The first change was taken back
+afterwards to free block RAM sites, which gives back about 740 LUT sites.
 
 Verification
 ~~~~~~~~~~~~

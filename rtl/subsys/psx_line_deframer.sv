@@ -142,7 +142,7 @@ module psx_line_deframer
   logic [7:0]   bip_running, bip_calc;
   logic         bip_calc_valid;
 
-  assign processing = word_in && aligned && in_block && above(11'(index), 11'd1);
+  assign processing = word_in && aligned && in_block && index >= 10'd2;
   assign keystream  = index == 10'd2 ? FIRST_KEY[79:0] : prbs_next_word(key_window[119:32]);
   assign clear_word = line_rx_word ^ keystream;
 
@@ -171,24 +171,19 @@ module psx_line_deframer
     end
 
   // OVERHEAD CAPTURE
-  // The CRC sweep reads only the top word. It turns the three words round by
-  // one word after every 80 bits and once more at its end, so the fields are
-  // back in place for the checks that follow. A capture never meets a sweep,
-  // because the next word 2 comes over 600 words later.
   logic [239:0] captured;         // block bits 160 to 399
   logic         capture_done;
-  logic         capture_word, sweep_turn;
-
-  assign capture_word = processing && !above(11'(index), 11'd4);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       captured     <= '0;
       capture_done <= 1'b0;
     end else begin
-      capture_done <= capture_word && index == 10'd4;
-      if (capture_word || sweep_turn)
-        captured <= {captured[159:0], capture_word ? clear_word : captured[239:160]};
+      capture_done <= 1'b0;
+      if (processing && index <= 10'd4) begin
+        captured <= {captured[159:0], clear_word};
+        if (index == 10'd4) capture_done <= 1'b1;
+      end
     end
 
   // field of block bits first to last
@@ -202,7 +197,7 @@ module psx_line_deframer
   logic [4:0]  f_blk;
   logic [15:0] f_mf;
   logic        f_rdi;
-  logic [15:0] f_snap_crc;
+  logic [15:0] f_oh_crc, f_msg_crc, f_snap_crc;
   logic        f_msg_valid;
   logic [7:0]  f_num, f_tag, f_tag_a, f_tag_b;
   logic [10:0] f_rate, f_phase, f_rate_a, f_phase_a, f_rate_b, f_phase_b;
@@ -213,6 +208,7 @@ module psx_line_deframer
   assign f_blk       = f_blk_full[4:0];
   assign f_mf        = field(captured, 168, 183);
   assign f_rdi       = captured[399 - 184];
+  assign f_oh_crc    = field(captured, 200, 215);
   assign f_msg_valid = captured[399 - 216];
   assign f_num       = 8'(field(captured, 224, 231));
   assign f_tag       = 8'(field(captured, 232, 239));
@@ -220,6 +216,7 @@ module psx_line_deframer
   assign f_phase     = 11'(field(captured, 251, 261));
   assign f_swap.mf   = field(captured, 262, 277);
   assign f_swap.blk  = 5'(field(captured, 278, 282));
+  assign f_msg_crc   = field(captured, 296, 311);
   assign f_tag_a     = 8'(field(captured, 312, 319));
   assign f_rate_a    = 11'(field(captured, 320, 330));
   assign f_phase_a   = 11'(field(captured, 331, 341));
@@ -235,11 +232,10 @@ module psx_line_deframer
   } check_state_t;
 
   check_state_t check_state;
-  logic [1:0]   crc_word;         // sweep bit 80 * word + offset
-  logic [6:0]   crc_offset;
-  logic [15:0]  crc;
-  logic         crc_bit, crc_restart;
-  logic         oh_crc_good, msg_crc_good;
+  logic [7:0]   crc_index;
+  logic         sweep_oh, sweep_msg, sweep_snap;
+  logic [15:0]  crc_oh, crc_msg, crc_snap;
+  logic         crc_bit;
   logic         oh_ok, msg_ok, snap_ok, fresh;
   logic         has_num;
   logic [10:0]  pend_rate, pend_phase;
@@ -249,23 +245,10 @@ module psx_line_deframer
   logic [7:0]   table_wr_addr;
   logic [21:0]  table_wr_data;
 
-  // One CRC register runs over the OH, message and snapshot fields in turn.
-  // The OH and message sweeps take in their own check field as well and
-  // must end at zero. The snapshot check field lies beyond the sweep and is
-  // compared.
-  function automatic logic sweep_at(input logic [1:0] word, input logic [6:0] offset, input int bit_index);
-    return word == 2'(bit_index / 80) && offset == 7'(bit_index % 80);
-  endfunction
-
-  logic sweep_end;
-  assign sweep_end   = sweep_at(crc_word, crc_offset, CRC_SWEEP - 1);
-  assign sweep_turn  = check_state == CHECK_CRC && (crc_offset == 7'd79 || sweep_end);
-  assign crc_bit     = captured[239 - crc_offset];
-  assign crc_restart = sweep_at(crc_word, crc_offset, 0) || sweep_at(crc_word, crc_offset, MSG_CRC_FIRST) ||
-                       sweep_at(crc_word, crc_offset, SNAP_CRC_FIRST);
-  assign oh_ok   = oh_crc_good && f_blk_full <= 8'(BLOCKS_PER_MF - 1);
-  assign msg_ok  = msg_crc_good;
-  assign snap_ok = crc == f_snap_crc;
+  assign crc_bit = captured[239 - crc_index];
+  assign oh_ok   = crc_oh == f_oh_crc && f_blk_full <= 8'(BLOCKS_PER_MF - 1);
+  assign msg_ok  = crc_msg == f_msg_crc;
+  assign snap_ok = crc_snap == f_snap_crc;
   assign fresh   = f_msg_valid && msg_ok && position_known && !(has_num && f_num == last_num);
 
   // one position comparison, for the received swap or the pending one
@@ -345,11 +328,13 @@ module psx_line_deframer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       check_state    <= CHECK_IDLE;
-      crc_word       <= '0;
-      crc_offset     <= '0;
-      crc            <= '1;
-      oh_crc_good    <= 1'b0;
-      msg_crc_good   <= 1'b0;
+      crc_index      <= '0;
+      sweep_oh       <= 1'b0;
+      sweep_msg      <= 1'b0;
+      sweep_snap     <= 1'b0;
+      crc_oh         <= '1;
+      crc_msg        <= '1;
+      crc_snap       <= '1;
       position       <= '0;
       position_known <= 1'b0;
       far_rdi        <= 1'b0;
@@ -379,17 +364,25 @@ module psx_line_deframer
       case (check_state)
         CHECK_IDLE:
           if (capture_done) begin
-            crc_word    <= '0;
-            crc_offset  <= '0;
+            crc_index   <= '0;
+            sweep_oh    <= 1'b1;
+            sweep_msg   <= 1'b0;
+            sweep_snap  <= 1'b0;
+            crc_oh      <= '1;
+            crc_msg     <= '1;
+            crc_snap    <= '1;
             check_state <= CHECK_CRC;
           end
         CHECK_CRC: begin
-          crc <= crc16_step(crc_restart ? 16'hFFFF : crc, crc_bit);
-          if (sweep_at(crc_word, crc_offset, MSG_CRC_FIRST))  oh_crc_good  <= crc == '0;
-          if (sweep_at(crc_word, crc_offset, SNAP_CRC_FIRST)) msg_crc_good <= crc == '0;
-          crc_offset <= crc_offset == 7'd79 ? 7'd0 : crc_offset + 7'd1;
-          if (crc_offset == 7'd79) crc_word <= crc_word + 2'd1;
-          if (sweep_end) check_state <= CHECK_POSITION;
+          if (sweep_oh)   crc_oh   <= crc16_step(crc_oh, crc_bit);
+          if (sweep_msg)  crc_msg  <= crc16_step(crc_msg, crc_bit);
+          if (sweep_snap) crc_snap <= crc16_step(crc_snap, crc_bit);
+          if (crc_index == 8'd39)                                sweep_oh   <= 1'b0;
+          if (crc_index == 8'(MSG_CRC_FIRST - 1))                sweep_msg  <= 1'b1;
+          if (crc_index == 8'(MSG_CRC_FIRST + MSG_CRC_BITS - 1)) sweep_msg  <= 1'b0;
+          if (crc_index == 8'(SNAP_CRC_FIRST - 1))               sweep_snap <= 1'b1;
+          crc_index <= crc_index + 8'd1;
+          if (crc_index == 8'(CRC_SWEEP - 1)) check_state <= CHECK_POSITION;
         end
         CHECK_POSITION: begin
           if (oh_ok) begin
@@ -428,8 +421,7 @@ module psx_line_deframer
   // SLOT BUFFER
   // Four containers in sixteen banks of 16-bit units, unit i of every beat in
   // bank i, so a beat leaves as one row of all banks. A word fills five
-  // consecutive banks, each at its own row. Banks 4 to 7 never wrap, so they
-  // share the plain row and sit in two block RAMs, two banks to a RAM.
+  // consecutive banks, each at its own row.
   localparam int BANKS = 16;
   localparam logic [5:0] WORD10_UNIT = 6'd61;
 
@@ -438,8 +430,6 @@ module psx_line_deframer
   logic [3:0]   first_bank;
   logic [2:0]   first_residue;
   logic [1:0]   write_ctn, next_ctn, read_ctn, out_beat;
-  logic [2:0]   ready_count;
-  logic         sending;
   logic         keep, ctn_end;
   logic [15:0]  rotated   [5];
   logic [BANKS-1:0] bank_we;
@@ -447,11 +437,11 @@ module psx_line_deframer
   logic [15:0]  bank_data [BANKS];
   logic [15:0]  bank_unit [BANKS];
 
-  assign slot_word     = processing && above(11'(index), 11'd9);
+  assign slot_word     = processing && index >= 10'd10;
   assign first_bank    = write_unit[3:0];
   assign first_residue = 3'(first_bank % 4'd5);
   assign next_ctn      = keep ? write_ctn + 2'd1 : write_ctn;
-  assign ctn_end       = slot_word && above(11'(write_unit), 11'd58);
+  assign ctn_end       = slot_word && write_unit >= 6'd59;
 
   // Rotating the word by its residue puts unit j where bank b = first + j
   // expects it in class b mod 5. A wrapped bank (first + j >= 16) is one
@@ -463,9 +453,8 @@ module psx_line_deframer
 
   // Bank b takes unit j = b - first (plus 16 when wrapped). Word 10 starts
   // at unit 61, so only its wrapped banks carry data.
-  logic [3:0] plain_row, next_row;
-  assign plain_row = {write_ctn, write_unit[5:4]};
-  assign next_row  = write_unit[5:4] == 2'd3 ? {next_ctn, 2'd0} : {write_ctn, write_unit[5:4] + 2'd1};
+  logic [3:0] next_row;
+  assign next_row = write_unit[5:4] == 2'd3 ? {next_ctn, 2'd0} : {write_ctn, write_unit[5:4] + 2'd1};
 
   // first banks for which bank b holds a unit of the word
   function automatic logic [15:0] first_banks(input int b, input int shift);
@@ -473,35 +462,6 @@ module psx_line_deframer
     for (int s = 0; s < 16; s++) mask[s] = b + shift >= s && b + shift <= s + 4;
     return mask;
   endfunction
-
-  // The block RAMs read one cycle ahead, at the row the LUT RAM banks will
-  // read next. A container is read only once it is complete and the writer
-  // has moved on to another, so a read never meets a write to its row.
-  logic       block_read;
-  logic [3:0] block_row;
-  logic [31:0] pair_unit [2];
-
-  assign block_read = sending || ready_count != '0;
-  assign block_row  = sending ? {read_ctn, out_beat + 2'd1} : {read_ctn, 2'd0};
-
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    (* ram_style = "block", no_rw_check *) logic [31:0] pair_mem [16];
-    logic [31:0] pair_read;
-
-    always_ff @(posedge clk) begin
-      if (bank_we[4 + 2 * p]) pair_mem[plain_row][15:0]  <= bank_data[4 + 2 * p];
-      if (bank_we[5 + 2 * p]) pair_mem[plain_row][31:16] <= bank_data[5 + 2 * p];
-      if (block_read) pair_read <= pair_mem[block_row];
-    end
-
-    assign pair_unit[p] = pair_read;
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk)
-      if (block_read && (bank_we[4 + 2 * p] || bank_we[5 + 2 * p]) && plain_row == block_row)
-        $fatal(1, "%m: slot buffer read and write of row %0d in one cycle", block_row);
-`endif
-  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam logic [15:0] PLAIN   = first_banks(b, 0);
@@ -512,20 +472,16 @@ module psx_line_deframer
     assign in_word      = wrapped || (index != 10'd10 && PLAIN[first_bank]);
     assign bank_data[b] = wrapped ? rotated[(b + 1) % 5] : rotated[b % 5];
     assign bank_we[b]   = slot_word && in_word;
-    assign bank_row[b]  = wrapped ? next_row : plain_row;
+    assign bank_row[b]  = wrapped ? next_row : {write_ctn, write_unit[5:4]};
 
-    if (b >= 4 && b <= 7) begin : g_block
-      assign bank_unit[b] = pair_unit[b / 2 - 2][16 * (b % 2) +: 16];
-    end else begin : g_lut
-      psx_regfile_1r1w #(.WIDTH(16), .DEPTH(16)) u_bank (
-        .clk     (clk),
-        .wr_en   (bank_we[b]),
-        .wr_addr (bank_row[b]),
-        .wr_data (bank_data[b]),
-        .rd_addr ({read_ctn, out_beat}),
-        .rd_data (bank_unit[b])
-      );
-    end
+    psx_regfile_1r1w #(.WIDTH(16), .DEPTH(16)) u_bank (
+      .clk     (clk),
+      .wr_en   (bank_we[b]),
+      .wr_addr (bank_row[b]),
+      .wr_data (bank_data[b]),
+      .rd_addr ({read_ctn, out_beat}),
+      .rd_data (bank_unit[b])
+    );
   end
 
   // CONTAINER FILTER
@@ -533,7 +489,8 @@ module psx_line_deframer
   // and judged in the next cycle.
   header_t     header;
   logic        header_ok, header_check;
-  logic        flush_wait;
+  logic [2:0]  ready_count;
+  logic        sending, flush_wait;
   logic        container_done;
   logic [255:0] stored_beat;
 
@@ -616,7 +573,7 @@ module psx_line_deframer
         keep         <= 1'b0;
         header_check <= 1'b0;
       end else begin
-        if (processing && !above(11'(index), 11'd9)) write_unit <= WORD10_UNIT;
+        if (processing && index < 10'd10) write_unit <= WORD10_UNIT;
         if (slot_word) write_unit <= write_unit + 6'd5;
         if (ctn_end) begin
           write_ctn <= next_ctn;

@@ -165,10 +165,10 @@ module psx_qm
   logic [LINES-1:0]       lrx_busy;
   logic [LINES-1:0]       ev_no_xc, ev_overflow;
 
-  // Only the east buffer keeps its beats in block RAM, because the memory
-  // budget has room for its eight block RAMs and not for sixteen.
+  // Both buffers keep their beats in register files. The design routed only
+  // once its block RAM use came down from 207 to 195, so BLOCK_RAM stays off.
   for (genvar p = 0; p < LINES; p++) begin : g_lrx
-    psx_qm_lrx #(.PORT(1'(p)), .BLOCK_RAM(p == 1)) u_lrx (
+    psx_qm_lrx #(.PORT(1'(p)), .BLOCK_RAM(1'b0)) u_lrx (
       .clk          (clk),
       .rst_n        (rst_n),
       .lrx_valid    (lrx_valid[p]),
