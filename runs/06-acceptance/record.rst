@@ -262,6 +262,24 @@ A 30 s profile of ``accept_full`` puts 3.4% of the time in the monitor's C++,
 the model and the harness, and 81% in the evaluation of the design. The
 figures are in ``tb/top/README.rst``.
 
+Rerun after the LUT trims
+-------------------------
+
+After the LUT trims of ``runs/08-full-pnr`` we ran the three cases again
+with ``make -C tb/top acceptance`` on commit d7245fa. All three passed with
+no frame lost. The RTL of d7245fa differs from that of 0b73535, the commit
+that routed, only in the two block RAM changes of 0b73535, each a return to
+earlier RTL.
+
+=============  ==========  ==========  ========  ==========  ============  ========
+Case           Simulated   Traffic     Wall      Checks      Worst         Result
+                                                             lateness
+=============  ==========  ==========  ========  ==========  ============  ========
+accept_full    21.56 ms    20 ms       2,668 s   759,996     3 and 3       pass
+accept_rates   6.06 ms     4.5 ms      702 s     185,522     4 and 3       pass
+accept_pull    8.56 ms     7 ms        951 s     254,569     3 and 3       pass
+=============  ==========  ==========  ========  ==========  ============  ========
+
 Not run or not checked
 ----------------------
 
