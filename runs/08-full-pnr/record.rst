@@ -27,7 +27,8 @@ J         0b73535   F with the east line receive buffer of the       heap
 ========  ========  ===============================================  ======
 
 The tree routed for J differed from commit 0b73535 only in a comment of
-``psx_qm.sv`` with the same number of lines.
+``psx_qm.sv`` with the same number of lines, and ``make synth`` of 0b73535's
+successor 53f93e7 gives a netlist byte for byte equal to the one routed.
 
 A fifth set with ``--placer-heap-beta 0.8`` (the heap placer's highest
 local density, 0.9 by default) gave the same wire and overuse figures as G
