@@ -8,7 +8,8 @@ routed the result on seeds 1 to 4 with both placers (``make seeds``,
 router2, no allow-fail or allow-unconstrained option). Four attempts did not
 route. The fifth (J), with twelve block RAMs taken back out of use, routed
 seeds 1 and 3 with every clock met but gtx, and seeds 2 and 4 did not
-converge.
+converge. A sixth (K) took the trim of the trace store back to remove one
+gtx path, and neither of its two seeds routed.
 
 ========  ========  ===============================================  ======
 Attempt   Commit    Change                                           Placer
@@ -24,6 +25,8 @@ I         996474d   the RTL of F without the short-adder mapping     heap
 J         0b73535   F with the east line receive buffer of the       heap
                     queue manager and the deframer's slot-buffer
                     banks back out of block RAM (195 block RAMs)
+K         0b73535   J with the trace store RTL of b2ee06f~1, seeds   heap
+                    1 and 3 only (the tree was not kept)
 ========  ========  ===============================================  ======
 
 The tree routed for J differed from commit 0b73535 only in a comment of
@@ -50,12 +53,13 @@ TRELLIS_RAMW       1,462        1,462        1,466        1,466        1,562
 DP16KD             189          189          207          207          195
 =================  ===========  ===========  ===========  ===========  ===========
 
-The trims took 8,000 TRELLIS_COMB and 5,400 flip-flops out (the commit
-messages give each unit's figures) and put 18 more block RAMs to use. The
-short-adder mapping takes 900 TRELLIS_COMB more (F against I) for 1,907
-more connections (0.6%). It was aimed at the carry chains: nextpnr adds a
-feed-in and a feed-out cell to each chain, and the 880 chains of e5075d5
-held about 3,500 LUT sites in them.
+K packs to 63,112 TRELLIS_COMB and 194 block RAMs. The trims took 8,000
+TRELLIS_COMB and 5,400 flip-flops out (the commit messages give each unit's
+figures) and put 18 more block RAMs to use. The short-adder mapping takes
+900 TRELLIS_COMB more (F against I) for 1,907 more connections (0.6%). It
+was aimed at the carry chains: nextpnr adds a feed-in and a feed-out cell to
+each chain, and the 880 chains of e5075d5 held about 3,500 LUT sites in
+them.
 
 Router
 ------
@@ -79,7 +83,11 @@ better nor worse than G. In J, seeds 1 and 3 had 3,662 and 2,961 overused
 wires at iteration 10, as the routed seeds of run 04 had, and routed in
 178 and 85 iterations (router2 took 668 s on seed 3). Seeds 2 and 4 came
 down to 1,870 and 1,137 overused wires and grew again to 8,283 and 5,317,
-where we stopped them at iterations 35 and 40.
+where we stopped them at iterations 35 and 40. In K, seed 1 came down to
+455 overused wires at iteration 38 and grew again to 4,684 by iteration
+61, and seed 3 to 5,561 at iteration 14, and we stopped both. A change of
+about 500 LUT sites in the trace store alone moved both routed seeds of J
+out of convergence, so J routes with little to spare.
 
 Cause
 -----
@@ -151,8 +159,9 @@ What follows
 
 - gtx: a register stage next to each SDRAM pin group, so that the
   controller sends the two edges of the device no signal in the cycle it
-  decides it, a registered copy of the store's reset per pin group, and the
-  stream pointers back to one incrementer each (as before b2ee06f).
+  decides it, and a registered copy of the store's reset per pin group.
+  Taking the store trim back alone (K) gave a placer estimate for gtx of
+  87.6 MHz on seed 3, against 92.8 MHz in J, and did not route.
 - Seeds 2 and 4: the block RAM fill is still 94%, and the 18,924
   flip-flops on the asynchronous core reset add a net that reaches the
   whole subsystem.
@@ -162,8 +171,8 @@ What follows
 Files
 -----
 
-- ``router.txt``: overused wires at every router2 iteration of D, F, G, I
-  and J.
+- ``router.txt``: overused wires at every router2 iteration of D, F, G, I,
+  J and K.
 - ``congestion.txt``: router2 heat maps of G seed 1 and F seed 4, summed
   over iterations 10 to 16 (``flow/heatmap.py``, ``--by-unit`` for the
   first table).
