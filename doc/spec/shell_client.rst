@@ -163,9 +163,13 @@ A reset cuts frames as follows:
 - After any restart of the transmit bridge, words are taken and dropped until
   the next ``cli_tx_first``, so the tail of a cut frame is never sent.
 
-``cli_rst_n`` is the core-side ``rd_active`` of the receive FIFO. It is low
-while the receive domain, the core side of the port, or the bridge between
-them is in reset.
+``cli_rst_n`` is the core-side ``rd_active`` of the receive FIFO, registered
+once more on the core clock. It is low while the receive domain, the core
+side of the port, or the bridge between them is in reset, and one clock
+longer. It rises one clock after ``rd_active``, and the first word on
+``cli_rx`` comes no earlier, because taking the length word takes that clock.
+In the clock after ``rd_active`` falls ``cli_rx_valid`` is already low, since
+the FIFO's read side is reset at the same time.
 
 Counters
 ~~~~~~~~

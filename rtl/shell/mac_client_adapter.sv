@@ -127,7 +127,16 @@ module mac_client_adapter #(
     .rd_level      (rx_held)
   );
 
-  assign cli_rst_n = core_active;
+  // The receive side's reset flag leaves through a register of its own. It
+  // reaches the client port and the queue manager across the device, and
+  // the register lets the placer put the start of that trip next to them.
+  // It rises one clock after core_active, which is no later than the first
+  // word, since in_frame takes a clock of its own to rise after core_active.
+  // It falls one clock after core_active, and in that clock cli_rx_valid is
+  // already low, because the FIFO's read side is reset with core_active.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) cli_rst_n <= 1'b0;
+    else             cli_rst_n <= core_active;
 
   // RECEIVE FRAMING ON THE CORE CLOCK
   // Each frame starts with a header word that holds its length, which is

@@ -701,17 +701,32 @@ module sdram_ctrl #(
   logic [32:0]      armed_next, busy_next, words_next;
 
   // The WRITEs of a stream take the words of its ring in order from the
-  // arm on, so the offset of the WRITE in s1 is its address less the region
-  // base. Every base is a multiple of 2^20, so only bits 23:20 are
-  // subtracted. One incrementer serves the three pointers.
-  logic [23:0] write_address, write_next;
+  // arm on, so the offset of a WRITE is its address less the region base.
+  // Every base is a multiple of 2^20, so only bits 23:20 are subtracted.
+  // The address of the WRITE in s1 is registered first (stage s2), so that
+  // the slot choice of s1 and the 24-bit increment fall in different
+  // cycles. One incrementer serves the three pointers.
+  logic        wp_valid;                   // a WRITE is in s2
+  logic [1:0]  wp_port;
+  logic [23:0] wp_address;
+  logic [23:0] write_next;
   logic [3:0]  write_high;                 // address bits 23:20 less the base
   logic        write_last;                 // the last word of the region
 
-  assign write_address = {s1_burst.row, s1_burst.bank ^ {s1_burst.row[11], s1_burst.row[9]}, s1_burst.col};
-  assign write_high    = write_address[23:20] - region_base(int'(write_port))[23:20];
-  assign write_last    = write_address == region_base(int'(write_port)) + region_size(int'(write_port)) - 24'd1;
-  assign write_next    = write_last ? '0 : {write_high, write_address[19:0]} + 24'd1;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      wp_valid   <= 1'b0;
+      wp_port    <= '0;
+      wp_address <= '0;
+    end else begin
+      wp_valid   <= dr_kind == CMD_WRITE;
+      wp_port    <= write_port;
+      wp_address <= {s1_burst.row, s1_burst.bank ^ {s1_burst.row[11], s1_burst.row[9]}, s1_burst.col};
+    end
+
+  assign write_high = wp_address[23:20] - region_base(int'(wp_port))[23:20];
+  assign write_last = wp_address == region_base(int'(wp_port)) + region_size(int'(wp_port)) - 24'd1;
+  assign write_next = write_last ? '0 : {write_high, wp_address[19:0]} + 24'd1;
 
   assign armed_next = 33'(armed_cycles) + 33'd1;
   assign busy_next  = 33'(busy_cycles) + 33'd1;
@@ -734,9 +749,11 @@ module sdram_ctrl #(
         if (write_valid && !words_next[32]) write_words <= words_next[31:0];
       end
 
-      if (dr_kind == CMD_WRITE)
+      // A WRITE in s2 never meets apply_arm: the arm is applied only in the
+      // cycle after one with no WRITE in s1
+      if (wp_valid)
         for (int p = 0; p < STREAMS; p++)
-          if (write_port == 2'(p)) begin
+          if (wp_port == 2'(p)) begin
             write_offset[p] <= write_next;
             if (write_last) wrapped[p] <= 1'b1;
           end

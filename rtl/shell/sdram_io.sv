@@ -43,11 +43,13 @@ module sdram_io (
   );
 
   // COMMAND AND ADDRESS
-  // CKE is held low and the command is NOP while in reset.
+  // The controller's command registers are reset to CKE low, NOP, address 0
+  // and masks high by the same reset, so the pin cells take them as they
+  // are. A gate on the reset here would make the reset a data input of every
+  // command pin.
   logic [CMD_BITS-1:0] cmd_bits, cmd_pads;
 
-  assign cmd_bits = rst_n ? {cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_a, cmd_dqm}
-                          : {1'b0, 4'hF, 2'b00, 13'h0, 4'hF};
+  assign cmd_bits = {cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_a, cmd_dqm};
 
   for (genvar i = 0; i < CMD_BITS; i++) begin : g_cmd
     ODDRX1F u_reg (

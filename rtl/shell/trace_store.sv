@@ -44,6 +44,25 @@ module trace_store #(
   localparam int PREFETCH_ROOM  = 512;
   localparam int PREFETCH_BITS  = $clog2(PREFETCH_ROOM);
 
+  // GTX RESET COPIES
+  // rst_gtx_n is already released on the gtx clock. Each part of the store
+  // on that clock takes its own registered copy, and all copies release in
+  // the same cycle, one clock after rst_gtx_n. So the reset of each part,
+  // and every synchronous use of it, starts at a flop next to that part and
+  // not at one flop that reaches across the device.
+  localparam int RST_STREAM0 = 0, RST_STREAM1 = 1, RST_STREAM2 = 2, RST_PREFETCH = 3,
+                 RST_REGS = 4, RST_CTRL = 5, RST_COPIES = 6;
+
+  logic [RST_COPIES-1:0] rst_copy_n;
+
+  for (genvar i = 0; i < RST_COPIES; i++) begin : g_rst_copy
+    // Kept, because synthesis would otherwise merge the copies into one flop
+    (* keep *)
+    always_ff @(posedge clk_gtx or negedge rst_gtx_n)
+      if (!rst_gtx_n) rst_copy_n[i] <= 1'b0;
+      else            rst_copy_n[i] <= 1'b1;
+  end
+
   // STREAM BUFFERS
   logic [2:0]       stream_empty;
   logic [2:0][5:0]  dropped;
@@ -61,7 +80,7 @@ module trace_store #(
     .dropped    (dropped[0]),
     .empty      (stream_empty[0]),
     .gtx_clk    (clk_gtx),
-    .gtx_rst_n  (rst_gtx_n),
+    .gtx_rst_n  (rst_copy_n[RST_STREAM0]),
     .active     (stream_active[0]),
     .committed  (stream_committed[0]),
     .head_valid (stream_valid[0]),
@@ -79,7 +98,7 @@ module trace_store #(
     .dropped    (dropped[1]),
     .empty      (stream_empty[1]),
     .gtx_clk    (clk_gtx),
-    .gtx_rst_n  (rst_gtx_n),
+    .gtx_rst_n  (rst_copy_n[RST_STREAM1]),
     .active     (stream_active[1]),
     .committed  (stream_committed[1]),
     .head_valid (stream_valid[1]),
@@ -97,7 +116,7 @@ module trace_store #(
     .dropped    (dropped[2]),
     .empty      (stream_empty[2]),
     .gtx_clk    (clk_gtx),
-    .gtx_rst_n  (rst_gtx_n),
+    .gtx_rst_n  (rst_copy_n[RST_STREAM2]),
     .active     (stream_active[2]),
     .committed  (stream_committed[2]),
     .head_valid (stream_valid[2]),
@@ -131,7 +150,7 @@ module trace_store #(
     .WRITE_REG (1'b1)
   ) u_prefetch (
     .wr_clk    (clk_gtx),
-    .wr_rst_n  (rst_gtx_n),
+    .wr_rst_n  (rst_copy_n[RST_PREFETCH]),
     .wr_active (read_active),
     .wr_valid  (prefetch_push),
     .wr_ready  (),
@@ -170,7 +189,7 @@ module trace_store #(
     .prefetch_restart (prefetch_restart),
     .read_start       (read_start),
     .gtx_clk          (clk_gtx),
-    .gtx_rst_n        (rst_gtx_n),
+    .gtx_rst_n        (rst_copy_n[RST_REGS]),
     .gtx_arm          (arm),
     .gtx_disarm       (disarm),
     .gtx_init_done    (init_done),
@@ -188,7 +207,7 @@ module trace_store #(
     .PREFETCH_DEPTH (PREFETCH_DEPTH)
   ) u_ctrl (
     .clk              (clk_gtx),
-    .rst_n            (rst_gtx_n),
+    .rst_n            (rst_copy_n[RST_CTRL]),
     .stream_active    (stream_active),
     .stream_committed (stream_committed),
     .stream_valid     (stream_valid),

@@ -323,6 +323,18 @@ module tb_tracestore;
     if (int'(dut.u_payload.wr_level) > high_water[2]) high_water[2] = int'(dut.u_payload.wr_level);
   end
 
+  // ARM AGAINST A WRITE IN S2
+  // The controller moves a stream pointer for the WRITE held in its stage
+  // s2, and the arm clears the pointers. The two must never fall in one
+  // cycle, or the cleared pointer would move for a word of the last capture.
+  int arm_meets_write = 0;
+  int arms_applied = 0;
+
+  always @(posedge clk_gtx) begin
+    if (dut.u_ctrl.apply_arm) arms_applied++;
+    if (dut.u_ctrl.apply_arm && dut.u_ctrl.wp_valid) arm_meets_write++;
+  end
+
   // REGISTER ACCESS
   // As the host bridge does it: a one-cycle request with the address, data
   // and direction held until the answer.
@@ -678,6 +690,8 @@ module tb_tracestore;
     check(answer_late == 0, $sformatf("every access answered within 100 core cycles (%0d late)", answer_late));
     $display("  gtx side registers answered within %0d core cycles", gtx_answer_max);
     check(contention == 0, $sformatf("no cycle with both ends driving the data bus (%0d)", contention));
+    check(arms_applied > 0 && arm_meets_write == 0,
+          $sformatf("no arm applied with a WRITE in s2 (%0d arms, %0d met one)", arms_applied, arm_meets_write));
     $display("  longest refresh interval %0.3f us", real'(tb_refresh_check(longint'($time))) / 1.0e6);
     check(tb_timing_errors() == 0, $sformatf("SDRAM command timing (%0d errors)", tb_timing_errors()));
 
