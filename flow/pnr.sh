@@ -13,8 +13,17 @@ if [ ! -f "$floorplan" ]; then
   exit 1
 fi
 
+# ROUTER_SETTINGS: NAME=VALUE pairs of nextpnr settings without a command-line
+# option, carried to nextpnr in a copy of the netlist
+netlist="$build/synth/proto_top.json"
+rm -f "$out/netlist.json"
+if [ -n "${ROUTER_SETTINGS:-}" ]; then
+  python3 flow/netlist_settings.py "$netlist" "$out/netlist.json" $ROUTER_SETTINGS
+  netlist="$out/netlist.json"
+fi
+
 FLOORPLAN_OUT="$out" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-  --json "$build/synth/proto_top.json" \
+  --json "$netlist" \
   --lpf constraints/proto_top.lpf \
   --pre-place "$floorplan" \
   --placer "${PLACER:-heap}" ${PLACER_OPTIONS:-} --router router2 --seed "$seed" \

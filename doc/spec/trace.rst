@@ -580,7 +580,13 @@ initialized four cycles after MODE.
 Each cycle's command is decided from registered state. The wait timers are
 loaded one cycle after their command, and rules on the previous command
 cover the cycle right after it, so each timer holds its figure minus two. A
-command passes two more register stages before the pin cells. In the cycle
+command passes two more register stages in the controller and one in
+``sdram_io`` before the pin cells. The command pins sit on the bottom edge
+and the data pins on the left edge, about 120 tiles apart, which is more
+than one 8 ns cycle of routing, so the stage in ``sdram_io`` lets the
+controller reach each pin group in two cycles wherever it is placed. The
+write word and its bus enable pass the same stage, and the read word is
+taken one cycle later than without it. In the cycle
 after the decision the write word is taken from the buffer's block RAM
 output into a register with no logic in between, because that output alone
 takes 4.26 ns, and it is chosen among the streams a stage later. DQM is low for a written word and in the cycle after every READ (the

@@ -51,7 +51,7 @@ module sdram_ctrl #(
 
   localparam int STREAMS    = 3;
   localparam int READOUT    = 3;
-  localparam int READ_DELAY = 4 + CAPTURE_EDGE;          // s1 to the captured word
+  localparam int READ_DELAY = 5 + CAPTURE_EDGE;          // s1 to the captured word
   localparam int READ_BITS  = 8;
   localparam logic [12:0] MODE_WORD = 13'h030;          // CL3, sequential, burst of 1
 
@@ -122,7 +122,8 @@ module sdram_ctrl #(
 
   // PIPELINE REGISTERS
   // d is decided in this cycle and dr holds the previous decision (stage
-  // s1). Two more register stages lead to the pin cells.
+  // s1). Two more register stages here and the pin stage of sdram_io lead
+  // to the pin cells.
   command_t   d_kind, dr_kind, s2_kind;
   logic       d_slot, dr_slot;             // 0 current burst, 1 next burst
   logic [1:0] d_bank, dr_bank;

@@ -1,4 +1,4 @@
-// SDR SDRAM pin cells with registered outputs.
+// SDR SDRAM pin cells, with one register stage before every output cell.
 module sdram_io (
   input  logic        clk,          // gtx 125 MHz
   input  logic        rst_n,
@@ -42,15 +42,51 @@ module sdram_io (
     .Q    (pad_clk)
   );
 
-  // COMMAND AND ADDRESS
-  // The controller's command registers are reset to CKE low, NOP, address 0
-  // and masks high by the same reset, so the pin cells take them as they
-  // are. A gate on the reset here would make the reset a data input of every
-  // command pin.
+  // RESET COPIES
+  // rst_n is already released on clk. The command side and the data side
+  // each take a registered copy next to their pins, released in the same
+  // cycle, so the reset of a pin group does not reach across the device.
+  logic rst_cmd_n, rst_dq_n;
+
+  // Kept, because synthesis would otherwise merge the two copies
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rst_cmd_n <= 1'b0;
+    else        rst_cmd_n <= 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rst_dq_n <= 1'b0;
+    else        rst_dq_n <= 1'b1;
+
+  // PIN STAGE
+  // The command and address pins sit on the bottom edge and the data pins
+  // on the left edge, about 120 tiles apart, more than one 8 ns cycle of
+  // routing. Every output therefore passes one more register here before
+  // its pin cell, so the controller reaches each pin group in two cycles
+  // wherever it is placed, and commands and write data stay aligned. The
+  // command stage is reset to CKE low, NOP, address 0 and masks high, as
+  // the controller's registers are, and the data bus starts released. The
+  // write word needs no reset, since it reaches the pins only with the
+  // enable.
+  localparam logic [CMD_BITS-1:0] CMD_IDLE = {1'b0, 4'hF, 2'b00, 13'h0, 4'hF};
+
   logic [CMD_BITS-1:0] cmd_bits, cmd_pads;
+  logic [31:0]         dq_staged;
+  logic                oe_staged;
 
-  assign cmd_bits = {cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_a, cmd_dqm};
+  always_ff @(posedge clk or negedge rst_cmd_n)
+    if (!rst_cmd_n) cmd_bits <= CMD_IDLE;
+    else            cmd_bits <= {cmd_cke, cmd_cs_n, cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_a, cmd_dqm};
 
+  always_ff @(posedge clk or negedge rst_dq_n)
+    if (!rst_dq_n) oe_staged <= 1'b0;
+    else           oe_staged <= dq_oe;
+
+  always_ff @(posedge clk)
+    dq_staged <= dq_out;
+
+  // COMMAND AND ADDRESS
   for (genvar i = 0; i < CMD_BITS; i++) begin : g_cmd
     ODDRX1F u_reg (
       .SCLK (clk),
@@ -70,16 +106,16 @@ module sdram_io (
   logic [31:0] dq_drive;
   logic        dq_release;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) dq_release <= 1'b1;
-    else        dq_release <= ~dq_oe;
+  always_ff @(posedge clk or negedge rst_dq_n)
+    if (!rst_dq_n) dq_release <= 1'b1;
+    else           dq_release <= ~oe_staged;
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
     ODDRX1F u_out (
       .SCLK (clk),
       .RST  (1'b0),
-      .D0   (dq_out[i]),
-      .D1   (dq_out[i]),
+      .D0   (dq_staged[i]),
+      .D1   (dq_staged[i]),
       .Q    (dq_drive[i])
     );
 
