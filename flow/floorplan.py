@@ -35,6 +35,10 @@ def line_region(side, index, part, box):
     return ("line_%s_%s" % (side, part), box, ["g_line[%d].u_port." % index], [clock], pins)
 
 
+SDRAM_PINS = (["sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
+              + ["sdram_ba[%d]" % bit for bit in range(2)] + ["sdram_a[%d]" % bit for bit in range(13)]
+              + ["sdram_dqm[%d]" % bit for bit in range(4)] + ["sdram_dq[%d]" % bit for bit in range(32)])
+
 REGIONS = [
     client_region(3, 11, 25),
     client_region(2, 26, 38),
@@ -51,6 +55,10 @@ REGIONS = [
     ("usb", (112, 48, 125, 63), ["u_host.", "usb_", "u_resets.u_usb"], ["usb_clk"],
      ["usb_clk", "usb_rxf_n", "usb_txe_n", "usb_rd_n", "usb_wr_n", "usb_oe_n"]
      + ["usb_d[%d]" % bit for bit in range(8)]),
+    # The SDRAM data pins are on the left edge and its command pins on the
+    # bottom edge, so the trace store's gtx logic has its region around the
+    # centre of both groups, in the lower left of the device.
+    ("trace", (28, 78, 60, 93), ["u_trace.", "u_sdram_io."], ["clk_gtx"], SDRAM_PINS),
 ]
 
 
@@ -280,7 +288,8 @@ for region_name, box, prefixes, clocks, pins in REGIONS:
 
 
 # BLOCK RAM ANCHORS
-# Only with FLOORPLAN_ANCHORS=1. Each block RAM of a region is fixed to a free
+# Only with FLOORPLAN_ANCHORS: 1 for every region, or a comma-separated list
+# of region names. Each block RAM of an anchored region is fixed to a free
 # site inside the region, nearest the centre of its pins. The heap placer
 # keeps fixed cells in place, and the logic between pins and RAM follows.
 bram_sites = []
@@ -290,8 +299,20 @@ for bel in ctx.getBels():
         bram_sites.append((loc.x, loc.y, str(bel)))
 
 anchors = {}
-apply_anchors = os.environ.get("FLOORPLAN_ANCHORS") == "1"
+anchor_setting = os.environ.get("FLOORPLAN_ANCHORS", "")
+if anchor_setting in ("", "0"):
+    anchored_regions = set()
+elif anchor_setting == "1":
+    anchored_regions = set(boxes)
+else:
+    anchored_regions = set(anchor_setting.split(","))
+    unknown = sorted(anchored_regions - set(boxes))
+    if unknown:
+        raise FloorplanError("FLOORPLAN_ANCHORS names no region %s" % ", ".join(unknown))
+apply_anchors = bool(anchored_regions)
 for region_name, (x0, y0, x1, y1), _, _, _ in REGIONS:
+    if region_name not in anchored_regions:
+        continue
     rams = sorted(name for name, owner in taken.items() if owner == region_name and cells[name].type == "DP16KD")
     centre_x, centre_y = pin_centre[region_name]
     free = sorted((abs(x - centre_x) + abs(y - centre_y), x, y, bel) for x, y, bel in bram_sites
@@ -319,7 +340,8 @@ out = os.environ.get("FLOORPLAN_OUT")
 if out:
     with open(os.path.join(out, "floorplan.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n%d cells selected, block RAM anchors %s, regions %s\n"
-                     % (len(taken), "applied" if apply_anchors else "not applied",
+                     % (len(taken), ("applied to " + ", ".join(sorted(anchored_regions))) if apply_anchors
+                        else "not applied",
                         "applied" if apply_regions else "not applied"))
     with open(os.path.join(out, "floorplan.json"), "w") as handle:
         json.dump({"regions": boxes, "cells": taken, "anchors": anchors if apply_anchors else {},

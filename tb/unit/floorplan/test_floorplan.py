@@ -128,6 +128,8 @@ def design(skip=()):
                 continue
             if y0 <= 1:
                 ctx.pin(pin, (x0 + x1) // 2, 0)
+            elif y1 >= 93:
+                ctx.pin(pin, (x0 + x1) // 2, 95)
             else:
                 ctx.pin(pin, 0 if x0 <= 1 else 126, (y0 + y1) // 2)
 
@@ -165,6 +167,14 @@ def design(skip=()):
     ctx.flop("usb_rd_n_TRELLIS_FF_Q", "$glbnet$usb_clk$TRELLIS_IO_IN")
     ctx.flop("u_host.u_cross.core_side", CORE)
     ctx.flop("u_resets.u_usb.sync", "$glbnet$usb_clk$TRELLIS_IO_IN")
+
+    # Trace store: a controller flop, a stream buffer between core and gtx, a pin stage flop
+    ctx.flop("u_trace.u_ctrl.state", GTX)
+    ctx.flop("u_trace.u_header.wr_ptr", CORE)
+    ram = ctx.cell("u_trace.u_header.u_fifo.mem_DP16KD", "DP16KD")
+    ctx.connect(ram, "CLKA", CORE)
+    ctx.connect(ram, "CLKB", GTX)
+    ctx.flop("u_sdram_io.cmd_bits", GTX)
     return ctx
 
 
@@ -220,15 +230,28 @@ run_clean("anchor run", ctx)
 check("no region with anchors only", not ctx.regions and not ctx.constraints)
 anchored = {name: ctx.bels[int(cell.attrs["BEL"])] for name, cell in ctx.cell_map.items() if "BEL" in cell.attrs
             and cell.type == "DP16KD"}
-check("every client FIFO block RAM fixed", len(anchored) == 8)
+check("every client FIFO and trace block RAM fixed", len(anchored) == 9)
 check("client 2 block RAM fixed inside client2",
       anchored.get("g_client[2].u_mac.u_rx_fifo.mem_DP16KD", ("", 0, 0))[1:] == (31, 22))
+check("trace stream buffer fixed inside trace, row 82",
+      anchored.get("u_trace.u_header.u_fifo.mem_DP16KD", ("", 0, 0))[2] == 82
+      and 28 <= anchored.get("u_trace.u_header.u_fifo.mem_DP16KD", ("", 0, 0))[1] <= 60)
+
+# Anchors of named regions only
+os.environ["FLOORPLAN_ANCHORS"] = "trace"
+ctx = design()
+run_clean("trace anchor run", ctx)
+anchored = [name for name, cell in ctx.cell_map.items() if "BEL" in cell.attrs and cell.type == "DP16KD"]
+check("only the trace block RAM fixed", anchored == ["u_trace.u_header.u_fifo.mem_DP16KD"])
+os.environ["FLOORPLAN_ANCHORS"] = "trace,nowhere"
+expect_error("anchors for an unknown region", design(), "FLOORPLAN_ANCHORS names no region nowhere")
+os.environ["FLOORPLAN_ANCHORS"] = "1"
 
 # Region run
 os.environ["FLOORPLAN_REGIONS"] = "1"
 ctx = design()
 run_clean("region run", ctx)
-check("13 regions created", len(ctx.regions) == 13)
+check("14 regions created", len(ctx.regions) == 14)
 check("client 0 receive flop in client0", ctx.constraints.get("g_client[0].u_mac.u_rx.state") == "client0")
 check("client 0 receive LUT in client0", ctx.constraints.get("g_client[0].u_mac.u_rx.next_LUT4") == "client0")
 check("client 5 transmit flop in client5", ctx.constraints.get("g_client[5].u_mac.u_tx.state") == "client5")
@@ -244,6 +267,8 @@ check("carry pair kept together",
       and ctx.constraints.get("$nextpnr_CCU2C_0$CCU2_COMB1") == "line_west_rx")
 check("USB flop named after its pin", ctx.constraints.get("usb_rd_n_TRELLIS_FF_Q") == "usb")
 check("USB core-side flop left free", "u_host.u_cross.core_side" not in ctx.constraints)
+check("trace controller flop in trace", ctx.constraints.get("u_trace.u_ctrl.state") == "trace")
+check("trace core-side flop left free", "u_trace.u_header.wr_ptr" not in ctx.constraints)
 
 # Carry pair whose first half feeds the core stays free
 ctx = design()
