@@ -477,10 +477,12 @@ run 02 the RGMII receive logic sat 35 to 45 rows below its pins and its frame
 FIFO block RAMs 40 rows further down. ``flow/floorplan.py`` runs inside
 nextpnr before placement (``--pre-place``, passed by ``flow/pnr.sh``). It
 selects the cells of each shell unit on a pin clock and checks a region for
-each unit against the device. On request it fixes the client FIFO block RAMs
-next to their pins (``FLOORPLAN_ANCHORS=1``) and constrains the selected
-cells to their regions (``FLOORPLAN_REGIONS=1``), for example
-``FLOORPLAN_ANCHORS=1 make pnr SEED=1``.
+each unit against the device. On request it fixes the block RAMs of every
+region next to its pins (``FLOORPLAN_ANCHORS=1``), or of the regions named in
+a comma-separated list (``FLOORPLAN_ANCHORS=trace``), and constrains the
+selected cells to their regions (``FLOORPLAN_REGIONS=1``), for example
+``FLOORPLAN_ANCHORS=1 make pnr SEED=1``. A name that is no region stops the
+run.
 
 The device grid is 127 x 96 tiles. Logic tiles hold 8 LUTs, 8 flip-flops and
 one distributed RAM write port. Block RAMs sit in rows 22, 46, 70 and 82 (52
@@ -507,7 +509,17 @@ line_west_rx   1 to 22       24 to 47      line RX SCLK W        receive pins, r
 line_east_tx   122 to 125    1 to 23       line TX SCLK E        transmit pins, rows 11 to 26
 line_east_rx   104 to 125    24 to 47      line RX SCLK E        receive pins, rows 29 to 44
 usb            112 to 125    48 to 63      USB                   FIFO pins, rows 47 to 62
+trace          28 to 60      78 to 93      gtx                   centre of the SDRAM pins,
+                                                                 14 RAM sites in row 82
 =============  ============  ============  ====================  ============================
+
+The SDRAM data and mask pins are in column 0 (rows 65 to 92) and its clock,
+address and command pins in row 95 (columns 96 to 119), so no region can
+sit next to both. The trace region holds the centre of all 57 pins, about
+40 columns from the data pins and 55 to 80 from the command pins, and its five block
+RAMs (the three stream buffers and the readout prefetch) go to row 82 near
+that centre. Every path from the store to a pin group passes the pin stage
+of ``sdram_io``.
 
 Each client region spans its own receive and transmit pins and reaches down
 to row 22, where it holds exactly six block RAM sites for its four FIFO RAMs.
@@ -515,8 +527,8 @@ The regions do not overlap. The east transmit region is a strip of three
 logic columns, which holds its 175 LUTs and 218 flip-flops at 36% and 45%.
 
 A cell is selected by the prefix of its name (``g_client[n].u_mac.``,
-``u_resets.g_rgmii[n].``, ``g_line[n].u_port.``, ``u_host.``, ``usb_`` and
-``u_resets.u_usb``) and by its clock. A flip-flop or a RAM is taken when its
+``u_resets.g_rgmii[n].``, ``g_line[n].u_port.``, ``u_host.``, ``usb_``,
+``u_resets.u_usb``, ``u_trace.`` and ``u_sdram_io.``) and by its clock. A flip-flop or a RAM is taken when its
 clock is one of the region's clocks, a block RAM when either port is. A LUT
 is taken when every flip-flop or RAM it feeds, through up to eight LUT
 levels, is on the region's clocks, so the core side of every speed bridge
