@@ -14,11 +14,14 @@ if [ ! -f "$floorplan" ]; then
 fi
 
 # ROUTER_SETTINGS: NAME=VALUE pairs of nextpnr settings without a command-line
-# option, carried to nextpnr in a copy of the netlist
+# option, carried to nextpnr in a copy of the netlist. By default router2's
+# present congestion cost grows by 1.15 per iteration, not 2.0 (run 09);
+# ROUTER_SETTINGS= (empty) leaves nextpnr's own settings.
+router_settings=${ROUTER_SETTINGS-router2/currCongWeightMult=1.15}
 netlist="$build/synth/proto_top.json"
 rm -f "$out/netlist.json"
-if [ -n "${ROUTER_SETTINGS:-}" ]; then
-  python3 flow/netlist_settings.py "$netlist" "$out/netlist.json" $ROUTER_SETTINGS
+if [ -n "$router_settings" ]; then
+  python3 flow/netlist_settings.py "$netlist" "$out/netlist.json" $router_settings
   netlist="$out/netlist.json"
 fi
 
