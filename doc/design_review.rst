@@ -103,8 +103,12 @@ Findings on the plan
        bottom (141 pins).
      - requirement conflict
      - PHYs on top, SDRAM address and control on bank 4, SDRAM data on
-       bank 6. The deviation is recorded in the pin plan.
-     - ``make pins`` (plan against the Trellis database and nextpnr)
+       bank 6. The deviation is recorded in the pin plan. The two pin groups
+       are about 120 tiles apart, more than one gtx cycle of routing, so
+       every SDRAM output passes a register stage in ``sdram_io``; gtx is
+       not met yet (README known issues).
+     - ``make pins`` (plan against the Trellis database and nextpnr);
+       ``runs/09-full-pnr`` for the gtx cost
    * - 10
      - The VLAN tables, the swept scheduler tables and the cross-connect table
        were under-counted.

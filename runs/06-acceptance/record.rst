@@ -280,6 +280,26 @@ accept_rates   6.06 ms     4.5 ms      702 s     185,522     4 and 3       pass
 accept_pull    8.56 ms     7 ms        951 s     254,569     3 and 3       pass
 =============  ==========  ==========  ========  ==========  ============  ========
 
+Rerun after the gtx changes
+---------------------------
+
+After the changes of ``runs/09-full-pnr`` (a register on ``cli_rst_n`` in
+the MAC adapter, the trace store's reset copies and pointer stage, and the
+SDRAM pin stage) we ran the three cases again with ``make -C tb/top
+acceptance`` on commit 242c719 with a documentation change in the working
+tree, whose RTL is that of aca683e. Each ran side by side with the others
+and with eight nextpnr runs on the same 15-core host. All three passed
+with no frame lost.
+
+=============  ==========  ==========  ========  ==========  ============  ========
+Case           Simulated   Traffic     Wall      Checks      Worst         Result
+                                                             lateness
+=============  ==========  ==========  ========  ==========  ============  ========
+accept_full    21.56 ms    20 ms       2,233 s   759,996     3 and 3       pass
+accept_rates   6.06 ms     4.5 ms      654 s     185,522     4 and 3       pass
+accept_pull    8.56 ms     7 ms        822 s     254,569     3 and 3       pass
+=============  ==========  ==========  ========  ==========  ============  ========
+
 Not run or not checked
 ----------------------
 
