@@ -30,10 +30,11 @@ test: $(BUILD)/bench/Vtb_tracestore
 # PLANTED CONTROLLER FAULTS
 # Each is applied to a copy of the controller, and the bench must fail on it.
 # A plant whose line is gone fails too.
-PLANTS := rcd refresh page
+PLANTS := rcd refresh page arm
 plant_rcd     := s/LOAD_RCD  = 3'd1;/LOAD_RCD  = 3'd0;/
 plant_refresh := s/REFRESH_CYCLES = 940,/REFRESH_CYCLES = 990,/
 plant_page    := s/10'd512 - 10'(plan_address/10'd520 - 10'(plan_address/
+plant_arm     := s/init_done \&\& !writes_pending \&\& !apply_arm/init_done \&\& !apply_arm/
 
 faults: $(addprefix fault_,$(PLANTS))
 

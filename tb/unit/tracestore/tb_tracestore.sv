@@ -686,6 +686,34 @@ module tb_tracestore;
       check(errors == 0, "decision ring wrapped with the newest words at its start");
     end
 
+    // ARM DURING WRITES
+    // An arm while the streams write must wait for the WRITEs in flight, so
+    // that none of them moves a pointer after the arm has cleared it. Sixteen
+    // arms are sent under full traffic at uneven spacing. The contents of
+    // this capture are not read back.
+    begin
+      int arms_before, arms_under_traffic;
+      arms_under_traffic = 0;
+      arm_store();
+      mode = 1;
+      #(5.0e6);
+      for (int k = 0; k < 16; k++) begin
+        arms_before = arms_applied;
+        write_reg(STORE_CONTROL, 32'd1);
+        fork
+          wait (arms_applied > arms_before);
+          #(20.0e6);
+        join_any
+        disable fork;
+        if (arms_applied > arms_before) arms_under_traffic++;
+        #(real'(1 + (k * 7) % 5) * 0.7e6);
+      end
+      traffic_stop();
+      drain(pointers, drops);
+      check(arms_under_traffic == 16,
+            $sformatf("%0d of 16 arms under traffic applied", arms_under_traffic));
+    end
+
     // WHOLE RUN
     check(answer_late == 0, $sformatf("every access answered within 100 core cycles (%0d late)", answer_late));
     $display("  gtx side registers answered within %0d core cycles", gtx_answer_max);
