@@ -309,7 +309,6 @@ else:
     unknown = sorted(anchored_regions - set(boxes))
     if unknown:
         raise FloorplanError("FLOORPLAN_ANCHORS names no region %s" % ", ".join(unknown))
-apply_anchors = bool(anchored_regions)
 for region_name, (x0, y0, x1, y1), _, _, _ in REGIONS:
     if region_name not in anchored_regions:
         continue
@@ -319,8 +318,7 @@ for region_name, (x0, y0, x1, y1), _, _, _ in REGIONS:
                   if x0 <= x <= x1 and y0 <= y <= y1)
     for name, (_, _, _, bel) in zip(rams, free):
         anchors[name] = bel
-        if apply_anchors:
-            cells[name].setAttr("BEL", bel)
+        cells[name].setAttr("BEL", bel)
 
 
 # REGION CONSTRAINTS
@@ -331,7 +329,7 @@ if apply_regions:
     for region_name, box, _, _, _ in REGIONS:
         ctx.createRectangularRegion(region_name, *box)
     for name, region_name in sorted(taken.items()):
-        if not (apply_anchors and name in anchors):
+        if name not in anchors:
             ctx.constrainCellToRegion(name, region_name)
 
 
@@ -340,10 +338,10 @@ out = os.environ.get("FLOORPLAN_OUT")
 if out:
     with open(os.path.join(out, "floorplan.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n%d cells selected, block RAM anchors %s, regions %s\n"
-                     % (len(taken), ("applied to " + ", ".join(sorted(anchored_regions))) if apply_anchors
+                     % (len(taken), ("applied to " + ", ".join(sorted(anchored_regions))) if anchored_regions
                         else "not applied",
                         "applied" if apply_regions else "not applied"))
     with open(os.path.join(out, "floorplan.json"), "w") as handle:
-        json.dump({"regions": boxes, "cells": taken, "anchors": anchors if apply_anchors else {},
+        json.dump({"regions": boxes, "cells": taken, "anchors": anchors,
                    "applied": apply_regions}, handle, indent=0, sort_keys=True)
 print("\n".join(lines))
