@@ -30,7 +30,7 @@ sub_rst_n                     in     core    subsystem reset as applied to ``psx
 reg_*                         both   core    subsystem register bus
 pll_lock[1:0]                 in     any     west and east PLL lock
 rx_clock_ok[7:0]              in     any     RGMII receive clock present, per port
-line_status[255:0]            in     any     eight 32-bit line status words
+line_status[255:0]            in     any     line status words 0 to 7, words 5 to 7 zero
 mac_tally[383:0]              in     core    ``mac_tally`` of clients 0 to 7, in order
 soft_reset[31:0]              out    core    soft reset bits
 ============================  =====  ======  ==============================================
@@ -51,8 +51,9 @@ registered strobes one byte late.
   bus is driven only while OE_N is high and for no cycle directly after it
   rises. A byte offered when TXE_N is high stays at the buffer head.
 - Reads and writes alternate when both are possible.
-- SIWU_N is pulsed low for one clock once a response has been fully written,
-  so short answers are sent at once.
+- SIWU_N is pulsed low for one clock once the last waiting response byte has
+  been written, so back-to-back answers share one pulse, and once after the
+  USB reset ends. Short answers are therefore sent at once.
 
 The budget uses the chip datasheet's synchronous FIFO timing (assumed
 figures): flags and data valid 1 to 7.15 ns after the clock, and 8 ns setup
@@ -134,7 +135,8 @@ Address            Access  Contents
                            subsystem stayed in reset
 0xF006             RW      SOFT_PULSE, bits 15:0 subsystem reset pulse length in core
                            cycles, reads the cycles left
-0xF010 to 0xF017   R       line status words 0 to 7 (0 to 3 west, 4 to 7 east)
+0xF010 to 0xF017   R       line status words 0 to 4 as in the shell section,
+                           0xF015 to 0xF017 read zero
 0xF020             W       MDIO_COMMAND, starts one PHY management frame
 0xF021             R       MDIO_STATUS, busy and the data of the last read
 0xF100 + 16p + i   R       MAC counter i of client port p

@@ -122,7 +122,8 @@ restarts the search at the next ``line_rx_sob``. In lock the deframer ignores
 ``line_rx_sob`` and checks the FAW at its own word count. Lock is lost after
 4 consecutive misses, which pulses ``lrx_flush`` and counts in
 ``LOCK_LOSSES``. ``line_rx_rst_n`` low, or ``line_rx_lock`` low, drops lock at
-once and holds ``lrx_flush`` high while reset lasts.
+once and holds ``lrx_flush`` high while reset lasts, and is not counted in
+``LOCK_LOSSES``.
 
 In lock every word from 2 on is descrambled. Words 2 to 4 hold the fields,
 and the OH, message and snapshot CRCs are checked bit-serially once word 4
@@ -193,6 +194,10 @@ of ``CHG_REFUSED`` say which):
   port (number);
 * the rate is above 1152, the phase or the accumulator above 1151, or the
   swap block above 23 (range).
+
+After reset no number counts as committed or accepted, so the first change
+may carry any number, 0 included. ``RX_LAST_CHANGE`` reads 0 until a change
+is accepted.
 
 With a lead of at least 8 blocks the message is sent in at least 7 blocks
 before the swap.

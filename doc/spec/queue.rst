@@ -242,7 +242,8 @@ The walk pauses for a cycle when the beat reader frees a container, because
 the free list takes one push per cycle.
 
 **Readout.** A client is picked in round robin among those with
-``rsm_space`` high and either a frame in progress or a complete frame waiting.
+``rsm_space`` high and either a frame of its own readout in progress or a
+complete frame waiting. Only complete frames are read out.
 Each client's ready frames are a ring of 512 with a 10-bit write and read
 pointer, and a frame is waiting when the two differ. A client never has more
 than 512 frames waiting, because each holds a container of SRAM 1.
@@ -547,7 +548,12 @@ Address  Name             Bits  Reset    Meaning
 0x011    L2L_DROP         31:0  0        line-to-line containers refused
 0x012    NO_XC            31:0  0        received containers with no table entry
 0x013    C_REFUSED        31:0  0        client-bound frames refused at sof
-0x014    C_DROPPED        31:0  0        client-bound containers dropped
+0x014    C_DROPPED        31:0  0        client-bound containers that the frame
+                                         admission does not queue: the rest of a
+                                         refused frame, an overlong frame from
+                                         its overlong container on, and a
+                                         container with no frame open (purged
+                                         containers are not counted here)
 0x015    C_OVERLONG       31:0  0        frames longer than ``largest``
 0x016    PURGE_FLUSH      31:0  0        partial frames purged on flush
 0x017    PURGE_TIMER      31:0  0        partial frames purged by the timer

@@ -72,7 +72,8 @@ core and subsystem     Every bridge is cleared on both sides. The MAC receive
                        at most 128 cycles.
 gtx                    The MAC transmit bridges are cleared on both sides, so
                        ``cli_tx_ready`` is low until both sides are ready. The
-                       SDRAM pins stay inactive. The core keeps running.
+                       trace store keeps capturing and refreshing the SDRAM.
+                       The core keeps running.
 RGMII receive ``c``    Client ``c``'s receive bridge is cleared on both sides and
                        ``cli_rst_n[c]`` is low, so the subsystem releases the
                        client's unused reservation. Other clients are untouched.

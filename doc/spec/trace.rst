@@ -173,6 +173,8 @@ gap         an RX header record with a good hcs whose seq is not one more than
 breach      a decision with lateness above four slots
 ==========  ===================================================================
 
+An idle decision belongs to no service and fires no service trigger.
+
 The record that fires is kept. After the trigger, capture continues for the
 post-trigger depth in cycles that ``POST_CYCLES`` held when the trigger
 fired, and records later than the trigger cycle plus that depth are not
