@@ -219,8 +219,8 @@ While ``cli_rst_n`` is low the unit takes no word, empties its word queue,
 drops the frame in progress and every buffered container that has not had
 its grant, and raises no request. A pending ``seg_adm_req`` falls in the
 cycle after ``cli_rst_n`` falls. An admission answer in a cycle with
-``cli_rst_n`` low is ignored, because the queue manager releases that
-client's unused reservation in the same cycles. A container whose grant has
+``cli_rst_n`` low is ignored, because the queue manager records that
+admission and releases it with the client's other unused reservations. A container whose grant has
 come, also in the first cycle of the reset, keeps its slot until its beats
 are read. The queue manager discards such a container when ``cli_rst_n`` is
 low during its reads. A payment that was decided before the reset is

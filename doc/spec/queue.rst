@@ -108,9 +108,14 @@ reserve. The admission engine serves, in this order: decrements from the
 readout, releases, line-to-line requests, host table access and segmenter
 requests (round robin). An admitted frame is recorded against its client (two
 frames per client at most), and every grant to that client consumes one
-container of it. While ``cli_rst_n[c]`` is low
-the remaining containers of both records are released, and a container whose
-beats stop mid-write is freed and released.
+container of it. When ``cli_rst_n[c]`` goes low the remaining containers of
+both records are released. A frame whose admission completes in a cycle with
+``cli_rst_n[c]`` low is recorded and released in the same way. The release
+runs on after ``cli_rst_n[c]`` rises until both records are empty, and the
+client is not admitted again before that. A container whose beats stop
+mid-write is freed and released. Its release enters the release queue ahead of
+the records, and a record enters only while the queue holds fewer than two
+entries, which leaves room for the two containers that one reset can cut off.
 
 **Write arbitration.** The write port takes one container every four cycles.
 A source is granted only when its four beats are buffered, a free index is
@@ -443,8 +448,11 @@ l2l_reserve    segmenters saturate SRAM 0 at half drain rate while line-to-line 
 reuse          SRAM 0 full, every dequeued container written again at once       13,212
 lost_eof       sof after a frame without eof, frame past ``largest``             6,341
 timer_race     short reassembly tick with slow and incomplete frames             15,964
-flush_reset    flush of a partial frame, client reset mid-frame and a frame      13,163
+flush_reset    flush of a partial frame, client reset mid-frame and a frame      13,166
                right after
+reset_race     a client reset falling around its admission answer, swept over    131,016
+               five cycles, two lengths, queued and spaced frames, then
+               ``used``, POOL0_USED and FREE0 back to 0, 0 and 512
 flush_race     flushes while the flushed port still has containers buffered      20,982
 client_rate    both deframers at full rate into client-bound queues, SRAM 1      69,737
                stays below 100 containers (peak 46)

@@ -103,15 +103,19 @@ module psx_qm_line
 
   // RELEASE QUEUE
   // Unused reservations of a client in reset and aborted containers are returned here.
+  // An aborted container goes first and the drops leave it two entries, because
+  // one reset can cut off two containers and the abort has a single holding register.
   logic       rel_push;
   logic [8:0] rel_push_qid;
   logic [3:0] rel_push_count;
   logic       rel_pop;
   logic [12:0] rel_head;
   logic [2:0] rel_level;
-  logic       rel_room;
+  logic       drop_room;
+  logic       abort_room;
 
-  assign rel_room = rel_level < 3'd3;
+  assign drop_room  = rel_level < 3'd2;
+  assign abort_room = rel_level < 3'd4;
 
   psx_qm_fifo #(.WIDTH(13), .DEPTH(4)) u_rel (
     .clk       (clk),
@@ -155,13 +159,26 @@ module psx_qm_line
   logic [2:0]                   drop_client;
   logic                         drop_any;
   logic                         drop_slot;
+  logic [CLIENTS-1:0]           resv_drain;      // reset seen, records not all released
+  logic [CLIENTS-1:0]           resv_release;
+  logic [CLIENTS-1:0]           seg_in_flight;
+
+  // The release runs on after cli_rst_n rises, because a short reset can end
+  // before the release queue has taken every record of every client in reset.
+  assign resv_release = ~cli_rst_n | resv_drain;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) resv_drain <= '0;
+    else
+      for (int c = 0; c < CLIENTS; c++)
+        resv_drain[c] <= !cli_rst_n[c] || (resv_drain[c] && (resv_used[c] != 2'b00 || seg_in_flight[c]));
 
   always_comb begin
     drop_any    = 1'b0;
     drop_client = '0;
     drop_slot   = 1'b0;
     for (int c = CLIENTS - 1; c >= 0; c--)
-      if (!cli_rst_n[c] && resv_used[c] != 2'b00) begin
+      if (resv_release[c] && resv_used[c] != 2'b00) begin
         drop_any    = 1'b1;
         drop_client = 3'(c);
         drop_slot   = !resv_used[c][0];
@@ -171,13 +188,13 @@ module psx_qm_line
   logic       abort_rel_pending;
   logic [8:0] abort_rel_qid;
 
-  assign rel_push       = (drop_any || abort_rel_pending) && rel_room;
-  assign rel_push_qid   = drop_any ? resv_qid[drop_client][drop_slot] : abort_rel_qid;
-  assign rel_push_count = drop_any ? resv_left[drop_client][drop_slot] : 4'd1;
+  assign rel_push       = abort_rel_pending ? abort_room : drop_any && drop_room;
+  assign rel_push_qid   = abort_rel_pending ? abort_rel_qid : resv_qid[drop_client][drop_slot];
+  assign rel_push_count = abort_rel_pending ? 4'd1 : resv_left[drop_client][drop_slot];
 
   always_comb begin
     resv_drop = '0;
-    if (drop_any && rel_room) resv_drop[drop_client] = 1'b1;
+    if (drop_any && drop_room && !abort_rel_pending) resv_drop[drop_client] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,10 +204,16 @@ module psx_qm_line
       resv_used <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        if (resv_drop[c]) begin
-          resv_used[c][drop_slot] <= 1'b0;
-        end else if (!cli_rst_n[c]) begin
-          resv_used[c] <= resv_used[c];
+        if (resv_release[c]) begin
+          // A frame admitted as the reset starts is recorded and released like
+          // the others. Slot 1 is empty then and the drop takes slot 0 first,
+          // so the add and a drop in the same cycle never meet in one slot.
+          if (resv_add && resv_add_client == 3'(c)) begin
+            resv_used[c][resv_used[c][0]] <= 1'b1;
+            resv_qid[c][resv_used[c][0]]  <= resv_add_qid;
+            resv_left[c][resv_used[c][0]] <= resv_add_count;
+          end
+          if (resv_drop[c]) resv_used[c][drop_slot] <= 1'b0;
         end else begin
           // grant consumes slot 0, a new frame lands in the first empty slot
           logic [1:0]      used_next;
@@ -269,7 +292,7 @@ module psx_qm_line
 
   always_comb begin
     for (int c = 0; c < CLIENTS; c++)
-      seg_eligible[c] = seg_adm_req[c] && cli_rst_n[c] && !seg_adm_ack[c] && !resv_used[c][1];
+      seg_eligible[c] = seg_adm_req[c] && !resv_release[c] && !seg_adm_ack[c] && !resv_used[c][1];
     seg_pick_valid = 1'b0;
     seg_pick       = '0;
     for (int k = CLIENTS - 1; k >= 0; k--) begin
@@ -293,6 +316,12 @@ module psx_qm_line
                                            seg_adm_qid[seg_pick];
   assign dec_pop = adm_rd_en && dec_level != 0;
   assign rel_pop = adm_rd_en && dec_level == 0 && rel_level != 0;
+
+  // a segmenter frame between its pick and its record
+  always_comb
+    for (int c = 0; c < CLIENTS; c++)
+      seg_in_flight[c] = (adm_state != A_IDLE && adm_op == OP_SEG && adm_source == 3'(c)) ||
+                         (resv_add && resv_add_client == 3'(c));
 
   // execute
   logic [9:0] word_used, word_limit, word_mark;
@@ -915,7 +944,7 @@ module psx_qm_line
         abort_rel_qid      <= post_qid;
       end else begin
         if (abort_free_pending && !(br_active && br_beat == 2'd3)) abort_free_pending <= 1'b0;
-        if (abort_rel_pending && !drop_any && rel_room) abort_rel_pending <= 1'b0;
+        if (abort_rel_pending && abort_room) abort_rel_pending <= 1'b0;
       end
     end
   end

@@ -160,8 +160,12 @@ struct Bench {
         std::array<Container, 4> bank{};               // this client's rows of the bank
         int seq = 0;
         bool in_reset = false;
+        long reset_from = -1, reset_until = -1;        // cycles with cli_rst_n low, when scheduled
         long refused = 0;
         long admitted_frames = 0;
+        std::vector<long> admitted_cycles;             // cycle of every admission answer taken
+        long answers_in_reset = 0;                     // admissions answered while in reset
+        bool resetting(long t) const { return t >= reset_from && t < reset_until; }
     };
     std::array<Seg, 8> seg;
     uint64_t frame_ids = 1;
@@ -308,6 +312,12 @@ struct Bench {
             auto& s = seg[c];
             put(dut->seg_adm_req, c, 1, 0);
             put(dut->seg_ctn_req, c, 1, 0);
+            if (s.reset_until >= 0) {
+                bool low = s.resetting(cycle);
+                if (low && !s.in_reset) drop_buffered(c);
+                s.in_reset = low;
+                put(dut->cli_rst_n, c, 1, low ? 0 : 1);
+            }
             if (s.in_reset) continue;
             if (s.adm_state == 0 && !s.todo.empty() && s.ready.size() < 20) {
                 s.cur = s.todo.front();
@@ -400,6 +410,18 @@ struct Bench {
 
     std::array<bool, 8> seg_granted{};
 
+    // A client in reset loses the frames not yet taken, its open decision and every container
+    // without a grant. A granted container keeps its expectation until the abort count shows
+    // whether its reads were cut.
+    void drop_buffered(int c) {
+        auto& s = seg[c];
+        s.todo.clear();
+        for (auto r = s.ready.rbegin(); r != s.ready.rend(); ++r) line_expect[r->qid].pop_back();
+        s.ready.clear();
+        s.adm_state = 0;
+        s.beats_left = 0;
+    }
+
     void observe() {
         // admission answers
         for (int c = 0; c < 8; c++) {
@@ -407,10 +429,14 @@ struct Bench {
             if (getenv("TB_DEBUG") && (get(dut->seg_adm_ack, c, 1) || get(dut->seg_ctn_grant, c, 1)))
                 printf("%ld seg %d ack %d ok %d grant %d\n", cycle, c, (int)get(dut->seg_adm_ack, c, 1),
                        (int)get(dut->seg_adm_ok, c, 1), (int)get(dut->seg_ctn_grant, c, 1));
-            if (get(dut->seg_adm_ack, c, 1) && s.adm_state == 1) {
+            // an answer in a cycle with cli_rst_n low is ignored
+            if (get(dut->seg_adm_ack, c, 1) && get(dut->seg_adm_ok, c, 1) && s.resetting(cycle))
+                s.answers_in_reset++;
+            if (get(dut->seg_adm_ack, c, 1) && s.adm_state == 1 && !s.resetting(cycle)) {
                 s.adm_state = 0;
                 if (get(dut->seg_adm_ok, c, 1)) {
                     s.admitted_frames++;
+                    s.admitted_cycles.push_back(cycle);
                     int port = s.cur.qid >> 8, tag = s.cur.qid & 255;
                     (void)port;
                     for (int i = 0; i < s.cur.count; i++) {
@@ -561,7 +587,7 @@ struct Bench {
     }
 
     // END CHECKS
-    void check_empty(const char* name, bool expect_l2l_loss = true) {
+    void check_empty(const char* name, bool expect_l2l_loss = true, bool quiet = false) {
         long open_line = 0;
         for (auto& q : line_expect) for (auto& e : q) if (!e.droppable) open_line++;
         CHECK(open_line == 0, "%s: %ld admitted line-bound containers never left", name, open_line);
@@ -582,6 +608,7 @@ struct Bench {
         long ack_limit = opt.inject == "ack" ? 1 : 16;
         CHECK(max_deq_latency <= latency_limit, "%s: decision to last beat took %ld cycles", name, max_deq_latency);
         CHECK(max_cfg_wait <= ack_limit, "%s: register ack took %ld cycles", name, max_cfg_wait);
+        if (quiet) return;
         printf("  %s: line %ld delivered, l2l dropped %u; client frames %ld delivered (west %ld, east %ld), "
                "%ld skipped, %ld open, refused %u, purged %u; deq latency %ld, ack %ld\n",
                name, line_delivered, l2l_drop, client_frames_delivered, port_frames_delivered[0],
@@ -814,6 +841,77 @@ static void test_client_rate() {
     printf("  client_rate: SRAM 1 peak %ld containers\n", peak);
 }
 
+// Client 0 sends two frames to queue 010 while client 1 streams to queue 011 of the same line.
+// Spaced frames ask for admission after the first frame's last grant, as they do at gigabit rate.
+static void reset_race_traffic(Bench& b, bool spaced) {
+    for (int i = 0; i < 40; i++) b.seg_frame(1, 0x011, b.rand(5, 13));
+    b.run(300);
+    b.seg_frame(0, 0x010, 13);
+    if (spaced) {
+        auto& s = b.seg[0];
+        for (int n = 0; n < 2000 && (!s.todo.empty() || s.adm_state || !s.ready.empty() || s.beats_left); n++)
+            b.tick();
+    }
+    b.seg_frame(0, 0x010, 10);
+}
+
+// A client reset falls between the pick of its admission request and the reservation of the frame.
+static void test_reset_race() {
+    for (bool spaced : {false, true}) {
+        // cycle of the second frame's answer without a reset
+        long answer;
+        {
+            Bench b(opt.seed);
+            reset_race_traffic(b, spaced);
+            for (int n = 0; n < 2000 && b.seg[0].admitted_cycles.size() < 2; n++) b.tick();
+            CHECK(b.seg[0].admitted_cycles.size() == 2, "reset race: second frame of client 0 not admitted");
+            if (b.seg[0].admitted_cycles.size() < 2) return;
+            answer = b.seg[0].admitted_cycles[1];
+        }
+
+        // Soft reset bit written and cleared by the host, and a receive clock lost and back.
+        for (long length : {30, 450}) {
+            int hits = 0;
+            for (int offset = -3; offset <= 1; offset++) {
+                char name[64];
+                snprintf(name, sizeof name, "reset_race %s %ld@%+d", spaced ? "spaced" : "queued", length, offset);
+                Bench b(opt.seed);
+                auto& s = b.seg[0];
+                s.reset_from = answer + offset;
+                s.reset_until = s.reset_from + length;
+                reset_race_traffic(b, spaced);
+                CHECK(b.cycle <= s.reset_from, "%s: traffic set up too late", name);
+                while (b.cycle < s.reset_until + 20) b.tick();
+
+                // a container cut off in its reads never arrives
+                uint32_t aborted = b.rd(0x019);
+                CHECK(aborted <= 1, "%s: %u containers cut off", name, aborted);
+                if (aborted == 1) {
+                    CHECK(!b.line_expect[0x010].empty(), "%s: a container was cut off but none was in flight", name);
+                    if (!b.line_expect[0x010].empty()) b.line_expect[0x010].pop_back();
+                }
+
+                b.seg_frame(0, 0x010, 13);
+                b.drain();
+                b.wr(0x020, 0x010);
+                uint32_t used = (b.rd(0x021) >> 20) & 0x3FF;
+                uint32_t pool0 = b.rd(0x005), free0 = b.rd(0x007);
+                CHECK(used == 0, "%s: queue 010 keeps %u containers", name, used);
+                CHECK(pool0 == 0 && free0 == 512, "%s: pool 0 keeps %u containers, %u free", name, pool0, free0);
+                long admissions = answer < s.reset_from ? 3 : 2;
+                CHECK(s.admitted_frames == admissions, "%s: client 0 took %ld admissions, not %ld", name,
+                      s.admitted_frames, admissions);
+                b.check_empty(name, true, true);
+                if (s.answers_in_reset) hits++;
+                printf("  %s: %s, %u cut off, queue 010 used %u, pool 0 used %u, %u free\n", name,
+                       s.answers_in_reset ? "answer in reset" : "answer outside reset", aborted, used, pool0, free0);
+            }
+            CHECK(hits > 0, "reset race: no reset met the answer of client 0 (%s, %ld cycles)",
+                  spaced ? "spaced" : "queued", length);
+        }
+    }
+}
+
 static void test_flush_and_reset() {
     Bench b(opt.seed);
     b.set_xc(1, 4, true, false, 6, 4);
@@ -856,7 +954,7 @@ int main(int argc, char** argv) {
         {"l2l_reserve", test_l2l_reserve}, {"reuse", test_reuse},
         {"lost_eof", test_lost_eof}, {"timer_race", test_timer_race},
         {"flush_reset", test_flush_and_reset}, {"flush_race", test_flush_race},
-        {"client_rate", test_client_rate},
+        {"client_rate", test_client_rate}, {"reset_race", test_reset_race},
     };
     bool ran = false;
     for (auto& [name, fn] : tests) {
