@@ -201,3 +201,7 @@ resource. The rule itself is stated once, in the section named.
        writes go on, and their buffers allow for two readout bursts in every
        round of the controller.
      - trace
+   * - Host write to ``TX_TABLE`` within 512 cycles of ``rst_n``
+     - The clear of the active table after reset wins for a tag it has not
+       yet written, and the host write wins for a tag it has passed.
+     - line

@@ -108,6 +108,21 @@ The snapshot of a block shows the active table as it stands at the first
 slot of that block, so the framer writes a swapping change into its active
 table when it prepares the swap block.
 
+After ``rst_n`` every tag of the active table holds rate 0 and phase 0, so no
+service exists. The framer writes these values from the first cycle with
+``rst_n`` high (cycle 0), one tag per cycle from tag 0, and skips every cycle
+in which it takes a host access to ``TX_TABLE_DATA``. Tag ``r`` is written in
+the ``(r+1)``-th cycle without such an access. Host accesses are taken at
+most every other cycle, so the clear ends within 512 cycles. A host write to
+a tag that the clear has already written is kept, and a write to a later tag
+is overwritten. A host that provisions the table right after a reset
+therefore writes tags 0, 1, 2 and so on in turn, or waits 512 cycles. A read
+of a tag that the clear has not yet written returns the old contents. Block
+0 reads tags 0 and 1 in cycles 1 and 2, after the clear has written them,
+and every later snapshot read trails the clear, so each snapshot carries
+rate 0 and phase 0 for a tag that has not been written since the reset.
+Traffic does not wait for the clear.
+
 RDI is set in every block prepared while the port's own deframer has no
 block lock.
 
@@ -205,7 +220,10 @@ before the swap.
 The deframer keeps a per-tag table of rate and phase (``RX_TABLE``), one
 pending change, and the number of the last change it accepted. These three
 are reset only by ``rst_n`` and survive ``line_rx_rst_n``, so a pulled line
-clock keeps them. For each processed block the deframer works in this order:
+clock keeps them. After ``rst_n`` the deframer writes rate 0 and phase 0 into
+the table, tag ``r`` in cycle ``r``, long before block lock lets it check a
+block. A read of a tag that the clear has not yet written returns the old
+contents. For each processed block the deframer works in this order:
 
 #. it updates the received position;
 #. it applies the pending change if the position is at or after its swap
@@ -255,7 +273,7 @@ blocks from the block being prepared on the outgoing port to the armed swap
 incoming swap (``D_in``). It keeps the armed swap when all of these hold:
 
 * the armed swap has the 8-block lead;
-* it lies less than 64 multiframes (1,536 blocks) ahead;
+* ``D_out`` is less than 1,536 blocks (64 multiframes);
 * for an increase ``D_out <= D_in - 2``, for a decrease ``D_out >= D_in + 1``.
 
 Otherwise the change swaps at once or is dropped, and ``RELAY_LATE`` counts
@@ -511,6 +529,14 @@ late        the match comes after the armed swap has passed: the relay   19
             agrees, counted late
 unmatched   a change with another rate is counted, the relay stays       16
             armed and sends nothing, disarm
+reset       every tag of every active table written, then ``rst_n``      37
+            with no write after it: 128 blocks of snapshots carry rate
+            0 and phase 0 for all 256 tags, every receive table reads 0
+reach       relays with ``D_out`` 1,520 (multiframe difference 64 and    34
+            63) are kept and swap at the armed block, ``D_out`` 1,536
+            swaps at once and is counted late
+order       an increase that misses the order rule with ``D_in`` 1 to    40
+            4 in one multiframe: ``RELAY_LATE`` bit 17 only below 3
 ==========  ===========================================================  ======
 
 Each check was seen to fail once. ``make plants`` runs a test with one planted
@@ -522,19 +548,22 @@ wrong PRBS seed in the reference (frame), no flipped bits (bip), no bad hcs
 the snapshot wait cut to 20 blocks (outage), a relay match with another rate
 (relay), the swap expected at the armed block (drift), a matching swap
 point (swapmatch), an outgoing swap expected (decrease), the port read 18
-blocks after the arm (timeout), the relay expected still armed (late) and a
-matching rate in the unmatched test.
+blocks after the arm (timeout), the relay expected still armed (late), a
+matching rate in the unmatched test, a tag written after the reset (reset),
+the first relay armed at 1,536 blocks (reach) and bit 17 expected clear for
+``D_in`` 2 (order).
 
 The tests drift, swapmatch, decrease, timeout and late fail on the RTL
 before the relay rules above (3, 3, 3, 3 and 4 failed checks), with the
 one testbench line that reads the new accumulator state taken out.
 
-The testbench does not cover a subsystem reset in mid-traffic, drifting
-clocks between the ends (the stalls above move block numbers, not clock
-rates), irregular ``line_tx_ready`` patterns other than those above, a line
-outage longer than 30 blocks, a relay with an armed swap beyond the
-64-multiframe reach, or a relayed decrease whose incoming swap has passed.
-The last two are covered in the model tests only.
+The testbench covers a subsystem reset only in the reset test, with the
+snapshot and the tables checked after it. It does not cover drifting clocks
+between the ends (the stalls above move block numbers, not clock rates),
+irregular ``line_tx_ready`` patterns other than those above, a line outage
+longer than 30 blocks, ``D_out`` from 1,521 to 1,535 blocks, or a relayed
+decrease whose incoming swap has passed. The last is covered in the model
+tests only.
 
 Size and timing
 ~~~~~~~~~~~~~~~

@@ -244,6 +244,8 @@ module psx_line_deframer
   logic         table_wr;
   logic [7:0]   table_wr_addr;
   logic [21:0]  table_wr_data;
+  logic [8:0]   clear_count;       // next tag to clear, bit 8 once done
+  logic         clearing;
 
   assign crc_bit = captured[239 - crc_index];
   assign oh_ok   = crc_oh == f_oh_crc && f_blk_full <= 8'(BLOCKS_PER_MF - 1);
@@ -281,11 +283,19 @@ module psx_line_deframer
     endcase
   end
 
+  // The clear after reset takes one tag per cycle. It ends long before the
+  // first block is checked, which needs lock on three blocks.
+  assign clearing = !clear_count[8];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) clear_count <= '0;
+    else if (clearing) clear_count <= clear_count + 9'd1;
+
   psx_sram_1r1w #(.WIDTH(22), .DEPTH(256)) u_table (
     .clk     (clk),
-    .wr_en   (table_wr),
-    .wr_addr (table_wr_addr),
-    .wr_data (table_wr_data),
+    .wr_en   (table_wr || clearing),
+    .wr_addr (clearing ? clear_count[7:0] : table_wr_addr),
+    .wr_data (clearing ? '0 : table_wr_data),
     .rd_en   (table_req),
     .rd_addr (table_addr),
     .rd_data (table_rdata)

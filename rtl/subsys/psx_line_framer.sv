@@ -164,12 +164,14 @@ module psx_line_framer
   logic         table_rd;
   logic         prep_uses_table;
   logic         table_read_wait;
+  logic [8:0]   clear_count;       // next tag to clear, bit 8 once done
+  logic         clearing, clear_write;
 
-  psx_sram_1r1w #(.WIDTH(22), .DEPTH(256)) u_active (
+  psx_sram_1r1w #(.WIDTH(22), .DEPTH(256), .NO_COLLISION(1)) u_active (
     .clk     (clk),
-    .wr_en   (table_wr),
-    .wr_addr (table_wr_addr),
-    .wr_data (table_wr_data),
+    .wr_en   (table_wr || clear_write),
+    .wr_addr (clear_write ? clear_count[7:0] : table_wr_addr),
+    .wr_data (clear_write ? '0 : table_wr_data),
     .rd_en   (table_rd),
     .rd_addr (table_rd_addr),
     .rd_data (table_rd_data)
@@ -201,6 +203,21 @@ module psx_line_framer
       table_rd = !table_we;
     end
   end
+
+  // ACTIVE TABLE CLEAR
+  // One tag per cycle after reset, skipping cycles that take a host access.
+  // The port raises no request in cycle 0, so tags 0 and 1 are written before
+  // block 0 reads them and every snapshot read trails the clear. No read meets
+  // a write of its tag, so the table needs no collision logic. The clear would
+  // take the write port from a swap, but no swap comes that early, because a
+  // commit leads by 8 blocks and a relay waits for lock on the other port.
+  assign clearing    = !clear_count[8];
+  assign clear_write = clearing && !(table_req && !table_ack && !table_read_wait &&
+                                     prep_state != PREP_READ_A && prep_state != PREP_READ_B);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) clear_count <= '0;
+    else if (clear_write) clear_count <= clear_count + 9'd1;
 
   // host access is taken in a cycle the preparation leaves free
   always_ff @(posedge clk or negedge rst_n)
@@ -354,7 +371,8 @@ module psx_line_framer
   logic signed [7:0]  near_diff;
   logic               mf_minus_one, mf_zero, mf_one;
   logic               incoming_zero, incoming_one;
-  logic               incoming_far, incoming_passed, within_reach, sooner, later;
+  logic               incoming_far, incoming_passed, sooner, later;
+  logic               reach_below, reach_edge, outgoing_back, within_reach;
   logic               armed_ok;
   position_t          relay_at;
 
@@ -368,7 +386,8 @@ module psx_line_framer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       {incoming_mf, outgoing_mf, incoming_blk, outgoing_blk, blk_diff, mf_diff} <= '0;
-      {incoming_far, incoming_passed, within_reach, sooner, later} <= '0;
+      {incoming_far, incoming_passed, sooner, later} <= '0;
+      {reach_below, reach_edge, outgoing_back, within_reach} <= '0;
       settle <= '0;
     end else begin
       incoming_mf  <= mf_delta(expect_swap.mf, relay_position.mf);
@@ -378,7 +397,14 @@ module psx_line_framer
 
       mf_diff      <= 17'(outgoing_mf) - 17'(incoming_mf);
       blk_diff     <= outgoing_blk - incoming_blk;
-      within_reach <= outgoing_mf[15:$clog2(RELAY_REACH)] == '0;
+
+      // D_out is under 1,536 blocks for a multiframe difference under 64, and
+      // for 64 when the swap has the lower block number. The two compares are
+      // joined a stage later.
+      reach_below   <= outgoing_mf[15:$clog2(RELAY_REACH)] == '0;
+      reach_edge    <= outgoing_mf == 16'(RELAY_REACH);
+      outgoing_back <= outgoing_blk[6];
+      within_reach  <= reach_below || (reach_edge && outgoing_back);
 
       // A swap at once lands on the block after the one being prepared, so
       // it keeps the order of an increase from three blocks and of a
@@ -386,7 +412,8 @@ module psx_line_framer
       // to 23.
       incoming_far    <= (!incoming_mf[15] && !incoming_zero && !incoming_one) ||
                          (incoming_one && incoming_blk != -7'sd22 && incoming_blk != -7'sd23) ||
-                         (incoming_zero && !incoming_blk[6] && incoming_blk[5:2] != '0);
+                         (incoming_zero && !incoming_blk[6] &&
+                          (incoming_blk[5:2] != '0 || incoming_blk[1:0] == 2'd3));
       incoming_passed <= incoming_mf[15] || (incoming_zero && (incoming_blk[6] || incoming_blk == '0));
 
       // an increase at least two blocks nearer, a decrease at least one farther

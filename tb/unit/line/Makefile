@@ -6,9 +6,9 @@ RTL   := $(ROOT)/rtl/subsys/psx_pkg.sv $(ROOT)/rtl/subsys/psx_line_pkg.sv \
          $(ROOT)/rtl/subsys/psx_line_port.sv $(ROOT)/rtl/subsys/psx_line.sv
 
 TESTS  := traffic bridge frame bip drops lock change pull outage relay drift swapmatch decrease \
-          timeout late unmatched
+          timeout late unmatched reset reach order
 PLANTS := data bridge scrambler bip drops lock change pull outage relay drift swapmatch \
-          decrease timeout late unmatched
+          decrease timeout late unmatched reset reach order
 
 .PHONY: all build test plants lint
 

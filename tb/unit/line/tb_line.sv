@@ -207,6 +207,10 @@ module tb_line;
         ltx_valid[n][p] <= 1'b0;
         ltx_first[n][p] <= 1'b0;
         ltx_idle[n][p] <= 1'b0;
+        if (!rst_n) begin
+          answer_head[n][p] = answer_tail[n][p];
+          answer_beat[n][p] = 0;
+        end
         if (rst_n && slot_req[n][p]) begin
           int delay, k, slot, due, fn, fp;
           bit idle;
@@ -254,6 +258,94 @@ module tb_line;
       end
   end
 
+  // OVERHEAD ON THE LINE
+  // Words 2 to 4 of every block, descrambled as they leave the framer, give
+  // the message and the snapshot entries that it sent.
+  logic [239:0] oh_key;                     // keystream of block bits 160 to 399
+  logic [239:0] oh_bits [LINKS];
+  bit           msg_seen [LINKS];           // last message with a good CRC
+  int           msg_num [LINKS];
+  int           msg_tag [LINKS];
+  int           msg_rate [LINKS];
+  int           msg_swap [LINKS];
+  int           snap_first [LINKS];         // window of blocks whose snapshot is kept
+  int           snap_last [LINKS];
+  int           snap_blocks [LINKS];
+  int           snap_crc_bad [LINKS];
+  int           snap_order_bad [LINKS];
+  int           snap_nonzero [LINKS];
+  string        snap_first_nonzero [LINKS];
+  int           snap_rate [LINKS][256];
+  int           snap_phase [LINKS][256];
+  bit           snap_seen [LINKS][256];
+
+  initial begin
+    logic [14:0] s;
+    logic        f;
+    s = 15'h7FFF;
+    for (int i = 160; i < 400; i++) begin
+      f = s[14] ^ s[13];
+      oh_key[399 - i] = f;
+      s = {s[13:0], f};
+    end
+  end
+
+  function automatic int oh_field(input int l, input int first, input int last);
+    int value;
+    value = 0;
+    for (int b = first; b <= last; b++) value = 2 * value + int'(oh_bits[l][399 - b]);
+    return value;
+  endfunction
+
+  // CRC of bits first to last against the 16 bits that follow them
+  function automatic bit oh_crc_good(input int l, input int first, input int last);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int b = first; b <= last; b++) crc = crc_bits(crc, oh_bits[l][399 - b]);
+    return crc == 16'(oh_field(l, last + 1, last + 16));
+  endfunction
+
+  function automatic void read_overhead(input int l, input int block);
+    if (oh_bits[l][399 - 216] && oh_crc_good(l, 216, 295)) begin
+      msg_seen[l] = 1'b1;
+      msg_num[l]  = oh_field(l, 224, 231);
+      msg_tag[l]  = oh_field(l, 232, 239);
+      msg_rate[l] = oh_field(l, 240, 250);
+      msg_swap[l] = 24 * oh_field(l, 262, 277) + oh_field(l, 278, 282);
+    end
+    if (block < snap_first[l] || block > snap_last[l]) return;
+    if (!oh_crc_good(l, 312, 375)) begin
+      snap_crc_bad[l]++;
+      return;
+    end
+    snap_blocks[l]++;
+    for (int k = 0; k < 2; k++) begin
+      int tag, rate, phase;
+      tag   = oh_field(l, 312 + 32 * k, 319 + 32 * k);
+      rate  = oh_field(l, 320 + 32 * k, 330 + 32 * k);
+      phase = oh_field(l, 331 + 32 * k, 341 + 32 * k);
+      if (tag != 2 * (block % 128) + k) snap_order_bad[l]++;
+      snap_seen[l][tag]  = 1'b1;
+      snap_rate[l][tag]  = rate;
+      snap_phase[l][tag] = phase;
+      if (rate != 0 || phase != 0) begin
+        if (snap_nonzero[l] == 0)
+          snap_first_nonzero[l] = $sformatf("tag %0d rate %0d phase %0d", tag, rate, phase);
+        snap_nonzero[l]++;
+      end
+    end
+  endfunction
+
+  function automatic void snap_window(input int l, input int first, input int last);
+    snap_first[l]     = first;
+    snap_last[l]      = last;
+    snap_blocks[l]    = 0;
+    snap_crc_bad[l]   = 0;
+    snap_order_bad[l] = 0;
+    snap_nonzero[l]   = 0;
+    for (int t = 0; t < 256; t++) snap_seen[l][t] = 1'b0;
+  endfunction
+
   // LINK MODEL
   // The shell takes words at the line rate (five of every eight cycles) and
   // delivers them LINK_DELAY cycles later, marking every 625th word as a
@@ -278,6 +370,7 @@ module tb_line;
   int          captured [LINKS];
   int          capture_from [LINKS];
   int          stall_until [LINKS];          // ready held low before this cycle
+  int          msg_break_last [LINKS];       // message CRC broken up to this block
 
   initial
     for (int l = 0; l < LINKS; l++) begin
@@ -285,6 +378,9 @@ module tb_line;
       faw_break_first[l] = -1;
       faw_break_last[l] = -2;
       capture_from[l] = -1;
+      msg_break_last[l] = -1;
+      snap_first[l] = -1;
+      snap_last[l] = -2;
       pace[l] = l;
     end
 
@@ -300,6 +396,10 @@ module tb_line;
       dn = link_dst_node[l];
       dp = link_dst_port[l];
       pace[l] = (pace[l] + 5) % 8;
+      if (!rst_n) begin
+        words_taken[l] = 0;
+        flight_head[l] = flight_tail[l];
+      end
       // a bridge of bridge_depth words drains at the line rate, else ready is paced
       if (bridge_depth > 0) begin
         if (pace[l] < 5 && bridge_fill[l] > 0) bridge_fill[l]--;
@@ -322,6 +422,10 @@ module tb_line;
                                        word % flip_every[l] == 0)) w ^= flip_mask[l];
         if (block >= faw_break_first[l] && block <= faw_break_last[l] && word == 0)
           w ^= 80'h1;
+        if (word >= 2 && word <= 4)
+          oh_bits[l][399 - 80 * word -: 80] = tx_word[sn][sp] ^ oh_key[399 - 80 * word -: 80];
+        if (word == 4) read_overhead(l, block);
+        if (block <= msg_break_last[l] && word == 3) w[79] = ~w[79];
         words_taken[l]++;
         if (!link_down[l]) begin
           t = flight_tail[l] % 64;
@@ -358,6 +462,7 @@ module tb_line;
   always @(posedge clk)
     for (int n = 0; n < NODES; n++)
       for (int p = 0; p < 2; p++) begin
+        if (!rst_n) synced[n][p] = 1'b0;
         if (lrx_flush[n][p]) begin
           synced[n][p] = 1'b0;
           flushes[n][p]++;
@@ -412,6 +517,16 @@ module tb_line;
   int          req_slot_last [NODES][2];
   int          req_order_errors = 0;
   int          acc_busy_swaps = 0;
+  int          chg_state [NODES][2];
+  int          decide_prep [NODES][2];        // blocks in the last armed cycle
+  int          decide_in [NODES][2];
+  int          offer_prep [NODES][2];         // blocks when the other port last received one
+  int          offer_in [NODES][2];
+  int          offer_margin [NODES][2];       // cycles since the prepared block moved
+
+  function automatic int pos_block(input logic [20:0] position);
+    return 24 * int'(position[20:5]) + int'(position[4:0]);
+  endfunction
 
   `define DEFRAMER(n, p) node[n].u_line.g_port[p].u_port.u_deframer
   `define FRAMER(n, p) node[n].u_line.g_port[p].u_port.u_framer
@@ -419,6 +534,7 @@ module tb_line;
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int n = 0; n < NODES; n++) begin
+        if (!rst_n) last_req_cycle[n][p] = 0;
         if (rst_n && slot_req[n][p]) begin
           int expect_slot, expect_mf;
           if (last_req_cycle[n][p] > 0 && cycle - last_req_cycle[n][p] < min_req_gap)
@@ -452,6 +568,27 @@ module tb_line;
     for (genvar p = 0; p < 2; p++) begin : port
       always @(posedge clk)
         if (rst_n && `FRAMER(n, p).swap_request && `FRAMER(n, p).acc_stage != 0) acc_busy_swaps++;
+
+      // relay positions, taken from the framer's ports
+      logic [20:0] seen_prep, seen_in;
+      int          prep_moved;
+      always @(posedge clk) begin
+        chg_state[n][p] = int'(`FRAMER(n, p).change_state);
+        if (chg_state[n][p] == 1) begin
+          decide_prep[n][p] = pos_block(`FRAMER(n, p).prep_position);
+          decide_in[n][p]   = pos_block(`FRAMER(n, p).relay_position);
+        end
+        if (`FRAMER(n, p).prep_position != seen_prep) begin
+          seen_prep  = `FRAMER(n, p).prep_position;
+          prep_moved = cycle;
+        end
+        if (`FRAMER(n, p).relay_position != seen_in) begin
+          seen_in             = `FRAMER(n, p).relay_position;
+          offer_in[n][p]     = pos_block(seen_in);
+          offer_prep[n][p]   = pos_block(seen_prep);
+          offer_margin[n][p] = cycle - prep_moved;
+        end
+      end
 
       always @(posedge clk)
         if (`DEFRAMER(n, p).table_wr && int'(`DEFRAMER(n, p).check_state) < 6) begin
@@ -520,6 +657,110 @@ module tb_line;
     logic [31:0] d;
     reg_read(n, p, a, d);
     value = int'(d);
+  endtask
+
+  function automatic int link_from(input int n, input int p);
+    for (int l = 0; l < LINKS; l++)
+      if (link_src_node[l] == n && link_src_port[l] == p) return l;
+    return -1;
+  endfunction
+
+  function automatic int link_into(input int n, input int p);
+    for (int l = 0; l < LINKS; l++)
+      if (link_dst_node[l] == n && link_dst_port[l] == p) return l;
+    return -1;
+  endfunction
+
+  // Arms port (n, p) as the relay of an increase of tag 9 and commits the
+  // matching change (number num + 10) at the far end of the other port. The
+  // message CRC on that link is broken up to the block chosen for the match,
+  // so the relay decides on a known incoming block, d_in blocks before the
+  // incoming swap, while it prepares a block at place first to last of its
+  // multiframe, d_out blocks before the armed swap. The prepared block at the
+  // match is foreseen from the last received block, because the two ports
+  // run at the same block rate.
+  task automatic relay_case(input int n, input int p, input int num, input int rate,
+                            input int d_out, input int d_in, input int first, input int last,
+                            output int out_swap, output int in_swap);
+    int l, source_node, source_port, source_prep, match_block, match_prep, limit, refused;
+    l = link_into(n, 1 - p);
+    source_node = link_src_node[l];
+    source_port = link_src_port[l];
+    prep_block(source_node, source_port, source_prep);
+    match_block = source_prep + 3;
+    if (match_block + d_in < source_prep + 10) match_block = source_prep + 10 - d_in;
+    for (int k = 0; k < 48; k++) begin
+      match_prep = offer_prep[n][p] + match_block - offer_in[n][p];
+      if (match_prep % 24 >= first && match_prep % 24 <= last &&
+          (d_in >= 24 || match_block / 24 == (match_block + d_in) / 24)) break;
+      match_block++;
+    end
+    msg_break_last[l] = match_block - 1;
+    in_swap = match_block + d_in;
+    out_swap = match_prep + d_out;
+
+    reg_write(n, p, RELAY_MATCH, {5'd0, 11'(rate), 8'd9, 8'(num + 10)});
+    reg_write(n, p, RELAY_SWAP, block_position(in_swap));
+    reg_write(n, p, RELAY_WAIT, 32'd1000);
+    commit_change(n, p, num, 9, rate, 4, out_swap, 3'b010);
+    commit_change(source_node, source_port, num + 10, 9, rate, 4, in_swap, 3'b001);
+    read_reg(n, p, CHG_REFUSED, refused);
+    check(refused == 0, $sformatf("arm at node %0d port %0d taken (%h)", n, p, refused));
+    read_reg(source_node, source_port, CHG_REFUSED, refused);
+    check(refused == 0, $sformatf("incoming change taken (%h)", refused));
+
+    limit = cycle + 1000 * (match_block - source_prep + 4);
+    while (chg_state[n][p] == 1 && cycle < limit) @(posedge clk);
+    check(chg_state[n][p] != 1, $sformatf("relay at node %0d port %0d decided", n, p));
+    $display("relay at node %0d port %0d: D_out %0d, D_in %0d, %0d cycles after the prepared block moved",
+             n, p, out_swap - decide_prep[n][p], in_swap - decide_in[n][p], offer_margin[n][p]);
+    check(out_swap - decide_prep[n][p] == d_out && in_swap - decide_in[n][p] == d_in,
+          $sformatf("match with D_out %0d and D_in %0d (margin %0d cycles)",
+                    out_swap - decide_prep[n][p], in_swap - decide_in[n][p], offer_margin[n][p]));
+  endtask
+
+  task automatic relay_kept(input int n, input int p, input int num, input int out_swap);
+    int l, state, late;
+    wait_blocks(3);
+    read_reg(n, p, STATUS, state);
+    read_reg(n, p, RELAY_LATE, late);
+    check(state[5:4] == 2 && late == 0 && swaps[n][p] == 0,
+          $sformatf("relay at node %0d port %0d kept with D_out %0d (status %h, late %h, %0d swaps)",
+                    n, p, out_swap - decide_prep[n][p], state, late, swaps[n][p]));
+    l = link_from(n, p);
+    check(msg_seen[l] && msg_num[l] == num && msg_tag[l] == 9 && msg_swap[l] == out_swap,
+          $sformatf("its message carries the armed swap %0d (%0d)", out_swap, msg_swap[l]));
+  endtask
+
+  task automatic subsystem_reset(input int cycles);
+    @(posedge clk);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic int table_rate(input int n, input int p, input int tag);
+    return 1 + (37 * tag + 101 * (2 * n + p)) % 1152;
+  endfunction
+
+  function automatic int table_phase(input int n, input int p, input int tag);
+    return 1 + (53 * tag + 17 * (2 * n + p)) % 1151;
+  endfunction
+
+  task automatic fill_tx_table(input int n, input int p);
+    for (int t = 0; t < 256; t++) begin
+      reg_write(n, p, TX_TABLE_ADDR, 32'(t));
+      reg_write(n, p, TX_TABLE_DATA, {5'd0, 11'(table_phase(n, p, t)), 5'd0, 11'(table_rate(n, p, t))});
+    end
+  endtask
+
+  task automatic rx_table_nonzero(input int n, input int p, output int count);
+    count = 0;
+    for (int t = 0; t < 256; t++) begin
+      int r, f;
+      rx_table(n, p, t, r, f);
+      if (r != 0 || f != 0) count++;
+    end
   endtask
 
   task automatic all_locked(output bit ok);
@@ -637,7 +878,8 @@ module tb_line;
   endfunction
 
   // TESTS
-  int rate, phase, value, start_block, swap_block, block_now;
+  int rate, phase, value, start_block, swap_block, block_now, out_swap, in_swap;
+  int rx_nonzero [NODES][2];
   bit ok;
 
   task automatic check_traffic();
@@ -999,6 +1241,132 @@ module tb_line;
         reg_write(1, 1, CHG_COMMIT, 32'd4);
         read_reg(1, 1, STATUS, value);
         check(value[5:4] == 0, "disarm");
+        check_traffic();
+      end
+
+      "reset": begin
+        // every transmit table full of services, as the snapshot shows
+        fork
+          fill_tx_table(0, 0);
+          fill_tx_table(0, 1);
+          fill_tx_table(1, 0);
+          fill_tx_table(1, 1);
+          fill_tx_table(2, 0);
+          fill_tx_table(2, 1);
+        join
+        for (int l = 0; l < LINKS; l++)
+          snap_window(l, words_taken[l] / 625 + 2, words_taken[l] / 625 + 9);
+        wait_blocks(11);
+        for (int l = 0; l < LINKS; l++) begin
+          int n, p, wrong;
+          n = link_src_node[l];
+          p = link_src_port[l];
+          wrong = 0;
+          for (int t = 0; t < 256; t++)
+            if (snap_seen[l][t] && (snap_rate[l][t] != table_rate(n, p, t) ||
+                                    snap_phase[l][t] != table_phase(n, p, t))) wrong++;
+          check(snap_blocks[l] == 8 && snap_nonzero[l] == 16 && wrong == 0,
+                $sformatf("snapshot of node %0d port %0d shows its table (%0d blocks, %0d wrong)",
+                          n, p, snap_blocks[l], wrong));
+        end
+
+        // No table write follows the reset. The check starts 8 blocks after
+        // it, beyond any table clear, and covers a full rotation.
+        subsystem_reset(20);
+        for (int l = 0; l < LINKS; l++) snap_window(l, 8, 135);
+        wait_blocks(8);
+        all_locked(ok);
+        check(ok, "every port regains block lock after the reset");
+        if (plant == "reset") begin
+          reg_write(0, 1, TX_TABLE_ADDR, 32'd77);
+          reg_write(0, 1, TX_TABLE_DATA, {5'd0, 11'd3, 5'd0, 11'd40});
+        end
+        for (int l = 0; l < LINKS; l++)
+          while (words_taken[l] < 625 * 137) @(posedge clk);
+        for (int l = 0; l < LINKS; l++) begin
+          int n, p, seen;
+          n = link_src_node[l];
+          p = link_src_port[l];
+          seen = 0;
+          for (int t = 0; t < 256; t++) seen += int'(snap_seen[l][t]);
+          check(snap_blocks[l] == 128 && snap_crc_bad[l] == 0 && snap_order_bad[l] == 0 && seen == 256,
+                $sformatf("node %0d port %0d sends a full rotation (%0d blocks, %0d bad CRC, %0d out of order, %0d tags)",
+                          n, p, snap_blocks[l], snap_crc_bad[l], snap_order_bad[l], seen));
+          check(snap_nonzero[l] == 0,
+                $sformatf("node %0d port %0d sends rate 0 and phase 0 for every tag (%0d entries differ, first %s)",
+                          n, p, snap_nonzero[l], snap_first_nonzero[l]));
+        end
+        fork
+          rx_table_nonzero(0, 0, rx_nonzero[0][0]);
+          rx_table_nonzero(0, 1, rx_nonzero[0][1]);
+          rx_table_nonzero(1, 0, rx_nonzero[1][0]);
+          rx_table_nonzero(1, 1, rx_nonzero[1][1]);
+          rx_table_nonzero(2, 0, rx_nonzero[2][0]);
+          rx_table_nonzero(2, 1, rx_nonzero[2][1]);
+        join
+        for (int n = 0; n < NODES; n++)
+          for (int p = 0; p < 2; p++)
+            check(rx_nonzero[n][p] == 0,
+                  $sformatf("receive table of node %0d port %0d all zero (%0d entries differ)",
+                            n, p, rx_nonzero[n][p]));
+        check_traffic();
+      end
+
+      "reach": begin
+        // Reach is judged on D_out in blocks. An armed swap 1,520 blocks
+        // ahead is kept whether it lies 64 or 63 multiframes ahead, and one
+        // 1,536 blocks ahead swaps at once. The incoming swap lies 1,600
+        // blocks ahead, so the lead and the order hold in every case.
+        relay_case(1, 1, 1, 200, plant == "reach" ? 1536 : 1520, 1600, 16, 22, out_swap, in_swap);
+        check(out_swap / 24 - decide_prep[1][1] / 24 == 64,
+              $sformatf("armed swap 64 multiframes ahead (%0d)", out_swap / 24 - decide_prep[1][1] / 24));
+        relay_kept(1, 1, 1, out_swap);
+
+        relay_case(0, 0, 1, 200, 1520, 1600, 0, 15, out_swap, in_swap);
+        check(out_swap / 24 - decide_prep[0][0] / 24 == 63,
+              $sformatf("armed swap 63 multiframes ahead (%0d)", out_swap / 24 - decide_prep[0][0] / 24));
+        relay_kept(0, 0, 1, out_swap);
+
+        relay_case(2, 0, 1, 200, 1536, 1600, 0, 23, out_swap, in_swap);
+        wait_blocks(3);
+        check(swaps[2][0] == 1 && 24 * swap_mf[2][0] + swap_slot[2][0] / 48 == decide_prep[2][0] + 1,
+              $sformatf("1,536 blocks ahead swaps at once (%0d swaps)", swaps[2][0]));
+        read_reg(2, 0, RELAY_LATE, value);
+        check(value == 32'h10001, $sformatf("swap at once counted, order kept (%h)", value));
+        read_reg(2, 0, STATUS, value);
+        check(value[5:4] == 0, "relay out of reach done");
+        check(msg_num[link_from(2, 0)] == 1 && msg_swap[link_from(2, 0)] == decide_prep[2][0] + 1,
+              "its message carries the next block");
+        check_traffic();
+      end
+
+      "order": begin
+        // An increase that misses the order rule with its lead kept swaps at
+        // once, and bit 17 marks an incoming swap fewer than 3 blocks away.
+        // Incoming swap and match lie in one multiframe.
+        for (int d = 1; d <= 4; d++) begin
+          bit near, idle;
+          relay_case(1, 1, d, 100 + 100 * d, 12, d, 0, 23, out_swap, in_swap);
+          wait_blocks(2);
+          near = d < 3 && !(plant == "order" && d == 2);
+          read_reg(1, 1, RELAY_LATE, value);
+          check(value == (near ? 32'h30001 : 32'h10001),
+                $sformatf("D_in %0d counted as %h (%h)", d, near ? 32'h30001 : 32'h10001, value));
+          check(swaps[1][1] == d && 24 * swap_mf[1][1] + swap_slot[1][1] / 48 == decide_prep[1][1] + 1,
+                $sformatf("D_in %0d swaps at once", d));
+          reg_write(1, 1, RELAY_LATE, 32'd0);
+
+          // both ends idle before the next change
+          idle = 1'b0;
+          for (int b = 0; b < 12 && !idle; b++) begin
+            wait_blocks(1);
+            read_reg(0, 1, STATUS, value);
+            idle = value[5:4] == 0;
+            read_reg(1, 1, STATUS, value);
+            idle &= value[5:4] == 0;
+          end
+          check(idle, $sformatf("changes with D_in %0d done", d));
+        end
         check_traffic();
       end
 
