@@ -201,6 +201,11 @@ resource. The rule itself is stated once, in the section named.
        writes go on, and their buffers allow for two readout bursts in every
        round of the controller.
      - trace
+   * - READ_ADDRESS written while readout bursts for the previous address
+       are planned or in flight
+     - The new address wins. Words of bursts offered before the write are
+       dropped, and READ_DATA returns the words from the new address on.
+     - trace
    * - Host write to ``TX_TABLE`` within 512 cycles of ``rst_n``
      - The clear of the active table after reset wins for a tag it has not
        yet written, and the host write wins for a tag it has passed.

@@ -596,11 +596,17 @@ memory masks read data two cycles after DQM), and high otherwise. A WRITE
 follows a READ by at least 5 cycles, which leaves one bus cycle without a
 driver between the last read word and the first write word.
 
-When a stream buffer is reset, bursts planned from it earlier finish as
-writes with every byte masked, so the pointer stays where the plan put it
+Every burst carries its port's reset count, which moves on each time the
+port's buffer leaves the active state. The count is registered with
+the offer in the cycle that samples the offer's address, so a burst offered
+before a reset carries the old count even when it is planned after the
+reset. When a stream buffer is reset, bursts offered from it earlier finish
+as writes with every byte masked, so the pointer stays where the plan put it
 and the ring keeps a hole. The words the buffer held are lost and not
-counted. A readout burst carries the prefetch buffer's reset count, and its
-words are dropped if that count has moved on when they arrive.
+counted. The words of a readout burst are dropped if the prefetch buffer's
+count has moved on when they arrive, so no burst offered before a
+READ_ADDRESS write reaches the restarted prefetch. The count has two bits,
+so a burst still on its way after four resets of its port counts as current.
 
 Registers
 ~~~~~~~~~
@@ -864,9 +870,17 @@ subsystem reset during capture                     store keeps running, next
                                                    capture exact
 decision ring wrap, 1,053,576 words                pointer 0x80001388, newest
                                                    words at the region start
-whole run, 25 ms                                   no timing error, no bus
+READ_ADDRESS written twice under full load, 840    every word from the second
+pairs 0 to 20 core cycles apart, then 40           address, READ_ADDRESS 40
+READ_DATA reads                                    beyond it
+400 subsystem resets of 1 to 3 cycles with         the words recorded since each
+overfed streams, then full load                    reset directly below the
+                                                   pointers, in order
+whole run, 30 ms                                   no timing error, no bus
                                                    contention, longest refresh
-                                                   interval 7.600 µs
+                                                   interval 7.600 µs, no readout
+                                                   word refused by a full
+                                                   prefetch
 =================================================  ================================
 
 The payload stream lost no word in the overfed run. Its cap gives it 64 of
@@ -874,11 +888,14 @@ the 160 words of a full round, 0.37 words per cycle at that efficiency,
 against the 0.4 that the taps can bring, and its buffer took up the
 difference for the 40 µs.
 
-``make -C tb/unit/tracestore faults`` builds three copies of the controller
+``make -C tb/unit/tracestore faults`` builds six copies of the controller
 with one fault each and requires the bench to fail on each. A column one
 cycle early after ACTIVE fails on tRCD, a refresh requested 50 cycles later
-on the refresh interval, and bursts that run 8 words past the page end on
-the payload words read back.
+on the refresh interval, bursts that run 8 words past the page end on the
+payload words read back, an arm that does not wait for pending WRITEs on
+the arm check, write masks that ignore the reset count on the stream
+buffer resets, and a plan that takes the port's reset count at the pick
+instead of the offer's on the double READ_ADDRESS write.
 
 The store was synthesized alone with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756

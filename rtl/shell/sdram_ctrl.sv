@@ -148,8 +148,10 @@ module sdram_ctrl #(
   logic any_open, all_pre_ok, all_act_ok, block_free, turn_free;
 
   // PORT EPOCHS
-  // A port's epoch moves on whenever its buffer leaves the active state, so
-  // a burst planned before a buffer reset neither pops nor pushes a word.
+  // A port's epoch moves on whenever its buffer leaves the active state. An
+  // offer takes the epoch of the cycle its address is sampled in, so a burst
+  // offered before a buffer reset neither pops nor pushes a word, even when
+  // it is planned after the reset.
   logic [3:0]      port_active, active_last;
   logic [3:0][1:0] port_epoch;
 
@@ -249,6 +251,7 @@ module sdram_ctrl #(
   logic [3:0]       offer_valid;
   logic [3:0][6:0]  offer_length;
   logic [3:0][23:0] offer_address;
+  logic [3:0][1:0]  offer_epoch;
   logic [2:0]       offer_wraps;           // the burst ends the region
   logic             read_urgent;
 
@@ -262,6 +265,7 @@ module sdram_ctrl #(
   logic [3:0][11:0] words_a;               // words to write, or prefetch room
   logic [3:0][9:0]  page_left_a;
   logic [3:0][23:0] address_a;
+  logic [3:0][1:0]  epoch_a;
   logic [2:0]       last_page_a;
 
   // Words in the prefetch or on their way, counting the host's reads only
@@ -274,9 +278,11 @@ module sdram_ctrl #(
       words_a     <= '0;
       page_left_a <= '0;
       address_a   <= '0;
+      epoch_a     <= '0;
       last_page_a <= '0;
       read_urgent <= 1'b0;
     end else begin
+      epoch_a <= port_epoch;
       for (int p = 0; p < STREAMS; p++) begin
         ready_a[p]     <= stream_active[p] && init_done && !arm_pending;
         words_a[p]     <= stream_committed[p] - planned[p];
@@ -296,6 +302,7 @@ module sdram_ctrl #(
       offer_valid   <= '0;
       offer_length  <= '0;
       offer_address <= '0;
+      offer_epoch   <= '0;
       offer_wraps   <= '0;
     end else begin
       // The three comparisons run side by side
@@ -308,6 +315,7 @@ module sdram_ctrl #(
         if (p < STREAMS) offer_wraps[p] <= last_page_a[p] && page_first;
       end
       offer_address <= address_a;
+      offer_epoch   <= epoch_a;
     end
 
   // PLANNER
@@ -360,7 +368,7 @@ module sdram_ctrl #(
         plan.row   <= offer_address[pick_port][23:11];
         plan.col   <= offer_address[pick_port][8:0];
         plan.left  <= offer_length[pick_port];
-        plan.epoch <= port_epoch[pick_port];
+        plan.epoch <= offer_epoch[pick_port];
         next_port  <= pick_port + 2'd1;
       end
 

@@ -1,5 +1,5 @@
 `timescale 1ps / 1ps
-// Trace store against the SDRAM model: full-load capture, readback, drops, resets and refresh.
+// Trace store against the SDRAM model: full-load capture, readback, readout restarts, drops, resets and refresh.
 module tb_tracestore;
 
   import "DPI-C" function void tb_mark_reset(input longint now_ps);
@@ -24,6 +24,7 @@ module tb_tracestore;
   localparam logic [7:0] STORE_STATUS  = 8'h00;
   localparam logic [7:0] STORE_CONTROL = 8'h01;
   localparam logic [7:0] HDR_POINTER   = 8'h02;
+  localparam logic [7:0] PAY_POINTER   = 8'h04;
   localparam logic [7:0] HDR_DROPPED   = 8'h05;
   localparam logic [7:0] READ_ADDRESS  = 8'h08;
   localparam logic [7:0] READ_DATA     = 8'h09;
@@ -479,7 +480,121 @@ module tb_tracestore;
     if (index != words) errors++;
   endtask
 
+  // PREFETCH PUSHES
+  // The readout plans no more words than the prefetch has room for, so a
+  // word it pushes is never refused
+  int pushes = 0;
+  int pushes_refused = 0;
+
+  always @(posedge clk_gtx) begin
+    if (dut.read_push) pushes++;
+    if (dut.read_push && !dut.prefetch_push) pushes_refused++;
+  end
+
+  // MEMORY WORDS
+  // The word at a store address in the model's array, mapped as the
+  // controller maps it, or x for a word never written
+  function automatic logic [31:0] memory_word(input logic [23:0] address);
+    int key;
+    key = int'({address[10:9] ^ {address[22], address[20]}, address[23:11], address[8:0]});
+    return sdram.memory.exists(key) ? sdram.memory[key] : 32'hx;
+  endfunction
+
+  // COMMANDS ON THE MEMORY BUS
+  // READs inside a window that a test sets, and WRITEs with every byte
+  // masked, by region
+  logic [12:0] bus_row [4];
+  logic [23:0] watch_low = '0, watch_high = '0;
+  int          watch_reads = 0;
+  int          masked_writes [3] = '{0, 0, 0};
+
+  always @(posedge memory_clk)
+    if (sdram_cke && !sdram_cs_n) begin
+      logic [23:0] address;
+      address = {bus_row[sdram_ba], sdram_ba ^ {bus_row[sdram_ba][11], bus_row[sdram_ba][9]}, sdram_a[8:0]};
+      case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+        3'b011: bus_row[sdram_ba] = sdram_a;
+        3'b101: if (address >= watch_low && address < watch_high) watch_reads++;
+        3'b100: if (sdram_dqm == 4'hF) masked_writes[address < BASE[1] ? 0 : address < BASE[2] ? 1 : 2]++;
+        default: ;
+      endcase
+    end
+
+  // READOUT AIMED TWICE
+  // READ_ADDRESS is written with the first address on a core edge of the
+  // given gtx phase, and again with the second address gap core cycles
+  // after the first write is answered. The 40 words read then must be the
+  // memory words from the second address on. Reads of the first address
+  // after the second write are counted in met.
+  task automatic aim_twice(input logic [23:0] first, input logic [23:0] second, input int gap,
+                           input bit wait_prefetch, input bit phase, output int wrong, output bit met,
+                           output logic [31:0] address_after);
+    logic [31:0] word, status;
+    int polls, reads_before;
+
+    do @(posedge clk_core); while (clk_gtx !== phase);
+    watch_low  = first;
+    watch_high = first + 24'd32;
+    write_reg(READ_ADDRESS, {8'd0, first});
+    repeat (gap) @(posedge clk_core);
+    write_reg(READ_ADDRESS, {8'd0, second});
+    reads_before = watch_reads;
+
+    wrong = 0;
+    if (wait_prefetch) begin
+      polls = 0;
+      do begin
+        read_reg(STORE_STATUS, status);
+        polls++;
+      end while (status[3] && polls < 100);
+      if (status[3]) begin
+        $display("  %06x then %06x, gap %0d: prefetch still busy after 100 status reads", first, second, gap);
+        wrong++;
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      read_reg(READ_DATA, word);
+      if (word !== memory_word(second + 24'(i))) begin
+        if (wrong == 0) begin
+          string origin;
+          origin = "";
+          for (int j = 0; j < 32; j++)
+            if (word === memory_word(first + 24'(j))) origin = $sformatf(", the word at %06x", first + 24'(j));
+          if (wait_prefetch) origin = {", status waited", origin};
+          $display("  %06x then %06x, gap %0d: word %0d reads %08x, expected %08x%s", first, second, gap, i,
+                   word, memory_word(second + 24'(i)), origin);
+        end
+        wrong++;
+      end
+    end
+    read_reg(READ_ADDRESS, address_after);
+    met = watch_reads > reads_before;
+    watch_high = '0;
+  endtask
+
+  // RING AFTER A BUFFER RESET
+  // The words recorded since a stream buffer reset must lie in order right
+  // below the pointer, in the model's array
+  function automatic int stored_below(input int stream, input logic [23:0] pointer);
+    int errors;
+    errors = 0;
+    for (int i = 0; i < recorded_words[stream]; i++) begin
+      logic [31:0] word;
+      word = memory_word(BASE[stream] + pointer - 24'(recorded_words[stream] - i));
+      if (word !== expected_word(stream, i)) begin
+        if (errors == 0)
+          $display("  %s word %0d of %0d since the reset: stored %08x, expected %08x", NAME[stream], i,
+                   recorded_words[stream], word, expected_word(stream, i));
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   // TESTS
+  localparam int AIM_PAIRS     = 840;
+  localparam int STREAM_RESETS = 400;
+
   logic [31:0] value, pointers [3], drops [3];
   logic [31:0] words_start, armed_start, words_end, armed_end, busy;
   int          errors, records;
@@ -714,12 +829,124 @@ module tb_tracestore;
             $sformatf("%0d of 16 arms under traffic applied", arms_under_traffic));
     end
 
+    // READ_ADDRESS WRITTEN TWICE UNDER LOAD
+    // A second restart that meets a readout burst pending for the first
+    // address comes in only a few pairs of a hundred. The pairs sweep the
+    // gap from 0 to 20 core cycles (0 to 50 gtx cycles) from both phases of
+    // the core clock against gtx, with and without waiting for the prefetch.
+    // Both addresses lie below the pointers of this capture, in words that
+    // stay as written.
+    begin
+      logic [31:0] limit [2], address_after;
+      int pairs_wrong, address_wrong, pairs_met, wrong;
+      bit met;
+      arm_store();
+      mode = 1;
+      #(200.0e6);
+      read_reg(HDR_POINTER, limit[0]);
+      read_reg(PAY_POINTER, limit[1]);
+      pairs_wrong = 0;
+      address_wrong = 0;
+      pairs_met = 0;
+      for (int k = 0; k < AIM_PAIRS; k++) begin
+        logic [23:0] first, second;
+        logic [31:0] pick;
+        int from;
+        // The first burst and the one after it stay in one page
+        from = k % 2;
+        pick = hash32(32'h3000_0000 ^ k);
+        first = BASE[2 * from] + 24'(pick[31:16] % (limit[from] / 512 - 1)) * 24'd512
+                + 24'(pick[15:0] % 480);
+        pick = hash32(32'h4000_0000 ^ k);
+        second = BASE[2 - 2 * from] + 24'(pick % (limit[1 - from] - 64));
+        aim_twice(first, second, k % 21, k / 21 % 2 == 1, k / 42 % 2 == 1, wrong, met, address_after);
+        if (wrong != 0) pairs_wrong++;
+        if (address_after != {8'd0, second + 24'd40}) address_wrong++;
+        if (met) pairs_met++;
+      end
+      check(pairs_wrong == 0 && address_wrong == 0 && limit[0] >= 2048 && limit[1] >= 2048,
+            $sformatf("READ_ADDRESS written twice: %0d of %0d pairs wrong, %0d end elsewhere, %0d/%0d words stored",
+                      pairs_wrong, AIM_PAIRS, address_wrong, limit[0], limit[1]));
+      check(pairs_met >= AIM_PAIRS / 4,
+            $sformatf("%0d second writes met a readout burst for the first address", pairs_met));
+      traffic_stop();
+      drain(pointers, drops);
+    end
+
+    // STREAM BUFFER RESETS UNDER LOAD
+    // A subsystem reset of one to three core cycles clears the stream
+    // buffers while overfed streams keep full bursts offered and planned.
+    // Full load resumes as soon as the write sides are up again. The bursts
+    // planned before the reset finish masked, so the words since the reset
+    // must lie in order right below the pointers. A reset meets an offer in
+    // the cycle it is planned in only a few cases of a hundred, so the reset
+    // is moved through the traffic in steps of 0.13 us.
+    begin
+      int resets_wrong, resets_met;
+      arm_store();
+      resets_wrong = 0;
+      resets_met = 0;
+      for (int k = 0; k < STREAM_RESETS; k++) begin
+        int wrong, masked_before;
+        mode = 2;
+        #(real'(k % 7) * 130.0e3 + 2.0e6);
+
+        // Asserted after the traffic of this cycle is driven, which it withdraws
+        @(posedge clk_core);
+        #2000;
+        mode = 0;
+        expect_on = 1'b0;
+        payload_left = 0;
+        stamp_second = 1'b0;
+        header_due = 0;
+        decision_due = 0;
+        trace_hdr_valid = 1'b0;
+        trace_dec_valid = 1'b0;
+        trace_pay_valid = 1'b0;
+        masked_before = masked_writes[0] + masked_writes[1] + masked_writes[2];
+        rst_core_n = 1'b0;
+        repeat (1 + k % 3) @(posedge clk_core);
+        #1000;
+        rst_core_n = 1'b1;
+
+        expected_header.delete();
+        expected_decision.delete();
+        expected_payload.delete();
+        for (int s = 0; s < 3; s++) recorded_words[s] = 0;
+        wait (dut.u_header.u_fifo.wr_active && dut.u_decision.u_fifo.wr_active
+              && dut.u_payload.u_fifo.wr_active);
+        expect_on = 1'b1;
+        mode = 1;
+        #(1.5e6);
+        traffic_stop();
+
+        wait_status(2, 100, seen);
+        wrong = seen ? 0 : 1;
+        for (int s = 0; s < 3; s++) begin
+          read_reg(HDR_POINTER + 8'(s), pointers[s]);
+          wrong += stored_below(s, pointers[s][23:0]);
+        end
+        if (wrong != 0) resets_wrong++;
+        if (masked_writes[0] + masked_writes[1] + masked_writes[2] > masked_before) resets_met++;
+      end
+      check(resets_wrong == 0,
+            $sformatf("stream buffer reset under load: %0d of %0d leave other words below the pointer",
+                      resets_wrong, STREAM_RESETS));
+      check(resets_met >= STREAM_RESETS / 2,
+            $sformatf("%0d resets met a planned write burst", resets_met));
+      traffic_stop();
+      drain(pointers, drops);
+    end
+
     // WHOLE RUN
     check(answer_late == 0, $sformatf("every access answered within 100 core cycles (%0d late)", answer_late));
     $display("  gtx side registers answered within %0d core cycles", gtx_answer_max);
     check(contention == 0, $sformatf("no cycle with both ends driving the data bus (%0d)", contention));
     check(arms_applied > 0 && arm_meets_write == 0,
           $sformatf("no arm applied with a WRITE in s2 (%0d arms, %0d met one)", arms_applied, arm_meets_write));
+    check(pushes > 0 && pushes_refused == 0,
+          $sformatf("no readout word refused by a full prefetch (%0d pushed, %0d refused)", pushes,
+                    pushes_refused));
     $display("  longest refresh interval %0.3f us", real'(tb_refresh_check(longint'($time))) / 1.0e6);
     check(tb_timing_errors() == 0, $sformatf("SDRAM command timing (%0d errors)", tb_timing_errors()));
 
