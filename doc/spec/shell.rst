@@ -124,10 +124,14 @@ Clock crossings
 Every crossing is one of three kinds: an asynchronous FIFO with Gray pointers
 and two-flop synchronizers, a two-flop synchronizer on a level that is
 static or changes slowly, or a reset synchronizer (asynchronous assert,
-three-flop release). The bound on a Gray pointer path is one period of the
-faster clock, so that no two pointer bits can be caught in different
-cycles. Levels and resets need no bound beyond one period of the receiving
-clock, which only keeps their latency as stated.
+three-flop release). Every Gray pointer or tally moves by at most one code
+per clock of its source, so a sample taken while it changes reads the old or
+the new value. A frame FIFO commits a whole frame at once and therefore
+shows it to the read side through a published pointer that follows the
+commit one word per write clock (client shell, bridge). The bound on a Gray
+pointer path is one period of the faster clock, so that no two pointer bits
+can be caught in different cycles. Levels and resets need no bound beyond
+one period of the receiving clock, which only keeps their latency as stated.
 
 =====================================  ================  =========  ==============
 Crossing                               Kind              Bound      Placed max

@@ -71,7 +71,9 @@ overflow. On the core side the adapter reads the header word, presents
 ``cli_rx_len`` with the first data word, and derives ``cli_rx_last`` and
 ``cli_rx_keep`` from the length. One header cycle per frame leaves 1.6 Gb/s
 of read bandwidth against the 1 Gb/s written, so a frame never stalls on the
-client clock. The 1024-word FIFO holds two largest frames and part of a
+client clock. The FIFO shows the words of a committed frame one per RXC clock
+(8 ns), faster than the core can take them (20 ns), so the core waits only
+for the first word. The 1024-word FIFO holds two largest frames and part of a
 third.
 
 Transmit
@@ -82,14 +84,25 @@ bytes). A frame is committed with its last word. The MAC copies the FIFO head
 into a register, because the block RAM output is too slow to steer the read
 enable within one gtx clock. It starts a frame only when the frame's first
 word is in that register, and sends seven bytes of 0x55, the SFD, the frame
-bytes as carried (the FCS included, never recomputed) and then the gap.
+bytes as carried (the FCS included, never recomputed) and then the gap. The
+FIFO shows no word of a frame before the frame is committed, and then one
+word per core clock (20 ns), while the MAC sends a word in 32 ns. Once the
+first word has arrived, every later word is therefore there before it is
+needed.
 
-The gap is 12 byte times, or 11 when the FIFO holds more than 512 committed
-words at the end of a frame. The far client's clock can be 100 ppm fast
-against gtx. One byte saved per largest frame (1522 bytes, 1542 byte times
-with preamble and gap) gives 1/1542, or 649 ppm, of extra rate, and 1/84
-(11,900 ppm) with 64-byte frames, so a 100 ppm surplus needs a short gap on
-about one largest frame in 6.5. The gap never drops below 11 byte times.
+The gap is 12 byte times, or 11 when the FIFO's read level (``rd_level``)
+is above 512 words at the end of a frame. That level leaves out the frame
+being written and trails the committed words by the part of a frame not yet
+published, and the two together never exceed one largest frame (381 words).
+The gap is therefore shortened at the latest when the FIFO holds
+512 + 381 = 893 words and the few still in the crossing, well below the
+1,023 words it takes, and a level that lags only postpones a short gap.
+
+The far client's clock can be 100 ppm fast against gtx. One byte saved per
+largest frame (1522 bytes, 1542 byte times with preamble and gap) gives
+1/1542, or 649 ppm, of extra rate, and 1/84 (11,900 ppm) with 64-byte
+frames, so a 100 ppm surplus needs a short gap on about one largest frame in
+6.5. The gap never drops below 11 byte times.
 
 Bridge
 ~~~~~~
@@ -99,19 +112,35 @@ as Gray codes through two-flop synchronizers. The Gray to binary conversion
 and the fill levels are registered, so each side sees the other's pointer
 three clocks late and stops one word short of full. The read side has
 first-word fall-through on the registered memory output. On the write side a
-commit publishes every word written so far, a discard rewinds to the last
+commit takes every word written so far, a discard rewinds to the last
 commit, and a patch overwrites the first uncommitted word.
 ``bridge_async_fifo`` is the same FIFO with a commit on every word, for plain
 word streams such as the line words. Width conversion is done outside the
 FIFO, by the MAC's byte packing.
 
+A Gray pointer may only move by one code per clock of its own side, because
+a code that changes in several bits can be sampled as a value it never
+held. A commit moves the commit pointer by a whole frame, so the read side
+is given a published pointer instead, which follows the registered commit
+pointer by one word per write clock. As a result:
+
+- The first word of a commit is published two write clocks after the
+  commit, and the last word of an ``n``-word commit ``n - 1`` write clocks
+  after the first. Words of an earlier commit that are still being
+  published go first.
+- A frame is written at one word per clock at most, so the words written
+  but not yet published never exceed the longest frame or record.
+- ``rd_level`` counts published words. It can trail the committed words by
+  up to one frame, and every decision taken from it must be one that a
+  lagging level only delays.
+
 The receive FIFO sets ``WRITE_REG``, which registers the memory write port,
 because the block RAM can be placed far from the MAC and its write address
 would otherwise end a long path from the frame checks. A word then reaches
-the memory one write clock after it is taken. The commit is published one
-write clock later too, in the same clock as the last word it covers, so the
-core side sees a received frame one RXC clock later than through a FIFO
-without the option, and never before its words are written.
+the memory one write clock after it is taken, which is the clock in which
+the published pointer can first pass it. The read side therefore never sees
+a word before it is written, and the option does not change when words are
+shown.
 
 =================  =====  ======================================================
 Port               Dir    Meaning
@@ -133,7 +162,7 @@ rd_level           out    words readable, seen from the read side, one clock lat
 
 Parameters are ``WIDTH``, ``DEPTH`` (a power of two) and ``WRITE_REG``
 (default off). A 16-word FIFO of 80-bit words uses 20 distributed RAM cells,
-42 LUTs, 14 carry cells and 152 flip-flops.
+41 LUTs, 17 carry cells and 157 flip-flops.
 
 Reset protocol
 ~~~~~~~~~~~~~~
@@ -189,7 +218,7 @@ Clock crossings
 =================================  ============  ======================  ================================
 Crossing                           Direction     Synchronizer            Bound on routed delay
 =================================  ============  ======================  ================================
-receive FIFO write pointer         RXC to core   Gray, two flops         bus skew under one RXC period
+receive FIFO published pointer     RXC to core   Gray, two flops         bus skew under one RXC period
 receive FIFO read pointer          core to RXC   Gray, two flops         bus skew under 8 ns
 transmit FIFO pointers             core and gtx  Gray, two flops         bus skew under 8 ns
 FIFO memory, write to read port    any           none, pointer ordered   under two read clock periods
@@ -200,7 +229,9 @@ event tallies                      RXC and gtx   Gray, two flops         bus ske
 =================================  ============  ======================  ================================
 
 A word is read at least two read clocks after its pointer was published, so
-the memory path needs no timing of its own beyond that bound.
+the memory path needs no timing of its own beyond that bound. Every Gray
+pointer and tally of this table moves by at most one code per clock of its
+source side.
 
 Results
 ~~~~~~~
@@ -226,8 +257,15 @@ tb_bridge    traffic both ways between clocks, a write clock much slower than   
              ``WRITE_REG``
 ===========  =================================================================  ======
 
-With 1518-byte frames, 143 of 1000 gaps were short and the backlog never
-exceeded two frames. With 64-byte frames, 14 of 3000 gaps were short.
+With 64-byte frames, 12 of 3000 gaps were short. With 1518-byte frames none
+of the 1000 gaps was short, no frame was lost and the backlog never exceeded
+two frames, but the check that the short gap is used fails. That case
+commits each frame 50 ns after the gap decision ahead of it while one frame
+waits, which puts the backlog just under the watermark only for a level
+that shows a commit whole. The read level passes 512 at the decision only
+once the commit comes about 133 words (2.7 µs) earlier, and the 100 ppm
+surplus moves the commit by 1.2 ns per frame, so the first short gap is due
+after about 2,200 frames.
 
 One adapter synthesizes to 559 LUTs, 95 carry cells, 766 flip-flops and 4
 block RAMs. Placed alone with the port 0 pins, it reaches 225 MHz on RXC,

@@ -512,12 +512,11 @@ entry is a whole 64-bit record and leaves as two words, bits 63:32 first, so
 the header buffer holds 1,022 words in two block RAMs. The decision and
 payload buffers hold 511 words in one block RAM each.
 
-A buffer keeps whole records only. It shows a record to the read side with
-its last word, and a word that finds the buffer full discards the words of
-its record that were already written. The drop count then grows by every
-word of that record. The buffer follows the records from the subsystem
-reset on, whether it takes them or not, so it always knows where a record
-starts:
+A buffer keeps whole records only. It commits a record with its last word,
+and a word that finds the buffer full discards the words of its record that
+were already written. The drop count then grows by every word of that
+record. The buffer follows the records from the subsystem reset on, whether
+it takes them or not, so it always knows where a record starts:
 
 - A header record is one entry.
 - A decision word with bit 31 set opens a two-word timestamp, and every
@@ -527,6 +526,14 @@ starts:
 
 Writing enabled is sampled at the first word of a record, so a record is
 taken or skipped whole. A skipped record is not counted as dropped.
+
+The ``gtx`` side sees a committed record one word per core cycle, through the
+published pointer of the frame FIFO (client shell, bridge). The count of
+words that a buffer has published to the controller therefore trails the
+words committed by at most one record (31 words for the payload, two for
+the decisions and one entry for the headers). The controller plans a burst
+only from published words, so the lag can delay a burst but never makes one
+take a word that is not there.
 
 Controller
 ~~~~~~~~~~
@@ -811,12 +818,18 @@ A word waits at most the rest of the round it arrived in and one more round,
   words at t = 902, and one claimed burst of 64 words that is not yet
   written makes 238.
 
+These backlogs count published words. The published words follow the
+written ones by at most one record and never faster than one word per core
+cycle, so the arrival figures above hold for them. The words written but not
+yet published add at most one record to each buffer, 2 words for the header
+and the decisions and 31 for the payload.
+
 =========  =========  ==========  ===========  =========  ==========
 Stream     Rate       Bound       Buffer       Block RAM  Bench peak
 =========  =========  ==========  ===========  =========  ==========
-header     0.1536     85 words    1,022 words  2          22 words
-decision   0.0384     22 words    511 words    1          5 words
-payload    0.2625     238 words   511 words    1          60 words
+header     0.1536     87 words    1,022 words  2          22 words
+decision   0.0384     24 words    511 words    1          5 words
+payload    0.2625     269 words   511 words    1          77 words
 =========  =========  ==========  ===========  =========  ==========
 
 The decision buffer would fit in LUT RAM, but the shell is short of LUT RAM
@@ -855,14 +868,14 @@ power-up                                           initialized 103.0 µs after t
 full load, 500 µs, readout of 1,600 words during   every word read back equal,
 capture                                            pointers equal to the words
                                                    offered, nothing dropped
-full load, write bandwidth                         1.845 Gb/s, 55.3% of cycles
+full load, write bandwidth                         1.845 Gb/s, 58.6% of cycles
                                                    with a command
-READ_DATA under load                               at most 20 core cycles
+READ_DATA under load                               at most 22 core cycles
 overfed streams (header every cycle, payload and   header and decision words
 decisions one word per core cycle), 40 µs          dropped and counted, stored
                                                    records whole and in order
-saturated efficiency                               92.8% of cycles carry a word,
-                                                   3.71 Gb/s
+saturated efficiency                               92.9% of cycles carry a word,
+                                                   3.72 Gb/s
 readout across the top of the memory               wraps from 0xFFFFFF to 0
 gtx reset during capture                           store set up again, writing
                                                    disabled, next capture exact
@@ -883,10 +896,12 @@ whole run, 30 ms                                   no timing error, no bus
                                                    prefetch
 =================================================  ================================
 
-The payload stream lost no word in the overfed run. Its cap gives it 64 of
-the 160 words of a full round, 0.37 words per cycle at that efficiency,
-against the 0.4 that the taps can bring, and its buffer took up the
-difference for the 40 µs.
+At full load the payload words reach the controller one per core cycle, so
+payload bursts are often shorter than a record and change rows more often,
+which raises the share of cycles with a command. The payload stream lost no
+word in the overfed run. Its cap gives it 64 of the 160 words of a full
+round, 0.37 words per cycle at that efficiency, against the 0.4 that the
+taps can bring, and its buffer took up the difference for the 40 µs.
 
 ``make -C tb/unit/tracestore faults`` builds six copies of the controller
 with one fault each and requires the bench to fail on each. A column one

@@ -12,7 +12,7 @@ module bridge_frame_fifo #(
   input  logic               wr_valid,
   output logic               wr_ready,
   input  logic [WIDTH-1:0]   wr_data,
-  input  logic               wr_commit,    // publish every word written so far, this one too
+  input  logic               wr_commit,    // commit every word written so far, this one too
   input  logic               wr_discard,   // drop the words written since the last commit
   input  logic               wr_patch,     // overwrite the first uncommitted word
   input  logic [WIDTH-1:0]   wr_patch_data,
@@ -25,7 +25,7 @@ module bridge_frame_fifo #(
   output logic               rd_valid,
   input  logic               rd_ready,
   output logic [WIDTH-1:0]   rd_data,
-  output logic [ADDR_BITS:0] rd_level      // committed words not yet taken, one clock late
+  output logic [ADDR_BITS:0] rd_level      // published words not yet taken, one clock late
 );
 
   localparam int PTR_BITS = ADDR_BITS + 1;
@@ -58,8 +58,7 @@ module bridge_frame_fifo #(
   logic [WIDTH-1:0]     store_data;
 
   // With WRITE_REG the write reaches the memory one clock late, so that the
-  // path into a far block RAM starts at a flop. The published commit is
-  // delayed by the same clock below.
+  // path into a far block RAM starts at a flop
   if (WRITE_REG) begin : g_write_reg
     always_ff @(posedge wr_clk or negedge wr_reset_n)
       if (!wr_reset_n) store_we <= 1'b0;
@@ -82,7 +81,7 @@ module bridge_frame_fifo #(
     if (mem_re) rd_data <= mem[mem_raddr];
 
   // WRITE POINTERS
-  logic [PTR_BITS-1:0] wr_ptr, start_ptr, start_gray, rd_ptr_seen;
+  logic [PTR_BITS-1:0] wr_ptr, start_ptr, rd_ptr_seen;
   logic [PTR_BITS-1:0] rd_ptr, rd_gray, wr_ptr_seen;
   logic [PTR_BITS-1:0] wr_ptr_next, start_next;
   logic                wr_take;
@@ -121,19 +120,29 @@ module bridge_frame_fifo #(
     else if (wr_commit) start_next  = wr_ptr_next;
   end
 
-  logic [PTR_BITS-1:0] publish;
+  always_ff @(posedge wr_clk or negedge wr_reset_n)
+    if (!wr_reset_n) begin
+      wr_ptr    <= '0;
+      start_ptr <= '0;
+    end else begin
+      wr_ptr    <= wr_ptr_next;
+      start_ptr <= start_next;
+    end
 
-  assign publish = WRITE_REG ? start_ptr : start_next;
+  // PUBLISHED POINTER
+  // A commit moves start_ptr by a whole frame, whose Gray code could be
+  // sampled as a value it never held, so the read side is shown a pointer
+  // that follows start_ptr one word per clock. Stepping from the registered
+  // start_ptr shows no word before its memory write, also with WRITE_REG.
+  logic [PTR_BITS-1:0] publish_ptr, publish_gray;
 
   always_ff @(posedge wr_clk or negedge wr_reset_n)
     if (!wr_reset_n) begin
-      wr_ptr     <= '0;
-      start_ptr  <= '0;
-      start_gray <= '0;
-    end else begin
-      wr_ptr     <= wr_ptr_next;
-      start_ptr  <= start_next;
-      start_gray <= publish ^ (publish >> 1);
+      publish_ptr  <= '0;
+      publish_gray <= '0;
+    end else if (publish_ptr != start_ptr) begin
+      publish_ptr  <= publish_ptr + 1'b1;
+      publish_gray <= (publish_ptr + 1'b1) ^ ((publish_ptr + 1'b1) >> 1);
     end
 
   // READ POINTERS
@@ -142,7 +151,7 @@ module bridge_frame_fifo #(
   bridge_gray_sync #(.WIDTH(PTR_BITS)) u_wr_ptr_sync (
     .clk        (rd_clk),
     .rst_n      (rd_reset_n),
-    .gray_in    (start_gray),
+    .gray_in    (publish_gray),
     .binary_out (wr_ptr_seen)
   );
 

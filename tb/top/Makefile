@@ -11,6 +11,7 @@ MODELS := $(ROOT)/tb/models/tb_clock.sv $(ROOT)/tb/models/tb_delay.sv \
           $(ROOT)/tb/models/phy_mdio.sv
 TOP    := $(ROOT)/tb/top/tb_top.sv
 MONITOR := $(ROOT)/tb/top/tb_monitor.sv $(ROOT)/tb/top/tb_bridge_probe.sv
+CHECKS := $(ROOT)/tb/models/gray_step_check.sv
 
 # Packages first, then the wrappers, the subsystem and the shell
 RTL    := $(ROOT)/rtl/subsys/psx_pkg.sv \
@@ -42,10 +43,10 @@ VERILATOR_FLAGS := --cc --exe --build --timing $(VOPT) -j $(JOBS) --top-module t
   plant_trace plant_trace_checks
 all: ci
 
-$(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(MONITOR) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h \
+$(BUILD)/top/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(MONITOR) $(CHECKS) $(RTL) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h \
   $(ROOT)/model/hostlib/psx_trace.h
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/top $(ECP5) $(RTL) $(MODELS) $(TOP) $(MONITOR) $(CXX_SOURCES) \
+	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/top $(ECP5) $(RTL) $(MODELS) $(TOP) $(MONITOR) $(CHECKS) $(CXX_SOURCES) \
 	  > $(BUILD)/top.build.log 2>&1 || (tail -40 $(BUILD)/top.build.log; echo "0 passed, 1 failed"; exit 1)
 
 $(BUILD)/standin/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(STANDIN) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
@@ -53,9 +54,9 @@ $(BUILD)/standin/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(STANDIN) $(CXX_SOURCES) $(R
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/standin $(ECP5) $(STANDIN) $(MODELS) $(TOP) $(CXX_SOURCES) \
 	  > $(BUILD)/standin.build.log 2>&1 || (tail -40 $(BUILD)/standin.build.log; echo "0 passed, 1 failed"; exit 1)
 
-$(BUILD)/shell/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(SHELL_ONLY) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
+$(BUILD)/shell/Vtb_top: $(ECP5) $(MODELS) $(TOP) $(CHECKS) $(SHELL_ONLY) $(CXX_SOURCES) $(ROOT)/tb/top/tb_harness.h
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/shell $(ECP5) $(SHELL_ONLY) $(MODELS) $(TOP) $(CXX_SOURCES) \
+	verilator $(VERILATOR_FLAGS) +define+TB_RESET_PROBES -Mdir $(BUILD)/shell $(ECP5) $(SHELL_ONLY) $(MODELS) $(TOP) $(CHECKS) $(CXX_SOURCES) \
 	  > $(BUILD)/shell.build.log 2>&1 || (tail -40 $(BUILD)/shell.build.log; echo "0 passed, 1 failed"; exit 1)
 
 # PROFILES

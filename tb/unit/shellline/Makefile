@@ -6,6 +6,7 @@ SHELL_RTL := $(addprefix $(ROOT)/rtl/shell/, rst_ctrl_pkg.sv rst_sync.sv clk_syn
   bridge_reset_pair.sv)
 PKG   := $(ROOT)/rtl/subsys/psx_pkg.sv
 CELLS := $(addprefix $(ROOT)/tb/ecp5/, ECLKSYNCB.v CLKDIVF.v ODDRX2F.v IDDRX2F.v DELAYF.v)
+CHECK := $(ROOT)/tb/models/gray_step_check.sv
 ALL_RTL   := $(filter-out %/rst_ctrl_pkg.sv,$(wildcard $(ROOT)/rtl/shell/*.sv))
 TOP_CELLS := $(wildcard $(ROOT)/tb/ecp5/*.v)
 ECP5_LIB  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -33,10 +34,10 @@ pins:
 	python3 $(ROOT)/flow/pinplan/check_pins.py
 	python3 test_pins.py
 
-$(BUILD)/line/tb_line_port: tb_line_port.sv $(SHELL_RTL) $(CELLS)
+$(BUILD)/line/tb_line_port: tb_line_port.sv $(SHELL_RTL) $(CELLS) $(CHECK)
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
 	  --top-module tb_line_port -Mdir $(BUILD)/line -o tb_line_port \
-	  $(PKG) $(SHELL_RTL) $(CELLS) tb_line_port.sv
+	  $(PKG) $(SHELL_RTL) $(CELLS) tb_line_port.sv $(CHECK)
 
 RESET_RTL := $(addprefix $(ROOT)/rtl/shell/, rst_ctrl_pkg.sv rst_sync.sv clk_sync_bit.sv \
   clk_monitor.sv rst_ctrl.sv)
@@ -97,11 +98,12 @@ $(BUILD)/equiv/lane/tb_lane_equiv: tb_lane_equiv.sv $(SHELL_RTL) $(REF_DIR)/$(RE
 lane_equiv: $(BUILD)/equiv/lane/tb_lane_equiv
 	$< $(PLANT) > $(BUILD)/equiv/lane.log; status=$$?; cat $(BUILD)/equiv/lane.log; exit $$status
 
-$(BUILD)/equiv/port/tb_port_equiv: tb_port_equiv.sv tb_line_port.sv $(SHELL_RTL) $(CELLS) $(REF_DIR)/$(REF).stamp
+$(BUILD)/equiv/port/tb_port_equiv: tb_port_equiv.sv tb_line_port.sv $(SHELL_RTL) $(CELLS) $(CHECK) \
+  $(REF_DIR)/$(REF).stamp
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
 	  --top-module tb_port_equiv -Mdir $(BUILD)/equiv/port -o tb_port_equiv \
 	  $(PKG) $(SHELL_RTL) $(addprefix $(REF_DIR)/, $(addsuffix .sv, $(REF_UNITS))) $(CELLS) \
-	  tb_line_port.sv tb_port_equiv.sv
+	  tb_line_port.sv tb_port_equiv.sv $(CHECK)
 
 port_equiv: $(BUILD)/equiv/port/tb_port_equiv
 	$< $(PLANT) > $(BUILD)/equiv/port.log; status=$$?; cat $(BUILD)/equiv/port.log; exit $$status

@@ -6,7 +6,7 @@ RTL   := $(addprefix $(SHELL_RTL)/, rst_sync.sv clk_sync_bit.sv bridge_reset_pai
   trace_regs.sv trace_store.sv)
 CTRL  := $(SHELL_RTL)/sdram_ctrl.sv
 CELLS := $(ROOT)/tb/ecp5/ODDRX1F.v $(ROOT)/tb/ecp5/IDDRX1F.v
-BENCH := $(ROOT)/tb/models/sdram_sdr.sv tb_tracestore.sv tb_tracestore.cpp
+BENCH := $(ROOT)/tb/models/sdram_sdr.sv tb_tracestore.sv tb_tracestore.cpp $(ROOT)/tb/models/gray_step_check.sv
 
 VERILATE := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
   -j 4 --top-module tb_tracestore
