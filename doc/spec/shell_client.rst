@@ -242,7 +242,7 @@ Verilator with the ECP5 models of ``tb/ecp5``.
 ===========  =================================================================  ======
 Testbench    Cases                                                              Checks
 ===========  =================================================================  ======
-tb_mac       loopback through the DDR cells of 40 frames of 64 to 1522 bytes,   238
+tb_mac       loopback through the DDR cells of 40 frames of 64 to 1522 bytes,   240
              drops of bad FCS, RX_ER, runts and oversize frames from a PHY
              100 ppm fast, receive reset under a frame being read, receive
              reset on the wire, core reset and gtx reset under traffic, a
@@ -257,15 +257,12 @@ tb_bridge    traffic both ways between clocks, a write clock much slower than   
              ``WRITE_REG``
 ===========  =================================================================  ======
 
-With 64-byte frames, 12 of 3000 gaps were short. With 1518-byte frames none
-of the 1000 gaps was short, no frame was lost and the backlog never exceeded
-two frames, but the check that the short gap is used fails. That case
-commits each frame 50 ns after the gap decision ahead of it while one frame
-waits, which puts the backlog just under the watermark only for a level
-that shows a commit whole. The read level passes 512 at the decision only
-once the commit comes about 133 words (2.7 µs) earlier, and the 100 ppm
-surplus moves the commit by 1.2 ns per frame, so the first short gap is due
-after about 2,200 frames.
+With 1518-byte frames, 143 of 1000 gaps were short and the backlog never
+exceeded two frames. With 64-byte frames, 14 of 3000 gaps were short. The
+bench paces its source so that the word that takes ``rd_level`` over the
+watermark is published 50 ns after a gap decision, so the backlog starts just
+under the watermark as the MAC sees it and the 100 ppm surplus pushes it
+over.
 
 One adapter synthesizes to 559 LUTs, 95 carry cells, 766 flip-flops and 4
 block RAMs. Placed alone with the port 0 pins, it reaches 225 MHz on RXC,

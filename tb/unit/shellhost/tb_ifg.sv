@@ -15,12 +15,16 @@ module tb_ifg;
   endtask
 
   // CLOCKS
+  localparam realtime CORE_PERIOD = 20.0;
+
   logic gtx_clk = 1'b0, clk = 1'b0;
 
-  always #4  gtx_clk = ~gtx_clk;
-  always #10 clk     = ~clk;
+  always #4                 gtx_clk = ~gtx_clk;
+  always #(CORE_PERIOD / 2) clk     = ~clk;
 
   // DUT
+  localparam int WATERMARK = 512;
+
   logic        arst_n = 1'b0;
   wire         rgmii_txc, rgmii_tx_ctl;
   wire  [3:0]  rgmii_txd;
@@ -33,7 +37,7 @@ module tb_ifg;
   logic [1:0]  cli_tx_keep = '0;
   logic [47:0] mac_tally;
 
-  mac_client_adapter dut (
+  mac_client_adapter #(.WATERMARK(WATERMARK)) dut (
     .rgmii_rxc    (gtx_clk),
     .rgmii_rx_ctl (1'b0),
     .rgmii_rxd    (4'h0),
@@ -164,15 +168,18 @@ module tb_ifg;
   // RUN
   // A burst first queues one frame more than the backlog, the most whole
   // frames that fit under the watermark. The far client then sends at its
-  // own steady rate, phased so that each frame is committed DELTA after the
-  // gap decision ahead of it. The backlog therefore starts just under the
-  // watermark, and the fast clock pushes it over.
+  // own steady rate, phased so that the word of each frame that takes
+  // rd_level over the watermark is published DELTA after the gap decision
+  // ahead of it. The FIFO publishes word n of a frame n core clocks after
+  // its commit, so the backlog starts just under the watermark as the read
+  // side sees it, and the fast clock pushes it over.
   localparam realtime DELTA = 50.0;
 
   task automatic run(input int length, input int frames, input int backlog, input string name);
     realtime period, due;
-    int id;
-    period = real'(length + 20) * 8.0 * (1.0 - PPM * 1.0e-6);
+    int id, crossing_word;
+    period        = real'(length + 20) * 8.0 * (1.0 - PPM * 1.0e-6);
+    crossing_word = WATERMARK + 1 - backlog * ((length + 3) / 4);
     frames_seen = 0; short_gaps = 0; standard_gaps = 0; min_gap = 99; bad_frames = 0;
     lost = 0; committed = 0;
 
@@ -188,7 +195,7 @@ module tb_ifg;
     @(frame_end);
     check(committed - frames_seen >= backlog + 1, $sformatf("%s backlog of %0d frames built", name, backlog));
     backlog_max = 0;
-    due = $realtime + DELTA - write_time;
+    due = $realtime + DELTA - crossing_word * CORE_PERIOD - write_time;
 
     // PACED SOURCE
     for (; id < frames; id++) begin
