@@ -300,6 +300,31 @@ accept_rates   6.06 ms     4.5 ms      654 s     185,522     4 and 3       pass
 accept_pull    8.56 ms     7 ms        822 s     254,569     3 and 3       pass
 =============  ==========  ==========  ========  ==========  ============  ========
 
+Rerun after the reset, relay, readout and frame FIFO mends
+----------------------------------------------------------
+
+After the six mends of ``runs/10-full-pnr`` (the client reservation
+release, the rate table clears, the relay reach and bit 17, the controller's
+reset counts and the frame FIFO's published pointer) we ran the three cases
+again with ``make -C tb/top acceptance`` on commit f5a825f, whose RTL is
+that of 48f6356, side by side with each other and with the CI checks. All
+three passed with no frame lost and no model mismatch. ``accept_rates`` and
+``accept_pull`` made 22 and 12 more checks than in the run before, and we
+did not look for the cause of that difference.
+
+=============  ==========  ==========  ========  ==========  ============  ========
+Case           Simulated   Traffic     Wall      Checks      Worst         Result
+                                                             lateness
+=============  ==========  ==========  ========  ==========  ============  ========
+accept_full    21.56 ms    20 ms       1,342 s   759,996     3 and 3       pass
+accept_rates   6.06 ms     4.5 ms      383 s     185,544     4 and 3       pass
+accept_pull    8.56 ms     7 ms        510 s     254,581     3 and 3       pass
+=============  ==========  ==========  ========  ==========  ============  ========
+
+The pull resumed 1,387.4 and 1,387.1 µs after each return of the west
+clock. In ``accept_rates`` all 20 changes were committed, swapped and
+signalled, and the far end switched all 20.
+
 Not run or not checked
 ----------------------
 
