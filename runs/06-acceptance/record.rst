@@ -325,6 +325,10 @@ The pull resumed 1,387.4 and 1,387.1 µs after each return of the west
 clock. In ``accept_rates`` all 20 changes were committed, swapped and
 signalled, and the far end switched all 20.
 
+Every directed top-level case (``make -C tb/top -k cases``, 23 cases and
+the planted mismatches) passed on commit e6d102f as well, the plants being
+caught.
+
 Not run or not checked
 ----------------------
 

@@ -92,9 +92,21 @@ to 87.33 MHz, and the core estimates from 52.47 to 58.24 MHz to 53.72 to
 08 and 09, so gtx would still miss 125 MHz on every seed by that measure.
 
 ``placement.png`` shows seed 3, the committed seed. Since a stopped run
-writes no netlist, seed 3 was placed again with the same netlist and
-options and ``--no-route`` (``build/pnr/placed3``). It gave the same
-estimates to the hundredth of a MHz.
+writes no netlist, seed 3 was placed again by hand with the command line of
+``flow/pnr.sh`` on the same netlist copy, with ``--no-route`` in place of
+the heat map option, and drawn with ``flow/placement_png.py``:
+
+.. code-block:: text
+
+   FLOORPLAN_OUT=build/pnr/placed3 nextpnr-ecp5 --85k --package CABGA756 \
+     --speed 8 --json build/pnr/seed3/netlist.json \
+     --lpf constraints/proto_top.lpf --pre-place flow/floorplan.py \
+     --placer heap --router router2 --seed 3 --no-route \
+     --report build/pnr/placed3/report.json --detailed-timing-report \
+     --write build/pnr/placed3/placed.json --log build/pnr/placed3/nextpnr.log
+   python3 flow/placement_png.py build/pnr/placed3/placed.json placement.png
+
+It gave the same estimates to the hundredth of a MHz.
 
 Not checked
 -----------
