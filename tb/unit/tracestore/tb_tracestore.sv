@@ -315,6 +315,15 @@ module tb_tracestore;
     expect_on = 1'b0;
   endtask
 
+  // The records in progress are dropped, as a subsystem reset drops them
+  function automatic void traffic_abandon();
+    mode = 0;
+    payload_left = 0;
+    stamp_second = 1'b0;
+    header_due = 0;
+    decision_due = 0;
+  endfunction
+
   // BUFFER HIGH-WATER MARKS, IN WORDS
   int high_water [3] = '{0, 0, 0};
 
@@ -749,12 +758,8 @@ module tb_tracestore;
     arm_store();
     mode = 1;
     #(20.0e6);
-    mode = 0;
+    traffic_abandon();
     rst_core_n = 1'b0;
-    payload_left = 0;
-    stamp_second = 1'b0;
-    header_due = 0;
-    decision_due = 0;
     #(200000);
     rst_core_n = 1'b1;
     #(20.0e6);
@@ -894,12 +899,8 @@ module tb_tracestore;
         // Asserted after the traffic of this cycle is driven, which it withdraws
         @(posedge clk_core);
         #2000;
-        mode = 0;
+        traffic_abandon();
         expect_on = 1'b0;
-        payload_left = 0;
-        stamp_second = 1'b0;
-        header_due = 0;
-        decision_due = 0;
         trace_hdr_valid = 1'b0;
         trace_dec_valid = 1'b0;
         trace_pay_valid = 1'b0;
