@@ -889,6 +889,8 @@ READ_DATA reads                                    beyond it
 400 subsystem resets of 1 to 3 cycles with         the words recorded since each
 overfed streams, then full load                    reset directly below the
                                                    pointers, in order
+disable at the end of each capture, nine times     ``STORE_STATUS`` bit 1 (writing
+                                                   enabled) clear once bit 2 is set
 whole run, 30 ms                                   no timing error, no bus
                                                    contention, longest refresh
                                                    interval 7.600 µs, no readout
@@ -903,14 +905,15 @@ word in the overfed run. Its cap gives it 64 of the 160 words of a full
 round, 0.37 words per cycle at that efficiency, against the 0.4 that the
 taps can bring, and its buffer took up the difference for the 40 µs.
 
-``make -C tb/unit/tracestore faults`` builds six copies of the controller
+``make -C tb/unit/tracestore faults`` builds seven copies of the controller
 with one fault each and requires the bench to fail on each. A column one
 cycle early after ACTIVE fails on tRCD, a refresh requested 50 cycles later
 on the refresh interval, bursts that run 8 words past the page end on the
 payload words read back, an arm that does not wait for pending WRITEs on
 the arm check, write masks that ignore the reset count on the stream
-buffer resets, and a plan that takes the port's reset count at the pick
-instead of the offer's on the double READ_ADDRESS write.
+buffer resets, a plan that takes the port's reset count at the pick
+instead of the offer's on the double READ_ADDRESS write, and a disable that
+leaves writing enabled on the status read after the first drain.
 
 The store was synthesized alone with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756

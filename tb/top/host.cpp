@@ -196,6 +196,13 @@ bool host_start() {
 
   if (options.shell_only) return true;
 
+  // The subsystem's SCRATCH keeps what was written, and a read leaves it
+  queue_write(0x0002, 0xA5C33C5Au, "subsystem scratch");
+  queue_read(0x0002, 0xA5C33C5Au, true, "subsystem scratch");
+  queue_read(0x0002, 0xA5C33C5Au, true, "subsystem scratch read again");
+  queue_write(0x0002, 0x5A3CC3A5u, "subsystem scratch");
+  queue_read(0x0002, 0x5A3CC3A5u, true, "subsystem scratch rewritten");
+
   psx::host::Provisioning& prov = provisioning_of();
   for (const psx::host::Finding& issue : psx::host::place_all(prov))
     if (issue.refused) std::printf("host library: %s\n", issue.text.c_str());

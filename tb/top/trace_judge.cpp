@@ -235,6 +235,31 @@ void finish_session() {
   std::printf("%.3f us: trace readout done\n", now_ps / 1e6);
 }
 
+// CLOSE
+// The session ends with a disable. The status that ends the wait for the
+// store to be written out must show writing disabled.
+void queue_close() {
+  HostRequest disable;
+  disable.kind = HostRequest::Write;
+  disable.address = psx::host::kStoreControl;
+  disable.data = psx::host::kStoreDisable;
+  disable.note = "trace store writing disabled at the close";
+  disable.done = expect_ok(disable.note);
+  HostRequest idle;
+  idle.kind = HostRequest::Poll;
+  idle.address = psx::host::kStoreStatus;
+  idle.data = psx::host::kStoreIdle;
+  idle.mask = psx::host::kStoreIdle;
+  idle.note = "trace store written out at the close";
+  idle.done = expect_ok(idle.note, [](const std::vector<uint32_t>& words) {
+    uint32_t status = words.empty() ? 0 : words[0];
+    check(!words.empty() && !(status & psx::host::kStoreWriting),
+          "trace STORE_STATUS 0x%X: writing still enabled after the disable", status);
+    finish_session();
+  });
+  host_queue({disable, idle});
+}
+
 void queue_stop() {
   session.stop_queued = true;
   std::vector<HostRequest> requests;
@@ -253,7 +278,7 @@ void queue_stop() {
     session.snapshot_ps = now_ps;
     queue_reads(kSnapshot, sizeof kSnapshot / sizeof kSnapshot[0], session.registers, []() {
       session.phase = Phase::Reading;
-      queue_readout(session.registers, session.readout, settings.depth, "stopped", finish_session);
+      queue_readout(session.registers, session.readout, settings.depth, "stopped", queue_close);
     });
   });
   host_queue(requests);

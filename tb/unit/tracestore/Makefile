@@ -30,13 +30,14 @@ test: $(BUILD)/bench/Vtb_tracestore
 # PLANTED CONTROLLER FAULTS
 # Each is applied to a copy of the controller, and the bench must fail on it.
 # A plant whose line is gone fails too.
-PLANTS := rcd refresh page arm mask epoch
+PLANTS := rcd refresh page arm mask epoch disarm
 plant_rcd     := s/LOAD_RCD  = 3'd1;/LOAD_RCD  = 3'd0;/
 plant_refresh := s/REFRESH_CYCLES = 940,/REFRESH_CYCLES = 990,/
 plant_page    := s/10'd512 - 10'(plan_address/10'd520 - 10'(plan_address/
 plant_arm     := s/init_done \&\& !writes_pending \&\& !apply_arm/init_done \&\& !apply_arm/
 plant_mask    := s/ || \(cur\|nxt\)\.epoch != port_epoch\[\(cur\|nxt\)\.port\]//
 plant_epoch   := s/plan.epoch <= offer_epoch\[pick_port\];/plan.epoch <= port_epoch[pick_port];/
+plant_disarm  := s/enabled     <= 1'b0;/;/
 
 faults: $(addprefix fault_,$(PLANTS))
 

@@ -420,9 +420,12 @@ module tb_tracestore;
   // CAPTURE SUMMARY
   task automatic drain(output logic [31:0] pointers [3], output logic [31:0] drops [3]);
     bit seen;
+    logic [31:0] status;
     write_reg(STORE_CONTROL, 32'd2);
     wait_status(2, 200, seen);
     check(seen, "buffers empty and no write pending after the capture");
+    read_reg(STORE_STATUS, status);
+    check(!status[1], "writing disabled after the disable");
     for (int s = 0; s < 3; s++) begin
       read_reg(HDR_POINTER + 8'(s), pointers[s]);
       read_reg(HDR_DROPPED + 8'(s), drops[s]);
